@@ -1,0 +1,252 @@
+Design review
+=============
+
+The architecture was reviewed before design work by working concrete cases
+through it and recomputing its budgets. Every fault below was shown with a
+failing case. Rows R1 to R12 come from the first review, and rows A to E from
+a second reading of the fixed architecture, in which nothing was run. Both
+sets were fixed before the RTL. Rows F1 to F6 were found while deriving the
+sizes and budgets of the specification.
+
+Testbench runs are named by their plusargs. Where a later row replaces the fix
+of an earlier one, the earlier row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The grant latency treated partition crossings as free. With every
+       crossing registered on both sides, a GetS to an idle line reached
+       ``msg_data`` after 11 cycles.
+     - high
+     - ``req_data`` is written straight into the ingress entry, and the path
+       is ingress, dispatch, L, SRAM, R, U, M, merge input, message port: 9
+       cycles, with no stage to spare.
+     - ``+test=directed`` (isolated GetS on I, exactly 9 cycles), the figure
+       ``grant_latency_cycles`` of ``+test=workload``
+   * - R2
+     - The root gates ignored traffic between partitions. From idle, a GetM
+       to a shared line sent its record to a gated engine, which lost it, so
+       the line stayed locked and every retry got Nack. An unlock to a gated
+       bank was lost in the same way.
+     - high
+     - Every sender raises a wake for its receiver, and each enable is the
+       OR of reset, ``busy`` and the wakes. The wake and ``busy`` pins are
+       fixed in ``base``. The wake window is set by row B.
+     - ``+test=idle``, the top's gate assertions
+   * - R3
+     - Reset never reached a gated partition. With ``busy`` at 0 after
+       power-up, a bank never cleared its SRAMs or returned credits, and
+       after ``dir_rst_n`` alone a gated engine kept old pending writes.
+     - high
+     - The registered reset is a term of every enable. ``busy`` resets to 1
+       and a bank holds it through its 256-cycle clear.
+     - ``+test=reset_dir`` with the partitions gated at assertion, the
+       four-state reset simulation
+   * - R4
+     - Engine entries were claimed from stale counts. With 31 of 32 pending
+       writes in use, banks 0 and 1 both took the last one in one cycle, and
+       one writer got neither grant nor Nack. The trap queue could overflow
+       the same way.
+     - high
+     - Each bank holds credits for its share of every engine table and
+       answers Nack at zero. The engine returns a credit when the entry is
+       freed, and keeps its own share for handler invalidations.
+     - ``+test=full``, ``+test=writes``, the pipeline model (``make model``)
+   * - R5
+     - The bypass missed a write-back. P (set 9) was in L in cycle 0, X (set
+       9) in cycle 5, and P drained in cycle 6, after X's SRAM read and before
+       its R. X saw neither copy and wrote back the entry without P's
+       pointer.
+     - high
+     - R captures bypass data from the U and M results, every write-buffer
+       entry and the entry drained in the previous cycle.
+     - ``+test=same_set`` (spacings of 1 to 6 cycles with drains between),
+       the pipeline model
+   * - R6
+     - Handler invalidations counted no acks. After a GetM to an O line with
+       six software sharers, the handler sent six Inv and an unlock, and the
+       writer got M while the sharers still held S.
+     - high
+     - A handler invalidate takes a pending write of kind handler, and the
+       engine holds the unlock and its reply until those acks are in.
+     - ``+test=traps`` (acks delayed past the unlock), the message model
+   * - R7
+     - A parity error in a tag locked the wrong line. A flipped bit turned X
+       into X'. The trap locked X', and a later GetM to X missed and got M
+       while two cores still shared X.
+     - high
+     - A parity error locks the whole set until the unlock, the failing entry
+       is not rewritten before the handler's state write, and the record
+       carries the raw entry, set and way. ERR_INJECT flips the parity of a
+       bank's next write-back.
+     - ``+test=parity`` (a tag bit and a pointer bit)
+   * - R8
+     - The AHB-Lite toggle handshake broke on a reset of one side. After
+       ``dir_rst_n`` alone the last write was replayed, and after
+       ``fab_rst_n`` alone the dir side saw an access that was never made.
+     - medium
+     - Replaced by row C. The slave still answers ERROR while the directory
+       is in reset.
+     - ``+test=reset_fab``, ``+test=reset_both``
+   * - R9
+     - A handler command accepted in the first cycle after reset was
+       overwritten by the SRAM clear, and stale router credits could overfill
+       the ingress buffer after ``dir_rst_n`` alone.
+     - medium
+     - Request credits and ``hdl_cmd_ready`` stay off until every bank is
+       clear, and the link partners reset their credit counters with
+       ``dir_rst_n``.
+     - ``+test=reset_dir`` (a command and a request in the first cycle after
+       the clear, credit count across a reset in traffic)
+   * - R10
+     - Four engine chains of 1,000 flops could not hold the engine, which had
+       at least 4,220 flops at 48 pending writes, with the drop still to come
+       and the pins frozen.
+     - medium
+     - Chains of at most 800 flops in ``base``: six in each bank, six in the
+       engine and four in the top, 34 in all. Row F1 shows that the engine
+       needs more.
+     - the floorplan and scan check in CI, the scan shift simulation
+   * - R11
+     - The north channel lacked tracks. A cut beside the switch carried the
+       request and message buses of two banks, about 330 nets, against 327
+       adjusted M4 and M6 tracks.
+     - medium
+     - The upper and lower bank of a side share one request bus and join
+       their messages through a 2:1 select at the channel corner, so a cut
+       carries about 170 nets.
+     - the top's global-route congestion report and layout picture in
+       ``runs/``
+   * - R12
+     - The cycle budget left out flop setup and the derate on unshared clock,
+       so a loop sized to 80 ps of slack would show about 20 ps at sign-off.
+     - medium
+     - About 960 ps inside a partition and 850 ps across a channel. The bank
+       update loop gets at most 880 ps of logic and wire at SS.
+     - the bank's placed and signed-off timing reports of the update loop in
+       ``runs/``
+   * - A
+     - An accepted Put had no reply, so a retried Put could arrive late and
+       erase a live copy. A holds X in S. C's GetM locks X and sends Inv to
+       A, and A's PutS, already in flight, gets Nack. C is granted and later
+       evicts X, and A's GetS is granted. A's retried PutS is then accepted
+       and removes A's pointer while A holds X, so D's GetM sends A no Inv.
+     - high
+     - PutAck answers every accepted or stale Put, and a core sends no
+       request for the line until its PutAck has arrived.
+     - ``+test=directed`` (this sequence), the message model
+   * - B
+     - A sender that dropped wake on seeing an old ``busy`` let the clock
+       stop with its transfer inside. The request lands in cycle 2, after
+       ``busy`` fell, and the enable is 0 in cycle 2, so the request waits
+       in L or the grant takes 10 cycles.
+     - high
+     - The sender holds wake for a fixed window, from two cycles before the
+       transfer lands through the landing cycle, whatever ``busy`` it saw.
+       ``busy`` rises in the cycle after the landing.
+     - ``+test=idle``, the top's gate assertions
+   * - C
+     - The handshake's reset rule (each toggle copying the other during a
+       reset) could start false or repeated accesses, and with both sides in
+       reset it might never settle.
+     - medium
+     - Either reset, synchronized into both domains, clears both toggles and
+       their synchronizers. No access starts until both sides are out of
+       reset, and a reset lasts at least 8 ``fab_clk`` cycles.
+     - ``+test=reset_fab``, ``+test=reset_both``
+   * - D
+     - A parity error in a line with a pending write lost the new owner. The
+       unlock of the pending write was dropped, or overwritten by the
+       handler's later state write.
+     - high
+     - Engine commands still apply to a parity-locked set. The engine holds
+       the parity record until the pending write on that way completes, and
+       sends it with the entry as the completion wrote it.
+     - ``+test=parity``
+   * - E
+     - An ack from before ``dir_rst_n`` could complete a new pending write
+       after it. The ack link has no flow control, and nothing bounds an old
+       ack's delay.
+     - medium
+     - None in the slice, which cannot tell an old ack from a new one. The
+       interface specification (Reset) makes ``dir_rst_n`` part of a slice
+       reset in which the processor discards this slice's Inv, acks and
+       cached lines before the first request credit returns. This is a
+       stated limitation.
+     - the interface specification (Reset), ``+test=reset_dir`` (no stale
+       acks are sent)
+   * - F1
+     - The engine does not fit its six chains. At 32 pending writes it holds
+       about 5,900 flops: 32 x 68 in the pending-write table, 32 x 63 in the
+       locked-line table (the unlock's reply needs the waiting request's
+       line, source and transaction), 4 x 2 x 124 in the record buffers, and
+       its port registers. Six chains hold 4,800. At 16 entries it still
+       needs 4,824, and at 48 with the drop about 7,600.
+     - high
+     - Open. The engine's chain count is set from the first synthesis before
+       the pins freeze. On this estimate it needs ten chains, which makes 38
+       in all.
+     - the first synthesis's flop count, the floorplan and scan check in CI,
+       the scan shift simulation
+   * - F2
+     - An ack could reach a gated engine. An ack on ``ack_data`` in cycle
+       *c* is in the port register from edge *c*\ +1, and a direct path
+       would land it in the engine at edge *c*\ +2. Its wake would have to
+       be high in cycle *c*, before the top knows of the ack. The link has
+       no flow control, so a lost ack leaves its pending write open and the
+       line locked, and a stray ack goes uncounted in ACK_ERRORS.
+     - high
+     - The ack passes a second top register before the engine, and the wake
+       is loaded with the port register, so it leads the landing by two
+       cycles. The engine's ``busy`` also covers every waiting pending write.
+     - ``+test=idle`` (acks and a stray ack after idle gaps),
+       ``+test=writes``, the top's gate assertions
+   * - F3
+     - The 9-cycle grant needs the bank's gate open at edge 3. A request on
+       ``req_data`` in cycle 0 lands in L at edge 3, so the switch's wake
+       must be high in cycle 1. Taken from the ingress entry, it rises in
+       cycle 2, and the first request after an idle gap takes 10 cycles.
+     - medium
+     - The switch's wake for each bank is a register loaded at edge 1 from
+       ``req_valid`` and the bank field of ``req_data`` (bits 25:24), beside
+       the ingress entry.
+     - ``+test=idle`` (first request after an idle gap, exactly 9 cycles),
+       ``+test=directed``
+   * - F4
+     - Nothing can cross the engine sideways, because over a partition the
+       top has only M7, which is vertical. A command bus shared by all banks
+       and driven from one edge reaches the far banks only around the
+       engine's north end. Its 81 nets then load the north channel's centre
+       and run about 400 um to bank 3, beyond the 300 um that the crossing
+       budget carries. The far side's wakes to the engine's gate meet the
+       same problem.
+     - medium
+     - The engine drives a copy of its command register from each long
+       edge, one for each side. Top signals between the sides use the north
+       or south channel and are counted in those channels' budgets.
+     - the floorplan and scan check in CI (pin sides), the top's
+       global-route congestion report, flat timing across the hierarchy
+   * - F5
+     - The accepted range of ``PW_ENTRIES`` does not fit the engine's
+       outline. Each entry adds about 31 um2, so at 48 entries the engine
+       starts at 56% instead of 51% and reaches 60% with the drop.
+     - low
+     - The outline is sized for 32 entries. A larger value is chosen before
+       the outline freezes, and at 48 the engine spine widens to 33.2 um.
+     - the floorplan and scan check in CI (utilization), the first
+       synthesis's area
+   * - F6
+     - The bank's SRAM row leaves 5.12 um of its 132 um. With a placement
+       halo of 2 um on every macro side, the four backs need 8 um and the
+       row does not fit.
+     - low
+     - The SRAMs' backs carry no pins and get no halo. Halos stay on the pin
+       sides, inside the 30 um pin channels.
+     - the floorplan and scan check in CI (macro placement and keep-outs)

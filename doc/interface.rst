@@ -1,0 +1,410 @@
+Indri-DIR interface specification
+=================================
+
+Indri-DIR is the home directory of one slice of a 128-core processor. It
+tracks which cores hold each line of its 1/32 of physical memory and answers
+their requests. It keeps no data. This document gives everything that can be
+seen at the block's ports and registers, so that a testbench or a link
+partner can be written from it alone.
+
+All ports of the ``dir_clk`` domain are sampled and driven on the rising edge
+of ``dir_clk``. AHB-Lite ports belong to ``fab_clk``. Every link is
+registered at the port, so a value driven by a partner before edge *k* is
+seen by the slice's logic from edge *k* onwards.
+
+Addresses and lines
+-------------------
+
+A physical address (PA) is 44 bits and a line is 64 bytes, so a line address
+is PA[43:6], 38 bits. The fields of a line address are:
+
+=========  =========  ============================================
+PA bits    width      use
+=========  =========  ============================================
+[10:6]     5          slice; constant for the requests of a slice
+[12:11]    2          bank
+[20:13]    8          set within the bank
+[43:21]    23         tag
+=========  =========  ============================================
+
+The slice does not check PA[10:6]. It carries the full line address through
+and returns it unchanged in every message about that line.
+
+Cores are named by an 8-bit identifier. The processor uses 0 to 127; the
+slice stores and returns all eight bits as received. A cluster is four cores
+with the same identifier bits [6:2].
+
+Ports
+-----
+
+====================  =====  =====  ==========  ==========================================
+port                  dir    width  clock       use
+====================  =====  =====  ==========  ==========================================
+``dir_clk``           in     1                  directory clock, 900 MHz
+``fab_clk``           in     1                  fabric clock, 250 MHz, asynchronous
+``dir_rst_n``         in     1      async       directory reset, active low
+``fab_rst_n``         in     1      async       fabric reset, active low
+``scan_en``           in     1                  scan shift enable, 0 in functional use
+``scan_in[33:0]``     in     34                 scan chain inputs
+``scan_out[33:0]``    out    34                 scan chain outputs
+``req_valid``         in     1      dir_clk     request link valid
+``req_data[79:0]``    in     80     dir_clk     request
+``req_credit``        out    1      dir_clk     one request credit returned per cycle high
+``msg_valid``         out    1      dir_clk     message link valid
+``msg_data[79:0]``    out    80     dir_clk     message
+``msg_credit``        in     1      dir_clk     one message credit returned per cycle high
+``ack_valid``         in     1      dir_clk     ack link valid
+``ack_data[23:0]``    in     24     dir_clk     ack
+``hdl_cmd_valid``     in     1      dir_clk     handler command valid
+``hdl_cmd_data``      in     64     dir_clk     handler command
+``hdl_cmd_ready``     out    1      dir_clk     handler command ready
+``hdl_evt_valid``     out    1      dir_clk     handler event valid
+``hdl_evt_data``      out    64     dir_clk     handler event (trap record beat)
+``hdl_evt_ready``     in     1      dir_clk     handler event ready
+``ahb_*``             both          fab_clk     AHB-Lite slave, see `Registers`_
+====================  =====  =====  ==========  ==========================================
+
+Request link
+------------
+
+A request is one beat with ``req_valid`` high. The sender holds one credit per
+free entry of the slice's ingress buffer and may send only with a credit in
+hand. The slice has 8 credits. After ``dir_rst_n`` the sender's count is 0 and
+the slice returns all 8, one per cycle on ``req_credit``, once the directory
+is cleared (see `Reset`_). A credit is returned when its request leaves the
+ingress buffer for a bank.
+
+``req_data``:
+
+========  ======  ===================================================
+bits      field   meaning
+========  ======  ===================================================
+[2:0]     type    0 GetS, 1 GetM, 2 PutS, 3 PutM; 4 to 7 reserved
+[10:3]    src     requesting core
+[18:11]   txn     requester's transaction tag, returned in the reply
+[56:19]   line    PA[43:6]
+[79:57]   --      reserved, ignored
+========  ======  ===================================================
+
+GetS asks for a readable copy, GetM for a writable one (also as an upgrade
+from S). PutS and PutM tell the directory that the core has dropped the line
+(PutM after writing its data back to memory, which is outside this block).
+A request with a reserved type is answered with Nack and changes nothing.
+
+Message link
+------------
+
+A message is one beat with ``msg_valid`` high. The slice holds 8 credits for
+the receiver's buffer, sends only with a credit in hand, and gets one back for
+each cycle with ``msg_credit`` high. Its count is reset to 8 by ``dir_rst_n``,
+so the receiver must discard its buffer on the same reset.
+
+``msg_data``:
+
+========  ======  ===================================================
+bits      field   meaning
+========  ======  ===================================================
+[2:0]     type    0 GrantS, 1 GrantM, 2 Inv, 3 Nack, 4 PutAck
+[10:3]    dst     core that receives the message
+[18:11]   txn     the request's txn; for Inv, zero
+[56:19]   line    PA[43:6]
+[64:57]   token   Inv only: the ack token; zero otherwise
+[79:65]   --      zero
+========  ======  ===================================================
+
+=========  ===========================================================
+message    meaning
+=========  ===========================================================
+GrantS     the requester may read the line
+GrantM     the requester may read and write the line, and holds it alone
+Inv        the core must drop the line and answer with an ack carrying token
+Nack       the request was not performed; the requester retries later
+PutAck     the Put was performed, or was stale and changed nothing
+=========  ===========================================================
+
+Every request gets exactly one reply addressed to its src with its txn:
+GrantS, GrantM or Nack for a Get, PutAck or Nack for a Put. The reply may be
+delayed by invalidations or by the handler. A core sends no new request for a
+line while it waits for a reply about that line, and no request for a line
+after a PutS or PutM to it until that Put has its PutAck (this keeps a late,
+retried Put from removing a newer copy).
+
+Ack link
+--------
+
+A core answers each Inv with one ack. There is no flow control; the slice
+accepts one ack every cycle.
+
+========  ======  ===================================================
+bits      field   meaning
+========  ======  ===================================================
+[7:0]     token   the token of the Inv being answered
+[15:8]    src     the acknowledging core (recorded, not checked)
+[23:16]   --      reserved, ignored
+========  ======  ===================================================
+
+An ack whose token names no waiting write is ignored and counted in
+``ACK_ERRORS``.
+
+Handler port
+------------
+
+Software keeps the sharers of lines that overflow the four pointers. The
+handler port carries trap records out and commands in. Both directions are
+valid/ready: a beat moves in a cycle where valid and ready are both high.
+Valid does not wait for ready, and data is held while valid is high and
+ready low.
+
+Trap records (``hdl_evt_*``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trap record is 128 bits sent as two beats, bits [63:0] first. Records leave
+in the order in which the engine receives them.
+
+==========  =======  ==========================================================
+bits        field    meaning
+==========  =======  ==========================================================
+[63:0]      entry    the directory entry as read (see `Directory entry`_)
+[66:64]     kind     see below
+[74:67]     src      requester
+[82:75]     txn      requester's txn
+[115:83]    addr     PA[43:11] of the request (parity: of the request that found it)
+[118:116]   way      way of the entry in its set
+[123:119]   lock     lock index, named by the handler's commands
+[127:124]   --       zero
+==========  =======  ==========================================================
+
+=====  ====================  ========================================================
+kind   name                  cause
+=====  ====================  ========================================================
+0      read overflow         GetS to an S line with four other sharers, or to an O line
+1      write owned           GetM to an O line
+2      put owned             PutS or PutM to an O line
+3      victim owned          a miss chose a victim in O; addr and entry are the victim's
+4      parity                a lookup found a parity error in the set
+=====  ====================  ========================================================
+
+Each trap locks its line (parity: its whole set) and holds one lock index
+until the handler's unlock. For kind 3 the addr field holds the victim's
+PA[43:11], built from the entry's tag and the set.
+
+Handler commands (``hdl_cmd_*``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ===========================================================
+bits        field
+==========  ===========================================================
+[2:0]       opcode: 0 invalidate, 1 unlock, 2 write tag, 3 to 7 reserved
+[7:3]       lock index
+==========  ===========================================================
+
+Invalidate ([15:8] core) sends Inv for the locked line to that core. It uses
+a pending write of the handler's own share (8 entries); while none is free,
+``hdl_cmd_ready`` is low.
+
+Unlock writes the locked entry and releases it:
+
+==========  ===========================================================
+bits        field
+==========  ===========================================================
+[9:8]       reply to the waiting request: 0 none, 1 GrantS, 2 GrantM, 3 PutAck
+[12:10]     state of the new entry
+[44:13]     pointers of the new entry, pointer 0 in [20:13]
+[47:45]     count of the new entry
+[48]        spare bit of the new entry
+==========  ===========================================================
+
+The tag of the new entry is the lock's tag. The unlock is held at the port
+(``hdl_cmd_ready`` low) until every invalidate issued for the same lock index
+has been acknowledged, so a grant never overtakes the invalidations that it
+depends on. The unlock frees the lock index. For a parity trap it also
+releases the set.
+
+Write tag ([30:8] tag) replaces the lock's tag, so that the handler can
+repair a line whose tag was hit by the parity error. A command with a
+reserved opcode, or one that names a free lock index, is accepted and does
+nothing.
+
+The handler must not write state I with a nonzero count, nor state S or M with
+a count of 0, nor a reserved state.
+
+Directory entry
+---------------
+
+The directory holds 8,192 entries: 4 banks, 256 sets, 8 ways.
+
+========  ========  ===========================================================
+bits      field     meaning
+========  ========  ===========================================================
+[22:0]    tag       PA[43:21]
+[25:23]   state     0 I, 1 S, 2 M, 3 O (overflow, software holds the list); 4 to 7 reserved, read as I
+[57:26]   pointers  four 8-bit core identifiers, pointer 0 in [33:26]
+[60:58]   count     number of valid pointers, 0 to 4, packed from pointer 0
+[61]      lock      the line is locked
+[62]      parity    even parity over the 64 bits
+[63]      spare     0 in this revision (the final drop's coarse format flag)
+========  ========  ===========================================================
+
+In state M, pointer 0 is the owner and the count is 1. In state O the pointers
+and count are kept as they were when the line overflowed.
+
+Transactions
+------------
+
+A request is decided against its line's entry. A way matches when its state
+is S, M or O and its tag equals the request's tag. A line is locked if its
+entry's lock bit is set, or its set is locked by a parity trap.
+
+Outcomes, in order of precedence:
+
+1. Set locked by a parity trap, or the matching way locked: Nack, no change.
+2. Reserved type: Nack, no change.
+3. A parity error in any of the set's eight entries: parity trap (below).
+4. The cases in the tables below. Where the case needs an engine table entry
+   and its bank holds no credit for one, the reply is Nack and nothing
+   changes.
+
+Get requests (a *sharer* is a core listed in the pointers):
+
+=======================  ======================================  ==========================================
+entry                    GetS                                    GetM
+=======================  ======================================  ==========================================
+miss, free way           new entry S, src; GrantS                new entry M, src; GrantM
+miss, no free way        victim (below); Nack                    victim (below); Nack
+S, src a sharer          GrantS                                  src the only sharer: M, src; GrantM.
+                                                                 Otherwise pending write
+S, src not a sharer      count < 4: insert src; GrantS.          pending write
+                         count = 4: read overflow trap
+M, src the owner         GrantM, no change                       GrantM, no change
+M, another owner         pending write                           pending write
+O                        read overflow trap                      write owned trap
+=======================  ======================================  ==========================================
+
+Put requests (PutS and PutM behave alike):
+
+=======================  ===============================================
+entry                    PutS, PutM
+=======================  ===============================================
+S or M, src listed       remove src, packing the rest; count 0 gives I; PutAck
+miss, or src not listed  PutAck, no change (stale Put)
+O                        put owned trap
+=======================  ===============================================
+
+The pseudo-LRU state of the set is touched on every hit and every new entry.
+
+Pending write. The line is locked and a pending-write entry is taken. Inv goes
+to every sharer other than src, each with the entry's token. When all acks
+are in, the requester gets GrantM (GetM) or GrantS (GetS, whose old owner was
+invalidated), the entry becomes M or S with src as pointer 0 and count 1, and
+the line unlocks.
+
+Victim. With no free way in the set, a pseudo-LRU victim is chosen among the
+unlocked ways. If all eight are locked the miss only gets Nack. A victim in S
+or M is locked and invalidated through a pending-write entry with no grant,
+after which its way is I. A victim in O takes a victim owned trap. In both
+cases the miss gets Nack, and its retry finds the freed way.
+
+Traps. The line is locked, a lock index is taken and a record is queued for
+the handler. A read overflow, write owned or put owned request waits for the
+handler's unlock, whose reply field answers it. The handler may use
+invalidate commands before unlocking. A victim owned or parity trap Nacks the
+request at once.
+
+Parity trap. A lookup that finds an entry with bad parity locks the whole
+set, queues a parity record with that entry as read (the lowest failing way)
+and answers Nack. The entry is not rewritten until the handler's unlock,
+except by the completion of a pending write that was already running on that
+way: the record is then held by the engine until that write completes, and
+carries the entry as the completion wrote it.
+
+Table shares. Each bank holds credits for 6 pending-write entries, 8 lock
+indexes and 32 trap records; the handler's invalidations have 8 pending-write
+entries of their own. A trap record credit is returned when the handler has
+read both beats, a lock index when it is unlocked, and a pending write when
+its last ack arrives.
+
+Order
+-----
+
+* Messages about one line leave on the message link in the order in which
+  the directory decided them.
+* Requests to one bank are looked up in the order in which they arrived.
+  Requests to different banks are independent, and the order between their
+  replies is free.
+* A pending write's Invs leave in pointer order. Acks may arrive in any order.
+* Trap records leave in the order in which the traps were decided within a
+  bank; between banks the order is free.
+* Handler commands take effect in the order given.
+
+Latency and throughput
+----------------------
+
+A GetS or GetM that needs no invalidation, to a bank with nothing queued,
+gives its GrantS or GrantM on ``msg_data`` exactly 9 cycles after the request
+is on ``req_data`` (request on the link in cycle 0, grant in cycle 9). Requests
+spread evenly over the four banks, each with at most one message, are
+accepted at one a cycle for as long as the message link returns its credits.
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``ahb_haddr[11:2]``; the rest of the address is the
+fabric's. Only 32-bit accesses are supported. A transfer with ``ahb_hsize``
+other than 2 gets an ERROR response. Reads of unlisted addresses return 0 and
+writes to them are ignored. Accesses wait (``ahb_hreadyout`` low) for a round
+trip through the synchronizers into ``dir_clk``, about 3 fabric cycles.
+
+=========  ============  ====  =====================================================
+offset     name          type  content
+=========  ============  ====  =====================================================
+0x000      ID            RO    0x1D1D_0001 (revision 1, base)
+0x004      STATUS        RO    [0] clear done, [1] ack error seen (sticky)
+0x008      ERR_INJECT    RW    [0] arm, [2:1] bank; arm clears itself when that bank's
+                               next write-back has been written with inverted parity
+0x00C      ERR_LOG       RO    [7:0] set, [10:8] way, [12:11] bank, [31:16] parity traps
+0x010      REQUESTS      RO    requests accepted, wraps
+0x014      GRANTS        RO    GrantS and GrantM sent, wraps
+0x018      NACKS         RO    Nacks sent, wraps
+0x01C      TRAPS         RO    trap records sent to the handler, wraps
+0x020      ACK_ERRORS    RO    acks whose token named no waiting write, wraps
+0x100      REGION[16]    --    reserved for the final drop's region table; read 0
+=========  ============  ====  =====================================================
+
+Counters and the status and log registers are cleared by ``dir_rst_n``.
+ERR_LOG is written from each parity record sent to the handler.
+
+Reset
+-----
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers in their own clock domain.
+
+``dir_rst_n`` clears every table of the directory, the ingress buffer, the
+merge and the engine. After its release each bank writes every entry of its
+SRAMs to zero, which takes 256 cycles. Until all four banks are clear, no
+request credit is returned and ``hdl_cmd_ready`` is low; then the 8 request
+credits are returned one per cycle. Messages, acks and handler events in
+flight are discarded: the link partners reset their credit counters with the
+same reset, and the processor must discard this slice's outstanding Inv and
+acks and the lines that its cores hold from it, since a stale ack from before
+the reset could otherwise complete a new pending write.
+
+``fab_rst_n`` resets the AHB-Lite slave. Either reset, synchronized into the
+other domain, also clears both sides of the register handshake, so that no
+access is repeated or lost. While ``dir_rst_n`` is asserted or synchronizing,
+the slave answers every access with ERROR. While ``fab_rst_n`` is asserted the
+slave drives ``ahb_hreadyout`` high and ignores its inputs.
+
+Minimum lengths: each reset must be held low for at least 8 ``fab_clk`` cycles
+(32 ns), which covers both synchronizers in both domains. The first access
+after a reset may come in the first cycle after its release.
+
+Scan
+----
+
+``scan_en`` high in the shift mode shifts the 34 chains from ``scan_in`` to
+``scan_out``, with both clocks at 100 MHz. Chains 0 to 29 are in the
+partitions (six per bank in bank order, then six in the engine), 30 to 32 are
+the top's ``dir_clk`` registers and 33 its ``fab_clk`` registers. Each chain
+holds at most 800 flops and inverts at each SDFH flop. In functional use
+``scan_en`` must be 0 and ``scan_in`` is ignored.

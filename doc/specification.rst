@@ -1,0 +1,776 @@
+Indri-DIR specification
+=======================
+
+Indri-DIR is the coherence directory of one slice of a 128-core server
+processor. The die has 32 slices, one for each cluster of four cores, and each
+slice is home for 1/32 of physical memory. A slice tracks 8,192 lines (4 banks
+of 256 sets and 8 ways) and keeps up to four 8-bit sharer pointers for each
+line. A read that would need a fifth pointer locks the line and traps to
+software, which keeps the full sharer list and answers through the handler
+port. The directory keeps no data.
+
+The block is built in ASAP7 at 900 MHz with about 109,000 placed cells and 18
+SRAMs. It is closed twice, first on the base RTL (revision ``base``) and then
+on the final drop (revision ``coarse``), which adds a coarse-vector fallback
+inside the frozen outline and pins.
+
+What can be seen at the ports and registers is specified in the interface
+specification, and the protocols between the partitions in the partition
+interfaces. The protocol models check the message protocol and the bank
+pipeline. Figures marked *estimate* below come from the cell estimates or from
+the typical-only SRAM views, and the measured figures are in the run records
+under ``runs/``.
+
+Targets
+-------
+
+These are the specification's limits. Timing is signed off at SS (0.63 V,
+100 C) with 5% on-chip variation, and hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Limit
+   * - ``dir_clk``
+     - 900 MHz (1.111 ns), functional mode ``func``
+   * - ``fab_clk``
+     - 250 MHz, asynchronous to ``dir_clk``
+   * - Scan shift (mode ``shift``)
+     - both clocks at 100 MHz on their own ports, ``scan_en`` = 1
+   * - Clock uncertainty
+     - 33 ps setup, 8 ps hold
+   * - Clock insertion and skew
+     - at most 595 ps and 100 ps over every register of the hierarchy
+   * - Request to grant, no invalidation
+     - at most 9 cycles (exactly 9 by design)
+   * - Throughput
+     - one request a cycle, spread across banks
+   * - Starting utilization
+     - 51% in both partitions, at most 56% with the drop
+   * - Top channels
+     - at most 12 um wide
+   * - SLVT cells
+     - at most 35%
+   * - Idle standard-cell power
+     - at most 15% of full load
+   * - Static IR drop
+     - at most 3% on each rail, 1% in a partition and 2% at the top
+   * - Routing
+     - partitions M1 to M6, top to M7
+
+Units
+-----
+
+The hierarchy has one top and two kinds of hardened partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Module
+     - Instances
+     - Cells (estimate)
+     - Contents
+   * - ``indri_dir``
+     - top
+     - 10,000 of its own
+     - link registers, ingress buffer, request switch, message merge,
+       AHB-Lite slave and register file, synchronizers, root clock gates
+   * - ``indri_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 20,000
+     - one quarter of the directory in four ``fakeram_256x128`` behind
+       ``indri_sram_256x128``, pipeline L, R, U, M, write buffer,
+       pseudo-LRU flops
+   * - ``indri_engine``
+     - ``u_engine``
+     - 19,000
+     - locked-line table, pending-write table, trap queue in two
+       ``fakeregfile_128x64`` behind ``indri_rf_128x64``, handler command
+       decode, invalidation fan-out
+
+A request enters the ingress buffer straight from ``req_data``. The switch
+sends it, oldest first for each bank, to the bank chosen by PA[12:11]. The
+bank looks up the set, decides the outcome and puts its messages and engine
+records into one output queue in decision order. Messages leave through the
+merge onto the message link. Records go to the engine, which runs pending
+writes and traps, sends Inv and the delayed grants through the merge, and
+passes trap records to the handler.
+
+Bank
+~~~~
+
+A bank holds 256 sets of 8 ways. Two 64-bit entries share one 128-bit SRAM
+word, so SRAM *k* of a bank holds ways 2\ *k* and 2\ *k*\ +1 of every set at
+address = set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - L
+     - request or engine command register and SRAM address (the SRAM samples
+       at the end of L). Engine commands have priority over requests.
+   * - R
+     - SRAM data register with parity check. R also captures the bypass data
+       of every update whose SRAM write lands after this request's read: the
+       U and M results, every write-buffer entry and the entry drained in the
+       previous cycle.
+   * - U
+     - way compare, requester match, pointer insert or overflow, victim choice
+       from the pseudo-LRU flops (256 sets of 7 bits), all in one cycle. The
+       result is fed back to U's input for a request to the same set in the
+       next cycle.
+   * - M
+     - messages and engine records into the output queue, write-back into the
+       write buffer, where parity is generated outside the loop
+
+The write buffer drains into its SRAM in cycles with no lookup. When it is
+full, the bank accepts no request for a cycle. Because requests to one set can
+arrive on consecutive cycles, the update (U back to U) is the bank's critical
+loop. Its budget is under `Cycle budget`_.
+
+Engine
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Table
+     - Entries
+     - Notes
+   * - Pending-write table
+     - ``PW_ENTRIES``
+     - planned 32, accepted 16 to 48. Each entry holds the line, requester,
+       transaction, way, kind and an 8-bit ack count. Acks index it directly,
+       one a cycle. Eight entries are the handler's own.
+   * - Locked-line table
+     - 32
+     - one lock index for each trap, held until the handler's unlock
+   * - Trap queue
+     - 128 records of 128 bits
+     - one 64-bit half in each ``fakeregfile_128x64``
+
+Each bank holds its share of the three tables as credits (6 pending writes, 8
+lock indexes and 32 trap records at ``PW_ENTRIES`` = 32), so a bank never
+claims an entry that another bank took in the same cycle. ``PW_ENTRIES`` moves
+the engine's size most, and it bounds the invalidating writes in flight.
+
+Top
+~~~
+
+The ingress buffer has 8 entries, which are the request link's credits. The
+upper and lower bank of a side share one request bus from one dispatch
+register, with a valid for each bank. Messages of a side join through an
+unregistered 2:1 select at the channel corner, and the three streams (west,
+east and engine) meet in a 3:1 select with a two-entry buffer on each input at
+the message port. Every select serves the oldest first.
+
+The AHB-Lite slave runs on ``fab_clk`` and reaches the ``dir_clk`` register
+file through a toggle request and acknowledge handshake with two-flop
+synchronizers. The register file holds control, status, counters, the error
+log, error injection and the space reserved for the drop's region table.
+
+Pipeline and grant latency
+--------------------------
+
+Each partition crossing is registered on both sides, and ``req_data`` is
+written straight into an ingress entry. A GetS or GetM that needs no
+invalidation, to a bank with nothing queued, then takes exactly 9 cycles,
+which is the limit. No stage can be added on this path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Edge
+     - Register
+     - Place
+   * - 1
+     - ingress entry
+     - top, north channel
+   * - 2
+     - dispatch register of the side
+     - top, north channel
+   * - 3
+     - bank L
+     - bank
+   * - 4
+     - SRAM read
+     - bank
+   * - 5
+     - bank R
+     - bank
+   * - 6
+     - bank U
+     - bank
+   * - 7
+     - bank M, output register
+     - bank
+   * - 8
+     - merge input buffer
+     - top, north channel
+   * - 9
+     - message port register, grant on ``msg_data``
+     - top, north channel
+
+The count holds for an idle bank only if its clock gate opens in time. A
+transfer that lands at edge *L* needs the sender's wake high in cycles *L*-2
+to *L* (the partition interfaces, Clock gates). The request lands in L at edge
+3, so the switch's wake for bank N must be high in cycle 1. We therefore load
+that wake register at edge 1 from ``req_valid`` and the bank field of
+``req_data``, beside the ingress entry. A wake taken from the ingress entry
+would rise in cycle 2, and the first request after an idle gap would take 10
+cycles.
+
+The same rule sets the ack path. An ack is known only once the ack port
+register has captured it, so the wake can rise one cycle later at the
+earliest. The ack therefore passes a second top register before it lands in
+the engine (port register at edge *a*, second register at *a*\ +1, engine at
+*a*\ +2, wake high from cycle *a*). A handler command waits in the top's port
+register in the same way until its wake has led by two cycles.
+
+Sizes and floorplan
+-------------------
+
+Partition areas
+~~~~~~~~~~~~~~~
+
+Utilization counts standard cells (with their scan flops), taps and macros
+over the core, taken at the floorplan. We size each partition for 51% and
+check the SRAMs and the outline against it. The cell areas come from
+the kit's LEFs: an ``SDFHx1`` scan flop is 1.35 x 0.27 um (0.365 um2), and
+other cells average about 0.10 um2 (a NAND2xp5 is 0.058 um2, an AO22x1 or
+XOR2xp5 0.131 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item (estimate)
+     - Bank
+     - Engine
+   * - Flops
+     - 3,900
+     - 5,900 at ``PW_ENTRIES`` = 32
+   * - Other cells
+     - 16,100
+     - 13,100
+   * - Standard cells
+     - 1,422 + 1,610 = 3,032 um2
+     - 2,151 + 1,310 = 3,461 um2
+   * - Taps
+     - about 100 um2
+     - about 90 um2
+   * - Macros
+     - 4 x 16.72 x 84.0 = 5,618 um2
+     - 2 x 8.36 x 33.6 = 562 um2
+   * - Content
+     - 8,750 um2
+     - 4,113 um2
+   * - Outline
+     - 132 x 130 = 17,160 um2
+     - 30.5 x 272 = 8,296 um2
+   * - Utilization
+     - 51.0%
+     - 49.6%
+
+The bank's flops are mostly the pseudo-LRU state (1,792), the R data register
+(512 plus the request), the request and command queues, the output queue and
+the write buffer. The engine's are mostly its two tables (32 x 68 and 32 x 63
+bits) and the record buffers (4 banks x 2 x 124 bits).
+
+The drop adds about 8% of logic. The SRAMs are a large fixed share of a bank,
+so a bank reaches 56% only after 27% more standard-cell area, and with the
+drop it stands at about 52%. The engine reaches 56% after 15% more, and with
+the drop it stands at about 53%. Each pending-write entry adds about 31 um2
+(68 flops and their read-out), so at ``PW_ENTRIES`` = 48 the engine starts at
+56% instead of 51%, and reaches 60% with the drop. The outline is sized for
+32 entries. A larger value must be chosen before the outline freezes, and at
+48 the engine spine needs 33.2 um.
+
+Die
+~~~
+
+The die is 318.5 x 296 um (94,276 um2). Across, it holds two banks (132 um
+each), the engine spine (30.5 um) and two vertical channels (12 um each).
+Upward, it holds the south channel, two banks (130 um each), the middle
+channel and the north channel (12 um each). The channels hold 17,340 um2, and
+the top's own cells (about 1,480 um2, estimate) fill 9% of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Region
+     - Place (x, y in um)
+     - Size (um)
+   * - North channel: link registers, ingress buffer, switch, merge
+     - full width, y 284 to 296
+     - 318.5 x 12
+   * - ``u_bank0`` (R0), ``u_bank1`` (MY)
+     - x 0 and 186.5, y 154
+     - 132 x 130
+   * - Middle channel: handler pins, port registers and buffers on the west
+       side
+     - x 0 to 144 and 174.5 to 318.5, y 142 to 154
+     - 2 x 144 x 12
+   * - ``u_bank2`` (R0), ``u_bank3`` (MY)
+     - x 0 and 186.5, y 12
+     - 132 x 130
+   * - ``u_engine``
+     - x 144 to 174.5, y 12 to 284
+     - 30.5 x 272
+   * - Vertical channels: root gates and enable registers, bank-to-engine
+       wiring, the lower banks' request and message paths
+     - x 132 to 144 and 174.5 to 186.5
+     - 12 x 272
+   * - South channel: AHB-Lite, synchronizers, register file, clock root,
+       scan
+     - full width, y 0 to 12
+     - 318.5 x 12
+
+Inside a bank
+~~~~~~~~~~~~~
+
+The four SRAMs stand in a row along the south edge. Every signal pin of a
+``fakeram_256x128`` is on its west side (M4), so S0 (MY) faces S1 (R0) and S2
+(MY) faces S3 (R0) across 30 um pin channels. The row measures 4 x 16.72 +
+2 x 30 = 126.88 um and leaves 5.12 um of the bank's 132 um. The backs carry
+no pins and take no placement halo, so S0 and S3 sit near the bank's edges and
+S1 and S2 nearly back to back. A 2 um halo on each of the four backs would
+need 8 um.
+
+The pin channels hold the R data registers, the write-data muxes and the
+SRAMs' hold buffers. Above the SRAMs a logic band of 44 um meets the north
+edge, where the request and message pins sit at the engine end. The
+engine-facing edge (east for R0, west for the mirrored banks) carries the
+engine interface, clock, reset, scan, wake and ``busy``.
+
+Inside the engine
+~~~~~~~~~~~~~~~~~
+
+Both ``fakeregfile_128x64`` stand at mid-height against the west edge in MY
+(their pins face east), beside the handler entry, and leave 22 um of width for
+cells. The pending-write table sits toward the north end, where acks arrive
+and grants leave.
+
+Nothing of the top can cross a partition horizontally, because the top routes
+only M7 over a partition and M7 runs vertically. The engine therefore drives
+its bank commands from a copy of the command register on each long edge, one
+for each side. Signals between the west and east sides of the top run through
+the north or south channel.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Edge
+     - Ports
+     - Layers
+   * - North
+     - ``req_*``, ``msg_*``, ``ack_*`` (189 pins), centred over the switch
+     - M5 and M7
+   * - West
+     - ``hdl_*`` (132 pins) in the middle channel's 12 um
+     - M4 and M6
+   * - South
+     - ``ahb_*`` (113 pins), ``dir_clk``, ``fab_clk``, ``dir_rst_n``,
+       ``fab_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5 and M7
+
+The handler pins are the densest. On M4 and M6 every other track gives 125 and
+93 places in 12 um, so 132 pins fit.
+
+Cycle budget
+------------
+
+Inside a partition a path has about 960 ps. Between partitions it has about
+850 ps, because the two ends see the full skew and a longer unshared clock
+path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item (ps, SS)
+     - Inside a partition
+     - Across a channel
+   * - Period
+     - 1,111
+     - 1,111
+   * - Setup uncertainty
+     - -33
+     - -33
+   * - Flop setup (``SDFHx1``, about)
+     - -40
+     - -40
+   * - Skew
+     - 0
+     - -100
+   * - Derate on unshared clock (5% of both unshared halves)
+     - -30 (2 x 300 ps)
+     - -45 (2 x 450 ps)
+   * - Left for data, before its own 5%
+     - 1,008
+     - 893
+   * - Data path, after 5%
+     - 960
+     - 850
+
+Note that the left column assumes the local skew of a path inside a partition
+is small. The update loop's registers sit in one cluster of the bank's tree.
+
+Bank update loop
+~~~~~~~~~~~~~~~~
+
+The loop's logic and wire may take at most 880 ps at SS, which leaves 80 ps of
+setup slack in ``base``. The drop's mode select (an AO22x1-class 2:1 select,
+about 45 ps at SS) lands inside the loop and takes that room. A signed-off
+loop slack under 80 ps in ``base`` therefore misses this budget even though
+it passes timing.
+
+The SRAM read (L to R) is not in the loop. The ``fakeram_256x128`` view gives
+218 ps from clock to data at the typical corner only, and sign-off adds 10%
+for a typical-only view, so we count 240 ps (estimate).
+
+Dispatch path
+~~~~~~~~~~~~~
+
+The drop matches each request against 16 regions as it is dispatched. A
+masked 23-bit compare and a 16-input OR take about 220 ps at SS (estimate),
+so ``base`` keeps that much slack on the path from the ingress buffer to the
+dispatch register.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers. Every
+port has ``BUFx2_ASAP7_75t_R`` as its driver and 10 fF as its load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Top ports
+     - Budget
+     - Room inside (before 5%)
+   * - ``req_*``, ``ack_*`` in
+     - 445 ps
+     - 593 ps to the port register
+   * - ``req_credit``, ``msg_*`` out
+     - 445 ps
+     - 633 ps from the port register
+   * - ``msg_credit`` in
+     - 445 ps
+     - 593 ps
+   * - ``hdl_*``
+     - 555 ps each way
+     - 483 ps in, 523 ps out
+   * - ``ahb_*`` (``fab_clk``)
+     - 2.2 ns each way
+     - 1.73 ns in, 1.77 ns out
+   * - ``scan_*`` (``shift``)
+     - 4.0 ns each way
+     - 5.9 ns in, 6.0 ns out
+
+The top's port budgets end at its own port registers in the channels, so no
+partition pin sees them. A partition pin gets its share of the 850 ps
+crossing instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Share of a crossing
+     - Data path
+     - SDC
+   * - Sender: clock to partition output pin
+     - 200 ps
+     - output delay 870 ps
+   * - Top: pin to pin, up to 300 um of wire and the corner select
+     - 450 ps
+     -
+   * - Receiver: partition input pin to register
+     - 200 ps
+     - input delay 830 ps
+   * - Partition scan ports in ``shift``
+     -
+     - 5.0 ns each way
+
+For example, an output pin with 870 ps of output delay leaves 1,111 - 33 -
+870 = 208 ps, which is 200 ps after the 5% derate. The input delay of 830 ps
+leaves 1,111 - 33 - 40 - 830 = 208 ps in the same way. The top's 450 ps
+carries 300 um of repeated M4 or M5 wire (about 75 ps for each 75 um at SS,
+estimate) with room for the corner select. A scan port gets the top's 4.0 ns
+plus 1.0 ns for the route across the top.
+
+Two paths are not registered on both sides. The corner select lies inside a
+bank-to-merge crossing and is paid from the top's 450 ps. A root gate's enable
+is a top register beside its gate, and it is checked as a clock-gating path.
+The enable launches from a leaf (at most 595 ps) and is captured at the gate,
+which sits about 180 ps from the clock root. With 90 ps from clock to output
+and 60 ps of gate setup, it has 1,111 + 180 - 595 - 90 - 60 - 33 = 513 ps for
+a short wire.
+
+Clocking
+--------
+
+``dir_clk`` enters at the south edge and feeds the clock root in the south
+channel. Trunks run up both vertical channels to one root clock gate
+(``ICGx1``) for each partition, beside that partition's clock pin, and to
+delayed branches for the top's own registers. The gate's enable is the OR of
+the partition's registered reset, its own ``busy`` and a wake from every sender
+that can reach it (the partition interfaces, Clock gates). In ``shift`` the
+gates' test enable is held high. The top's storage is clock gated by its write
+enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 54 46
+
+   * - Clock budget (SS)
+     - Figure
+   * - Insertion at any register of the hierarchy
+     - at most 595 ps
+   * - Skew over the hierarchy
+     - at most 100 ps, so every register at 495 to 595 ps
+   * - Top's tree to a partition clock pin, gate included
+     - at most 220 ps
+   * - A partition's own tree
+     - 275 to 375 ps
+   * - Top's own registers
+     - 495 to 595 ps, through delayed branches
+
+For example, bank 0's pin lies about 240 um of wire from the root (up the west
+vertical channel to y 219). A clock wire on M7 repeated every 100 um costs
+about 55 ps a segment at SS, so the branch takes about 135 ps. With the root
+buffer (about 25 ps) and the gate (about 40 ps) that is 200 ps (estimate).
+The lower banks' and the engine's branches are shorter and are padded to
+match. The
+top's clock tree synthesis is given each partition's measured insertion as the
+latency of its clock pin, so it balances the top's registers against the
+partitions' leaves.
+
+``fab_clk`` serves only the AHB-Lite side of the handshake in the south
+channel. The two clocks meet only in the handshake's synchronizers, whose data
+stays stable while the toggle crosses. Those paths are held to one
+``dir_clk`` period as a maximum data-path delay.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own domain. Inside partitions reset is synchronous
+(ASAP7 scan flops have no asynchronous reset) and arrives from a top register.
+Because the registered reset is a term of every gate enable, a gated partition
+always sees it. ``busy`` resets to 1, and a bank holds it through its SRAM
+clear of 256 cycles. The port-level rules are in the interface specification
+(Reset).
+
+A partition's registers are reset at the third ``dir_clk`` edge after
+``dir_rst_n`` falls (reset register, enable register, gate). Each reset, taken
+into the other domain, clears the handshake within about 4 cycles of the
+slower clock. The minimum length of 8 ``fab_clk`` cycles (32 ns, or 29
+``dir_clk`` cycles) therefore covers every stage twice.
+
+Routing and the north channel
+-----------------------------
+
+Partitions route on M1 to M6 and the top on M1 to M7. Over a partition the top
+has only M7. The north channel carries the request and message paths of each
+side between its corner and the switch and merge at the centre. A cut beside
+the switch carries one side's buses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Nets at a cut beside the switch
+     - Count
+   * - Request bus of the side (58 bits, one valid for each bank)
+     - 60
+   * - Message path after the corner select (65 bits, valid, select)
+     - 67
+   * - ``msg_taken``, request credits and switch wakes of two banks
+     - 6
+   * - Functional nets
+     - 133
+   * - Scan, reset and clock branches, repeater detours (allowance)
+     - 37
+   * - Planning figure
+     - about 170
+
+The channel's horizontal layers give these tracks (tech LEF pitches):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Layer
+     - Pitch
+     - Tracks in 12 um
+     - After 25% adjustment
+   * - M4
+     - 48 nm
+     - 250
+     - 187
+   * - M6
+     - 64 nm
+     - 187
+     - 140
+   * - Both
+     -
+     - 437
+     - 327
+
+About 170 nets use 52% of the 327 tracks. If the top's channel grid repeats
+the partitions' M6 straps (a 0.288 um pair every 5.4 um), about 24 M6 tracks
+go to supply and the share rises to 55%. M2 serves the channel's own cells.
+Before the side's banks shared one bus and one message path, a cut carried
+about 330 nets, which is more than the channel has.
+
+The channel's cells (about 770 um2, estimate) cluster around the centre and
+spread over about 110 um of its length at 60% local density, so the cuts
+inside that stretch are the ones the global route must confirm.
+
+Power
+-----
+
+A partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on
+M6. The SRAMs' M4 supply pins join the M5 straps. The top adds M7 straps over
+the whole die, which are its supply pins and land on every M6 strap of the
+partitions that they cross.
+
+The static drop on each rail is split between the levels, because the drops
+add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Level
+     - Share
+     - At the nominal 0.7 V
+   * - Partition, from its M6 pins
+     - 1%
+     - 7 mV
+   * - Top, from its M7 pins to the partitions' pins
+     - 2%
+     - 14 mV
+   * - Sum
+     - 3%
+     - 21 mV
+
+The top gets the larger share because the current of all five partitions
+passes its M7 straps and their vias. IR drop counts each ``fakeram_256x128`` as
+6 mW and each ``fakeregfile_128x64`` as 3 mW, so a bank's SRAMs draw 24 mW
+(34 mA at 0.7 V) and the slice's 102 mW. The SRAMs are most of a bank's
+current and sit along its south edge, so the straps over them carry the most.
+Standard-cell power comes from the workload run and is recorded in ``runs/``.
+
+Idle power must stay under 15% of full load. We compare against full-load
+standard-cell power, the stricter reading. At idle every partition is gated,
+and only the top's trunks, its gates and its own registers (about 1,800 of
+some 23,300 flops, or 8%) still see the clock, so idle power should be about
+10% of full load (estimate).
+
+Scan
+----
+
+Scan uses ``SDFH`` flops in chains of one clock domain with at most 800 flops
+in ``base``, so that the drop fits without new pins. No chain ends on a
+synchronizer's first stage. A chain of 800 flops loads in 8 us at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 18 18 18
+
+   * - Part
+     - Chains
+     - Capacity
+     - ``base`` (estimate)
+     - With the drop
+     - ``PW_ENTRIES`` = 48
+   * - Each bank
+     - 6
+     - 4,800
+     - 3,900
+     - 4,200
+     -
+   * - Engine
+     - 6
+     - 4,800
+     - 5,900
+     - 6,400
+     - 7,000 (7,600 with the drop)
+   * - Top, ``dir_clk``
+     - 3
+     - 2,400
+     - 1,700
+     - 2,200
+     -
+   * - Top, ``fab_clk``
+     - 1
+     - 800
+     - 90
+     - 90
+     -
+
+The chains are numbered as in the interface specification (Scan), 34 in all.
+The bank and the top fit. The top's room for the drop's region table (16
+words of 32 bits) is about 200 flops.
+
+The engine does not fit at any accepted ``PW_ENTRIES``. Its two tables alone
+are 2,176 + 2,016 flops at 32 entries, because a locked-line entry must keep
+the waiting request's line, source and transaction for the unlock's reply.
+The engine's outline at 51% leaves room for about 6,000 flops, which agrees.
+The engine's chain count is therefore settled at the first synthesis, before
+the pins freeze (the design review, row F1). On this estimate it needs ten
+chains (8,000 flops), which makes 38 in all.
+
+Final drop
+----------
+
+In regions marked coarse, a read overflow rewrites the pointers as a 32-bit
+cluster vector and sets the entry's spare bit, instead of trapping. A write to
+such an entry sends Inv to every core of each marked cluster through the
+engine's cluster fan-out. A 16-entry region table at the top, programmed over
+AHB-Lite, is matched on a request's address as it is dispatched. Its coarse
+bit enters the dispatch register as the spare request bit, so the grant keeps
+its 9 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reserved in ``base``
+     - For
+   * - Entry bit 63 (spare)
+     - coarse format flag
+   * - Request bus bit 57, tied low
+     - coarse bit from the region match
+   * - Record's full 32-bit pointer field and format flag
+     - cluster vector to the engine
+   * - 80 ps on the bank update loop
+     - mode select
+   * - About 220 ps on the dispatch path
+     - region match
+   * - Utilization from 51% to 56%
+     - about 8% more logic
+   * - Register space from offset 0x100
+     - region table
+
+The outline, pins, partition shapes and SRAM placement freeze with ``base``,
+whose RTL and scripts stay buildable as they are. The drop is a patch of RTL
+and tests under ``eco/coarse/``. Make applies it to a copy and implements it
+inside the frozen database, with its own sign-off configurations that include
+the same limits and a frozen table. Both revisions are delivered.
