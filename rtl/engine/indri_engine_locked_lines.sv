@@ -1,0 +1,224 @@
+// Lock indexes and the trap writer. A trap record at the head of a bank's
+// buffer takes the lowest free lock index of that bank's group (index bits
+// [4:3] are the bank) and is written to the trap queue at that index, whose
+// row then holds the lock's line, way, requester and kind. Only the valid bit
+// and the slice bits of the line stay here. Banks are served in turn, chosen
+// one cycle before the write. A parity record whose way has a running pending
+// write waits until that write has completed, and then carries the entry that
+// the completion wrote.
+module indri_engine_locked_lines
+  import indri_pkg::*;
+  import indri_engine_pkg::*;
+(
+  input  logic                              dir_clk,
+  input  logic                              dir_rst_n,
+
+  // bank record heads
+  input  logic [BANKS-1:0]                  head_valid,
+  input  logic [BANKS-1:0][BREC_W-1:0]      head_record,
+  output logic [BANKS-1:0]                  head_pop,
+  input  logic [BANKS-1:0]                  any_pop,
+
+  // parity hold state from the pending writes
+  input  logic [BANKS-1:0]                  parity_match,
+  input  logic [BANKS-1:0]                  parity_done,
+  input  logic [BANKS-1:0][ENTRY_W-1:0]     parity_entry, // parity bit clear
+  output logic [BANKS-1:0]                  parity_release,
+
+  // trap queue
+  input  logic                              write_blocked,
+  output logic                              trap_write,
+  output logic [LOCK_W-1:0]                 trap_lock,
+  output logic [TRAP_W-1:0]                 trap_record,
+
+  // handler access to one lock
+  input  logic [LOCK_W-1:0]                 lookup_index,
+  output logic                              lookup_valid,
+  output logic [SLICE_W-1:0]                lookup_slice,
+  input  logic                              unlock,
+
+  output logic [BANKS-1:0]                  bank_locked,
+  output logic                              occupied
+);
+
+  localparam int SlotWidth = $clog2(LL_BANK_SHARE);
+
+  // Lock table
+  logic [LL_ENTRIES-1:0] lock_valid;
+  logic [SLICE_W-1:0]    lock_slice [LL_ENTRIES];
+
+  // Trap choice
+  logic [BANKS-1:0]      free_valid;
+  logic [SlotWidth-1:0]  free_slot [BANKS];
+  logic [BANKS-1:0]      trap_kind;
+  logic [BANKS-1:0]      discard_kind;
+  logic [BANKS-1:0]      writable;
+  logic [BANKS-1:0]      head_settled;
+  logic [BANKS-1:0]      parity_blocked;
+  logic [BANK_W-1:0]     round_robin;
+  logic [BANKS-1:0]      pickable;
+  logic                  pick_valid;
+  logic [BANK_W-1:0]     pick_bank;
+  logic                  pick_load;
+  logic                  chosen_valid;
+  logic [BANK_W-1:0]     chosen_bank;
+  logic                  chosen_replace;
+  logic [ENTRY_W-1:0]    chosen_entry;
+  logic                  chosen;
+  logic [BREC_W-1:0]     record;
+  logic [KIND_W-1:0]     kind;
+  logic [LINE_W-1:0]     line;
+  logic [ENTRY_W-1:0]    entry;
+  logic                  replace_entry;
+
+  // Lowest free lock index of each bank
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      free_valid[bank] = 1'b0;
+      free_slot[bank] = '0;
+      for (int slot = LL_BANK_SHARE - 1; slot >= 0; slot--) begin
+        if (!lock_valid[bank * LL_BANK_SHARE + slot]) begin
+          free_valid[bank] = 1'b1;
+          free_slot[bank] = SlotWidth'(slot);
+        end
+      end
+    end
+  end
+
+  // A parity record waits while a pending write on its way has not completed.
+  // That check is registered, so a parity record spends at least one cycle at
+  // the head first. No pending write can start on its way meanwhile, since its
+  // set is locked. Kind 7 is not defined and is dropped.
+  always_ff @(posedge dir_clk) begin
+    if (!dir_rst_n) begin
+      head_settled <= '0;
+    end else begin
+      head_settled <= head_valid & ~any_pop;
+    end
+  end
+
+  always_ff @(posedge dir_clk) begin
+    parity_blocked <= parity_match & ~parity_done;
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [KIND_W-1:0] head_kind;
+
+    assign head_kind = head_record[bank][REC_KIND_LO +: KIND_W];
+    assign trap_kind[bank] = head_kind <= KIND_W'(REC_PARITY);
+    assign discard_kind[bank] = head_kind == KIND_W'(7);
+    assign writable[bank] = head_valid[bank]
+                          & (discard_kind[bank]
+                             | (trap_kind[bank]
+                                & free_valid[bank]
+                                & ((head_kind != REC_PARITY) | (head_settled[bank] & ~parity_blocked[bank]))));
+  end
+
+  // Choice, held until the write goes. The bank being written is left out,
+  // since its record stays at the head until that cycle.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      pickable[bank] = writable[bank] & ~(chosen_valid & (chosen_bank == BANK_W'(bank)));
+    end
+  end
+
+  assign {pick_valid, pick_bank} = round_robin_pick(pickable, round_robin);
+  assign pick_load = ~chosen_valid | chosen;
+
+  always_ff @(posedge dir_clk) begin
+    if (!dir_rst_n) begin
+      chosen_valid <= 1'b0;
+      round_robin <= '0;
+    end else if (pick_load) begin
+      chosen_valid <= pick_valid;
+      if (pick_valid) begin
+        round_robin <= pick_bank + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge dir_clk) begin
+    if (pick_load) begin
+      chosen_bank <= pick_bank;
+      chosen_replace <= parity_match[pick_bank];
+      chosen_entry <= parity_entry[pick_bank];
+    end
+  end
+
+  assign chosen = chosen_valid & ~write_blocked;
+
+  // Trap record
+  always_comb begin
+    record = head_record[chosen_bank];
+    kind = record[REC_KIND_LO +: KIND_W];
+    line = record[REC_LINE_LO +: LINE_W];
+    replace_entry = (kind == REC_PARITY) & chosen_replace;
+    entry = replace_entry ? with_parity(chosen_entry) : record[REC_ENTRY_LO +: ENTRY_W];
+    trap_lock = {chosen_bank, free_slot[chosen_bank]};
+
+    trap_write = chosen & ~discard_kind[chosen_bank];
+    trap_record = '0;
+    trap_record[REC_ENTRY_LO +: ENTRY_W] = entry;
+    trap_record[REC_KIND_LO +: KIND_W] = kind;
+    trap_record[REC_SRC_LO +: CORE_W] = record[REC_SRC_LO +: CORE_W];
+    trap_record[REC_TXN_LO +: TXN_W] = record[REC_TXN_LO +: TXN_W];
+    if (kind == REC_VICTIM_OWNED) begin
+      trap_record[TRAP_ADDR_LO +: LINE_W - LINE_BANK_LO] = {entry[ENT_TAG_LO +: TAG_W], line[LINE_SET_LO +: SET_W], chosen_bank};
+    end else begin
+      trap_record[TRAP_ADDR_LO +: LINE_W - LINE_BANK_LO] = line[LINE_W-1:LINE_BANK_LO];
+    end
+    trap_record[TRAP_WAY_LO +: WAY_W] = record[REC_WAY_LO +: WAY_W];
+    trap_record[TRAP_LOCK_LO +: LOCK_W] = trap_lock;
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      head_pop[bank] = chosen & (chosen_bank == BANK_W'(bank));
+      parity_release[bank] = head_pop[bank] & trap_write & replace_entry;
+    end
+  end
+
+  // Lock valid bits: taken by a trap, freed by the handler's unlock
+  always_ff @(posedge dir_clk) begin
+    if (!dir_rst_n) begin
+      lock_valid <= '0;
+    end else begin
+      for (int index = 0; index < LL_ENTRIES; index++) begin
+        if (trap_write && trap_lock == LOCK_W'(index)) begin
+          lock_valid[index] <= 1'b1;
+        end else if (unlock && lookup_index == LOCK_W'(index)) begin
+          lock_valid[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge dir_clk) begin
+    for (int index = 0; index < LL_ENTRIES; index++) begin
+      if (trap_write && trap_lock == LOCK_W'(index)) begin
+        lock_slice[index] <= line[LINE_SLICE_LO +: SLICE_W];
+      end
+    end
+  end
+
+  // Handler lookup
+  assign lookup_valid = lock_valid[lookup_index];
+  assign lookup_slice = lock_slice[lookup_index];
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_locked[bank] = |lock_valid[bank * LL_BANK_SHARE +: LL_BANK_SHARE];
+    end
+  end
+
+  assign occupied = (|lock_valid) | chosen_valid;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge dir_clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (dir_rst_n && head_valid[bank] && trap_kind[bank] && !free_valid[bank]) begin
+        $error("indri_engine_locked_lines: bank %0d sent a trap with no free lock index", bank);
+      end
+    end
+  end
+`endif
+
+endmodule
