@@ -146,8 +146,8 @@ package indri_pkg;
   } hdl_reply_e;
 
   // Engine tables and the shares that each bank holds as credits
-  localparam int PW_ENTRIES = 32;
-  localparam int PW_HANDLER_SHARE = 8;
+  localparam int PW_ENTRIES = 16;
+  localparam int PW_HANDLER_SHARE = 4;
   localparam int PW_BANK_SHARE = (PW_ENTRIES - PW_HANDLER_SHARE) / BANKS;
   localparam int LL_ENTRIES = 32;
   localparam int LL_BANK_SHARE = LL_ENTRIES / BANKS;

@@ -1124,10 +1124,10 @@ module indri_bank_tb;
       expect_outcome("fill", REQ_GETS, 1, 600 + tag, 32, MSG_GRANT_S, -1);
     end
     hold_completion = 1;
-    for (int tag = 0; tag < 6; tag++) begin
+    for (int tag = 0; tag < PW_BANK_SHARE; tag++) begin
       expect_outcome("lock by write", REQ_GETM, 2, 600 + tag, 32, -1, REC_PENDING_WRITE);
     end
-    for (int tag = 6; tag < 8; tag++) begin
+    for (int tag = PW_BANK_SHARE; tag < 8; tag++) begin
       for (int src = 2; src <= 5; src++) begin
         send_request(REQ_GETS, src, 600 + tag, 32);
       end
