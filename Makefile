@@ -1,0 +1,135 @@
+# Indri-DIR build: synthesis and physical flow of every level, model and tests
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+export THREADS ?= 4
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+export PYTHON_EXE ?= $(PYTHON)
+
+BUILD := build
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+export LIB_DIR := $(BUILD)/lib
+
+# Levels and their short names for targets
+LEVELS := indri_bank indri_engine indri_dir
+short_indri_bank := bank
+short_indri_engine := engine
+short_indri_dir := top
+rtl_dirs_indri_bank := rtl/bank
+rtl_dirs_indri_engine := rtl/engine
+rtl_dirs_indri_dir := rtl/bank rtl/engine rtl/top
+blackboxes_indri_dir := indri_bank indri_engine
+partitions_indri_dir := indri_bank indri_engine
+
+# RTL files: the level's design file list if there is one, else packages first
+packages_first = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+default_files = rtl/common/indri_pkg.sv $(filter-out rtl/common/indri_pkg.sv,$(call packages_first,$(wildcard rtl/common/*.sv))) \
+  $(foreach dir,$(rtl_dirs_$(1)),$(call packages_first,$(wildcard $(dir)/*.sv)))
+json_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+rtl_files = $(if $(wildcard designs/$(1).json),$(call json_files,$(1)),$(call default_files,$(1)))
+
+FLOW_COMMON := flow/platform.tcl flow/common.tcl
+STAGES := synth floorplan gpl place cts route finish
+
+# Unpacked Liberty for ABC, which reads no gzip
+PACKED_LIBS := $(sort $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_*_nldm_*.lib.gz)))
+UNPACKED_LIBS := $(patsubst $(PLATFORM)/lib/NLDM/%.lib.gz,$(LIB_DIR)/%.lib,$(PACKED_LIBS))
+$(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@
+libs: $(UNPACKED_LIBS)
+
+.PHONY: FORCE libs model test place ci-flow check-floorplan-selftest
+
+# A stage's stamp holds the hash of its inputs, so a stage is redone only when the
+# content of a script, a constraint, the RTL or the stage before it changes.
+# stamp LEVEL STAGE FILES
+define stamp
+$(BUILD)/$(1)/$(2).stamp: $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha1sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# level LEVEL
+define level
+$(1)_env := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=sdc/$(1).func.sdc
+
+$(call stamp,$(1),synth,$(call rtl_files,$(1)) flow/synth.tcl flow/platform.tcl flow/levels/$(1).tcl)
+$(call stamp,$(1),floorplan,$(BUILD)/$(1)/synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) flow/levels/$(1).tcl sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/views.stamp))
+$(call stamp,$(1),gpl,$(BUILD)/$(1)/floorplan.stamp flow/global_place.tcl flow/scan.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
+$(call stamp,$(1),place,$(BUILD)/$(1)/gpl.stamp flow/place.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
+$(call stamp,$(1),views,$(BUILD)/$(1)/place.stamp flow/views.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
+$(call stamp,$(1),cts,$(BUILD)/$(1)/place.stamp flow/cts.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
+$(call stamp,$(1),route,$(BUILD)/$(1)/cts.stamp flow/route.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
+$(call stamp,$(1),finish,$(BUILD)/$(1)/route.stamp flow/finish.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp | libs
+	@mkdir -p $(BUILD)/$(1)/reports
+	$$($(1)_env) RTL_FILES="$(call rtl_files,$(1))" BLACKBOXES="$(blackboxes_$(1))" \
+	  $(YOSYS) -c flow/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+	@grep -A4 "cells$$$$" $(BUILD)/$(1)/reports/synth_stat.txt | head -1
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth.v $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/views.done)
+$(BUILD)/$(1)/gpl.odb: $(BUILD)/$(1)/floorplan.odb
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/gpl.odb
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb
+$(BUILD)/$(1)/finish.odb: $(BUILD)/$(1)/route.odb
+
+$(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp | libs
+	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  flow/$$(subst gpl,global_place,$$*).tcl > $(BUILD)/$(1)/$$*.log 2>&1 || { tail -30 $(BUILD)/$(1)/$$*.log; exit 1; }
+
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/place.odb
+	for corner in slow typical fast; do \
+	  $$($(1)_env) VIEW_CORNER=$$$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	    flow/views.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 || { tail -30 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
+	done
+	touch $$@
+
+$(short_$(1))-synth: $(BUILD)/$(1)/synth.v
+$(short_$(1))-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(short_$(1))-gpl: $(BUILD)/$(1)/gpl.odb
+$(short_$(1))-place: $(BUILD)/$(1)/place.odb
+$(short_$(1))-views: $(BUILD)/$(1)/views.done
+$(short_$(1))-cts: $(BUILD)/$(1)/cts.odb
+$(short_$(1))-route: $(BUILD)/$(1)/route.odb
+$(short_$(1))-finish: $(BUILD)/$(1)/finish.odb
+$(short_$(1))-check: $(short_$(1))-check-place
+$(short_$(1))-check-%: $(BUILD)/$(1)/%.odb
+	$$($(1)_env) CHECK_INPUT=$$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+clean-$(short_$(1)):
+	rm -rf $(BUILD)/$(1)
+.PHONY: $(foreach s,$(STAGES) views check clean,$(short_$(1))-$(s))
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call level,$(l))))
+
+# Everything through placement
+place: bank-place engine-place top-place
+
+# The flow's part of CI: the bank through global placement, held to its floorplan targets
+ci-flow: bank-gpl bank-check-gpl check-floorplan-selftest
+
+# The floorplan check must reject a known bad floorplan
+check-floorplan-selftest:
+	@mkdir -p $(BUILD)
+	@if LEVEL=indri_bank CHECK_INPUT=tests/cases/bad_bank_floorplan.def $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/check_floorplan_selftest.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  grep -c "^FAIL" $(BUILD)/check_floorplan_selftest.log | xargs echo "check_floorplan rejected the bad floorplan, failures:"; \
+	fi
+
+test: check-floorplan-selftest
+
+model:
+	$(MAKE) -C model/murphi
+

@@ -1,0 +1,37 @@
+# indri_bank, scan shift mode (ps, fF)
+
+# dir_clk
+create_clock -name dir_clk -period 10000 [get_ports dir_clk]
+set_clock_uncertainty -setup 33 [get_clocks dir_clk]
+set_clock_uncertainty -hold 8 [get_clocks dir_clk]
+
+# Scan held on
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has a typical view only, so it gets 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Port drivers and loads
+# Views are written with INDRI_VIEWS set and no drivers, because write_timing_model
+# folds the clock port's driver into every arc of the model.
+if {![info exists ::env(INDRI_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Every port gets 4000 ps outside, as the top's scan ports do.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival dir_clk]
+set inputs [get_ports {dir_rst_n scan_en scan_in[*] req_valid req_data[*] msg_taken rec_credit cmd_valid cmd_data[*] pw_credit ll_credit tq_credit err_inject}]
+set outputs [get_ports {scan_out[*] req_credit msg_valid msg_data[*] rec_valid rec_data[*] cmd_credit err_injected busy wake}]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
