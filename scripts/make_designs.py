@@ -97,7 +97,7 @@ def design(top, files, clocks, reset, bench_table, macros, more_resets=None):
         "model": "model/ref/indri_ref.py",
         "macros": macros,
         "platform": "asap7",
-        "flow": {"config": "Makefile", "sdc": [f"sdc/{top}.func.sdc", f"sdc/{top}.shift.sdc"]},
+        "flow": {"config": "Makefile", "sdc": [f"sdc/{top}.func.sdc"]},
         "goal": {"figure": None, "claimed": None},
         "lineage": {"kind": "own", "documents": []},
     }

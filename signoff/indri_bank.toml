@@ -15,6 +15,29 @@ sdc = ["sdc/indri_bank.func.sdc"]
 name = "shift"
 sdc = ["sdc/indri_bank.shift.sdc"]
 
+# Port budgets, derived from the top's crossing budget in the partition constraints
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.828]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]

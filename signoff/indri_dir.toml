@@ -15,6 +15,19 @@ sdc = ["sdc/indri_dir.func.sdc"]
 name = "shift"
 sdc = ["sdc/indri_dir.shift.sdc"]
 
+# Scan ports in the functional mode and link ports in the shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
