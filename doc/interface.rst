@@ -143,8 +143,10 @@ bits      field   meaning
 [23:16]   --      reserved, ignored
 ========  ======  ===================================================
 
-An ack whose token names no waiting write is ignored and counted in
-``ACK_ERRORS``.
+An ack whose token names no waiting write is ignored. The top counts in
+``ACK_ERRORS`` the acks whose token is out of range (16 or more); it cannot
+see which of the 16 pending-write entries are waiting, so an ack that names
+an idle entry in range is ignored without being counted.
 
 Handler port
 ------------
@@ -366,7 +368,7 @@ offset     name          type  content
 0x014      GRANTS        RO    GrantS and GrantM sent, wraps
 0x018      NACKS         RO    Nacks sent, wraps
 0x01C      TRAPS         RO    trap records sent to the handler, wraps
-0x020      ACK_ERRORS    RO    acks whose token named no waiting write, wraps
+0x020      ACK_ERRORS    RO    acks whose token was 16 or more, wraps
 0x100      REGION[16]    --    reserved for the final drop's region table; read 0
 =========  ============  ====  =====================================================
 

@@ -444,14 +444,16 @@ module indri_bank_update
     );
   end
 
-  // Write-back
+  // Write-back. The parity unlock rewrites its way only while that way still fails its
+  // parity check. A pending write on the way may have completed after the trap, and its
+  // entry must not be replaced by the older one that the handler restores from the record.
   logic write_command;
   logic write_back;
   logic lock_write;
 
-  assign write_command = r_valid && r_is_cmd && (cmd_op == CMD_WRITE || cmd_op == CMD_WRITE_SET_UNLOCK);
+  assign write_command = r_valid && r_is_cmd && (cmd_op == CMD_WRITE || (cmd_op == CMD_WRITE_SET_UNLOCK && bad[cmd_way]));
   assign write_back = (is_request && (lock_target || insert || remove || fresh || upgrade)) || write_command;
-  assign lock_write = (is_request && set_lock_new) || (write_command && cmd_op == CMD_WRITE_SET_UNLOCK);
+  assign lock_write = (is_request && set_lock_new) || (r_valid && r_is_cmd && cmd_op == CMD_WRITE_SET_UNLOCK);
 
   // Error injection: the next write-back after err_inject rises is marked bad once
   logic err_inject_q;

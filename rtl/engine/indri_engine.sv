@@ -140,11 +140,20 @@ module indri_engine
 
   assign scan_out = '0;
 
+  // Local reset. The input reaches only this register and busy, because its budget
+  // leaves no time for the fan-out to every engine register. The engine leaves reset
+  // one cycle after the input does, and its gate is still open in that cycle.
+  logic reset_n;
+
+  always_ff @(posedge dir_clk) begin
+    reset_n <= dir_rst_n;
+  end
+
   // Record buffers
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_record_in
     indri_engine_credit_buffer #(.Width(BREC_W)) u_record_in (
       .dir_clk      (dir_clk),
-      .dir_rst_n    (dir_rst_n),
+      .dir_rst_n    (reset_n),
       .in_valid     (rec_valid[bank]),
       .in_data      (rec_data[bank * BREC_W +: BREC_W]),
       .credit       (rec_credit[bank]),
@@ -168,7 +177,7 @@ module indri_engine
   // Lock indexes and trap writer
   indri_engine_locked_lines u_locked_lines (
     .dir_clk        (dir_clk),
-    .dir_rst_n      (dir_rst_n),
+    .dir_rst_n      (reset_n),
     .head_valid     (head_valid),
     .head_record    (head_record),
     .head_pop       (trap_pop),
@@ -192,7 +201,7 @@ module indri_engine
   // Trap records and read-out
   indri_engine_trap_queue u_trap_queue (
     .dir_clk       (dir_clk),
-    .dir_rst_n     (dir_rst_n),
+    .dir_rst_n     (reset_n),
     .write_valid   (trap_write),
     .write_lock    (trap_lock),
     .write_record  (trap_record),
@@ -214,7 +223,7 @@ module indri_engine
   // Pending writes
   indri_engine_pending_writes u_pending_writes (
     .dir_clk            (dir_clk),
-    .dir_rst_n          (dir_rst_n),
+    .dir_rst_n          (reset_n),
     .ack_valid          (ack_valid),
     .ack_data           (ack_data),
     .free_valid         (pw_free_valid),
@@ -257,7 +266,7 @@ module indri_engine
   // Invalidation fan-out
   indri_engine_fanout u_fanout (
     .dir_clk     (dir_clk),
-    .dir_rst_n   (dir_rst_n),
+    .dir_rst_n   (reset_n),
     .head_valid  (head_valid),
     .head_record (head_record),
     .head_pop    (fanout_pop),
@@ -280,7 +289,7 @@ module indri_engine
   // Handler commands
   indri_engine_handler u_handler (
     .dir_clk           (dir_clk),
-    .dir_rst_n         (dir_rst_n),
+    .dir_rst_n         (reset_n),
     .hcmd_valid        (hcmd_valid),
     .hcmd_data         (hcmd_data),
     .hcmd_credit       (hcmd_credit),
@@ -314,7 +323,7 @@ module indri_engine
 
   indri_engine_out_arbiter u_out_arbiter (
     .dir_clk          (dir_clk),
-    .dir_rst_n        (dir_rst_n),
+    .dir_rst_n        (reset_n),
     .comp_valid       (comp_valid),
     .comp_bank        (comp_bank),
     .comp_has_message (comp_has_message),
@@ -351,9 +360,11 @@ module indri_engine
   );
 
   // Busy covers every held entry, queued item, pulse in flight and credit
-  // not yet returned, so the root gate never stops a pending transfer.
+  // not yet returned, so the root gate never stops a pending transfer. It also
+  // takes the input reset, so that it is high from the first edge of a reset
+  // through the last cycle of the local one.
   always_ff @(posedge dir_clk) begin
-    if (!dir_rst_n) begin
+    if (!dir_rst_n || !reset_n) begin
       busy <= 1'b1;
     end else begin
       busy <= (|head_valid)

@@ -49,6 +49,8 @@ module indri_dir (
 
   localparam int MSG_PAD_W = MSG_LINK_W - MSG_W;
   localparam int ACK_USED_W = ACK_SRC_LO + PTR_W;
+  localparam int TOKEN_W = MSG_W - MSG_TOKEN_LO;
+  localparam int TOKEN_USED_W = $clog2(PW_ENTRIES);
 
   // resets
   logic dir_reset_n;
@@ -94,8 +96,10 @@ module indri_dir (
   logic                        east_push;
   logic                        east_pop;
   logic [MSG_W-1:0]            east_head;
+  logic [BANKS-1:0][MSG_W-1:0] bank_msg_word;
   logic                        engine_msg_valid;
   logic [MSG_W-1:0]            engine_msg_data;
+  logic [MSG_W-1:0]            engine_msg_word;
   logic                        engine_msg_credit;
   logic                        port_msg_valid;
   logic [MSG_W-1:0]            port_msg_data;
@@ -108,6 +112,7 @@ module indri_dir (
   logic [BANKS-1:0]              engine_rec_credit;
   logic [BANKS-1:0]              engine_cmd_valid;
   logic [BCMD_W-1:0]             engine_cmd_data;
+  logic [BCMD_W-1:0]             bank_cmd_data;
   logic [BANKS-1:0]              bank_cmd_credit;
   logic [BANKS-1:0]              engine_pw_credit;
   logic [BANKS-1:0]              engine_ll_credit;
@@ -268,7 +273,7 @@ module indri_dir (
     .rec_data     (bank_rec_data[0]),
     .rec_credit   (engine_rec_credit[0]),
     .cmd_valid    (engine_cmd_valid[0]),
-    .cmd_data     (engine_cmd_data),
+    .cmd_data     (bank_cmd_data),
     .cmd_credit   (bank_cmd_credit[0]),
     .pw_credit    (engine_pw_credit[0]),
     .ll_credit    (engine_ll_credit[0]),
@@ -295,7 +300,7 @@ module indri_dir (
     .rec_data     (bank_rec_data[1]),
     .rec_credit   (engine_rec_credit[1]),
     .cmd_valid    (engine_cmd_valid[1]),
-    .cmd_data     (engine_cmd_data),
+    .cmd_data     (bank_cmd_data),
     .cmd_credit   (bank_cmd_credit[1]),
     .pw_credit    (engine_pw_credit[1]),
     .ll_credit    (engine_ll_credit[1]),
@@ -322,7 +327,7 @@ module indri_dir (
     .rec_data     (bank_rec_data[2]),
     .rec_credit   (engine_rec_credit[2]),
     .cmd_valid    (engine_cmd_valid[2]),
-    .cmd_data     (engine_cmd_data),
+    .cmd_data     (bank_cmd_data),
     .cmd_credit   (bank_cmd_credit[2]),
     .pw_credit    (engine_pw_credit[2]),
     .ll_credit    (engine_ll_credit[2]),
@@ -349,7 +354,7 @@ module indri_dir (
     .rec_data     (bank_rec_data[3]),
     .rec_credit   (engine_rec_credit[3]),
     .cmd_valid    (engine_cmd_valid[3]),
-    .cmd_data     (engine_cmd_data),
+    .cmd_data     (bank_cmd_data),
     .cmd_credit   (bank_cmd_credit[3]),
     .pw_credit    (engine_pw_credit[3]),
     .ll_credit    (engine_ll_credit[3]),
@@ -359,6 +364,22 @@ module indri_dir (
     .busy         (bank_busy[3]),
     .wake         (bank_wake[3])
   );
+
+  // Constant partition outputs. A written entry's lock bit and the high bit of the
+  // command op are always 0 from the engine, banks send no Inv and so no token, and
+  // the engine's tokens have only TOKEN_USED_W bits. These outputs have no arcs in
+  // the partitions' timing views, so the top takes the constants instead.
+  always_comb begin
+    bank_cmd_data = engine_cmd_data;
+    bank_cmd_data[CMD_ENTRY_LO + ENT_LOCK] = 1'b0;
+    bank_cmd_data[CMD_OP_LO + 1] = 1'b0;
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_msg_word
+    assign bank_msg_word[b] = {{TOKEN_W{1'b0}}, bank_msg_data[b][MSG_TOKEN_LO-1:0]};
+  end
+
+  assign engine_msg_word = {{(TOKEN_W - TOKEN_USED_W){1'b0}}, engine_msg_data[MSG_TOKEN_LO +: TOKEN_USED_W], engine_msg_data[MSG_TOKEN_LO-1:0]};
 
   // engine
   indri_engine u_engine (
@@ -396,10 +417,10 @@ module indri_dir (
     .clk         (dir_clk),
     .rst_n       (dir_reset_n),
     .upper_valid (bank_msg_valid[0]),
-    .upper_data  (bank_msg_data[0]),
+    .upper_data  (bank_msg_word[0]),
     .upper_taken (bank_msg_taken[0]),
     .lower_valid (bank_msg_valid[2]),
-    .lower_data  (bank_msg_data[2]),
+    .lower_data  (bank_msg_word[2]),
     .lower_taken (bank_msg_taken[2]),
     .push        (west_push),
     .pop         (west_pop),
@@ -410,10 +431,10 @@ module indri_dir (
     .clk         (dir_clk),
     .rst_n       (dir_reset_n),
     .upper_valid (bank_msg_valid[1]),
-    .upper_data  (bank_msg_data[1]),
+    .upper_data  (bank_msg_word[1]),
     .upper_taken (bank_msg_taken[1]),
     .lower_valid (bank_msg_valid[3]),
-    .lower_data  (bank_msg_data[3]),
+    .lower_data  (bank_msg_word[3]),
     .lower_taken (bank_msg_taken[3]),
     .push        (east_push),
     .pop         (east_pop),
@@ -430,7 +451,7 @@ module indri_dir (
     .east_head     (east_head),
     .east_pop      (east_pop),
     .engine_valid  (engine_msg_valid),
-    .engine_data   (engine_msg_data),
+    .engine_data   (engine_msg_word),
     .engine_credit (engine_msg_credit),
     .msg_valid     (port_msg_valid),
     .msg_data      (port_msg_data),

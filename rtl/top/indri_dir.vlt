@@ -9,6 +9,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/indri_dir.sv" -match "*'ahb_hprot'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/indri_ahb_slave.sv" -match "*'ahb_haddr'[31:12,1:0]*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/indri_ahb_slave.sv" -match "*'ahb_htrans'[0]*"
 
+// Engine token bits above the pending-write index are constant and not read
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/indri_dir.sv" -match "*'engine_msg_data'*"
+
 // Only ERR_INJECT is writable in this revision
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/indri_regfile.sv" -match "*'access_wdata'[31:3]*"
 

@@ -79,7 +79,8 @@ module indri_bank_tb;
   );
 
   // Faults that the checks must catch: the write-buffer bypass taken away, the switch's
-  // wake left out, or an unknown control output (four-state simulators only)
+  // wake left out, a parity unlock that always writes, or an unknown control output
+  // (four-state simulators only)
   string fault = "";
 
   initial begin
@@ -88,6 +89,9 @@ module indri_bank_tb;
     end
     if (fault == "bypass") begin
       force dut.u_lookup.write_bypass_hit = 4'b0000;
+    end
+    if (fault == "unlock") begin
+      force dut.u_update.write_command = dut.u_update.r_valid && dut.u_update.r_is_cmd;
     end
     if (fault == "unknown") begin
       wait (rst_n === 1'b1);
@@ -477,7 +481,8 @@ module indri_bank_tb;
     int way;
     set = int'(command[CMD_SET_LO +: SET_W]);
     way = int'(command[CMD_WAY_LO +: WAY_W]);
-    if (command[CMD_OP_LO +: 2] == CMD_WRITE || command[CMD_OP_LO +: 2] == CMD_WRITE_SET_UNLOCK) begin
+    // A parity unlock leaves a way alone that a completion has already rewritten
+    if (command[CMD_OP_LO +: 2] == CMD_WRITE || (command[CMD_OP_LO +: 2] == CMD_WRITE_SET_UNLOCK && (^model_entry[set][way]))) begin
       model_write(set, way, command[CMD_ENTRY_LO +: ENTRY_W]);
     end
     if (command[CMD_OP_LO +: 2] == CMD_WRITE_SET_UNLOCK) begin
@@ -680,6 +685,7 @@ module indri_bank_tb;
   int              records_seen = 0;
   int              records_held = 0;
   int              wake_history = 0;
+  bit              parity_restore = 0;
 
   function automatic engine_command_t complete(input logic [BREC_W-1:0] record);
     engine_command_t     command;
@@ -701,7 +707,9 @@ module indri_bank_tb;
       REC_READ_OVERFLOW: next = make_entry(int'(entry[ENT_TAG_LO +: TAG_W]), ST_O, entry[ENT_PTR_LO +: 32], int'(entry[ENT_COUNT_LO +: 3]), 1'b0);
       REC_WRITE_OWNED: next = make_entry(int'(entry[ENT_TAG_LO +: TAG_W]), ST_M, {24'd0, src}, 1, 1'b0);
       REC_PARITY: begin
-        next = '0;
+        next = parity_restore ? entry : '0;
+        next[ENT_LOCK] = 1'b0;
+        next[ENT_PARITY] = 1'b0;
         op = CMD_WRITE_SET_UNLOCK;
       end
       default: next = '0;
@@ -1236,6 +1244,45 @@ module indri_bank_tb;
     end
   endtask
 
+  // Parity trap on a way whose pending write completes before the handler's unlock. The
+  // completion writes the new owner into the locked set, and the unlock that follows carries
+  // the entry as the trap read it, which must not replace the owner.
+  task automatic test_parity_race();
+    logic [ENTRY_W-1:0] raw;
+    int                 way;
+
+    expect_outcome("sharer 1", REQ_GETS, 1, 1700, 53, MSG_GRANT_S, -1);
+    expect_outcome("sharer 2", REQ_GETS, 2, 1700, 53, MSG_GRANT_S, -1);
+    hold_completion = 1;
+    err_inject = 1'b1;
+    model_inject = 1;
+    expect_outcome("write with injected lock", REQ_GETM, 3, 1700, 53, -1, REC_PENDING_WRITE);
+    way = int'(last_outcome.rec[REC_WAY_LO +: WAY_W]);
+    wait_cycles(4);
+    err_inject = 1'b0;
+    wait_cycles(4);
+    if (injections_seen != injections_expected) begin
+      fail($sformatf("%0d injections seen, %0d expected", injections_seen, injections_expected));
+    end
+
+    expect_outcome("parity trap on the locked way", REQ_GETS, 4, 1701, 53, MSG_NACK, REC_PARITY);
+    raw = last_outcome.rec[REC_ENTRY_LO +: ENTRY_W];
+    if (int'(last_outcome.rec[REC_WAY_LO +: WAY_W]) != way || raw[ENT_STATE_LO +: 3] != ST_S || !raw[ENT_LOCK]) begin
+      fail($sformatf("parity record names way %0d with entry %h, expected the locked S entry in way %0d", last_outcome.rec[REC_WAY_LO +: WAY_W], raw, way));
+    end
+
+    // Completion first, then the unlock with the S entry restored from the record
+    parity_restore = 1;
+    hold_completion = 0;
+    wait_quiet("completion and parity unlock");
+    parity_restore = 0;
+    if (model_entry[53][way][ENT_STATE_LO +: 3] != ST_M || model_entry[53][way][ENT_PTR_LO +: PTR_W] != 8'd3) begin
+      fail("model lost the completed write");
+    end
+    expect_outcome("new owner kept", REQ_GETS, 3, 1700, 53, MSG_GRANT_M, -1);
+    expect_outcome("set released", REQ_GETS, 5, 1702, 53, MSG_GRANT_S, -1);
+  endtask
+
   // Same set at spacings 1 to 6 with other sets and drains in between (design review R5)
   task automatic test_spacing();
     for (int spacing = 1; spacing <= 6; spacing++) begin
@@ -1351,6 +1398,8 @@ module indri_bank_tb;
     test_credits();
     $display("step parity at cycle %0d", cycle);
     test_parity();
+    $display("step parity race at cycle %0d", cycle);
+    test_parity_race();
     $display("step spacing at cycle %0d", cycle);
     test_spacing();
     $display("step throughput at cycle %0d", cycle);

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Unit test of the bank partition: Verilator runs from two random start states, the
-# expected failures with a bypass or a wake taken away, and four-state Icarus runs, one of
-# which must catch an unknown control output
+# expected failures with a bypass, a wake or the parity unlock check taken away, and
+# four-state Icarus runs, one of which must catch an unknown control output
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/bank_rtl/unit}
@@ -32,7 +32,7 @@ for seed in 1 2; do
 done
 
 # each check must fail once on a broken bank or a broken sender
-for fault in bypass wake; do
+for fault in bypass wake unlock; do
   log=$build/fault_$fault.log
   "$build/obj/Vindri_bank_tb" +fault=$fault > "$log" 2>&1
   if grep -q "^ERROR" "$log" && ! grep -q "^PASS" "$log"; then

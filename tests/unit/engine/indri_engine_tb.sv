@@ -1168,6 +1168,21 @@ module indri_engine_tb;
       fail("busy low during reset");
     end
     reset_request = 1'b0;
+
+    // The reset input rises at the next edge and the engine's own reset one edge later,
+    // so busy must stay high in both of the next two cycles
+    @(negedge clk);
+    if (busy !== 1'b1) begin
+      fail("busy low in the first cycle after reset");
+    end
+    fork
+      begin
+        @(negedge clk);
+        if (busy !== 1'b1) begin
+          fail("busy low in the last cycle of the engine's own reset");
+        end
+      end
+    join_none
   endtask
 
   function automatic logic settled();
@@ -1460,8 +1475,8 @@ module indri_engine_tb;
     int id;
     int slot;
     // Reset in mid-traffic or from idle. A record and an ack to the token that
-    // the record will take land on the first edge after the reset, so the ack
-    // finds the entry free and must be dropped.
+    // the record will take land on the first edge after the engine's own reset,
+    // so the ack finds the entry free and must be dropped.
     if (in_traffic) begin
       max_delay = 20;
       random_on = 1'b1;

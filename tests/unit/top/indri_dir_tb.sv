@@ -584,6 +584,34 @@ module indri_dir_tb;
     end
   endtask
 
+  // Partition outputs that are constant by design, driven high by the stand-ins
+  // here, must not reach the banks' command inputs or the merge's token bits
+  task automatic test_constants();
+    localparam int TokenUsed = $clog2(PW_ENTRIES);
+    wait_idle();
+    dut.u_engine.all_ones = 1'b1;
+    dut.u_bank0.all_ones = 1'b1;
+    dut.u_bank1.all_ones = 1'b1;
+    dut.u_bank2.all_ones = 1'b1;
+    dut.u_bank3.all_ones = 1'b1;
+    tick(2);
+    if (dut.u_bank0.cmd_data[CMD_ENTRY_LO + ENT_LOCK] !== 1'b0 || dut.u_bank3.cmd_data[CMD_OP_LO + 1] !== 1'b0)
+      fail("constant command bits reach the banks");
+    if (dut.u_merge_west.upper_data[MSG_W-1:MSG_TOKEN_LO] !== '0 || dut.u_merge_west.lower_data[MSG_W-1:MSG_TOKEN_LO] !== '0
+        || dut.u_merge_east.upper_data[MSG_W-1:MSG_TOKEN_LO] !== '0 || dut.u_merge_east.lower_data[MSG_W-1:MSG_TOKEN_LO] !== '0)
+      fail("bank token bits reach the merge");
+    if (dut.u_msg_port.engine_data[MSG_W-1:MSG_TOKEN_LO+TokenUsed] !== '0)
+      fail("engine token bits above the pending-write index reach the merge");
+    if (dut.u_msg_port.engine_data[MSG_TOKEN_LO +: TokenUsed] !== '1 || dut.u_bank2.cmd_data[CMD_SET_LO +: SET_W] !== '1)
+      fail("used bits lost");
+    dut.u_engine.all_ones = 1'b0;
+    dut.u_bank0.all_ones = 1'b0;
+    dut.u_bank1.all_ones = 1'b0;
+    dut.u_bank2.all_ones = 1'b0;
+    dut.u_bank3.all_ones = 1'b0;
+    tick(2);
+  endtask
+
   task automatic test_link_credits();
     int messages_before;
     wait_idle();
@@ -868,6 +896,7 @@ module indri_dir_tb;
       test_latency();
       test_stream();
       test_merge();
+      test_constants();
       test_link_credits();
       test_handler();
       test_registers();
