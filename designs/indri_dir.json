@@ -59,11 +59,7 @@
     "top": "indri_tb",
     "files": [
       "tb/indri_tb_pkg.sv",
-      "tb/indri_tb_links.sv",
-      "tb/indri_tb_cores.sv",
-      "tb/indri_tb_handler.sv",
       "tb/indri_tb_ahb.sv",
-      "tb/indri_tb_scoreboard.sv",
       "tb/indri_tb.sv"
     ],
     "inc": [
@@ -100,8 +96,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "sdc/indri_dir.func.sdc",
-      "sdc/indri_dir.shift.sdc"
+      "sdc/indri_dir.func.sdc"
     ]
   },
   "goal": {

@@ -54,11 +54,7 @@
       "rtl/top/indri_ahb_slave.sv",
       "rtl/top/indri_dir.sv",
       "tb/indri_tb_pkg.sv",
-      "tb/indri_tb_links.sv",
-      "tb/indri_tb_cores.sv",
-      "tb/indri_tb_handler.sv",
       "tb/indri_tb_ahb.sv",
-      "tb/indri_tb_scoreboard.sv",
       "tb/indri_tb.sv"
     ],
     "inc": [
@@ -93,8 +89,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "sdc/indri_engine.func.sdc",
-      "sdc/indri_engine.shift.sdc"
+      "sdc/indri_engine.func.sdc"
     ]
   },
   "goal": {

@@ -52,11 +52,7 @@ TOP = [
 ]
 BENCH = [
     "tb/indri_tb_pkg.sv",
-    "tb/indri_tb_links.sv",
-    "tb/indri_tb_cores.sv",
-    "tb/indri_tb_handler.sv",
     "tb/indri_tb_ahb.sv",
-    "tb/indri_tb_scoreboard.sv",
     "tb/indri_tb.sv",
 ]
 RUNS = [

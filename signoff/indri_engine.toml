@@ -42,6 +42,11 @@ load_ff = 10.0
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# Simulated in the top's bench, where this partition is tested
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

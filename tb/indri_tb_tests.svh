@@ -1,0 +1,932 @@
+// Runs of the testbench, one task each, included in indri_tb
+
+  // Sustained workload: one request a cycle over the four banks, then an idle stretch
+  task automatic test_workload();
+    int latency;
+    int count;
+    line_t line;
+    real rate;
+    real busy_start;
+    real idle_start;
+    start_up();
+
+    line = make_line(0, 17, 23'h01234);
+    check_latency(3, GETS, line, "isolated GetS on I", latency);
+    $display("FIGURE grant_latency_cycles %0d", latency);
+    perform_quiet(3, PUTS, line);
+    line = make_line(1, 18, 23'h04321);
+    check_latency(4, GETM, line, "isolated GetM on I", latency);
+    perform_quiet(4, PUTM, line);
+    wait_quiet(2000, "after the latency checks");
+
+    build_pool(96, 96, 2, CORES);
+    busy_start = $realtime;
+    links.record_sends = 1;
+    generator_target = 4000;
+    generator_issued = 0;
+    generator_get_m = 40;
+    generator = GEN_WORKLOAD;
+    while (generator_issued < generator_target) @(tick_done);
+    generator = GEN_NONE;
+    wait_quiet(5000, "end of the workload");
+    links.record_sends = 0;
+
+    count = links.send_cycles.size();
+    rate = 0.0;
+    if (count > 1000) rate = real'(count - 401) / real'(links.send_cycles[count - 201] - links.send_cycles[200]);
+    $display("FIGURE requests_per_cycle %0.4f", rate);
+    check(rate >= 0.99, $sformatf("workload accepted %0.4f requests a cycle, below one a cycle", rate));
+    check(sb.count_nacks == 0 && sb.count_writes == 0 && sb.count_traps == 0,
+          "workload needed a Nack, a pending write or a trap");
+
+    idle_start = $realtime;
+    wait_cycles(1500);
+    $display("FIGURE workload_start_ns %0.1f", busy_start);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    check_registers("after the workload");
+  endtask
+
+  // Directed vectors from the reference model, then latency, order and register checks
+  logic [191:0] vectors[0:255];
+
+  task automatic run_vector(input logic [191:0] vector, input int index);
+    int kind;
+    int src;
+    line_t line;
+    int handle;
+    int inv_mark;
+    int record_mark;
+    int inv_count;
+    string where;
+    kind = int'(vector[6:4]);
+    src = int'(vector[14:7]);
+    line = vector[52:15];
+    inv_count = int'(vector[59:56]);
+    where = $sformatf("vector %0d (%s from core %0d)", index, type_name(kind), src);
+    inv_mark = cores.inv_log.size();
+    record_mark = handler.seen_records.size();
+    run_operation(src, kind, line, handle);
+    if (inv_count > 0 || vector[60] || vector[166]) settle(where);
+    else wait_quiet(4000, where);
+
+    if (cores.operations[handle].reply != int'(vector[55:53]))
+      fail($sformatf("%s: reply %s, expected %s", where, msg_name(cores.operations[handle].reply),
+                     msg_name(int'(vector[55:53]))));
+    if (cores.inv_log.size() - inv_mark != inv_count) begin
+      fail($sformatf("%s: %0d Invs, expected %0d", where, cores.inv_log.size() - inv_mark, inv_count));
+    end else begin
+      for (int i = 0; i < inv_count; i++) begin
+        int dst;
+        line_t inv_line;
+        dst = cores.inv_log[inv_mark + i].dst;
+        inv_line = cores.inv_log[inv_mark + i].line;
+        if (dst != int'(vector[64 + 8 * i +: 8]))
+          fail($sformatf("%s: Inv %0d to core %0d, expected core %0d", where, i, dst, vector[64 + 8 * i +: 8]));
+        if (!vector[166] && inv_line != line) fail($sformatf("%s: Inv for %h", where, inv_line));
+        if (vector[166] && (inv_line == line || line_set_key(inv_line) != line_set_key(line)))
+          fail($sformatf("%s: victim Inv for %h, not another line of the set", where, inv_line));
+      end
+    end
+    if (vector[60]) begin
+      if (handler.seen_records.size() <= record_mark)
+        fail($sformatf("%s: no trap record", where));
+      else if (handler.seen_records[record_mark].word[66:64] != vector[63:61])
+        fail($sformatf("%s: trap kind %0d, expected %0d", where, handler.seen_records[record_mark].word[66:64],
+                       vector[63:61]));
+    end else if (handler.seen_records.size() != record_mark) begin
+      fail($sformatf("%s: unexpected trap record", where));
+    end
+    if (sb.entry_state(line) != int'(vector[130:128]) || sb.entry_count(line) != int'(vector[133:131]) ||
+        sb.entry_pointers(line) != vector[165:134])
+      fail($sformatf("%s: model entry state %0d count %0d pointers %h, vectors say %0d %0d %h", where,
+                     sb.entry_state(line), sb.entry_count(line), sb.entry_pointers(line), vector[130:128],
+                     vector[133:131], vector[165:134]));
+  endtask
+
+  task automatic test_directed();
+    int count;
+    int latency;
+    int first;
+    int second;
+    int third;
+    int a;
+    int c;
+    int d;
+    line_t line;
+    logic [31:0] value;
+    int response;
+    start_up();
+
+    // Every row of the transaction tables
+    foreach (vectors[i]) vectors[i] = '0;
+    $readmemh("tests/cases/directed_tables.hex", vectors);
+    cores.log_invs = 1;
+    count = 0;
+    while (count < 256 && vectors[count][3:0] == 4'd1) begin
+      run_vector(vectors[count], count);
+      count++;
+    end
+    check(count >= 70, $sformatf("only %0d directed vectors read", count));
+    $display("directed vectors: %0d", count);
+
+    // Request to grant with no invalidation
+    line = make_line(2, 200, 23'h00777);
+    check_latency(90, GETS, line, "GetS on I", latency);
+    check_latency(91, GETS, line, "GetS on S with a free pointer", latency);
+    check_latency(91, GETS, line, "GetS on S by a sharer", latency);
+    line = make_line(3, 201, 23'h00778);
+    check_latency(92, GETM, line, "GetM on I", latency);
+    check_latency(92, GETM, line, "GetM on M by the owner", latency);
+
+    // Replies about one line leave in decision order: GrantS, GrantS, Inv, Inv, GrantM
+    settle("before the order check");
+    line = make_line(1, 202, 23'h00779);
+    cores.inv_log.delete();
+    first = cores.issue(93, GETS, line, 0);
+    wait_cycles(1);
+    second = cores.issue(94, GETS, line, 0);
+    wait_cycles(1);
+    third = cores.issue(95, GETM, line, 0);
+    while (!cores.done(first) || !cores.done(second) || !cores.done(third)) @(tick_done);
+    check(cores.operations[second].last_sent == cores.operations[first].last_sent + 1 &&
+          cores.operations[third].last_sent == cores.operations[second].last_sent + 1,
+          "order check requests were not sent in consecutive cycles");
+    check(cores.operations[first].reply == GRANT_S && cores.operations[second].reply == GRANT_S &&
+          cores.operations[third].reply == GRANT_M, "order check replies");
+    check(cores.inv_log.size() == 2, $sformatf("order check: %0d Invs", cores.inv_log.size()));
+    if (cores.inv_log.size() == 2) begin
+      check(cores.inv_log[0].dst == 93 && cores.inv_log[1].dst == 94, "order check: Inv order");
+      check(cores.operations[first].reply_time < cores.operations[second].reply_time &&
+            cores.operations[second].reply_time < cores.inv_log[0].at &&
+            cores.inv_log[1].at < cores.operations[third].reply_time,
+            "order check: messages about one line left out of decision order");
+    end
+    settle("after the order check");
+
+    // A Put that meets a pending write: Nack, retried after the writer evicts the line
+    a = 100;
+    c = 101;
+    d = 102;
+    line = make_line(1, 203, 23'h0077A);
+    perform_quiet(a, GETS, line);
+    cores.ack_hold[a] = 1;
+    first = cores.issue(c, GETM, line, 1);
+    wait_cycles(1);
+    second = cores.issue(a, PUTS, line, 0);
+    while (!cores.done(second)) @(tick_done);
+    check(cores.operations[second].reply == NACK, "PutS behind a pending write was not Nacked");
+    cores.release_acks(a, cycle);
+    while (!cores.done(first)) @(tick_done);
+    perform_quiet(c, PUTM, line);
+    expect_operation(a, PUTS, line, PUT_ACK, "retried PutS after the eviction");
+    perform_quiet(a, GETS, line);
+    perform_quiet(d, GETM, line);
+    check(cores.hold_of(a, line) == 0, "live sharer lost: GetM granted without invalidating it");
+    perform_quiet(d, PUTM, line);
+    settle("second review sequence");
+
+    // The same, with the retried PutS before the eviction
+    line = make_line(1, 204, 23'h0077B);
+    perform_quiet(a, GETS, line);
+    cores.ack_hold[a] = 1;
+    first = cores.issue(c, GETM, line, 1);
+    wait_cycles(1);
+    second = cores.issue(a, PUTS, line, 0);
+    while (!cores.done(second)) @(tick_done);
+    check(cores.operations[second].reply == NACK, "PutS behind a pending write was not Nacked");
+    cores.release_acks(a, cycle);
+    while (!cores.done(first)) @(tick_done);
+    expect_operation(a, PUTS, line, PUT_ACK, "retried PutS while the writer holds the line");
+    perform_quiet(a, GETS, line);
+    perform_quiet(d, GETM, line);
+    check(cores.hold_of(a, line) == 0 && cores.hold_of(c, line) == 0, "live sharer lost");
+    settle("second review sequence, early retry");
+
+    // Acks that name no waiting write, one beyond every table and one of an idle entry
+    links.queue_ack(cycle + 1, 200, 7, '0);
+    links.queue_ack(cycle + 2, 1, 7, '0);
+    wait_cycles(30);
+    check(sb.count_ack_stray == 2, "bench did not see its two stray acks");
+    check(sb.count_ack_errors == 1, "bench did not count its out-of-range ack");
+
+    // Register map
+    u_ahb.expect_read(32'h040, 0, "unlisted address");
+    u_ahb.expect_read(REG_REGION, 0, "REGION 0");
+    u_ahb.expect_read(REG_REGION + 32'h3C, 0, "REGION 15");
+    u_ahb.write_ok(32'h044, 32'hFFFF_FFFF);
+    u_ahb.expect_read(32'h044, 0, "unlisted address after a write");
+    u_ahb.write_ok(REG_REGION, 32'hFFFF_FFFF);
+    u_ahb.expect_read(REG_REGION, 0, "REGION 0 after a write");
+    u_ahb.write_ok(REG_REQUESTS, 32'h1234);
+    u_ahb.write_ok(REG_ERR_INJECT, 32'h6);
+    u_ahb.expect_read(REG_ERR_INJECT, 32'h6, "ERR_INJECT bank field");
+    u_ahb.write_ok(REG_ERR_INJECT, 32'h0);
+    u_ahb.expect_read(REG_ERR_INJECT, 32'h0, "ERR_INJECT cleared");
+    u_ahb.transfer(0, REG_ID, '0, 1, 0, value, response);
+    check(response == u_ahb.RESP_ERROR, "halfword read not answered with ERROR");
+    u_ahb.transfer(1, REG_ERR_INJECT, 32'h7, 0, 0, value, response);
+    check(response == u_ahb.RESP_ERROR, "byte write not answered with ERROR");
+    u_ahb.expect_read(REG_ERR_INJECT, 32'h0, "ERR_INJECT after a byte write");
+    u_ahb.expect_read(REG_ERR_LOG, 0, "ERR_LOG with no parity trap");
+    check_registers("after the directed run");
+  endtask
+
+  // Overflow traps and the handler's round trip
+  task automatic test_traps();
+    line_t line;
+    int handle;
+    int messages;
+    start_up();
+
+    // Read overflow from S, then from O
+    line = make_line(2, 60, 23'h11111);
+    for (int core = 10; core <= 15; core++) perform_quiet(core, GETS, line);
+    check(sb.entry_state(line) == ST_O, "line not in O after the read overflow");
+
+    // Write owned with the acks held past the unlock: the grant waits for them
+    handler.unlock_wait = 0;
+    cores.ack_min = 300;
+    cores.ack_max = 600;
+    perform(16, GETM, line, handle);
+    check(cores.operations[handle].reply == GRANT_M, "write owned not granted M");
+    check(cores.operations[handle].reply_time > cores.last_ack_time[line],
+          "GrantM after a write owned trap left before the last ack");
+    for (int core = 10; core <= 15; core++)
+      check(cores.hold_of(core, line) == 0, $sformatf("core %0d still holds the line after GrantM", core));
+    cores.ack_min = 1;
+    cores.ack_max = 12;
+    perform_quiet(16, PUTM, line);
+
+    // Put owned, back to S, then an ordinary write
+    line = make_line(0, 61, 23'h22222);
+    for (int core = 20; core <= 24; core++) perform_quiet(core, GETS, line);
+    perform_quiet(22, PUTS, line);
+    check(sb.entry_state(line) == ST_S && sb.entry_count(line) == 4, "put owned did not return the line to S");
+    perform_quiet(23, PUTS, line);
+    perform_quiet(25, GETM, line);
+    perform_quiet(25, PUTM, line);
+
+    // Overflow answered by invalidating one sharer and keeping S
+    handler.keep_shared_percent = 100;
+    line = make_line(3, 62, 23'h33333);
+    for (int core = 30; core <= 34; core++) perform_quiet(core, GETS, line);
+    handler.keep_shared_percent = 0;
+    check(sb.entry_state(line) == ST_S && sb.entry_count(line) == 4, "overflow kept in S has the wrong entry");
+    perform_quiet(35, GETM, line);
+    perform_quiet(35, PUTM, line);
+
+    // Commands with a reserved opcode or a free lock index do nothing
+    settle("before the idle commands");
+    messages = links.messages;
+    handler.push_command(64'h0000_0000_0000_001D, cycle);
+    handler.push_command(64'h0000_0000_0001_0539, cycle);
+    handler.push_command(64'h0000_0000_0000_0548, cycle);
+    handler.push_command(64'h0000_0000_0012_3412, cycle);
+    wait_quiet(2000, "idle commands");
+    wait_cycles(80);
+    check(links.messages == messages, "a command with a free lock index or reserved opcode sent a message");
+
+    // Several banks trapping at once to a slow handler, acks delayed past the unlocks
+    handler.evt_ready_percent = 25;
+    handler.think_min = 20;
+    handler.think_max = 200;
+    cores.ack_long_percent = 50;
+    for (int b = 0; b < BANKS; b++) begin
+      line = make_line(b, 63 + b, 23'h44440 + b);
+      for (int core = 40; core <= 44; core++) void'(cores.issue(core + 8 * b, GETS, line, 1));
+    end
+    wait_quiet(20000, "traps in four banks");
+    for (int b = 0; b < BANKS; b++) begin
+      line = make_line(b, 63 + b, 23'h44440 + b);
+      void'(cores.issue(45 + 8 * b, GETS, line, 1));
+      void'(cores.issue(46 + 8 * b, GETS, line, 1));
+      void'(cores.issue(90 + b, GETM, line, 1));
+    end
+    wait_quiet(20000, "write owned in four banks");
+    handler.evt_ready_percent = 100;
+    handler.think_min = 2;
+    handler.think_max = 20;
+    cores.ack_long_percent = 0;
+    settle("end of the traps");
+    check_registers("after the traps");
+  endtask
+
+  // Pending writes and victims
+  task automatic test_writes();
+    line_t line;
+    line_t lines[8];
+    int handle;
+    int blocked;
+    int writes_held;
+    start_up();
+    cores.ack_max = 40;
+
+    // Pending write with one to four sharers, and the upgrade of a sharer
+    for (int n = 1; n <= 4; n++) begin
+      line = make_line(n - 1, 70 + n, 23'h50000 + n);
+      for (int core = 0; core < n; core++) perform_quiet(10 * n + core, GETS, line);
+      perform(10 * n + 5, GETM, line, handle);
+      check(cores.operations[handle].reply == GRANT_M, "pending write not granted M");
+      for (int core = 0; core < n; core++) perform_quiet(10 * n + core, GETS, line);
+      perform_quiet(10 * n, GETM, line);
+      check(sb.entry_state(line) == ST_M && sb.entry_count(line) == 1, "upgrade left the wrong entry");
+    end
+
+    // GetS to a line in M: the owner is invalidated, the reader gets S
+    line = make_line(1, 75, 23'h50010);
+    perform_quiet(60, GETM, line);
+    perform(61, GETS, line, handle);
+    check(cores.operations[handle].reply == GRANT_S && sb.entry_state(line) == ST_S && cores.hold_of(60, line) == 0,
+          "GetS on M did not invalidate the owner");
+
+    // Victims in S and in M, with the first line of each set made the most recently used,
+    // so that a pseudo-LRU that never saw the touch would pick it
+    for (int way = 0; way < 8; way++) perform_quiet(way, GETS, make_line(0, 90, 23'h60000 + way));
+    perform_quiet(0, GETS, make_line(0, 90, 23'h60000));
+    perform(8, GETS, make_line(0, 90, 23'h60100), handle);
+    check(cores.operations[handle].nacks >= 1, "miss in a full set was not Nacked");
+    for (int way = 0; way < 8; way++) perform_quiet(20 + way, GETM, make_line(2, 91, 23'h61000 + way));
+    perform_quiet(20, GETM, make_line(2, 91, 23'h61000));
+    perform(28, GETM, make_line(2, 91, 23'h61100), handle);
+    check(cores.operations[handle].nacks >= 1, "miss in a full set was not Nacked");
+    settle("victims in S and M");
+
+    // Victim in S when it is the only unlocked way and the most recently used one. One
+    // pending-write credit is left for the victim itself.
+    foreach (lines[i]) lines[i] = make_line(1, 76, 23'h68000 + i);
+    writes_held = PW_SHARE < 6 ? PW_SHARE - 1 : 5;
+    for (int i = 0; i < 8; i++) perform_quiet(40, GETS, lines[i]);
+    for (int i = 0; i < 7 - writes_held; i++)
+      for (int core = 41; core < 44; core++) perform_quiet(core, GETS, lines[i]);
+    handler.hold_records = 1;
+    for (int i = 0; i < 7 - writes_held; i++) void'(cores.issue(44, GETS, lines[i], 1));
+    while (handler.records.size() < 7 - writes_held) @(tick_done);
+    cores.ack_hold[40] = 1;
+    for (int i = 7 - writes_held; i < 7; i++) void'(cores.issue(45 + i, GETM, lines[i], 1));
+    while (links.ack_queue.size() < writes_held) @(tick_done);
+    wait_cycles(20);
+    perform_quiet(40, GETS, lines[7]);
+    cores.inv_log.delete();
+    cores.log_invs = 1;
+    expect_operation(55, GETS, make_line(1, 76, 23'h68100), NACK, "miss with one unlocked way in S");
+    wait_cycles(60);
+    check(cores.inv_log.size() == 1 && cores.inv_log[0].line == lines[7],
+          "victim was not the only unlocked way of the set");
+    cores.log_invs = 0;
+    handler.hold_records = 0;
+    cores.release_acks(40, cycle);
+    settle("victim in S with the other ways locked");
+    perform_quiet(55, GETS, make_line(1, 76, 23'h68100));
+
+    // Victim in O, chosen because every other way is locked: as many ways as the bank has
+    // pending-write credits are locked by writes whose acks are held, the rest by traps
+    // whose records the handler holds
+    writes_held = PW_SHARE < 6 ? PW_SHARE : 6;
+    foreach (lines[i]) lines[i] = make_line(3, 77, 23'h70000 + i);
+    for (int core = 60; core <= 64; core++) perform_quiet(core, GETS, lines[0]);
+    for (int i = 1; i < 8 - writes_held; i++)
+      for (int core = 0; core < 4; core++) perform_quiet(100 + 4 * i + core, GETS, lines[i]);
+    handler.hold_records = 1;
+    for (int i = 1; i < 8 - writes_held; i++) void'(cores.issue(99 - i, GETS, lines[i], 1));
+    while (handler.records.size() < 7 - writes_held) @(tick_done);
+    for (int i = 8 - writes_held; i < 8; i++) perform_quiet(70, GETS, lines[i]);
+    cores.ack_hold[70] = 1;
+    for (int i = 8 - writes_held; i < 8; i++) void'(cores.issue(70 + i, GETM, lines[i], 1));
+    while (links.ack_queue.size() < writes_held) @(tick_done);
+    wait_cycles(20);
+
+    // No pending-write credit left in bank 3: a seventh write is Nacked
+    line = make_line(3, 78, 23'h70010);
+    perform_quiet(79, GETS, line);
+    expect_operation(78, GETM, line, NACK, "pending write with no credit");
+
+    // The miss takes the O line as its victim, then a second miss finds all eight locked
+    expect_operation(80, GETS, make_line(3, 77, 23'h70100), NACK, "miss with one unlocked way");
+    while (handler.records.size() < 8 - writes_held) @(tick_done);
+    check(handler.records[7 - writes_held].word[66:64] == TRAP_VICTIM_OWNED, "victim in O did not trap");
+    expect_operation(81, GETS, make_line(3, 77, 23'h70101), NACK, "miss with every way locked");
+    blocked = links.messages;
+    wait_cycles(200);
+    check(links.messages == blocked, "message sent for a miss with every way locked");
+
+    handler.hold_records = 0;
+    cores.release_acks(70, cycle);
+    wait_quiet(20000, "release of the locked set");
+    settle("release of the locked set");
+    perform(80, GETS, make_line(3, 77, 23'h70100), handle);
+    check(cores.operations[handle].nacks == 0, "retry after the O victim did not find the freed way");
+    perform_quiet(81, GETS, make_line(3, 77, 23'h70101));
+    perform_quiet(78, GETM, make_line(3, 78, 23'h70010));
+    settle("end of the writes");
+    check_registers("after the writes");
+  endtask
+
+  // Every table full in every bank
+  task automatic test_full();
+    line_t line;
+    int handle;
+    start_up();
+
+    // Pending writes: twelve writes a bank with the acks held
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < 12; i++) perform_quiet(100 + b, GETS, make_line(b, 100 + i, 23'h10000 + i));
+    for (int b = 0; b < BANKS; b++) cores.ack_hold[100 + b] = 1;
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < 12; i++) void'(cores.issue(i, GETM, make_line(b, 100 + i, 23'h10000 + i), 1));
+    wait_cycles(400);
+    for (int b = 0; b < BANKS; b++) cores.release_acks(100 + b, cycle);
+    wait_quiet(20000, "pending writes full");
+
+    // Lock indexes: ten overflow traps a bank with the handler holding its records and
+    // reading them slowly
+    handler.hold_records = 1;
+    handler.evt_ready_percent = 30;
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < 10; i++)
+        for (int core = 0; core < 4; core++) perform_quiet(20 + core, GETS, make_line(b, 120 + i, 23'h20000 + i));
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < 10; i++) void'(cores.issue(30 + b, GETS, make_line(b, 120 + i, 23'h20000 + i), 1));
+    wait_cycles(400);
+    handler.hold_records = 0;
+    wait_quiet(20000, "lock indexes full");
+    handler.evt_ready_percent = 100;
+
+    // Handler pending writes: eleven invalidates for one write owned trap, acks held
+    line = make_line(2, 140, 23'h30000);
+    for (int core = 40; core < 52; core++) perform_quiet(core, GETS, line);
+    for (int core = 40; core < 52; core++) cores.ack_hold[core] = 1;
+    handler.unlock_wait = 0;
+    void'(cores.issue(40, GETM, line, 1));
+    wait_cycles(300);
+    check(handler.commands.size() >= 1, "handler command port took eleven invalidates with eight entries busy");
+    for (int core = 40; core < 52; core++) cores.release_acks(core, cycle);
+    wait_quiet(20000, "handler pending writes full");
+
+    for (int b = 0; b < BANKS; b++) begin
+      check(sb.credit_peak[b * 3 + CR_PW] == PW_SHARE, $sformatf("bank %0d never used all its pending writes", b));
+      check(sb.credit_peak[b * 3 + CR_LL] == LL_SHARE, $sformatf("bank %0d never used all its lock indexes", b));
+    end
+    check(sb.count_credit_nacks > 0, "no Nack for a missing credit");
+
+    // Everything at once: writes, traps, victims, slow acks and handler, message stalls
+    build_pool(14, 2, 6, 48);
+    cores.ack_long_percent = 25;
+    handler.think_min = 10;
+    handler.think_max = 300;
+    handler.evt_ready_percent = 60;
+    handler.keep_shared_percent = 30;
+    links.stall_percent = 15;
+    links.stall_burst = 6;
+    generator_rate = 50;
+    generator_get_m = 50;
+    generator_issued = 0;
+    generator_target = 2500;
+    generator = GEN_RANDOM;
+    while (generator_issued < generator_target) @(tick_done);
+    generator = GEN_NONE;
+    wait_quiet(60000, "end of the mixed load");
+    links.stall_percent = 0;
+    cores.ack_long_percent = 0;
+    settle("end of the full run");
+    check_registers("after the full run");
+  endtask
+
+  // Requests to one set at spacings of 1 to 6 cycles, with lookups to other sets between them
+  task automatic test_same_set();
+    int iteration;
+    start_up();
+    cores.ack_max = 6;
+    iteration = 0;
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        for (int shape = 0; shape < 3; shape++) begin
+          int b;
+          int set;
+          line_t first;
+          line_t second;
+          int first_core;
+          int second_core;
+          int filler;
+          b = iteration % BANKS;
+          set = 10 + iteration / BANKS;
+          first = make_line(b, set, 23'h00100 + iteration);
+          second = make_line(b, set, 23'h00200 + iteration);
+          first_core = iteration % 100;
+          second_core = (iteration + 7) % 100;
+          if (shape == 2) begin
+            perform_quiet(second_core, GETS, first);
+            settle("same set setup");
+          end
+          wait_cycles(4);
+
+          // First request, then fillers to other sets of the bank, then the second request
+          void'(cores.issue(first_core, GETS, first, 1));
+          filler = random.range(0, 63);
+          for (int gap = 1; gap < spacing; gap++) begin
+            wait_cycles(1);
+            if (filler[gap - 1]) void'(cores.issue(120, GETS, make_line(b, 200 + gap, 23'h00300 + iteration), 1));
+          end
+          wait_cycles(1);
+          case (shape)
+            0: void'(cores.issue(second_core, GETS, first, 1));
+            1: void'(cores.issue(second_core, GETS, second, 1));
+            default: void'(cores.issue(second_core, PUTS, first, 1));
+          endcase
+          wait_quiet(4000, "same set pair");
+
+          // A write to each line must invalidate every core that the pair left in it
+          perform_quiet(110 + shape, GETM, first);
+          if (shape == 1) perform_quiet(113, GETM, second);
+          check(cores.hold_of(first_core, first) == 0 && cores.hold_of(second_core, first) == 0,
+                $sformatf("same set, spacing %0d shape %0d: a sharer survived the write", spacing, shape));
+          perform_quiet(110 + shape, PUTM, first);
+          if (shape == 1) perform_quiet(113, PUTM, second);
+          for (int gap = 1; gap < 6; gap++) perform_quiet(120, PUTS, make_line(b, 200 + gap, 23'h00300 + iteration));
+          iteration++;
+        end
+      end
+    end
+    settle("end of the same set run");
+    check_registers("after the same set run");
+  endtask
+
+  // Parity errors injected through ERR_INJECT
+  task automatic test_parity();
+    line_t line;
+    line_t other;
+    line_t moved;
+    int handle;
+    int parity_traps;
+    logic [31:0] value;
+    start_up();
+    handler.think_min = 30;
+    handler.think_max = 60;
+
+    // Error in a tag: the set is Nacked until the handler repairs the tag and unlocks. A
+    // first line in each set puts the failing entry in a way other than 0.
+    line = make_line(1, 20, 23'h0AAAA);
+    perform_quiet(9, GETS, make_line(1, 20, 23'h0AAA9));
+    perform_quiet(1, GETS, line);
+    arm_injection(1);
+    perform_quiet(2, GETS, line);
+    sb.inject_parity(line);
+    wait_injected(1);
+    handler.parity_write_tag = 1;
+    handle = cores.issue(3, GETS, make_line(1, 20, 23'h0AAAB), 1);
+    wait_cycles(20);
+    expect_operation(4, GETS, make_line(1, 20, 23'h0AAAC), NACK, "request to a parity-locked set");
+    while (!cores.done(handle)) @(tick_done);
+    check(cores.operations[handle].nacks >= 1, "request that found the parity error was not Nacked");
+    handler.parity_write_tag = 0;
+    settle("tag repair");
+    u_ahb.read_ok(REG_ERR_LOG, value);
+    check(value[7:0] == 20 && value[12:11] == 1 && value[31:16] == 1 && int'(value[10:8]) == sb.last_parity_way &&
+          sb.last_parity_way == 1,
+          $sformatf("ERR_LOG %h after the first parity trap", value));
+    perform_quiet(5, GETM, line);
+    check(cores.hold_of(1, line) == 0 && cores.hold_of(2, line) == 0, "sharers lost by the parity recovery");
+    perform_quiet(5, PUTM, line);
+
+    // Error in a pointer: the handler rewrites the pointers from its own list
+    line = make_line(2, 21, 23'h0BBBB);
+    perform_quiet(10, GETS, line);
+    perform_quiet(11, GETS, line);
+    arm_injection(2);
+    perform_quiet(12, GETS, line);
+    sb.inject_parity(line);
+    wait_injected(2);
+    perform_quiet(13, GETS, make_line(2, 21, 23'h0BBBC));
+    settle("pointer repair");
+    perform_quiet(14, GETM, line);
+    for (int core = 10; core <= 12; core++) check(cores.hold_of(core, line) == 0, "sharer lost by the parity recovery");
+    perform_quiet(14, PUTM, line);
+
+    // Write tag moves the entry to another line
+    line = make_line(0, 22, 23'h0CCCC);
+    moved = make_line(0, 22, 23'h0CCCD);
+    perform_quiet(20, GETS, line);
+    arm_injection(0);
+    perform_quiet(21, GETS, line);
+    sb.inject_parity(line);
+    wait_injected(0);
+    handler.repair_tag_set = 1;
+    handler.repair_tag = line_tag(moved);
+    perform_quiet(22, GETS, make_line(0, 22, 23'h0CCCE));
+    settle("tag rewrite");
+    handler.repair_tag_set = 0;
+    check(sb.entry_state(moved) == ST_S && sb.entry_state(line) == ST_I, "write tag did not move the entry");
+    expect_operation(20, PUTS, line, PUT_ACK, "stale PutS after the tag moved");
+    expect_operation(21, PUTS, line, PUT_ACK, "stale PutS after the tag moved");
+    cores.inv_log.delete();
+    cores.log_invs = 1;
+    perform_quiet(23, GETM, moved);
+    check(cores.inv_log.size() == 2, $sformatf("write to the moved line sent %0d Invs, expected 2", cores.inv_log.size()));
+    cores.log_invs = 0;
+    perform_quiet(24, GETS, line);
+    perform_quiet(23, PUTM, moved);
+
+    // Error on a line with a pending write: the record waits for the write and carries its result
+    line = make_line(3, 23, 23'h0DDDD);
+    other = make_line(3, 23, 23'h0DDDE);
+    perform_quiet(39, GETS, make_line(3, 23, 23'h0DDDC));
+    perform_quiet(38, GETS, make_line(3, 23, 23'h0DDDB));
+    perform_quiet(30, GETS, line);
+    perform_quiet(31, GETS, line);
+    settle("pending write setup");
+    cores.ack_hold[30] = 1;
+    arm_injection(3);
+    handle = cores.issue(32, GETM, line, 1);
+    wait_injected(3);
+    sb.inject_parity(line);
+    parity_traps = sb.count_traps;
+    void'(cores.issue(33, GETS, other, 1));
+    wait_cycles(300);
+    check(sb.count_traps == parity_traps, "parity record sent before the pending write completed");
+    cores.release_acks(30, cycle);
+    while (!cores.done(handle)) @(tick_done);
+    settle("pending write with a parity error");
+    check(sb.entry_state(line) == ST_M && sb.entry_pointers(line) == 32'd32, "new owner lost by the parity recovery");
+    perform(34, GETS, line, handle);
+    check(cores.hold_of(32, line) == 0, "owner not invalidated after the parity recovery");
+    settle("end of the parity run");
+
+    u_ahb.read_ok(REG_ERR_LOG, value);
+    check(value[31:16] == 4 && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
+          sb.last_parity_way == 2, $sformatf("ERR_LOG %h at the end, the last parity record named way %0d", value,
+                                            sb.last_parity_way));
+    u_ahb.expect_read(REG_ERR_INJECT, 32'h6, "ERR_INJECT at the end");
+    check_registers("after the parity run");
+  endtask
+
+  // Long idle gaps, so that the partitions' clocks are gated, before each step
+  task automatic test_idle();
+    line_t line;
+    int handle;
+    int gap;
+    start_up();
+    gap = 2000;
+
+    line = make_line(1, 30, 23'h0EEEE);
+    perform_quiet(1, GETS, line);
+    perform_quiet(2, GETS, line);
+    wait_cycles(gap);
+    perform(3, GETM, line, handle);
+    check(cores.operations[handle].reply == GRANT_M, "GetM after idle");
+
+    // Ack after a long gap
+    cores.ack_hold[3] = 1;
+    handle = cores.issue(4, GETS, line, 1);
+    wait_cycles(gap);
+    cores.release_acks(3, cycle);
+    while (!cores.done(handle)) @(tick_done);
+
+    // Trap after idle, unlock after idle
+    line = make_line(2, 31, 23'h0FFFF);
+    for (int core = 10; core < 14; core++) perform_quiet(core, GETS, line);
+    wait_cycles(gap);
+    handler.hold_records = 1;
+    handle = cores.issue(14, GETS, line, 1);
+    while (handler.records.size() == 0) @(tick_done);
+    wait_cycles(gap);
+    handler.hold_records = 0;
+    while (!cores.done(handle)) @(tick_done);
+
+    // Write owned after idle, with its acks after another gap
+    wait_cycles(gap);
+    for (int core = 10; core < 15; core++) cores.ack_hold[core] = 1;
+    handle = cores.issue(15, GETM, line, 1);
+    wait_cycles(gap);
+    for (int core = 10; core < 15; core++) cores.release_acks(core, cycle);
+    while (!cores.done(handle)) @(tick_done);
+    check(cores.operations[handle].reply == GRANT_M, "write owned after idle");
+    wait_cycles(gap);
+    check_registers("after the idle run");
+  endtask
+
+  // Random traffic on a pool, for a number of requests
+  task automatic random_traffic(input int requests, input int rate);
+    generator_rate = rate;
+    generator_issued = 0;
+    generator_target = requests;
+    generator = GEN_RANDOM;
+    while (generator_issued < generator_target) @(tick_done);
+    generator = GEN_NONE;
+  endtask
+
+  // dir_rst_n alone, in mid-traffic and from idle
+  task automatic test_reset_dir();
+    line_t line;
+    line_t held[$];
+    logic [31:0] value;
+    int response;
+    int handle;
+    start_up();
+    build_pool(16, 4, 6, 64);
+    cores.ack_long_percent = 20;
+    handler.think_max = 80;
+
+    for (int round = 0; round < 2; round++) begin
+      random_traffic(400, 40);
+      if (round == 1) wait_quiet(20000, "before the idle reset");
+      if (round == 1) wait_cycles(100);
+      u_ahb.write_ok(REG_ERR_INJECT, 32'h6);
+
+      // Lines that hold sharers now must be empty after the reset
+      held.delete();
+      foreach (pool[b]) foreach (pool[b][i]) if (sb.entry_state(pool[b][i].line) != ST_I) held.push_back(pool[b][i].line);
+
+      #(0.23);
+      dir_rst_n = 0;
+      repeat (3) @(posedge fab_clk);
+      u_ahb.read(REG_STATUS, value, response);
+      check(response == u_ahb.RESP_ERROR, "AHB read during dir_rst_n not answered with ERROR");
+      u_ahb.write(REG_ERR_INJECT, 32'h5, response);
+      check(response == u_ahb.RESP_ERROR, "AHB write during dir_rst_n not answered with ERROR");
+      #(fab_period * 8 + 0.41);
+      test_command = 64'h0000_0000_0000_0039;
+      test_command_accepted = -1;
+      test_owns_command = 1;
+      dir_rst_n = 1;
+
+      // The request and the command go in the first cycle that they are allowed
+      while (dir_release_cycle < 0) @(tick_done);
+      handle = cores.issue(127, GETS, make_line(2, 250, 23'h00001 + round), 0);
+      while (links.credits_seen == 0) @(tick_done);
+      check(links.first_credit - dir_release_cycle >= CLEAR_CYCLES,
+            $sformatf("first request credit %0d cycles after the reset", links.first_credit - dir_release_cycle));
+      check(first_ready >= links.first_credit || first_ready < 0, "hdl_cmd_ready high during the clear");
+      wait_cycles(40);
+      test_owns_command = 0;
+      check(test_command_accepted == first_ready, "handler command not accepted in the first cycle of hdl_cmd_ready");
+      while (!cores.done(handle)) @(tick_done);
+      check(cores.operations[handle].last_sent == links.first_credit + 1,
+            "request not sent in the first cycle after the first credit");
+      check(cores.operations[handle].reply == GRANT_S && latency_of(handle) == GRANT_LATENCY,
+            $sformatf("first request after the reset: %s after %0d cycles", msg_name(cores.operations[handle].reply),
+                      latency_of(handle)));
+      wait_quiet(4000, "first request after the reset");
+      check(links.credits == REQ_CREDITS, $sformatf("%0d request credits held after the reset", links.credits));
+
+      // Nothing survives the reset
+      u_ahb.expect_read(REG_ERR_INJECT, 0, "ERR_INJECT after dir_rst_n");
+      u_ahb.read_ok(REG_STATUS, value);
+      check(value == 1, $sformatf("STATUS %h after dir_rst_n", value));
+      foreach (held[i]) begin
+        handle = cores.issue(126, GETM, held[i], 0);
+        while (!cores.done(handle)) @(tick_done);
+        check(cores.operations[handle].reply == GRANT_M, "line not empty after dir_rst_n");
+        perform_quiet(126, PUTM, held[i]);
+      end
+      links.queue_ack(cycle + 1, 3, 9, '0);
+      wait_cycles(20);
+      check_registers("after dir_rst_n");
+    end
+    cores.ack_long_percent = 0;
+    random_traffic(300, 40);
+  endtask
+
+  // fab_rst_n alone in each cycle of a transfer, then an access in the first cycle after it
+  task automatic test_reset_fab();
+    logic [31:0] value;
+    int response;
+    line_t line;
+    start_up();
+    build_pool(8, 4, 4, 32);
+
+    // The cut write sets only the bank field, so that it may land while traffic runs
+    for (int offset = 0; offset < 7; offset++) begin
+      logic [31:0] armed;
+      armed = 32'(((offset % 3) + 1) << 1);
+      generator_rate = 30;
+      generator_issued = 0;
+      generator_target = 60;
+      generator = GEN_RANDOM;
+      fork
+        begin
+          u_ahb.write(REG_ERR_INJECT, armed, response);
+        end
+        begin
+          @(posedge fab_clk);
+          repeat (offset) @(posedge fab_clk);
+          #(0.3 + 0.45 * offset);
+          fab_rst_n = 0;
+        end
+      join
+      #(fab_period * 8 + 0.2);
+      fab_rst_n = 1;
+      u_ahb.transfer(0, REG_ERR_INJECT, '0, 2, 1, value, response);
+      check(response == u_ahb.RESP_OKAY, $sformatf("first access after fab_rst_n answered %0d", response));
+      check(value == 0 || value == armed, $sformatf("ERR_INJECT %h after a write cut by fab_rst_n (offset %0d)", value, offset));
+      u_ahb.write_ok(REG_ERR_INJECT, 0);
+      wait_cycles(60);
+      u_ahb.expect_read(REG_ERR_INJECT, 0, "ERR_INJECT after fab_rst_n (phantom or repeated write)");
+      while (generator_issued < generator_target) @(tick_done);
+      generator = GEN_NONE;
+    end
+
+    // Reset with no transfer, then a write in the first cycle after it
+    #(0.7);
+    fab_rst_n = 0;
+    #(fab_period * 8 + 0.9);
+    fab_rst_n = 1;
+    u_ahb.transfer(1, REG_ERR_INJECT, 32'h4, 2, 1, value, response);
+    check(response == u_ahb.RESP_OKAY, "first write after fab_rst_n");
+    u_ahb.expect_read(REG_ERR_INJECT, 32'h4, "ERR_INJECT written in the first cycle after fab_rst_n");
+    wait_quiet(20000, "before the arm count");
+
+    // One write arms exactly one injection
+    arm_injection(2);
+    line = make_line(2, 40, 23'h01010);
+    perform_quiet(1, GETS, line);
+    sb.inject_parity(line);
+    wait_injected(2);
+    wait_cycles(100);
+    u_ahb.expect_read(REG_ERR_INJECT, 32'h4, "ERR_INJECT re-armed");
+    perform_quiet(2, GETS, make_line(2, 41, 23'h01011));
+    perform_quiet(3, GETS, make_line(2, 41, 23'h01011));
+    perform_quiet(4, GETS, line);
+    settle("end of the fab reset run");
+    u_ahb.read_ok(REG_ERR_LOG, value);
+    check(value[31:16] == 1, $sformatf("ERR_LOG %h: one armed write gave %0d parity traps", value, value[31:16]));
+    check_registers("after fab_rst_n");
+  endtask
+
+  // Both resets at their minimum length, together and apart, from random traffic
+  task automatic test_reset_both();
+    logic [31:0] value;
+    int response;
+    real minimum;
+    start_up();
+    build_pool(16, 3, 6, 64);
+    cores.ack_long_percent = 15;
+    minimum = fab_period * 8 + 0.05;
+    for (int round = 0; round < 3; round++) begin
+      int mode;
+      mode = (round + seed) % 3;
+      random_traffic(random.range(100, 500), 50);
+      wait_cycles(random.range(0, 40));
+      #(random.range(0, 1000) / 1000.0);
+      case (mode)
+        0: begin
+          dir_rst_n = 0;
+          fab_rst_n = 0;
+          #(minimum);
+          dir_rst_n = 1;
+          fab_rst_n = 1;
+        end
+        1: begin
+          dir_rst_n = 0;
+          #(random.range(1, 20000) / 1000.0);
+          fab_rst_n = 0;
+          #(minimum);
+          fab_rst_n = 1;
+          #(random.range(1, 40000) / 1000.0);
+          dir_rst_n = 1;
+        end
+        default: begin
+          fab_rst_n = 0;
+          #(minimum);
+          fab_rst_n = 1;
+          #(random.range(1, 40000) / 1000.0);
+          dir_rst_n = 0;
+          #(minimum);
+          dir_rst_n = 1;
+        end
+      endcase
+      wait_after_dir_reset(0);
+      u_ahb.transfer(0, REG_ID, '0, 2, 0, value, response);
+      check(response == u_ahb.RESP_OKAY && value == ID_VALUE, $sformatf("ID %h response %0d after the resets", value, response));
+      random_traffic(200, 50);
+      wait_quiet(30000, "after the resets");
+      check_registers($sformatf("after reset round %0d (mode %0d)", round, mode));
+    end
+    cores.ack_long_percent = 0;
+  endtask
+
+  // Random mix with retries and handler activity, then victims at a lower rate
+  task automatic test_random();
+    start_up();
+    build_pool(20, 3, 8, 96);
+    cores.ack_long_percent = 10;
+    handler.think_max = 120;
+    handler.evt_ready_percent = 70;
+    handler.keep_shared_percent = 30;
+    links.stall_percent = 10;
+    links.stall_burst = 4;
+    generator_get_m = 35;
+    random_traffic(2000, 60);
+    wait_quiet(60000, "end of the random mix");
+
+    // Twelve lines a set, so that misses take victims. The rate is kept low because a miss
+    // whose bank may just be getting a pending-write credit back can take a victim or not,
+    // and the ports cannot tell which.
+    build_pool(160, 16, 2, 96);
+    cores.ack_long_percent = 0;
+    generator_get_m = 20;
+    random_traffic(victim_requests, victim_rate);
+    wait_quiet(60000, "end of the random victims");
+    links.stall_percent = 0;
+    settle("end of the random run");
+    check_registers("after the random run");
+  endtask
