@@ -201,8 +201,10 @@ bits        field
 ==========  ===========================================================
 
 Invalidate ([15:8] core) sends Inv for the locked line to that core. It uses
-a pending write of the handler's own share (8 entries); while none is free,
-``hdl_cmd_ready`` is low.
+a pending write of the handler's own share (4 entries). While none is free the
+command waits at the head of the command buffers, and ``hdl_cmd_ready`` falls
+once the top's two-entry port buffer and the engine's two-entry buffer are
+full.
 
 Unlock writes the locked entry and releases it:
 
@@ -316,12 +318,21 @@ Parity trap. A lookup that finds an entry with bad parity locks the whole
 set, queues a parity record with that entry as read (the lowest failing way)
 and answers Nack. The entry is not rewritten until the handler's unlock,
 except by the completion of a pending write that was already running on that
-way: the record is then held by the engine until that write completes, and
-carries the entry as the completion wrote it.
+way. When the engine still holds that pending write as the record arrives,
+it keeps the record until the write completes, and the record carries the
+entry as the completion wrote it. When the completion reached the bank
+first, the record carries the entry as read. In both cases the handler's
+unlock rewrites the way only if the way still fails parity; a way that a
+completion has rewritten keeps its entry, and the unlock only releases the
+set. A second parity error injected on the completion's own write-back
+defeats this, since the way then fails parity again.
 
-Table shares. Each bank holds credits for 6 pending-write entries, 8 lock
-indexes and 32 trap records; the handler's invalidations have 8 pending-write
-entries of their own. A trap record credit is returned when the handler has
+Table shares. With 16 pending-write entries (``PW_ENTRIES``), each bank holds
+credits for 3 pending-write entries, 8 lock indexes and 32 trap records, and
+the handler's invalidations have 4 pending-write entries of their own. A trap
+record stays in the trap queue, at the row of its lock index, until the
+unlock, so at most 32 records are held and the lock credits bind before the
+trap record credits. An unlock waits until its record has been read. A trap record credit is returned when the handler has
 read both beats, a lock index when it is unlocked, and a pending write when
 its last ack arrives.
 
@@ -396,6 +407,15 @@ other domain, also clears both sides of the register handshake, so that no
 access is repeated or lost. While ``dir_rst_n`` is asserted or synchronizing,
 the slave answers every access with ERROR. While ``fab_rst_n`` is asserted the
 slave drives ``ahb_hreadyout`` high and ignores its inputs.
+
+``req_credit``, ``msg_valid``, ``hdl_cmd_ready`` and ``hdl_evt_valid`` fall as
+soon as ``dir_rst_n`` is asserted, without waiting for a clock edge. After
+``dir_rst_n`` alone, an AHB-Lite access whose address phase is sampled at the
+first or second ``fab_clk`` edge after the release still gets ERROR, while the
+release synchronizes. After ``fab_rst_n`` is released, ``ahb_hreadyout`` stays
+low for two ``fab_clk`` edges, so an access started in the first cycle waits
+and then completes. When both resets are released together, the first access
+waits and succeeds.
 
 Minimum lengths: each reset must be held low for at least 8 ``fab_clk`` cycles
 (32 ns), which covers both synchronizers in both domains. The first access

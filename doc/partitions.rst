@@ -36,7 +36,7 @@ engine to top handler event       2            top event buffer
 engine to merge message           4            merge input buffer of the engine
 ================================  ===========  =====================================
 
-Each bank also holds its shares of the engine's tables as credits (6 pending
+Each bank also holds its shares of the engine's tables as credits (3 pending
 writes, 8 lock indexes, 32 trap records), taken when its record is sent and
 returned by a one-cycle pulse on ``pw_credit``, ``ll_credit`` or
 ``tq_credit``.
