@@ -45,7 +45,7 @@ $(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 	zcat $< > $@
 libs: $(UNPACKED_LIBS)
 
-.PHONY: FORCE libs model test place ci-flow check-floorplan-selftest
+.PHONY: FORCE libs model test place ci-flow check-floorplan-selftest signoff clock-flat
 
 # A stage's stamp holds the hash of its inputs, so a stage is redone only when the
 # content of a script, a constraint, the RTL or the stage before it changes.
@@ -65,10 +65,10 @@ $(call stamp,$(1),synth,$(call rtl_files,$(1)) flow/synth.tcl flow/platform.tcl 
 $(call stamp,$(1),floorplan,$(BUILD)/$(1)/synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) flow/levels/$(1).tcl sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/views.stamp))
 $(call stamp,$(1),gpl,$(BUILD)/$(1)/floorplan.stamp flow/global_place.tcl flow/scan.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),place,$(BUILD)/$(1)/gpl.stamp flow/place.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
-$(call stamp,$(1),views,$(BUILD)/$(1)/place.stamp flow/views.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
+$(call stamp,$(1),views,$(BUILD)/$(1)/finish.stamp flow/views.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),cts,$(BUILD)/$(1)/place.stamp flow/cts.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),route,$(BUILD)/$(1)/cts.stamp flow/route.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
-$(call stamp,$(1),finish,$(BUILD)/$(1)/route.stamp flow/finish.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
+$(call stamp,$(1),finish,$(BUILD)/$(1)/route.stamp flow/finish.tcl flow/stream_gds.py $(FLOW_COMMON) sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/finish.stamp))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp | libs
 	@mkdir -p $(BUILD)/$(1)/reports
@@ -81,13 +81,17 @@ $(BUILD)/$(1)/gpl.odb: $(BUILD)/$(1)/floorplan.odb
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/gpl.odb
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb
-$(BUILD)/$(1)/finish.odb: $(BUILD)/$(1)/route.odb
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp | libs
 	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/$$(subst gpl,global_place,$$*).tcl > $(BUILD)/$(1)/$$*.log 2>&1 || { tail -30 $(BUILD)/$(1)/$$*.log; exit 1; }
 
-$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/place.odb
+# Fill, netlist, parasitics and GDS, on the partitions' own GDS at the top
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.stamp $(BUILD)/$(1)/route.odb $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/final.odb) | libs
+	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || { tail -30 $(BUILD)/$(1)/finish.log; exit 1; }
+
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/final.odb
 	for corner in slow typical fast; do \
 	  $$($(1)_env) VIEW_CORNER=$$$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	    flow/views.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 || { tail -30 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
@@ -101,7 +105,7 @@ $(short_$(1))-place: $(BUILD)/$(1)/place.odb
 $(short_$(1))-views: $(BUILD)/$(1)/views.done
 $(short_$(1))-cts: $(BUILD)/$(1)/cts.odb
 $(short_$(1))-route: $(BUILD)/$(1)/route.odb
-$(short_$(1))-finish: $(BUILD)/$(1)/finish.odb
+$(short_$(1))-finish: $(BUILD)/$(1)/final.odb
 $(short_$(1))-check: $(short_$(1))-check-place
 $(short_$(1))-check-%: $(BUILD)/$(1)/%.odb
 	$$($(1)_env) CHECK_INPUT=$$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -125,10 +129,36 @@ check-floorplan-selftest:
 	  > $(BUILD)/check_floorplan_selftest.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else \
-	  grep -c "^FAIL" $(BUILD)/check_floorplan_selftest.log | xargs echo "check_floorplan rejected the bad floorplan, failures:"; \
+	  count=$$(grep -c "^FAIL" $(BUILD)/check_floorplan_selftest.log || true); \
+	  if [ "$$count" -lt 1 ]; then echo "check_floorplan failed without naming a target"; exit 1; fi; \
+	  echo "check_floorplan rejected the bad floorplan, failures: $$count"; \
 	fi
 
-test: check-floorplan-selftest
+# The landing checks
+test:
+	bash scripts/run_tests.sh
+
+# Every level rebuilt from a clean build to GDS, then sign-off of each level and the
+# project's own checks. Every step runs, and any failure fails the target.
+SIGNOFF ?= signoff
+STA ?= sta
+signoff:
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(BUILD)/signoff_run.log
+	$(MAKE) bank-finish bank-views engine-finish engine-views
+	$(MAKE) top-finish
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	done; \
+	for level in $(LEVELS); do \
+	  LEVEL=$$level CHECK_INPUT=$(BUILD)/$$level/final.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	done; \
+	$(MAKE) clock-flat || status=1; \
+	exit $$status
+
+# Insertion delay and skew over every register of the hierarchy
+clock-flat: $(BUILD)/indri_dir/final.odb
+	$(STA) -no_init -no_splash -exit scripts/clock_flat.tcl
 
 model:
 	$(MAKE) -C model/murphi

@@ -14,6 +14,10 @@ suppress_message STA 1111
 # Kept out of repair: the platform's thin cells, flops without a scan twin, latches
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
 
+# Clock tree cells, of the flops' flavor
+set clock_root_buffer BUFx12_ASAP7_75t_[lindex $flavors 0]
+set clock_buffers [lmap drive {4 8 12} {format BUFx%d_ASAP7_75t_%s $drive [lindex $flavors 0]}]
+
 # Liberty at the slow and fast corners. SRAM views are typical only and serve both;
 # a hardened partition brings its own view of each corner.
 proc read_timing_libraries {} {

@@ -1,10 +1,10 @@
-# Abstract and timing views of a placed partition for the top, one corner a session
+# Abstract and timing views of a routed partition for the top, one corner a session
 source [file dirname [info script]]/common.tcl
 
 set corner $::env(VIEW_CORNER)
 set views $build/views
 file mkdir $views
-read_db $build/place.odb
+read_db $build/final.odb
 
 # Liberty of this corner alone. With several corners loaded, the fast view would get
 # the slow clock-to-output.
@@ -17,11 +17,11 @@ foreach master $macro_masters {
   read_liberty [macro_view $master $corner liberty]
 }
 
-# Constraints without port drivers, then the views
+# Constraints without port drivers, on the built tree, then the views
 set ::env(INDRI_VIEWS) 1
+set ::clock_tree_built 1
 read_constraints
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $build/final_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
 write_timing_model -library_name ${top_module}_$corner $views/${top_module}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$top_module.lef

@@ -47,6 +47,7 @@ set start_utilization 51.0
 set chain_limit 800
 set targets {
   indri_bank {
+    outline {132 142.08}
     layer M6
     chains {dir_clk 6}
     sides {
@@ -55,6 +56,7 @@ set targets {
     }
   }
   indri_engine {
+    outline {19.8 296.16}
     layer M6
     chains {dir_clk 6}
     sides {
@@ -65,6 +67,7 @@ set targets {
     }
   }
   indri_dir {
+    outline {307.8 320.16}
     layer M7
     chains {dir_clk 3 fab_clk 1}
     sides {
@@ -75,6 +78,13 @@ set targets {
   }
 }
 set target [dict get $targets $level]
+
+# Outline
+set die [$block getDieArea]
+set size [list [microns [$die dx]] [microns [$die dy]]]
+lassign [dict get $target outline] width height
+verdict [expr {abs([lindex $size 0] - $width) < 0.001 && abs([lindex $size 1] - $height) < 0.001}] outline \
+  "die [join $size { x }] um, expected $width x $height"
 
 # Utilization: cells, taps and macros over the core of a partition. The top's core is
 # mostly partitions, so its figure is the cells over the channels and has no bound.
@@ -126,7 +136,7 @@ switch $level {
     foreach inst $macros {
       lappend places [$inst getName] [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]] [$inst getOrient]]
     }
-    set expected {u_bank0 {0.0 154.0 R0} u_bank1 {186.5 154.0 MY} u_bank2 {0.0 12.0 R0} u_bank3 {186.5 12.0 MY} u_engine {144.0 12.0 R0}}
+    set expected {u_bank0 {0.0 166.08 R0} u_bank1 {175.8 166.08 MY} u_bank2 {0.0 12.0 R0} u_bank3 {175.8 12.0 MY} u_engine {144.0 12.0 R0}}
     set ok 1
     foreach {name place} $expected {
       if {![dict exists $places $name]} {
@@ -134,7 +144,7 @@ switch $level {
         continue
       }
       lassign [dict get $places $name] x y orientation
-      if {abs($x - [lindex $place 0]) > 0.1 || abs($y - [lindex $place 1]) > 0.1 || $orientation ne [lindex $place 2]} {
+      if {abs($x - [lindex $place 0]) > 0.001 || abs($y - [lindex $place 1]) > 0.001 || $orientation ne [lindex $place 2]} {
         set ok 0
       }
     }

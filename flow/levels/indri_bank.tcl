@@ -8,9 +8,14 @@ set macro_halo 2
 set top_routing_layer M6
 set top_supply_layer M6
 
-# Outline 132 x 130 um
-set die_area {0 0 132 130}
-set core_area {0.54 0.54 131.46 129.46}
+# Outline 132 x 142.08 um, for 51% at the floorplan. The first floorplan held 3,714 um2
+# of cells, 67 um2 of taps and 5,618 um2 of SRAM, 9,405 um2 in all (taps grow to about
+# 74 um2 with the extra rows). At 51% that needs 18,440 um2 of core, which over the
+# 130.9 um core width is 522 rows (140.94 um). The height is a multiple of the 0.048 um
+# M4 and M5 pitch, so the instances' pins stay on the top's tracks. The drop's 8% more
+# logic brings the bank to 52.5%.
+set die_area {0 0 132 142.08}
+set core_area {0.54 0.54 131.46 141.48}
 set place_density 0.62
 
 # The update loop keeps 80 ps for the final drop's mode select. Repair holds the whole

@@ -7,12 +7,13 @@ set macro_halo 2
 set top_routing_layer M7
 set top_supply_layer M7
 
-# Outline 318.6 x 296 um, the plan's 318.5 rounded up to whole sites so that the
-# east banks fit. The partitions meet the west and east die edges, so the core
-# spans the die's width. It is inset by two rows at the south and north, so that
-# the outer rails lie inside the die and keep their vias.
-set die_area {0 0 318.6 296}
-set core_area {0 0.54 318.6 295.46}
+# Outline 307.8 x 320.16 um: two banks of 132 um, the engine's 19.8 um and two 12 um
+# channels across, three 12 um channels and two banks of 142.08 um upward. 307.8 um is
+# exactly 5,700 sites. The partitions meet the west and east die edges, so the core
+# spans the die's width. It is inset by two rows at the south and north, so that the
+# outer rails lie inside the die and keep their vias.
+set die_area {0 0 307.8 320.16}
+set core_area {0 0.54 307.8 319.62}
 set setup_margin 0
 set place_density 0.5
 
@@ -22,13 +23,14 @@ set scan_chain_end_avoid {*meta*}
 
 # Partition places (lower left, um) and orientations. Upper and lower banks leave the
 # 12 um middle channel between them, and the engine spine stands between the
-# 12 um vertical channels.
+# 12 um vertical channels. Every origin keeps the partitions' M4 and M5 pins on the
+# top's tracks (the mirrored banks through their 132 um width).
 set partition_places {
-  u_bank0  {0 154}     R0
-  u_bank1  {186.5 154} MY
-  u_bank2  {0 12}      R0
-  u_bank3  {186.5 12}  MY
-  u_engine {144 12}    R0
+  u_bank0  {0 166.08}     R0
+  u_bank1  {175.8 166.08} MY
+  u_bank2  {0 12}         R0
+  u_bank3  {175.8 12}     MY
+  u_engine {144 12}       R0
 }
 
 # Block pins of this level, by name pattern
@@ -64,7 +66,7 @@ proc place_level_pins {} {
   set block [ord::get_db_block]
   set width [expr {[[$block getDieArea] xMax] / 1000.0}]
   set_io_pin_constraint -pin_names [level_pins {req_* msg_* ack_*}] -region top:2-[expr {$width - 2}]
-  set_io_pin_constraint -pin_names [level_pins {hdl_*}] -region left:142.5-153.5
+  set_io_pin_constraint -pin_names [level_pins {hdl_*}] -region left:154.58-165.58
   set_io_pin_constraint -pin_names [level_pins {ahb_* scan_* dir_clk fab_clk dir_rst_n fab_rst_n}] -region bottom:2-[expr {$width - 2}]
   place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096
 }
@@ -79,4 +81,56 @@ proc add_level_power {} {
   define_pdn_grid -name partitions -macro -cells $macro_masters -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+# The tree builder balances a hardened partition's clock pin by the insertion delay in
+# its view, but not through the root gate that drives it. Each partition pin therefore
+# stands on the root net in the gate's place while the tree is built, and the gate takes
+# the leaf net that the pin got. Each gate is moved beside its partition's clock pin.
+proc level_clock_setup {} {
+  global root_gates
+  set block [ord::get_db_block]
+  set root_gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    set gated [[$inst findITerm GCLK] getNet]
+    set pins {}
+    foreach iterm [$gated getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins $iterm
+      }
+    }
+    if {[llength $pins] != 1} continue
+    set pin [lindex $pins 0]
+    set root [$clock getNet]
+    $clock disconnect
+    $pin disconnect
+    $pin connect $root
+    lappend root_gates $inst $pin $gated
+
+    # Beside the pin, outside the partition's halo
+    lassign [$pin getAvgXY] found x y
+    set box [[$pin getInst] getBBox]
+    set offset 3000
+    set distances [list \
+      [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $offset}] $y] \
+      [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $offset}] $y] \
+      [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $offset}]] \
+      [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $offset}]]]
+    set place [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+  }
+  puts "cts: [expr {[llength $root_gates] / 3}] partition clock pins on the root net"
+}
+
+proc level_clock_finish {} {
+  global root_gates
+  foreach {inst pin gated} $root_gates {
+    set leaf [$pin getNet]
+    $pin disconnect
+    [$inst findITerm CLK] connect $leaf
+    $pin connect $gated
+  }
 }

@@ -8,9 +8,14 @@ set macro_halo 2
 set top_routing_layer M6
 set top_supply_layer M6
 
-# Outline 30.5 x 272 um
-set die_area {0 0 30.5 272}
-set core_area {0.54 0.54 29.97 271.35}
+# Outline 19.8 x 296.16 um, for 51% at the floorplan. The spine spans both banks and the
+# middle channel (2 x 142.08 + 12), which leaves 1,092 rows (294.84 um). The first
+# floorplan held 2,177 um2 of cells, 69 um2 of taps and 562 um2 of register files, about
+# 2,815 um2 with the extra rows' taps, and at 51% that needs 5,520 um2, or 18.7 um of core
+# width. The width leaves the east banks' pins on the top's M5 tracks
+# (144 + 19.8 + 12 is an odd multiple of 0.024 um). The drop brings the engine to 54%.
+set die_area {0 0 19.8 296.16}
+set core_area {0.54 0.54 19.26 295.38}
 set setup_margin 0
 set place_density 0.62
 
@@ -19,7 +24,7 @@ set scan_chain_ports {dir_clk {0 1 2 3 4 5}}
 set scan_chain_end_avoid {}
 
 # Height of the middle channel at the top, in this outline's coordinates
-set handler_entry 130
+set handler_entry 142.08
 
 # Block pins of this level, by name pattern
 proc level_pins {patterns} {

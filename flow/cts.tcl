@@ -1,0 +1,134 @@
+# Clock tree, then setup and hold repair against the built tree
+source [file dirname [info script]]/common.tcl
+
+read_db $build/place.odb
+read_timing_libraries
+read_constraints
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and above,
+# where a wire has about 19.
+set_wire_rc -clock -layer M5
+
+# Each clock port drives one buffer beside its pin, and the tree is built from that
+# buffer's net. Otherwise the root buffer sits at the sinks' centre, and the port's
+# driver (a root gate at the top) charges the long wire to it.
+set block [ord::get_db_block]
+set tree_nets {}
+foreach clock [all_clocks] {
+  set bterm [$block findBTerm [get_name $clock]]
+  if {$bterm eq "NULL"} continue
+  set port_net [$bterm getNet]
+  set sinks [$port_net getITerms]
+  set entry [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] [$bterm getName]_entry]
+  set tree [odb::dbNet_create $block [$bterm getName]_tree]
+  $tree setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tree
+  }
+  [$entry findITerm A] connect $port_net
+  [$entry findITerm Y] connect $tree
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set inset 2000
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  $entry setLocation $x $y
+  $entry setPlacementStatus PLACED
+  lappend tree_nets [$tree getName]
+}
+connect_supplies
+
+# The tree builder puts kit macros on a tree of their own, which clocks them well
+# before the registers. Their clock pins come off the net here and go back on the
+# register tree once it is built.
+set macro_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $kit_macros} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
+    lappend macro_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins held off the tree"
+
+# Tree
+if {[llength [info procs level_clock_setup]]} {
+  level_clock_setup
+}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets -dont_use_dummy_load
+
+if {[llength [info procs level_clock_finish]]} {
+  level_clock_finish
+}
+
+# Each macro clock pin joins the leaf net whose driver lies nearest to it
+set leaves {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] eq "NULL"} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers} {
+    lappend leaves $net [[$driver getInst] getLocation]
+  }
+}
+foreach {iterm old_net} $macro_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach {net location} $leaves {
+    lassign $location leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf clock net for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "cts: %s/clk on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
+    [expr {$best_distance / 1000.0}]]
+}
+
+# Port budgets now follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency -digits 1 > $reports/cts_latency.txt
+report_clock_skew -digits 1 >> $reports/cts_latency.txt
+
+# Repair against the tree, at SS and FF. Hold keeps 10 ps of margin, since hold inside
+# a partition reads a few ps worse in flat timing than alone.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Checks, reports and checkpoint
+connect_supplies
+check_supplies
+check_macros
+check_constraints
+report_area cts
+write_checkpoint cts
+report_timing_summary cts
+if {[info procs report_level_paths] ne ""} {
+  report_level_paths cts
+}

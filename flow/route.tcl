@@ -1,0 +1,63 @@
+# Global route, repair on routed estimates, antennas and detailed route
+source [file dirname [info script]]/common.tcl
+
+read_db $build/cts.odb
+read_timing_libraries
+set ::clock_tree_built 1
+read_constraints
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Layers. M1 carries only the cells' pins and rails.
+set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+
+# Global route. Overflow stops the stage here, with the congestion report written,
+# so that no detailed route starts on an overflowed design.
+set failed [catch {
+  global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+} message]
+if {$failed} {
+  write_db $build/route_failed.odb
+  error "global route: $message"
+}
+estimate_parasitics -global_routing
+report_timing_summary groute
+
+# Repair on the routed estimates, then route the changed nets again
+if {[sta::worst_slack -max -corner slow] < 0 || [sta::worst_slack -min -corner slow] < 0 || [sta::worst_slack -min -corner fast] < 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_timing_summary groute_repair
+}
+check_placement -verbose
+
+# Antennas, by the technology LEF's rules
+repair_antennas -iterations 5
+check_antennas -report_file $reports/route_antenna.txt
+
+# Detailed route
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set stream [open $reports/route_drc.rpt]
+  set markers [llength [regexp -all -inline -line {^\s*violation type} [read $stream]]]
+  close $stream
+}
+set stream [open $reports/route_drc_count.txt w]
+puts $stream "route_drc_markers $markers"
+close $stream
+puts "route: $markers markers after detailed route"
+
+# Database and DEF before any extraction, which drops the router's patches
+connect_supplies
+write_checkpoint route
+write_def $build/route.def
+if {$markers} {
+  error "detailed route left $markers markers, see $reports/route_drc.rpt"
+}

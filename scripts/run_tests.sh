@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# The landing checks, run by `make test`. Each step prints PASS or FAIL and
+# the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+jobs="${SIGNOFF_JOBS:-4}"
+log=build/test
+mkdir -p "$log"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local started=$SECONDS
+  if "$@" > "$log/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - started)) s), last lines of $log/$name.log:"
+    tail -n 15 "$log/$name.log" | sed 's/^/        /'
+  fi
+}
+
+# signoff exits 0 on PASS, OPEN and PARTIAL; the verdict line must not be FAIL or ERROR
+signoff_step() {
+  local out="$1"
+  shift
+  signoff run "$@" --out "build/signoff/$out" -j "$jobs" || return 1
+}
+
+# Reference model and its self-test
+step reference_model python3 model/ref/test_indri_ref.py
+
+# Generated design descriptions are up to date
+step designs_current bash -c 'python3 scripts/make_designs.py && git diff --exit-code designs/'
+
+# Bench on the RTL, with mutants, at every level
+checks="${SIGNOFF_CHECKS:-lock,design,bench}"
+step signoff_indri_dir signoff_step ci_indri_dir signoff/indri_dir.toml --only "$checks"
+step signoff_indri_bank signoff_step ci_indri_bank signoff/indri_bank.toml --only "$checks"
+step signoff_indri_engine signoff_step ci_indri_engine signoff/indri_engine.toml --only "$checks"
+
+# Four-state reset check
+step xprop bash tests/xprop/run.sh
+
+# Flow through global placement of the bank, with its floorplan and scan checks
+step flow_bank_gpl make ci-flow
+
+# Early constraint checks: the bank on its placed database, the others on their netlists
+step early_indri_bank signoff_step early_indri_bank signoff/indri_bank.toml --early build/indri_bank/gpl.odb
+step synth_indri_engine make engine-synth
+step early_indri_engine signoff_step early_indri_engine signoff/indri_engine.toml --early build/indri_engine/synth.v
+step synth_indri_dir make top-synth
+step early_indri_dir signoff_step early_indri_dir signoff/indri_dir.toml --early build/indri_dir/synth.v
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
