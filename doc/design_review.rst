@@ -167,9 +167,10 @@ of an earlier one, the earlier row says so.
        handler's later state write.
      - high
      - Engine commands still apply to a parity-locked set. The engine holds
-       the parity record until the pending write on that way completes, and
-       sends it with the entry as the completion wrote it.
-     - ``+test=parity``
+       the parity record while the pending write on that way is running and
+       sends it with the entry as the completion wrote it. The handler's
+       unlock rewrites the way only while it still fails parity (row G1).
+     - ``+test=parity``, the bank's unit test of the race
    * - E
      - An ack from before ``dir_rst_n`` could complete a new pending write
        after it. The ack link has no flow control, and nothing bounds an old
@@ -190,9 +191,10 @@ of an earlier one, the earlier row says so.
        its port registers. Six chains hold 4,800. At 16 entries it still
        needs 4,824, and at 48 with the drop about 7,600.
      - high
-     - Open. The engine's chain count is set from the first synthesis before
-       the pins freeze. On this estimate it needs ten chains, which makes 38
-       in all.
+     - The lock fields live in the trap-queue row of each lock instead of
+       flops, and ``PW_ENTRIES`` is 16. The first synthesis then gave 2,742
+       engine flops, whose longest chain holds 457 (run P5), so the six
+       chains stand.
      - the first synthesis's flop count, the floorplan and scan check in CI,
        the scan shift simulation
    * - F2
@@ -238,8 +240,8 @@ of an earlier one, the earlier row says so.
        outline. Each entry adds about 31 um2, so at 48 entries the engine
        starts at 56% instead of 51% and reaches 60% with the drop.
      - low
-     - The outline is sized for 32 entries. A larger value is chosen before
-       the outline freezes, and at 48 the engine spine widens to 33.2 um.
+     - ``PW_ENTRIES`` is 16, and the outline follows the first synthesis.
+       A larger value must be chosen before the outline freezes.
      - the floorplan and scan check in CI (utilization), the first
        synthesis's area
    * - F6
@@ -250,3 +252,31 @@ of an earlier one, the earlier row says so.
      - The SRAMs' backs carry no pins and get no halo. Halos stay on the pin
        sides, inside the 30 um pin channels.
      - the floorplan and scan check in CI (macro placement and keep-outs)
+   * - G1
+     - The protocol models found a race in row D's fix. When a pending
+       write completed at the bank before its parity record reached the
+       engine, the record carried the stale entry, and the handler's unlock
+       wrote it back over the new owner.
+     - high
+     - A parity unlock rewrites its way only if that way still fails
+       parity; otherwise it only releases the set. A second parity error
+       injected on the completion's own write-back still defeats this, and
+       is listed as a limitation.
+     - the bank's unit test of the race (fails without the fix), the
+       message model's variants (``make model``)
+   * - G2
+     - The engine at 51% starting utilization is a 19.8 um spine, and it
+       does not route. Nearly every net runs lengthwise, so M3 reaches 95%
+       and M5 77% at global route (overflow 49,166).
+     - high
+     - Open. At 30.5 um the same netlist routes globally but starts at
+       32.6%. The outline decision is made before the base freezes.
+     - runs P11 and the engine trial at 30.5 um in the run records
+   * - G3
+     - The trap queue's 128 rows cannot all be used. Every trap holds one
+       of the 32 lock indexes until its unlock, so at most 32 records wait.
+     - low
+     - Each record stays in the row of its lock index until the unlock, and
+       the 96 other rows of the two register files are unused. The banks'
+       trap-record credits never bind before their lock credits.
+     - ``+test=full``, the engine's unit test with all tables full

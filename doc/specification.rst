@@ -156,8 +156,8 @@ Engine
      - 128 records of 128 bits
      - one 64-bit half in each ``fakeregfile_128x64``
 
-Each bank holds its share of the three tables as credits (6 pending writes, 8
-lock indexes and 32 trap records at ``PW_ENTRIES`` = 32), so a bank never
+Each bank holds its share of the three tables as credits (3 pending writes, 8
+lock indexes and 32 trap records at ``PW_ENTRIES`` = 16), so a bank never
 claims an entry that another bank took in the same cycle. ``PW_ENTRIES`` moves
 the engine's size most, and it bounds the invalidating writes in flight.
 
@@ -293,6 +293,16 @@ the drop it stands at about 53%. Each pending-write entry adds about 31 um2
 56% instead of 51%, and reaches 60% with the drop. The outline is sized for
 32 entries. A larger value must be chosen before the outline freezes, and at
 48 the engine spine needs 33.2 um.
+
+At the first synthesis and placement the estimates above were replaced by
+measured figures (runs P4, P5 and P7 in the run records). A bank placed at
+26,563 cells with 4,237 flops and 9,399 um2 of content at the floorplan, so
+the bank became 132 x 142.08 um for 51.0%. The engine moved its lock fields
+into the trap-queue rows and ``PW_ENTRIES`` was set to 16, which gave 14,935
+cells, 2,742 flops and 2,808 um2 of content. A 19.8 um spine would hold that
+at 51%, but does not route, so the engine's outline is still open (the
+design review, row G2). The die and channels below are the plan's; the
+settings of each level hold the resized places.
 
 Die
 ~~~
@@ -729,13 +739,12 @@ The chains are numbered as in the interface specification (Scan), 34 in all.
 The bank and the top fit. The top's room for the drop's region table (16
 words of 32 bits) is about 200 flops.
 
-The engine does not fit at any accepted ``PW_ENTRIES``. Its two tables alone
-are 2,176 + 2,016 flops at 32 entries, because a locked-line entry must keep
-the waiting request's line, source and transaction for the unlock's reply.
-The engine's outline at 51% leaves room for about 6,000 flops, which agrees.
-The engine's chain count is therefore settled at the first synthesis, before
-the pins freeze (the design review, row F1). On this estimate it needs ten
-chains (8,000 flops), which makes 38 in all.
+On the plan's estimate the engine did not fit, because a locked-line entry
+in flops must keep the waiting request's line, source and transaction for
+the unlock's reply (the design review, row F1). The engine keeps those fields
+in the trap-queue row of each lock instead, and at ``PW_ENTRIES`` = 16 it has
+2,742 flops, so its six chains hold at most 457 each (run P5) and the 34
+chains stand.
 
 Final drop
 ----------

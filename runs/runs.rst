@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is one run of the flow on one level, at SS with 5% derates, 33 ps
+setup and 8 ps hold uncertainty. Before the clock tree the clocks are ideal.
+Figures from stages before routing rest on the typical-only SRAM views, so
+they are estimates.
+
+=====  ============  ===========  ===========  =========  ==============  ========  =====  ===========  =====  ==============
+run    level         stage        WNS (ps)     TNS (ps)   hold SS/FF ps   overflow  DRC    cell area    util   commit
+=====  ============  ===========  ===========  =========  ==============  ========  =====  ===========  =====  ==============
+P1     indri_bank    place        -42.8        -1,013     15 / 5          --        --     3,956 um2    56.8%  before 4330bac
+P2     indri_engine  place        -317.8       -830,994   7 / -2          --        --     3,243 um2    47.7%  before 4330bac
+P3     indri_dir     place        -1,157.3     -1,157     10 / 3          --        --     1,559 um2    --     before 4330bac
+P4     indri_bank    place        +80.2        0          6 / -2          --        --     3,844 um2    56.1%  4330bac
+P5     indri_engine  place        -9.4         -9         -7 / -10        --        --     --           35.6%  4330bac
+P6     indri_dir     place        +22.6        0          22 / 4          --        --     1,559 um2    --     4330bac
+P7     indri_bank    place        +60.9        0          -- / -4         --        --     --           51.2%  97b1ec8
+P8     indri_engine  place        -27.2        -259       -- / -9         --        --     --           52.9%  97b1ec8
+P9     indri_bank    cts          -20.0        -312       28 / 9          --        --     --           51.7%  97b1ec8
+P10    indri_engine  cts          -2.7         -14        23 / 9          --        --     --           56.3%  97b1ec8
+P11    indri_engine  global route --           --         --              49,166    --     --           --     97b1ec8
+P12    indri_bank    global route -7.6         -39        26 / 8          0         --     --           --     97b1ec8
+=====  ============  ===========  ===========  =========  ==============  ========  =====  ===========  =====  ==============
+
+Hold is not repaired before the clock tree, so the hold columns of placement
+runs are for information. The top's utilization is that of its channels
+only and is not compared with the partitions' 51%.
+
+Records of the runs that decided something are in this folder:
+:doc:`first_placement` (P1 to P6) and :doc:`clock_tree_and_route` (P7 to
+P12). Runs P7 to P12 used the flow of 97b1ec8 on the RTL as it stood while its
+last fixes (up to d2e5139) were being made, so they are not exactly
+repeatable from one commit.
