@@ -5,7 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-jobs="${SIGNOFF_JOBS:-4}"
+jobs="${SIGNOFF_JOBS:-8}"
 log=build/test
 mkdir -p "$log"
 passed=0
@@ -40,23 +40,12 @@ step reference_model python3 model/ref/test_indri_ref.py
 # Generated design descriptions are up to date
 step designs_current bash -c 'python3 scripts/make_designs.py && git diff --exit-code designs/'
 
-# Bench on the RTL, with mutants, at every level; the three levels run side by side
+# Bench on the RTL, with mutants, at every level. The levels run one after
+# another, because each mutant draw holds about 15 GB in Yosys.
 checks="${SIGNOFF_CHECKS:-lock,design,bench,mutants}"
-failed_before=$failed
-for level in indri_dir indri_bank indri_engine; do
-  (step "signoff_$level" signoff_step "ci_$level" "signoff/$level.toml" --only "$checks" > "$log/step_$level.out"; echo "$passed $failed" > "$log/step_$level.count") &
-done
-wait
-for level in indri_dir indri_bank indri_engine; do
-  cat "$log/step_$level.out"
-  read -r level_passed level_failed < "$log/step_$level.count" || level_failed=1
-  if [ "${level_failed:-1}" -gt "$failed_before" ]; then
-    failed=$((failed + 1))
-    failures+=("signoff_$level")
-  else
-    passed=$((passed + 1))
-  fi
-done
+step signoff_indri_dir signoff_step ci_indri_dir signoff/indri_dir.toml --only "$checks"
+step signoff_indri_bank signoff_step ci_indri_bank signoff/indri_bank.toml --only "$checks"
+step signoff_indri_engine signoff_step ci_indri_engine signoff/indri_engine.toml --only "$checks"
 
 # Four-state reset check
 step xprop bash tests/xprop/run.sh
