@@ -77,8 +77,10 @@ and, for `make model` only, Debian's `rumur`.
 The top-level testbench (`tb/`) has twelve runs, written from the interface
 specification, which together take about 30 s. All pass on the RTL at every
 level's configuration, and the mutants drawn by `signoff` are caught within
-the bars (top level: 26 of 30 and 15 of 20; the bars are 85% and 70%). The
-survivors are listed as weaknesses to answer with better tests. Each level also has a unit testbench in
+the bars at the top level (26 of 30 and 15 of 20, against 85% and 70%). In
+the partitions' own modules the bench catches 19 of 30 (bank and engine),
+which misses the bar and stands in the pending list; the survivors need runs
+from a random start and tests of the arbiters' credit terms. Each level also has a unit testbench in
 `tests/unit/`, and the Murphi models pass with every broken variant failing.
 
 ## Open items
