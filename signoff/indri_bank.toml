@@ -52,3 +52,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Arms that no input reaches
+[[coverage.exclude]]
+module = "indri_bank_output_queue"
+text = ["if (rec_send) begin"]
+reason = "rec_send holds only when out_free does, so the branch taken while out_free is low never sees rec_send high"

@@ -53,3 +53,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Arms that no input reaches
+[[coverage.exclude]]
+module = "indri_bank_output_queue"
+text = ["if (rec_send) begin"]
+reason = "rec_send holds only when out_free does, so the branch taken while out_free is low never sees rec_send high"
+
+[[coverage.exclude]]
+module = "indri_ahb_slave"
+text = ["default:"]
+reason = "state_q is reset to IDLE and loaded only from state_next, which always names one of the five encoded states"

@@ -50,6 +50,9 @@ class tb_handler;
   bit parity_write_tag = 0;
   logic [22:0] repair_tag = '0;
 
+  // Write tags with the line's own tag ahead of each read overflow unlock
+  int rewrite_tags = 0;
+
   function void reset_handler();
     have_low = 0;
     last_valid = 0;
@@ -171,6 +174,8 @@ class tb_handler;
     for (int i = 0; i < count && i < 4; i++) pointers.push_back(int'(word[26 + 8 * i +: 8]));
     unlock_at = cycle + unlock_wait;
     if (software.exists(line)) list = software[line];
+    if (kind == TRAP_READ_OVERFLOW)
+      for (int i = 0; i < rewrite_tags; i++) push_command(make_write_tag(index, word[22:0]), cycle);
     case (kind)
       TRAP_READ_OVERFLOW: begin
         if (state == ST_S && keep_shared_percent > 0 && random.chance(keep_shared_percent)) begin

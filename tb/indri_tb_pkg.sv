@@ -15,7 +15,7 @@ package indri_tb_pkg;
   localparam int PUT_ACK = 4;
 
   // Ack tokens that ACK_ERRORS counts: those of no pending-write entry at all
-  localparam int PENDING_WRITES = 16;
+  localparam int PENDING_WRITES = indri_pkg::PW_ENTRIES;
 
   // Directory states
   localparam int ST_I = 0;
@@ -232,6 +232,8 @@ package indri_tb_pkg;
     bit leaving;
     bit bad_parity;
     bit pending_parity_lock;
+    bit rewritten;
+    logic [63:0] read_word;
 
     function new(line_t line);
       this.line = line;
@@ -242,6 +244,8 @@ package indri_tb_pkg;
       leaving = 0;
       bad_parity = 0;
       pending_parity_lock = 0;
+      rewritten = 0;
+      read_word = '0;
     endfunction
 
     function logic [31:0] pointer_field();

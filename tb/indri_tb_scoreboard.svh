@@ -16,7 +16,7 @@ class tb_scoreboard;
   // for credit_margin cycles, because neither the unlock nor the credit is seen on a port.
   int lock_margin = 96;
   int credit_margin = 32;
-  int victim_wait = 600;
+  int parity_wait = 600;
 
   // A victim's first Inv leaves between victim_lead cycles before and victim_window cycles
   // after the miss's Nack. Inside that window an Inv on a line of the set is taken as the
@@ -561,6 +561,7 @@ class tb_scoreboard;
     e.pointers.push_back(r.src);
     e.lock = LK_NONE;
     e.release_end = at + lock_margin;
+    if (e.pending_parity_lock || e.bad_parity) e.rewritten = 1;
     e.bad_parity = 0;
     mru_known[line_set_key(r.line)] = 0;
     line_write.delete(r.line);
@@ -596,6 +597,13 @@ class tb_scoreboard;
     seen.lock.kind = int'(word[66:64]);
     if (seen.lock.kind == TRAP_PARITY) seen.lock.line = {word[22:0], word[92:83], SLICE};
     else seen.lock.line = {word[115:83], SLICE};
+
+    // A record has no slice bits, so a waiting request's line gives them
+    if (seen.lock.kind <= TRAP_PUT_OWNED && outstanding.exists(int'(word[74:67]) * 256 + int'(word[82:75]))) begin
+      line_t asked;
+      asked = requests[outstanding[int'(word[74:67]) * 256 + int'(word[82:75])]].line;
+      if (asked[37:5] == word[115:83]) seen.lock.line = asked;
+    end
     seen.lock.bank = line_bank(seen.lock.line);
     seen.lock.set_key = line_set_key(seen.lock.line);
     seen.lock.way = int'(word[118:116]);
@@ -723,10 +731,15 @@ class tb_scoreboard;
     e.lock = LK_NONE;
     e.release_end = at + lock_margin;
     e.bad_parity = 0;
-    e.state = state;
-    e.pointers.delete();
-    for (int i = 0; i < count; i++) e.pointers.push_back(int'(word[13 + 8 * i +: 8]));
-    if (state == ST_I) e.leaving = 1;
+
+    // A parity unlock leaves a way that a completed write has rewritten as it is
+    if (!(lock.kind == TRAP_PARITY && e.rewritten)) begin
+      e.state = state;
+      e.pointers.delete();
+      for (int i = 0; i < count; i++) e.pointers.push_back(int'(word[13 + 8 * i +: 8]));
+      if (state == ST_I) e.leaving = 1;
+    end
+    e.rewritten = 0;
     mru_known[lock.set_key] = 0;
     if (lock.kind == TRAP_PARITY) set_lock_end[lock.set_key] = at + lock_margin;
     if (lock.request_id >= 0 && requests.exists(lock.request_id)) begin
@@ -906,7 +919,7 @@ class tb_scoreboard;
       wait_request[b] = r.id;
       wait_set[b] = set_key;
       wait_required[b] = !lock_maybe && !credit_maybe_short(b, CR_LL, r.sent) && !credit_maybe_short(b, CR_TQ, r.sent);
-      wait_deadline[b] = now + (wait_required[b] ? record_wait : victim_wait);
+      wait_deadline[b] = now + (wait_required[b] ? record_wait : parity_wait);
       mru_known[set_key] = 0;
       return 1;
     end
@@ -1041,7 +1054,11 @@ class tb_scoreboard;
       e = entries[set_lines[set_key][i]];
       if (e.bad_parity && (bad == null || (e.way >= 0 && (bad.way < 0 || e.way < bad.way)))) bad = e;
     end
-    if (bad != null) bad.pending_parity_lock = 1;
+    if (bad != null) begin
+      bad.pending_parity_lock = 1;
+      bad.rewritten = 0;
+      bad.read_word = bad.word(bad.lock != LK_NONE);
+    end
   endfunction
 
   function void apply_reply(tb_request r, tb_entry view, tb_entry e, int set_key);
@@ -1208,7 +1225,12 @@ class tb_scoreboard;
           if (bad.lock == LK_WRITE)
             fail($sformatf("parity record for %s sent before the pending write on %s completed", request_text(r),
                            line_text(bad.line)));
-          check_record(seen.word, TRAP_PARITY, r, bad, bad.word(0), r.line);
+          // A completion that reached the bank before the record reached the engine leaves the
+          // record with the entry as read; one that the engine still held, with its own entry
+          if (bad.rewritten && seen.word[63:0] == bad.read_word)
+            check_record(seen.word, TRAP_PARITY, r, bad, bad.read_word, r.line);
+          else
+            check_record(seen.word, TRAP_PARITY, r, bad, bad.rewritten ? bad.word(0) : bad.read_word, r.line);
           lock = take_lock(seen, bad, -1);
           bad.lock = LK_TRAP;
           bad.pending_parity_lock = 0;

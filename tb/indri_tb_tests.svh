@@ -276,6 +276,63 @@
     perform_quiet(35, GETM, line);
     perform_quiet(35, PUTM, line);
 
+    // A set of eight O lines in every bank, so that every way's match is tried in state O
+    for (int way = 0; way < 8; way++)
+      for (int core = 0; core < 5; core++)
+        for (int b = 0; b < BANKS; b++) void'(cores.issue(core + 8 * way, GETS, make_line(b, 230, 23'h55000 + way), 1));
+    wait_quiet(30000, "O lines in every way");
+    for (int way = 0; way < 8; way++)
+      for (int b = 0; b < BANKS; b++) void'(cores.issue(100 + way, GETS, make_line(b, 230, 23'h55000 + way), 1));
+    wait_quiet(30000, "read overflow in every way");
+    for (int way = 0; way < 8; way++)
+      for (int b = 0; b < BANKS; b++)
+        check(sb.entry_state(make_line(b, 230, 23'h55000 + way)) == ST_O, "line of an all-O set left O");
+
+    // Lines of other slice bits, which must come back unchanged in every message. Every
+    // lock index of every bank is taken by a held overflow trap, each on a line of its own
+    // slice bits, and each trap is answered by an invalidate and a grant.
+    settle("before the slice bits");
+    handler.keep_shared_percent = 100;
+    handler.hold_records = 1;
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < LL_SHARE; i++) begin
+        line = make_line(b, 170 + i, 23'h66000 + i);
+        line[4:0] = 5'(b * LL_SHARE + i);
+        for (int core = 0; core < 4; core++) perform_quiet(64 + core, GETS, line);
+      end
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < LL_SHARE; i++) begin
+        line = make_line(b, 170 + i, 23'h66000 + i);
+        line[4:0] = 5'(b * LL_SHARE + i);
+        void'(cores.issue(68 + b, GETS, line, 1));
+      end
+    while (handler.records.size() < BANKS * LL_SHARE) @(tick_done);
+    handler.hold_records = 0;
+    wait_quiet(30000, "overflow traps on lines of other slices");
+    handler.keep_shared_percent = 0;
+
+    // Traps in three banks while the handler rewrites a held lock's tag, unchanged, in
+    // nearly every cycle
+    for (int b = 1; b < BANKS; b++)
+      for (int i = 0; i < LL_SHARE; i++)
+        for (int core = 0; core < 4; core++) perform_quiet(72 + core, GETS, make_line(b, 190 + i, 23'h67000 + i));
+    line = make_line(0, 190, 23'h67100);
+    for (int core = 0; core < 4; core++) perform_quiet(72 + core, GETS, line);
+    settle("before the tag writes");
+    handler.hold_records = 1;
+    handler.command_gap_max = 0;
+    void'(cores.issue(76, GETS, line, 1));
+    while (handler.records.size() == 0) @(tick_done);
+    for (int i = 0; i < 300; i++)
+      handler.push_command(handler.make_write_tag(int'(handler.records[0].word[123:119]), line_tag(line)), cycle);
+    wait_cycles(4);
+    for (int b = 1; b < BANKS; b++)
+      for (int i = 0; i < LL_SHARE; i++) void'(cores.issue(76 + b, GETS, make_line(b, 190 + i, 23'h67000 + i), 1));
+    while (handler.records.size() < 1 + (BANKS - 1) * LL_SHARE) @(tick_done);
+    handler.hold_records = 0;
+    handler.command_gap_max = 2;
+    wait_quiet(30000, "trap records during tag writes");
+
     // Commands with a reserved opcode or a free lock index do nothing
     settle("before the idle commands");
     messages = links.messages;
@@ -291,14 +348,15 @@
     handler.evt_ready_percent = 25;
     handler.think_min = 20;
     handler.think_max = 200;
+    handler.rewrite_tags = 1;
     cores.ack_long_percent = 50;
     for (int b = 0; b < BANKS; b++) begin
-      line = make_line(b, 63 + b, 23'h44440 + b);
+      line = make_line(b, 163 + 20 * b, 23'h44440 + b);
       for (int core = 40; core <= 44; core++) void'(cores.issue(core + 8 * b, GETS, line, 1));
     end
     wait_quiet(20000, "traps in four banks");
     for (int b = 0; b < BANKS; b++) begin
-      line = make_line(b, 63 + b, 23'h44440 + b);
+      line = make_line(b, 163 + 20 * b, 23'h44440 + b);
       void'(cores.issue(45 + 8 * b, GETS, line, 1));
       void'(cores.issue(46 + 8 * b, GETS, line, 1));
       void'(cores.issue(90 + b, GETM, line, 1));
@@ -307,6 +365,7 @@
     handler.evt_ready_percent = 100;
     handler.think_min = 2;
     handler.think_max = 20;
+    handler.rewrite_tags = 0;
     cores.ack_long_percent = 0;
     settle("end of the traps");
     check_registers("after the traps");
@@ -319,6 +378,7 @@
     int handle;
     int blocked;
     int writes_held;
+    int burst[3];
     start_up();
     cores.ack_max = 40;
 
@@ -340,17 +400,50 @@
     check(cores.operations[handle].reply == GRANT_S && sb.entry_state(line) == ST_S && cores.hold_of(60, line) == 0,
           "GetS on M did not invalidate the owner");
 
-    // Victims in S and in M, with the first line of each set made the most recently used,
-    // so that a pseudo-LRU that never saw the touch would pick it
-    for (int way = 0; way < 8; way++) perform_quiet(way, GETS, make_line(0, 90, 23'h60000 + way));
-    perform_quiet(0, GETS, make_line(0, 90, 23'h60000));
-    perform(8, GETS, make_line(0, 90, 23'h60100), handle);
-    check(cores.operations[handle].nacks >= 1, "miss in a full set was not Nacked");
-    for (int way = 0; way < 8; way++) perform_quiet(20 + way, GETM, make_line(2, 91, 23'h61000 + way));
-    perform_quiet(20, GETM, make_line(2, 91, 23'h61000));
-    perform(28, GETM, make_line(2, 91, 23'h61100), handle);
+    // Victims in S and in M. Each of eight sets a bank has a different way made the most
+    // recently used, so that in one of them a pseudo-LRU that never saw the touches would
+    // pick that way.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int last = 0; last < 8; last++) begin
+        for (int way = 0; way < 8; way++) perform_quiet(way, GETS, make_line(b, 90 + last, 23'h60000 + way));
+        perform_quiet(last, GETS, make_line(b, 90 + last, 23'h60000 + last));
+        perform(8, GETS, make_line(b, 90 + last, 23'h60100), handle);
+        check(cores.operations[handle].nacks >= 1, "miss in a full set was not Nacked");
+      end
+    end
+    for (int way = 0; way < 8; way++) perform_quiet(20 + way, GETM, make_line(2, 99, 23'h61000 + way));
+    perform_quiet(20, GETM, make_line(2, 99, 23'h61000));
+    perform(28, GETM, make_line(2, 99, 23'h61100), handle);
     check(cores.operations[handle].nacks >= 1, "miss in a full set was not Nacked");
     settle("victims in S and M");
+
+    // Misses to three full sets of one bank in consecutive cycles. Each is Nacked and
+    // invalidates its victim, and each retry finds the freed way.
+    for (int s = 0; s < 3; s++)
+      for (int way = 0; way < 8; way++) perform_quiet(30 + way, GETS, make_line(0, 110 + s, 23'h62000 + way));
+    settle("full sets for the victim burst");
+    cores.inv_log.delete();
+    cores.log_invs = 1;
+    for (int s = 0; s < 3; s++) begin
+      burst[s] = cores.issue(40 + s, GETS, make_line(0, 110 + s, 23'h62100), 0);
+      wait_cycles(1);
+    end
+    for (int s = 0; s < 3; s++) while (!cores.done(burst[s])) @(tick_done);
+    check(cores.operations[burst[1]].last_sent == cores.operations[burst[0]].last_sent + 1 &&
+          cores.operations[burst[2]].last_sent == cores.operations[burst[1]].last_sent + 1,
+          "victim burst requests were not sent in consecutive cycles");
+    for (int s = 0; s < 3; s++)
+      check(cores.operations[burst[s]].reply == NACK, $sformatf("miss %0d of the victim burst was not Nacked", s));
+    settle("victim burst");
+    check(cores.inv_log.size() == 3, $sformatf("victim burst sent %0d Invs, expected 3", cores.inv_log.size()));
+    foreach (cores.inv_log[i])
+      check(line_bank(cores.inv_log[i].line) == 0 && line_set(cores.inv_log[i].line) >= 110 &&
+            line_set(cores.inv_log[i].line) <= 112 && line_tag(cores.inv_log[i].line) != 23'h62100,
+            "victim burst invalidated a line outside its full sets");
+    cores.log_invs = 0;
+    for (int s = 0; s < 3; s++)
+      expect_operation(40 + s, GETS, make_line(0, 110 + s, 23'h62100), GRANT_S, "retry after the victim burst");
+    settle("victim burst retries");
 
     // Victim in S when it is the only unlocked way and the most recently used one. One
     // pending-write credit is left for the victim itself.
@@ -442,6 +535,7 @@
     // reading them slowly
     handler.hold_records = 1;
     handler.evt_ready_percent = 30;
+    handler.rewrite_tags = 4;
     for (int b = 0; b < BANKS; b++)
       for (int i = 0; i < 10; i++)
         for (int core = 0; core < 4; core++) perform_quiet(20 + core, GETS, make_line(b, 120 + i, 23'h20000 + i));
@@ -451,17 +545,35 @@
     handler.hold_records = 0;
     wait_quiet(20000, "lock indexes full");
     handler.evt_ready_percent = 100;
+    handler.rewrite_tags = 0;
 
     // Handler pending writes: eleven invalidates for one write owned trap, acks held
     line = make_line(2, 140, 23'h30000);
     for (int core = 40; core < 52; core++) perform_quiet(core, GETS, line);
     for (int core = 40; core < 52; core++) cores.ack_hold[core] = 1;
     handler.unlock_wait = 0;
+    cores.inv_log.delete();
+    cores.log_invs = 1;
     void'(cores.issue(40, GETM, line, 1));
     wait_cycles(300);
-    check(handler.commands.size() >= 1, "handler command port took eleven invalidates with eight entries busy");
+    check(handler.commands.size() >= 1,
+          $sformatf("handler command port took eleven invalidates with its %0d entries busy", HANDLER_PW));
+    check(cores.inv_log.size() == HANDLER_PW,
+          $sformatf("%0d handler Invs sent with their acks held, expected %0d", cores.inv_log.size(), HANDLER_PW));
+    cores.log_invs = 0;
     for (int core = 40; core < 52; core++) cores.release_acks(core, cycle);
     wait_quiet(20000, "handler pending writes full");
+
+    // More traps in every bank than it holds trap-record credits, each read and unlocked
+    // at once, so that every record credit must come back to its own bank
+    for (int core = 60; core < 64; core++)
+      for (int b = 0; b < BANKS; b++) perform_quiet(core, GETS, make_line(b, 150 + b, 23'h38000 + b));
+    for (int core = 64; core < 64 + TQ_SHARE + 8; core++) begin
+      int handles[BANKS];
+      for (int b = 0; b < BANKS; b++) handles[b] = cores.issue(core, GETS, make_line(b, 150 + b, 23'h38000 + b), 1);
+      for (int b = 0; b < BANKS; b++) while (!cores.done(handles[b])) @(tick_done);
+    end
+    wait_quiet(20000, "trap records full");
 
     for (int b = 0; b < BANKS; b++) begin
       check(sb.credit_peak[b * 3 + CR_PW] == PW_SHARE, $sformatf("bank %0d never used all its pending writes", b));
@@ -551,12 +663,87 @@
     check_registers("after the same set run");
   endtask
 
+  // Every pending-write credit of a bank has come back: as many writes as its share run
+  // at once, and none is Nacked while their acks are held
+  task automatic check_write_credits(input int bank, input int set, input string where);
+    line_t lines[PW_SHARE];
+    int handles[PW_SHARE];
+    foreach (lines[i]) begin
+      lines[i] = make_line(bank, set, 23'h3C000 + i);
+      perform_quiet(120, GETS, lines[i]);
+    end
+    settle(where);
+    cores.ack_hold[120] = 1;
+    foreach (lines[i]) handles[i] = cores.issue(121 + i, GETM, lines[i], 0);
+    wait_cycles(100);
+    foreach (handles[i])
+      check(!cores.done(handles[i]), $sformatf("%s: write %0d of %0d in bank %0d answered %s with its acks held", where,
+                                               i + 1, PW_SHARE, bank, msg_name(cores.operations[handles[i]].reply)));
+    cores.release_acks(120, cycle);
+    foreach (handles[i]) begin
+      while (!cores.done(handles[i])) @(tick_done);
+      check(cores.operations[handles[i]].reply == GRANT_M, $sformatf("%s: write %0d in bank %0d got %s", where, i + 1,
+                                                                     bank, msg_name(cores.operations[handles[i]].reply)));
+    end
+    foreach (lines[i]) perform_quiet(121 + i, PUTM, lines[i]);
+    settle(where);
+  endtask
+
+  // Parity error behind a running pending write, with other writes of the bank waiting for
+  // their acks. The record waits for the write and carries the entry that it wrote.
+  task automatic parity_behind_write(input int bank, input int set, input int others);
+    line_t line;
+    line_t busy_lines[$];
+    int handle;
+    int busy_handles[$];
+    int parity_traps;
+    string where;
+    where = $sformatf("parity error behind a write in bank %0d with %0d other writes", bank, others);
+    line = make_line(bank, set, 23'h0D0D0);
+    perform_quiet(39, GETS, make_line(bank, set, 23'h0D0D1));
+    perform_quiet(38, GETS, make_line(bank, set, 23'h0D0D2));
+    perform_quiet(30, GETS, line);
+    perform_quiet(31, GETS, line);
+    for (int i = 0; i < others; i++) begin
+      busy_lines.push_back(make_line(bank, set + 1 + i, 23'h0D0E0 + i));
+      perform_quiet(60, GETS, busy_lines[i]);
+    end
+    settle(where);
+    cores.ack_hold[60] = 1;
+    foreach (busy_lines[i]) busy_handles.push_back(cores.issue(61 + i, GETM, busy_lines[i], 1));
+    while (links.ack_queue.size() < others) @(tick_done);
+    cores.ack_hold[30] = 1;
+    arm_injection(bank);
+    handle = cores.issue(32, GETM, line, 1);
+    wait_injected(bank);
+    sb.inject_parity(line);
+    parity_traps = sb.count_traps;
+    void'(cores.issue(33, GETS, make_line(bank, set, 23'h0D0D3), 1));
+    wait_cycles(200);
+    check(sb.count_traps == parity_traps, $sformatf("%s: record sent before the write completed", where));
+    cores.release_acks(30, cycle);
+    while (!cores.done(handle)) @(tick_done);
+    cores.release_acks(60, cycle);
+    foreach (busy_handles[i]) while (!cores.done(busy_handles[i])) @(tick_done);
+    settle(where);
+    check(sb.count_traps == parity_traps + 1, $sformatf("%s: %0d records", where, sb.count_traps - parity_traps));
+    check(sb.entry_state(line) == ST_M && sb.entry_pointers(line) == 32'd32, $sformatf("%s: new owner lost", where));
+    perform_quiet(34, GETS, line);
+    check(cores.hold_of(32, line) == 0, $sformatf("%s: owner not invalidated after the recovery", where));
+    perform_quiet(34, PUTS, line);
+    foreach (busy_lines[i]) perform_quiet(61 + i, PUTM, busy_lines[i]);
+    settle(where);
+    check_write_credits(bank, set + 3, where);
+  endtask
+
   // Parity errors injected through ERR_INJECT
   task automatic test_parity();
     line_t line;
     line_t other;
     line_t moved;
     int handle;
+    int first;
+    int second;
     int parity_traps;
     logic [31:0] value;
     start_up();
@@ -602,6 +789,31 @@
     for (int core = 10; core <= 12; core++) check(cores.hold_of(core, line) == 0, "sharer lost by the parity recovery");
     perform_quiet(14, PUTM, line);
 
+    // Two requests to a failing set in consecutive cycles: the first takes the parity trap,
+    // and the second meets the set lock that it has just set, so there is one record
+    line = make_line(2, 24, 23'h0F0F0);
+    perform_quiet(15, GETS, line);
+    arm_injection(2);
+    perform_quiet(16, GETS, line);
+    sb.inject_parity(line);
+    wait_injected(2);
+    parity_traps = sb.count_traps;
+    first = cores.issue(17, GETS, make_line(2, 24, 23'h0F0F1), 0);
+    wait_cycles(1);
+    second = cores.issue(18, GETS, make_line(2, 24, 23'h0F0F2), 0);
+    while (!cores.done(first) || !cores.done(second)) @(tick_done);
+    check(cores.operations[second].last_sent == cores.operations[first].last_sent + 1,
+          "requests to the failing set were not sent in consecutive cycles");
+    check(cores.operations[first].reply == NACK && cores.operations[second].reply == NACK,
+          "requests to a set with a parity error were not both Nacked");
+    settle("back-to-back parity lookups");
+    check(sb.count_traps == parity_traps + 1,
+          $sformatf("%0d trap records for two lookups of one failing set", sb.count_traps - parity_traps));
+    perform_quiet(17, GETS, make_line(2, 24, 23'h0F0F1));
+    perform_quiet(18, GETM, line);
+    check(cores.hold_of(15, line) == 0 && cores.hold_of(16, line) == 0, "sharer lost by the parity recovery");
+    perform_quiet(18, PUTM, line);
+
     // Write tag moves the entry to another line
     line = make_line(0, 22, 23'h0CCCC);
     moved = make_line(0, 22, 23'h0CCCD);
@@ -625,6 +837,10 @@
     cores.log_invs = 0;
     perform_quiet(24, GETS, line);
     perform_quiet(23, PUTM, moved);
+
+    // The same behind a write in each slot of each bank's share
+    for (int b = 0; b < BANKS; b++)
+      for (int others = 0; others < PW_SHARE; others++) parity_behind_write(b, 40 + 4 * (b * PW_SHARE + others), others);
 
     // Error on a line with a pending write: the record waits for the write and carries its result
     line = make_line(3, 23, 23'h0DDDD);
@@ -651,8 +867,11 @@
     check(cores.hold_of(32, line) == 0, "owner not invalidated after the parity recovery");
     settle("end of the parity run");
 
+    // A trap of another kind leaves ERR_LOG as it was
+    for (int core = 50; core < 55; core++) perform_quiet(core, GETS, make_line(0, 30, 23'h0EEEE));
+    settle("trap after the parity traps");
     u_ahb.read_ok(REG_ERR_LOG, value);
-    check(value[31:16] == 4 && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
+    check(value[31:16] == 5 + BANKS * PW_SHARE && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
           sb.last_parity_way == 2, $sformatf("ERR_LOG %h at the end, the last parity record named way %0d", value,
                                             sb.last_parity_way));
     u_ahb.expect_read(REG_ERR_INJECT, 32'h6, "ERR_INJECT at the end");
@@ -782,6 +1001,33 @@
       wait_cycles(20);
       check_registers("after dir_rst_n");
     end
+    // dir_rst_n in each cycle of an AHB-Lite write and read. The access ends with OKAY or
+    // ERROR, and ERR_INJECT keeps its reset value, so a cut write is never replayed.
+    for (int offset = 0; offset < 12; offset++) begin
+      bit write;
+      write = offset < 6;
+      fork
+        begin
+          if (write) u_ahb.write(REG_ERR_INJECT, 32'h4, response);
+          else u_ahb.read(REG_ID, value, response);
+        end
+        begin
+          @(posedge fab_clk);
+          repeat (offset % 6) @(posedge fab_clk);
+          #(0.3 + 0.45 * (offset % 6));
+          dir_rst_n = 0;
+        end
+      join
+      check(response == u_ahb.RESP_OKAY || response == u_ahb.RESP_ERROR,
+            $sformatf("AHB access cut by dir_rst_n at offset %0d answered %0d", offset, response));
+      if (!write && response == u_ahb.RESP_OKAY)
+        check(value == ID_VALUE, $sformatf("ID read cut by dir_rst_n at offset %0d returned %h", offset, value));
+      #(fab_period * 8 + 0.41);
+      dir_rst_n = 1;
+      wait_after_dir_reset(0);
+      u_ahb.expect_read(REG_ERR_INJECT, 0, $sformatf("ERR_INJECT after a write cut by dir_rst_n at offset %0d", offset));
+    end
+
     cores.ack_long_percent = 0;
     random_traffic(300, 40);
   endtask

@@ -60,8 +60,15 @@ module indri_bank_fifo #(
   assign count = count_q;
 
 `ifndef SYNTHESIS
+  // The checks wait for a reset, since a four-state simulation holds the
+  // enables unknown until the first one.
+  logic reset_seen = 1'b0;
+
   always @(posedge dir_clk) begin
-    if (dir_rst_n) begin
+    if (!dir_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && dir_rst_n) begin
       assert (!(pop && count_q == '0)) else $error("fifo popped while empty");
       assert (!(push && !pop && count_q == COUNT_W'(DEPTH))) else $error("fifo pushed while full");
       assert (!(push && !store)) else $error("fifo pushed without data");

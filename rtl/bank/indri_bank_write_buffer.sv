@@ -149,8 +149,15 @@ module indri_bank_write_buffer
   end
 
 `ifndef SYNTHESIS
+  // The checks wait for a reset, since a four-state simulation holds the
+  // enables unknown until the first one.
+  logic reset_seen = 1'b0;
+
   always @(posedge dir_clk) begin
-    if (dir_rst_n) begin
+    if (!dir_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && dir_rst_n) begin
       assert (!(in_valid && !drain && count_q == 3'(DEPTH))) else $error("write buffer overflow");
       assert (!(drain && !head_valid)) else $error("write buffer drained while empty");
     end

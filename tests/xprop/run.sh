@@ -32,8 +32,9 @@ fi
 
 vvp -n "$out/xprop.vvp" "$@" > "$out/run.log" 2>&1
 status=$?
-grep -E "XPROP|error|Error" "$out/run.log"
-if [ $status -ne 0 ] || ! grep -q "^XPROP PASS" "$out/run.log"; then
+# Icarus prints a failed RTL assertion as "ERROR: file:line"
+grep -E "XPROP|error|Error|^ERROR" "$out/run.log"
+if [ $status -ne 0 ] || grep -q "^ERROR" "$out/run.log" || ! grep -q "^XPROP PASS" "$out/run.log"; then
   echo "xprop: FAIL (see $out/run.log)"
   exit 1
 fi
