@@ -45,7 +45,7 @@ $(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 	zcat $< > $@
 libs: $(UNPACKED_LIBS)
 
-.PHONY: FORCE libs model test place ci-flow check-floorplan-selftest signoff clock-flat
+.PHONY: FORCE libs model test place ci-flow check-floorplan-selftest signoff targets targets-selftest flat-timing scan-sim
 
 # A stage's stamp holds the hash of its inputs, so a stage is redone only when the
 # content of a script, a constraint, the RTL or the stage before it changes.
@@ -120,7 +120,7 @@ $(foreach l,$(LEVELS),$(eval $(call level,$(l))))
 place: bank-place engine-place top-place
 
 # The flow's part of CI: the bank through global placement, held to its floorplan targets
-ci-flow: bank-gpl bank-check-gpl check-floorplan-selftest
+ci-flow: bank-gpl bank-check-gpl check-floorplan-selftest targets-selftest
 
 # The floorplan check must reject a known bad floorplan
 check-floorplan-selftest:
@@ -142,23 +142,62 @@ test:
 # project's own checks. Every step runs, and any failure fails the target.
 SIGNOFF ?= signoff
 STA ?= sta
+ORPY = $(OPENROAD) -python -no_init -no_splash -exit
 signoff:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(BUILD)/signoff_run.log
 	$(MAKE) bank-finish bank-views engine-finish engine-views
 	$(MAKE) top-finish
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || status=1; \
 	done; \
 	for level in $(LEVELS); do \
 	  LEVEL=$$level CHECK_INPUT=$(BUILD)/$$level/final.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	done; \
-	$(MAKE) clock-flat || status=1; \
+	$(MAKE) targets || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) scan-sim || status=1; \
 	exit $$status
 
-# Insertion delay and skew over every register of the hierarchy
-clock-flat: $(BUILD)/indri_dir/final.odb
-	$(STA) -no_init -no_splash -exit scripts/clock_flat.tcl
+# Targets that signoff does not measure. ir_split reads the sign-off reports.
+targets:
+	status=0; \
+	$(ORPY) scripts/check_utilization.py || status=1; \
+	$(ORPY) scripts/check_channels.py || status=1; \
+	$(ORPY) scripts/check_slvt.py || status=1; \
+	$(PYTHON) scripts/check_ir_split.py || status=1; \
+	$(PYTHON) scripts/check_idle_power.py --threads $(THREADS) || status=1; \
+	exit $$status
+
+# Each target check must reject its bad case
+targets-selftest:
+	@mkdir -p $(BUILD)
+	@for check in "$(ORPY) scripts/check_utilization.py --build tests/cases/utilization_low indri_bank" \
+	  "$(ORPY) scripts/check_channels.py --build tests/cases/channels_wide" \
+	  "$(ORPY) scripts/check_slvt.py --build tests/cases/slvt_heavy indri_bank" \
+	  "$(PYTHON) scripts/check_ir_split.py --reports tests/cases/ir_split_over" \
+	  "$(PYTHON) scripts/check_idle_power.py --vcd tests/cases/idle_power_no_idle/workload.vcd --log tests/cases/idle_power_no_idle/workload.log --out $(BUILD)/idle_power_selftest"; do \
+	  if $$check > $(BUILD)/targets_selftest.log 2>&1; then echo "passed a bad case: $$check"; exit 1; fi; \
+	  grep -q "^FAIL" $(BUILD)/targets_selftest.log || { echo "no FAIL line: $$check"; exit 1; }; \
+	done; echo "every target check rejected its bad case"
+
+# Shift through every scan chain of every level, after the selftest on a broken netlist
+scan-sim:
+	bash tests/scan/run.sh selftest
+	status=0; for level in bank engine top; do bash tests/scan/run.sh $$level || status=1; done; exit $$status
+
+# Flat timing through every partition, one sta session for each mode and corner
+flat-timing: $(BUILD)/indri_dir/final.odb | libs
+	@mkdir -p $(BUILD)/flat
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl \
+	      > $(BUILD)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
+	    echo "$$mode $$corner: $$(tail -n 1 $(BUILD)/flat/$${mode}_$$corner.log)"; \
+	  done; \
+	done; \
+	exit $$status
 
 model:
 	$(MAKE) -C model/murphi

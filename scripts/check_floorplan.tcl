@@ -56,7 +56,7 @@ set targets {
     }
   }
   indri_engine {
-    outline {19.8 296.16}
+    outline {30.6 296.16}
     layer M6
     chains {dir_clk 6}
     sides {
@@ -67,7 +67,7 @@ set targets {
     }
   }
   indri_dir {
-    outline {307.8 320.16}
+    outline {318.6 320.16}
     layer M7
     chains {dir_clk 3 fab_clk 1}
     sides {
@@ -94,6 +94,7 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -136,7 +137,7 @@ switch $level {
     foreach inst $macros {
       lappend places [$inst getName] [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]] [$inst getOrient]]
     }
-    set expected {u_bank0 {0.0 166.08 R0} u_bank1 {175.8 166.08 MY} u_bank2 {0.0 12.0 R0} u_bank3 {175.8 12.0 MY} u_engine {144.0 12.0 R0}}
+    set expected {u_bank0 {0.0 166.08 R0} u_bank1 {186.6 166.08 MY} u_bank2 {0.0 12.0 R0} u_bank3 {186.6 12.0 MY} u_engine {144.0 12.0 R0}}
     set ok 1
     foreach {name place} $expected {
       if {![dict exists $places $name]} {

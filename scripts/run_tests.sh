@@ -40,15 +40,18 @@ step reference_model python3 model/ref/test_indri_ref.py
 # Generated design descriptions are up to date
 step designs_current bash -c 'python3 scripts/make_designs.py && git diff --exit-code designs/'
 
-# Bench on the RTL, with mutants, at every level. The levels run one after
+# Bench on the RTL, with coverage and mutants, at every level. The levels run one after
 # another, because each mutant draw holds about 15 GB in Yosys.
-checks="${SIGNOFF_CHECKS:-lock,design,bench,mutants}"
+checks="${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 step signoff_indri_dir signoff_step ci_indri_dir signoff/indri_dir.toml --only "$checks"
 step signoff_indri_bank signoff_step ci_indri_bank signoff/indri_bank.toml --only "$checks"
 step signoff_indri_engine signoff_step ci_indri_engine signoff/indri_engine.toml --only "$checks"
 
 # Four-state reset check
 step xprop bash tests/xprop/run.sh
+
+# The scan shift simulation must reject a broken netlist
+step scan_selftest bash tests/scan/run.sh selftest
 
 # Flow through global placement of the bank, with its floorplan and scan checks
 step flow_bank_gpl make ci-flow
