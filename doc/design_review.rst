@@ -94,7 +94,8 @@ of an earlier one, the earlier row says so.
      - medium
      - Replaced by row C. The slave still answers ERROR while the directory
        is in reset.
-     - ``+test=reset_fab``, ``+test=reset_both``
+     - ``+test=reset_fab``, ``+test=reset_both``, ``+test=reset_dir``
+       (``dir_rst_n`` in each cycle of a write and of a read)
    * - R9
      - A handler command accepted in the first cycle after reset was
        overwritten by the SRAM clear, and stale router credits could overfill
@@ -170,7 +171,9 @@ of an earlier one, the earlier row says so.
        the parity record while the pending write on that way is running and
        sends it with the entry as the completion wrote it. The handler's
        unlock rewrites the way only while it still fails parity (row G1).
-     - ``+test=parity``, the bank's unit test of the race
+     - ``+test=parity`` (behind a write in each slot of each bank's share,
+       then that bank's whole share of writes at once), the bank's unit test
+       of the race
    * - E
      - An ack from before ``dir_rst_n`` could complete a new pending write
        after it. The ack link has no flow control, and nothing bounds an old
@@ -269,9 +272,11 @@ of an earlier one, the earlier row says so.
        does not route. Nearly every net runs lengthwise, so M3 reaches 95%
        and M5 77% at global route (overflow 49,166).
      - high
-     - Open. At 30.5 um the same netlist routes globally but starts at
-       32.6%. The outline decision is made before the base freezes.
-     - runs P11 and the engine trial at 30.5 um in the run records
+     - The engine keeps the plan's spine width, 30.6 x 296.16 um, and
+       starts at about 32%. The 51% start is missed on the low side and
+       listed as a miss. The spine leaves the drop ample room.
+     - run P11, the engine trial at 30.5 um and the engine's routed runs
+       in the run records
    * - G3
      - The trap queue's 128 rows cannot all be used. Every trap holds one
        of the 32 lock indexes until its unlock, so at most 32 records wait.

@@ -299,19 +299,46 @@ measured figures (runs P4, P5 and P7 in the run records). A bank placed at
 26,563 cells with 4,237 flops and 9,399 um2 of content at the floorplan, so
 the bank became 132 x 142.08 um for 51.0%. The engine moved its lock fields
 into the trap-queue rows and ``PW_ENTRIES`` was set to 16, which gave 14,935
-cells, 2,742 flops and 2,808 um2 of content. A 19.8 um spine would hold that
-at 51%, but does not route, so the engine's outline is still open (the
-design review, row G2). The die and channels below are the plan's; the
-settings of each level hold the resized places.
+cells, 2,742 flops and 2,808 um2 of content.
+
+At 51% that content needs a 19.8 um spine, and that spine does not route.
+Nearly every engine net runs lengthwise, so the vertical layers carry the
+whole demand (run P11: M3 at 95%, M5 at 77%, overflow 49,166). We therefore
+keep the plan's spine width and the plan's die width. The engine is 30.6 x
+296.16 um (30.6 rather than 30.5 keeps the east banks on the top's M5 tracks
+and the die on whole sites) and starts at about 32%, below the 51% start.
+This is listed as a miss of the utilization target. It leaves the drop
+plenty of room, since the drop adds about 8% of logic.
+
+Frozen outlines
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Level
+     - Outline (um)
+     - Starting utilization
+   * - ``indri_bank``
+     - 132 x 142.08
+     - 51.0% (9,399 um2 of content)
+   * - ``indri_engine``
+     - 30.6 x 296.16
+     - about 32% (2,815 um2 of content), see above
+   * - ``indri_dir``
+     - 318.6 x 320.16
+     - channels only, no bound
 
 Die
 ~~~
 
-The die is 318.5 x 296 um (94,276 um2). Across, it holds two banks (132 um
-each), the engine spine (30.5 um) and two vertical channels (12 um each).
-Upward, it holds the south channel, two banks (130 um each), the middle
-channel and the north channel (12 um each). The channels hold 17,340 um2, and
-the top's own cells (about 1,480 um2, estimate) fill 9% of them.
+The die is 318.6 x 320.16 um (102,003 um2). Across, it holds two banks (132 um
+each), the engine spine (30.6 um) and two vertical channels (12 um each), so
+318.6 um, or exactly 5,900 sites. Upward, it holds the south channel, two
+banks (142.08 um each), the middle channel and the north channel (12 um
+each). The top's core spans the die's width and is inset by two rows at the
+south and north edges.
 
 .. list-table::
    :header-rows: 1
@@ -321,29 +348,29 @@ the top's own cells (about 1,480 um2, estimate) fill 9% of them.
      - Place (x, y in um)
      - Size (um)
    * - North channel: link registers, ingress buffer, switch, merge
-     - full width, y 284 to 296
-     - 318.5 x 12
+     - full width, y 308.16 to 320.16
+     - 318.6 x 12
    * - ``u_bank0`` (R0), ``u_bank1`` (MY)
-     - x 0 and 186.5, y 154
-     - 132 x 130
+     - x 0 and 186.6, y 166.08
+     - 132 x 142.08
    * - Middle channel: handler pins, port registers and buffers on the west
        side
-     - x 0 to 144 and 174.5 to 318.5, y 142 to 154
+     - x 0 to 144 and 174.6 to 318.6, y 154.08 to 166.08
      - 2 x 144 x 12
    * - ``u_bank2`` (R0), ``u_bank3`` (MY)
-     - x 0 and 186.5, y 12
-     - 132 x 130
+     - x 0 and 186.6, y 12
+     - 132 x 142.08
    * - ``u_engine``
-     - x 144 to 174.5, y 12 to 284
-     - 30.5 x 272
+     - x 144 to 174.6, y 12 to 308.16
+     - 30.6 x 296.16
    * - Vertical channels: root gates and enable registers, bank-to-engine
        wiring, the lower banks' request and message paths
-     - x 132 to 144 and 174.5 to 186.5
-     - 12 x 272
+     - x 132 to 144 and 174.6 to 186.6
+     - 12 x 296.16
    * - South channel: AHB-Lite, synchronizers, register file, clock root,
        scan
      - full width, y 0 to 12
-     - 318.5 x 12
+     - 318.6 x 12
 
 Inside a bank
 ~~~~~~~~~~~~~
@@ -366,8 +393,8 @@ Inside the engine
 ~~~~~~~~~~~~~~~~~
 
 Both ``fakeregfile_128x64`` stand at mid-height against the west edge in MY
-(their pins face east), beside the handler entry, and leave 22 um of width for
-cells. The pending-write table sits toward the north end, where acks arrive
+(their pins face east), beside the handler entry, and leave about 19 um of the
+core's width for cells. The pending-write table sits toward the north end, where acks arrive
 and grants leave.
 
 Nothing of the top can cross a partition horizontally, because the top routes

@@ -35,8 +35,17 @@ foreach clock [all_clocks] {
   set inset 2000
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} continue
+    set site [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+    set y [$box yMin]
+    $entry setOrient [$row getOrient]
+    break
+  }
   $entry setLocation $x $y
-  $entry setPlacementStatus PLACED
+  $entry setPlacementStatus FIRM
   lappend tree_nets [$tree getName]
 }
 connect_supplies
@@ -106,12 +115,18 @@ foreach {iterm old_net} $macro_clocks {
 # Port budgets now follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints
+
+# Scan enable left free from here on, so that repair buffers its net and fixes hold on
+# the shift paths. Sign-off's modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 1 > $reports/cts_latency.txt
 report_clock_skew -digits 1 >> $reports/cts_latency.txt
 
 # Repair against the tree, at SS and FF. Hold keeps 10 ps of margin, since hold inside
-# a partition reads a few ps worse in flat timing than alone.
+# a partition reads a few ps worse in flat timing than alone. The fanout bound makes
+# repair build a tree for scan_en, which otherwise gets a chain of 40 slew buffers.
+set_max_fanout 20 [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20

@@ -5,12 +5,17 @@ read_db $build/cts.odb
 read_timing_libraries
 set ::clock_tree_built 1
 read_constraints
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
 # Layers. M1 carries only the cells' pins and rails.
 set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+
+# M5 runs over the register files and SRAMs, where M3 cannot, so it gets more of its
+# tracks. The engine's spine overflowed on M3 beside its register files without this.
+set_global_routing_layer_adjustment M5 0.10
 
 # Global route. Overflow stops the stage here, with the congestion report written,
 # so that no detailed route starts on an overflowed design.

@@ -127,13 +127,17 @@ proc stitch_scan_chains {chain_ports end_avoid} {
       $buffer setLocation [$box xMin] [$box yMin]
       $buffer setPlacementStatus PLACED
 
-      # The RTL's constant on scan_out goes once nothing else reads it
-      if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-        set tie [[lindex [$old getITerms] 0] getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-          odb::dbInst_destroy $tie
-          odb::dbNet_destroy $old
-        }
+      # The RTL's constant on scan_out, a tie or a port buffer, goes once nothing else
+      # reads it. Left in place, its net keeps the port's name and shorts the chain's
+      # output in the written netlist.
+      while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1 && [[lindex [$old getITerms] 0] isOutputSignal]} {
+        set driver [[lindex [$old getITerms] 0] getInst]
+        if {![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} break
+        set input [$driver findITerm A]
+        set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        set old $upstream
       }
     }
   }

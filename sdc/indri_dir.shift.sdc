@@ -6,8 +6,9 @@ create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 set_clock_uncertainty -setup 33 [get_clocks {dir_clk fab_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {dir_clk fab_clk}]
 
-# Scan held on
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode, so that both the shift paths and the scan_en
+# network to every SE pin are timed at the shift clock. Held at 1, it would also stop
+# every edge at the root clock gates' test enables.
 
 # Derates
 set_timing_derate -early -cell_delay 0.95
@@ -60,11 +61,12 @@ set_input_delay {*}$dir_outside 0 [get_ports dir_rst_n]
 set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
 
 # Resets are asserted asynchronously and released through two-flop synchronizers,
-# so each is bounded to one cycle of its own clock. fab_rst_n also holds
-# ahb_hreadyout high directly, which its 4000 ps bound covers with the output budget.
+# so each is bounded to one cycle of its own clock. dir_rst_n keeps its functional
+# bound.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports dir_rst_n]
-# Same reason, on fab_clk.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports fab_rst_n]
+# Same reason, on the 10 ns fab_clk of shift. fab_rst_n also holds ahb_hreadyout high
+# directly, which leaves 6000 ps after the port's 4000 ps output budget.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports fab_rst_n]
 # Asynchronous assertion: a reset port has no hold relation to either clock.
 set_false_path -hold -from [get_ports {dir_rst_n fab_rst_n}]
 

@@ -5,8 +5,9 @@ create_clock -name dir_clk -period 10000 [get_ports dir_clk]
 set_clock_uncertainty -setup 33 [get_clocks dir_clk]
 set_clock_uncertainty -hold 8 [get_clocks dir_clk]
 
-# Scan held on
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode, so that both the shift paths and the scan_en
+# network to every SE pin are timed at the shift clock. Held at 1, it would also stop
+# every edge at the root clock gates' test enables.
 
 # Derates
 set_timing_derate -early -cell_delay 0.95

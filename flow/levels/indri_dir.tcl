@@ -7,13 +7,13 @@ set macro_halo 2
 set top_routing_layer M7
 set top_supply_layer M7
 
-# Outline 307.8 x 320.16 um: two banks of 132 um, the engine's 19.8 um and two 12 um
-# channels across, three 12 um channels and two banks of 142.08 um upward. 307.8 um is
-# exactly 5,700 sites. The partitions meet the west and east die edges, so the core
+# Outline 318.6 x 320.16 um: two banks of 132 um, the engine's 30.6 um and two 12 um
+# channels across, three 12 um channels and two banks of 142.08 um upward. 318.6 um is
+# exactly 5,900 sites. The partitions meet the west and east die edges, so the core
 # spans the die's width. It is inset by two rows at the south and north, so that the
 # outer rails lie inside the die and keep their vias.
-set die_area {0 0 307.8 320.16}
-set core_area {0 0.54 307.8 319.62}
+set die_area {0 0 318.6 320.16}
+set core_area {0 0.54 318.6 319.62}
 set setup_margin 0
 set place_density 0.5
 
@@ -27,9 +27,9 @@ set scan_chain_end_avoid {*meta*}
 # top's tracks (the mirrored banks through their 132 um width).
 set partition_places {
   u_bank0  {0 166.08}     R0
-  u_bank1  {175.8 166.08} MY
+  u_bank1  {186.6 166.08} MY
   u_bank2  {0 12}         R0
-  u_bank3  {175.8 12}     MY
+  u_bank3  {186.6 12}     MY
   u_engine {144 12}       R0
 }
 

@@ -8,14 +8,14 @@ set macro_halo 2
 set top_routing_layer M6
 set top_supply_layer M6
 
-# Outline 19.8 x 296.16 um, for 51% at the floorplan. The spine spans both banks and the
-# middle channel (2 x 142.08 + 12), which leaves 1,092 rows (294.84 um). The first
-# floorplan held 2,177 um2 of cells, 69 um2 of taps and 562 um2 of register files, about
-# 2,815 um2 with the extra rows' taps, and at 51% that needs 5,520 um2, or 18.7 um of core
-# width. The width leaves the east banks' pins on the top's M5 tracks
-# (144 + 19.8 + 12 is an odd multiple of 0.024 um). The drop brings the engine to 54%.
-set die_area {0 0 19.8 296.16}
-set core_area {0.54 0.54 19.26 295.38}
+# Outline 30.6 x 296.16 um, the plan's spine. At 51% the first floorplan (2,177 um2 of
+# cells, 69 um2 of taps, 562 um2 of register files) asked for a 19.8 um spine, and that
+# did not route: nearly every net runs lengthwise, so M3 and M5 carried the whole demand
+# (global-route overflow 49,166, M3 at 95%). At 30.6 um the spine starts at about 32%.
+# The spine spans both banks and the middle channel (2 x 142.08 + 12). The width keeps
+# the east banks on the top's M5 tracks and the top's die on whole sites.
+set die_area {0 0 30.6 296.16}
+set core_area {0.54 0.54 30.06 295.38}
 set setup_margin 0
 set place_density 0.62
 
