@@ -294,7 +294,13 @@ miss, or src not listed  PutAck, no change (stale Put)
 O                        put owned trap
 =======================  ===============================================
 
-The pseudo-LRU state of the set is touched on every hit and every new entry.
+A new entry takes the lowest-numbered free way. Each set has a 7-bit
+pseudo-LRU tree over its ways, which is touched on every answered hit and
+every new entry. Bit 0 is the root, bits 1 and 2 choose within ways 0 to 3 and
+4 to 7, and bits 3 to 6 within the pairs (0, 1) to (6, 7). A bit of 0 points
+at the lower-numbered side. A touch of a way points every bit on its path
+away from it. For example, after ways 0 to 7 are filled in order, every bit is
+0 and the victim is way 0, and touching ways 4, 7 and 1 then makes it way 5.
 
 Pending write. The line is locked and a pending-write entry is taken. Inv goes
 to every sharer other than src, each with the entry's token. When all acks
@@ -303,7 +309,8 @@ invalidated), the entry becomes M or S with src as pointer 0 and count 1, and
 the line unlocks.
 
 Victim. With no free way in the set, a pseudo-LRU victim is chosen among the
-unlocked ways. If all eight are locked the miss only gets Nack. A victim in S
+unlocked ways: it follows the bits from the root, but turns to the other side
+of a bit whose side holds no unlocked way. If all eight are locked the miss only gets Nack. A victim in S
 or M is locked and invalidated through a pending-write entry with no grant,
 after which its way is I. A victim in O takes a victim owned trap. In both
 cases the miss gets Nack, and its retry finds the freed way.
@@ -393,7 +400,8 @@ Both resets are asserted asynchronously and released through two-flop
 synchronizers in their own clock domain.
 
 ``dir_rst_n`` clears every table of the directory, the ingress buffer, the
-merge and the engine. After its release each bank writes every entry of its
+merge and the engine, and with them every pseudo-LRU tree and every set lock
+of a parity trap. After its release each bank writes every entry of its
 SRAMs to zero, which takes 256 cycles. Until all four banks are clear, no
 request credit is returned and ``hdl_cmd_ready`` is low; then the 8 request
 credits are returned one per cycle. Messages, acks and handler events in

@@ -16,6 +16,9 @@ class tb_handler;
   int keep_shared_percent = 0;
   bit hold_records = 0;
 
+  // Parity records left unanswered, so that their set locks stay, while other traps are answered
+  bit park_parity = 0;
+
   // Event beats
   bit have_low = 0;
   logic [63:0] low_beat = '0;
@@ -30,6 +33,7 @@ class tb_handler;
   } record_t;
   record_t records[$];
   record_t seen_records[$];
+  record_t parked[$];
 
   // Commands in order, each with the earliest cycle at which it may be offered
   typedef struct {
@@ -58,6 +62,7 @@ class tb_handler;
     last_valid = 0;
     last_ready = 0;
     records.delete();
+    parked.delete();
     commands.delete();
     software.delete();
     offering = 0;
@@ -139,6 +144,7 @@ class tb_handler;
 
   function void drive(longint cycle);
     evt_ready_next = evt_ready_percent >= 100 || random.chance(evt_ready_percent);
+    if (park_parity && records.size() > 0 && records[0].word[66:64] == TRAP_PARITY) parked.push_back(records.pop_front());
     if (!hold_records && records.size() > 0 && records[0].at + random.range(think_min, think_max) <= cycle) begin
       plan(records.pop_front().word, cycle);
     end

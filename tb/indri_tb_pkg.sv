@@ -125,6 +125,40 @@ package indri_tb_pkg;
     return entry;
   endfunction
 
+  // Pseudo-LRU tree of a set, as the reference model keeps it
+  function automatic logic [6:0] tree_touch(logic [6:0] tree, int way);
+    int node;
+    node = 0;
+    for (int level = 2; level >= 0; level--) begin
+      bit right;
+      right = way[level];
+      tree[node] = !right;
+      node = 2 * node + 1 + int'(right);
+    end
+    return tree;
+  endfunction
+
+  function automatic int tree_victim(logic [6:0] tree, logic [7:0] unlocked);
+    int node;
+    int low;
+    int size;
+    if (unlocked == '0) return -1;
+    node = 0;
+    low = 0;
+    size = 8;
+    while (size > 1) begin
+      int half;
+      bit right;
+      half = size / 2;
+      right = tree[node];
+      if (((unlocked >> (low + int'(right) * half)) & ((8'd1 << half) - 8'd1)) == '0) right = !right;
+      low += int'(right) * half;
+      node = 2 * node + 1 + int'(right);
+      size = half;
+    end
+    return low;
+  endfunction
+
   function automatic string type_name(int kind);
     case (kind)
       0: return "GetS";

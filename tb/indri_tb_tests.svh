@@ -736,6 +736,39 @@
     check_write_credits(bank, set + 3, where);
   endtask
 
+  // Parity error still in the write buffer: the next lookup of the set comes three cycles after
+  // the write-back, so that R takes the word and its error flag from the buffer. A write-back
+  // ahead of it in the bank moves it to the other buffer entry.
+  task automatic parity_in_write_buffer(input int bank, input int set, input bit shift);
+    line_t line;
+    int first;
+    int second;
+    int parity_traps;
+    string where;
+    where = $sformatf("parity error read from the write buffer in bank %0d set %0d", bank, set);
+    line = make_line(bank, set, 23'h0B0B0);
+    perform_quiet(40, GETS, line);
+    if (shift) perform_quiet(41, GETS, make_line(bank, set + 1, 23'h0B0B1));
+    settle(where);
+    arm_injection(bank);
+    parity_traps = sb.count_traps;
+    first = cores.issue(42, GETS, line, 0);
+    wait_cycles(3);
+    second = cores.issue(43, GETS, make_line(bank, set, 23'h0B0B2), 1);
+    while (!cores.done(first)) @(tick_done);
+    sb.inject_parity(line);
+    wait_injected(bank);
+    while (!cores.done(second)) @(tick_done);
+    check(cores.operations[second].first_sent == cores.operations[first].last_sent + 3,
+          $sformatf("%s: lookups not three cycles apart", where));
+    check(cores.operations[second].nacks >= 1, $sformatf("%s: not Nacked", where));
+    settle(where);
+    check(sb.count_traps == parity_traps + 1, $sformatf("%s: %0d trap records", where, sb.count_traps - parity_traps));
+    perform_quiet(44, GETM, line);
+    check(cores.hold_of(40, line) == 0 && cores.hold_of(42, line) == 0, $sformatf("%s: sharer lost", where));
+    perform_quiet(44, PUTM, line);
+  endtask
+
   // Parity errors injected through ERR_INJECT
   task automatic test_parity();
     line_t line;
@@ -842,6 +875,12 @@
     for (int b = 0; b < BANKS; b++)
       for (int others = 0; others < PW_SHARE; others++) parity_behind_write(b, 40 + 4 * (b * PW_SHARE + others), others);
 
+    // An error read from each entry of each bank's write buffer. The third error has one more
+    // write-back ahead of it than the first two, so whatever the count between them, the three
+    // land in both entries.
+    for (int b = 0; b < BANKS; b++)
+      for (int round = 0; round < 3; round++) parity_in_write_buffer(b, 100 + 4 * (3 * b + round), round == 2);
+
     // Error on a line with a pending write: the record waits for the write and carries its result
     line = make_line(3, 23, 23'h0DDDD);
     other = make_line(3, 23, 23'h0DDDE);
@@ -871,7 +910,7 @@
     for (int core = 50; core < 55; core++) perform_quiet(core, GETS, make_line(0, 30, 23'h0EEEE));
     settle("trap after the parity traps");
     u_ahb.read_ok(REG_ERR_LOG, value);
-    check(value[31:16] == 5 + BANKS * PW_SHARE && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
+    check(value[31:16] == 5 + BANKS * PW_SHARE + 3 * BANKS && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
           sb.last_parity_way == 2, $sformatf("ERR_LOG %h at the end, the last parity record named way %0d", value,
                                             sb.last_parity_way));
     u_ahb.expect_read(REG_ERR_INJECT, 32'h6, "ERR_INJECT at the end");
@@ -933,6 +972,147 @@
     generator = GEN_NONE;
   endtask
 
+  // Waits for a list of operations, each of which must get the given reply
+  task automatic expect_replies(input int handles[$], input int reply, input string where);
+    foreach (handles[i]) begin
+      while (!cores.done(handles[i])) @(tick_done);
+      if (cores.operations[handles[i]].reply != reply)
+        fail($sformatf("%s: %s from core %0d for %h got %s, expected %s", where,
+                       type_name(cores.operations[handles[i]].kind), cores.operations[handles[i]].core,
+                       cores.operations[handles[i]].line, msg_name(cores.operations[handles[i]].reply),
+                       msg_name(reply)));
+    end
+  endtask
+
+  // Lines and sharers of the victim sweep
+  function automatic logic [22:0] sweep_tag(int way);
+    return 23'h0C000 + 23'(way);
+  endfunction
+
+  function automatic int sweep_core(int bank, int set);
+    return (set * BANKS + bank) % 64;
+  endfunction
+
+  // Victim choice in every set of every bank, starting from a cleared directory. Ways 0 to 7
+  // are filled in order, and three hits then point the tree at a way that differs between
+  // neighbouring sets and between banks, so that a tree written from the wrong set, or a bit
+  // that misses a touch, sends the Inv to another line.
+  task automatic check_victim_choice(input string where);
+    int handles[$];
+    logic [6:0] tree[BANKS][SETS];
+    int chosen[BANKS][SETS];
+    int invs[BANKS][SETS];
+    int aim;
+    int long_acks;
+
+    // Prompt acks, since each group of misses waits for its victims
+    long_acks = cores.ack_long_percent;
+    cores.ack_long_percent = 0;
+
+    // Every set answers from way 0 up, as an empty set must
+    foreach (tree[b, set]) tree[b][set] = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      handles.delete();
+      for (int set = 0; set < SETS; set++)
+        for (int b = 0; b < BANKS; b++) begin
+          handles.push_back(cores.issue(sweep_core(b, set), GETS, make_line(b, set, sweep_tag(way)), 0));
+          tree[b][set] = tree_touch(tree[b][set], way);
+        end
+      expect_replies(handles, GRANT_S, $sformatf("%s, fill of way %0d", where, way));
+    end
+
+    // Hits by the sharer, in set order, so that a set's neighbours are touched after it
+    for (int step = 0; step < 3; step++) begin
+      handles.delete();
+      for (int set = 0; set < SETS; set++)
+        for (int b = 0; b < BANKS; b++) begin
+          int way;
+          aim = (set + 3 * b) % WAYS;
+          way = aim ^ (1 << step);
+          handles.push_back(cores.issue(sweep_core(b, set), GETS, make_line(b, set, sweep_tag(way)), 0));
+          tree[b][set] = tree_touch(tree[b][set], way);
+        end
+      expect_replies(handles, GRANT_S, $sformatf("%s, hit %0d", where, step));
+    end
+    foreach (tree[b, set]) begin
+      chosen[b][set] = tree_victim(tree[b][set], 8'hFF);
+      invs[b][set] = 0;
+    end
+
+    // Misses, two sets a bank at a time so that pending-write credits never run short
+    cores.inv_log.delete();
+    cores.log_invs = 1;
+    for (int set = 0; set < SETS; set += 2) begin
+      handles.delete();
+      for (int b = 0; b < BANKS; b++)
+        for (int s = set; s < set + 2; s++)
+          handles.push_back(cores.issue(64 + sweep_core(b, s) % 32, GETS, make_line(b, s, sweep_tag(8)), 0));
+      expect_replies(handles, NACK, $sformatf("%s, miss in a full set", where));
+      wait_quiet(4000, where);
+    end
+    cores.log_invs = 0;
+    foreach (cores.inv_log[i]) begin
+      int b;
+      int set;
+      b = line_bank(cores.inv_log[i].line);
+      set = line_set(cores.inv_log[i].line);
+      invs[b][set]++;
+      if (cores.inv_log[i].line != make_line(b, set, sweep_tag(chosen[b][set])) ||
+          cores.inv_log[i].dst != sweep_core(b, set))
+        fail($sformatf("%s: victim Inv to core %0d for %h, the tree %b names way %0d", where, cores.inv_log[i].dst,
+                       cores.inv_log[i].line, tree[b][set], chosen[b][set]));
+    end
+    foreach (invs[b, set])
+      if (invs[b][set] != 1) fail($sformatf("%s: %0d victim Invs in bank %0d set %0d", where, invs[b][set], b, set));
+
+    // A way emptied by a Put keeps its tag but must not match it again
+    handles.delete();
+    for (int set = 0; set < SETS; set++)
+      for (int b = 0; b < BANKS; b++)
+        if (chosen[b][set] != WAYS - 1)
+          handles.push_back(cores.issue(sweep_core(b, set), PUTS, make_line(b, set, sweep_tag(WAYS - 1)), 0));
+    expect_replies(handles, PUT_ACK, $sformatf("%s, PutS of way 7", where));
+    handles.delete();
+    for (int set = 0; set < SETS; set++)
+      for (int b = 0; b < BANKS; b++)
+        handles.push_back(cores.issue(96 + sweep_core(b, set) % 32, GETS, make_line(b, set, sweep_tag(WAYS - 1)), 0));
+    expect_replies(handles, GRANT_S, $sformatf("%s, GetS of the line that left way 7", where));
+    wait_quiet(4000, where);
+    cores.ack_long_percent = long_acks;
+  endtask
+
+  // Sets of every bank that still hold a parity error and its set lock when dir_rst_n falls,
+  // spread over the index range. Two lock indexes a bank are left for the overflow traps of the
+  // traffic that runs into the reset.
+  int held_lock_sets[6] = '{0, 36, 103, 177, 200, 255};
+
+  // Parity traps in those sets with their records left unanswered. A second request to each
+  // set is Nacked by the set lock alone and must not trap again.
+  task automatic hold_parity_locks();
+    line_t line;
+    int traps;
+    handler.park_parity = 1;
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < 6 && i < LL_SHARE - 2; i++) begin
+        line = make_line(b, held_lock_sets[i], 23'h0E100 + 23'(i));
+        perform_quiet(70, GETS, line);
+        arm_injection(b);
+        perform_quiet(71, GETS, line);
+        sb.inject_parity(line);
+        wait_injected(b);
+        traps = sb.count_traps;
+        expect_operation(72, GETS, make_line(b, held_lock_sets[i], 23'h0E200 + 23'(i)), NACK,
+                         "lookup of a set with a parity error");
+        for (int wait_count = 0; wait_count < 200 && sb.count_traps == traps; wait_count++) @(tick_done);
+        check(sb.count_traps == traps + 1, $sformatf("no parity record for bank %0d set %0d", b, held_lock_sets[i]));
+        expect_operation(73, GETS, make_line(b, held_lock_sets[i], 23'h0E300 + 23'(i)), NACK,
+                         "request to a parity-locked set");
+        wait_cycles(60);
+        check(sb.count_traps == traps + 1, $sformatf("request to parity-locked set %0d of bank %0d trapped again",
+                                                     held_lock_sets[i], b));
+      end
+  endtask
+
   // dir_rst_n alone, in mid-traffic and from idle
   task automatic test_reset_dir();
     line_t line;
@@ -946,6 +1126,7 @@
     handler.think_max = 80;
 
     for (int round = 0; round < 2; round++) begin
+      if (round == 0) hold_parity_locks();
       random_traffic(400, 40);
       if (round == 1) wait_quiet(20000, "before the idle reset");
       if (round == 1) wait_cycles(100);
@@ -966,6 +1147,7 @@
       test_command = 64'h0000_0000_0000_0039;
       test_command_accepted = -1;
       test_owns_command = 1;
+      handler.park_parity = 0;
       dir_rst_n = 1;
 
       // The request and the command go in the first cycle that they are allowed
@@ -1000,6 +1182,19 @@
       links.queue_ack(cycle + 1, 3, 9, '0);
       wait_cycles(20);
       check_registers("after dir_rst_n");
+
+      // Every set of every bank empty, unlocked and with its tree cleared, then back to an
+      // empty directory for the idle round
+      if (round == 0) begin
+        perform_quiet(127, PUTS, make_line(2, 250, 23'h00001));
+        check_victim_choice("after dir_rst_n in mid-traffic");
+        check_registers("after the victim sweep");
+        #(0.23);
+        dir_rst_n = 0;
+        #(fab_period * 8 + 0.41);
+        dir_rst_n = 1;
+        wait_after_dir_reset(1);
+      end
     end
     // dir_rst_n in each cycle of an AHB-Lite write and read. The access ends with OKAY or
     // ERROR, and ERR_INJECT keeps its reset value, so a cut write is never replayed.

@@ -59,11 +59,20 @@ module indri_engine_credit_buffer #(
   assign head = entry[read_pointer];
 
 `ifndef SYNTHESIS
+  // The checks wait for a reset, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge dir_clk) begin
+    if (!dir_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge dir_clk) begin
-    if (dir_rst_n && in_valid && entry_valid[write_pointer]) begin
+    if (reset_seen && dir_rst_n && in_valid && entry_valid[write_pointer]) begin
       $error("indri_engine_credit_buffer: transfer arrived with no free entry");
     end
-    if (dir_rst_n && pop && !head_valid) begin
+    if (reset_seen && dir_rst_n && pop && !head_valid) begin
       $error("indri_engine_credit_buffer: pop of an empty buffer");
     end
   end

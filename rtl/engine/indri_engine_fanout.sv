@@ -198,6 +198,15 @@ module indri_engine_fanout
   assign occupied = active | start;
 
 `ifndef SYNTHESIS
+  // The checks wait for a reset, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge dir_clk) begin
+    if (!dir_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [BANKS-1:0] fanning_out;
 
   always_comb begin
@@ -207,7 +216,7 @@ module indri_engine_fanout
   end
 
   always_ff @(posedge dir_clk) begin
-    if (dir_rst_n && |(head_valid & pending_kind & ~free_valid & ~fanning_out)) begin
+    if (reset_seen && dir_rst_n && |(head_valid & pending_kind & ~free_valid & ~fanning_out)) begin
       $error("indri_engine_fanout: pending write sent with no free entry");
     end
   end

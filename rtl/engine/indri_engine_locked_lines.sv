@@ -212,9 +212,18 @@ module indri_engine_locked_lines
   assign occupied = (|lock_valid) | chosen_valid;
 
 `ifndef SYNTHESIS
+  // The checks wait for a reset, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge dir_clk) begin
+    if (!dir_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge dir_clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (dir_rst_n && head_valid[bank] && trap_kind[bank] && !free_valid[bank]) begin
+      if (reset_seen && dir_rst_n && head_valid[bank] && trap_kind[bank] && !free_valid[bank]) begin
         $error("indri_engine_locked_lines: bank %0d sent a trap with no free lock index", bank);
       end
     end

@@ -180,14 +180,23 @@ module indri_engine_out_arbiter
                   | ~(&cmd_credits_full);
 
 `ifndef SYNTHESIS
+  // The checks wait for a reset, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge dir_clk) begin
+    if (!dir_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge dir_clk) begin
-    if (dir_rst_n && comp_valid && comp_has_message && !msg_ready) begin
+    if (reset_seen && dir_rst_n && comp_valid && comp_has_message && !msg_ready) begin
       $error("indri_engine_out_arbiter: completion offered with no message credit");
     end
-    if (dir_rst_n && comp_valid && !wake[comp_bank]) begin
+    if (reset_seen && dir_rst_n && comp_valid && !wake[comp_bank]) begin
       $error("indri_engine_out_arbiter: completion offered before its bank's wake");
     end
-    if (dir_rst_n && comp_valid && comp_has_command && !cmd_ready[comp_bank]) begin
+    if (reset_seen && dir_rst_n && comp_valid && comp_has_command && !cmd_ready[comp_bank]) begin
       $error("indri_engine_out_arbiter: completion offered with no command credit");
     end
   end

@@ -381,11 +381,20 @@ module indri_engine_pending_writes
   assign occupied = (|entry_valid) | (|handler_valid) | ack_valid_q | candidate_valid;
 
 `ifndef SYNTHESIS
+  // The checks wait for a reset, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge dir_clk) begin
+    if (!dir_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge dir_clk) begin
-    if (dir_rst_n && alloc_valid && entry_valid[alloc_token[IndexWidth-1:0]]) begin
+    if (reset_seen && dir_rst_n && alloc_valid && entry_valid[alloc_token[IndexWidth-1:0]]) begin
       $error("indri_engine_pending_writes: allocation of a busy entry");
     end
-    if (dir_rst_n && handler_alloc && !handler_free_valid) begin
+    if (reset_seen && dir_rst_n && handler_alloc && !handler_free_valid) begin
       $error("indri_engine_pending_writes: no free handler entry");
     end
   end

@@ -197,15 +197,24 @@ module indri_engine_trap_queue
                   | (|tq_credit);
 
 `ifndef SYNTHESIS
+  // The checks wait for a reset, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge dir_clk) begin
+    if (!dir_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge dir_clk) begin
-    if (dir_rst_n && write_valid && tag_write) begin
+    if (reset_seen && dir_rst_n && write_valid && tag_write) begin
       $error("indri_engine_trap_queue: trap write during a tag write");
     end
-    if (dir_rst_n && write_valid && order_fill == FillWidth'(LL_ENTRIES)) begin
+    if (reset_seen && dir_rst_n && write_valid && order_fill == FillWidth'(LL_ENTRIES)) begin
       $error("indri_engine_trap_queue: record with a full order queue");
     end
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (dir_rst_n && high_read_q && leaving_bank_q == BANK_W'(bank) && credit_owed[bank] && !owed_drain[bank]) begin
+      if (reset_seen && dir_rst_n && high_read_q && leaving_bank_q == BANK_W'(bank) && credit_owed[bank] && !owed_drain[bank]) begin
         $error("indri_engine_trap_queue: second credit owed to bank %0d", bank);
       end
     end

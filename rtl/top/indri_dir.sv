@@ -557,13 +557,23 @@ module indri_dir (
   // The top's own chains are stitched by the flow.
   assign scan_out[33:30] = '0;
 
+`ifndef SYNTHESIS
+  // The checks wait for a reset, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge dir_clk) begin
+    if (!dir_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No transfer may reach a partition at an edge that its gate blocks. The
   // gate passes an edge when its enable register was high in the cycle before.
   // The checks wait for the reset pin as well, since the synchronized reset
   // holds no known value before the first clock edge.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_gate_check
     always_ff @(posedge dir_clk) begin
-      if (dir_rst_n && dir_reset_n && !scan_en) begin
+      if (reset_seen && dir_rst_n && dir_reset_n && !scan_en) begin
         if (bank_req_valid[b])
           request_gated: assert (bank_enable[b]);
         if (engine_cmd_valid[b])
@@ -579,7 +589,7 @@ module indri_dir (
   end
 
   always_ff @(posedge dir_clk) begin
-    if (dir_rst_n && dir_reset_n && !scan_en) begin
+    if (reset_seen && dir_rst_n && dir_reset_n && !scan_en) begin
       if (engine_ack_valid)
         ack_gated: assert (engine_enable);
       if (engine_hcmd_valid)
@@ -588,5 +598,6 @@ module indri_dir (
         port_credit_gated: assert (engine_enable);
     end
   end
+`endif
 
 endmodule

@@ -46,14 +46,25 @@ module indri_fifo #(
   assign head_data = entries_q[read_ptr_q];
   assign count = count_q;
 
+`ifndef SYNTHESIS
+  // The checks wait for a reset, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // overflow and underflow
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       if (push && !pop)
         assert (!count_q[ADDR_W]);
       if (pop)
         assert (count_q != '0);
     end
   end
+`endif
 
 endmodule

@@ -179,10 +179,21 @@ module indri_handler_port
   assign parity_way = parity_way_q;
   assign parity_bank = parity_bank_q;
 
+`ifndef SYNTHESIS
+  // The checks wait for a reset, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the engine sends only with a credit
   always_ff @(posedge clk) begin
-    if (rst_n && engine_evt_valid)
+    if (reset_seen && rst_n && engine_evt_valid)
       assert (!spare_valid_q);
   end
+`endif
 
 endmodule

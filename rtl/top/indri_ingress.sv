@@ -112,10 +112,21 @@ module indri_ingress
   assign req_credit = credit_q;
   assign accepted = accepted_q;
 
+`ifndef SYNTHESIS
+  // The checks wait for a reset, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the link partner sends only with a credit
   always_ff @(posedge clk) begin
-    if (rst_n && req_valid)
+    if (reset_seen && rst_n && req_valid)
       assert (free != '0);
   end
+`endif
 
 endmodule

@@ -159,10 +159,21 @@ module indri_msg_port
   assign grant_sent = grant_sent_q;
   assign nack_sent = nack_sent_q;
 
+`ifndef SYNTHESIS
+  // The checks wait for a reset, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the router never returns more credits than it was given
   always_ff @(posedge clk) begin
-    if (rst_n && msg_credit_q)
+    if (reset_seen && rst_n && msg_credit_q)
       assert (link_credit_q != LINK_CREDITS || send);
   end
+`endif
 
 endmodule

@@ -123,12 +123,23 @@ module indri_switch
   assign wake = wake_q;
   assign all_clear = all_clear_q;
 
+`ifndef SYNTHESIS
+  // The checks wait for a reset, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a bank never takes more than its credits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       for (int b = 0; b < BANKS; b++)
         assert (!(bank_credit[b] && credit_q[b] == CREDITS_ALL && !dispatched[b]));
     end
   end
+`endif
 
 endmodule

@@ -78,9 +78,13 @@ The top-level testbench (`tb/`) has twelve runs, written from the interface
 specification, which together take about 30 s. All pass on the RTL at every
 level's configuration, and the mutants drawn by `signoff` are caught within
 the bars at the top level (26 of 30 and 15 of 20, against 85% and 70%). In
-the partitions' own modules the bench catches 19 of 30 (bank and engine),
-which misses the bar and stands in the pending list; the survivors need runs
-from a random start and tests of the arbiters' credit terms. Each level also has a unit testbench in
+the bank's own modules it catches 26 of 30 and 19 of 20. The bank's four
+survivors cannot be seen at the ports: an SRAM address bit inverted on every
+lookup and drain, which the clear of every row hides, two pseudo-LRU bits left
+uncleared in one set, which the eight fills that come before any victim
+choice rewrite, and a term of the admission count that only delays a request
+by a cycle. In the engine's modules the bench catches 25 of 30, which misses
+the bar and stands in the pending list. Each level also has a unit testbench in
 `tests/unit/`, and the Murphi models pass with every broken variant failing.
 
 ## Open items
