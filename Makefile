@@ -35,7 +35,7 @@ json_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(ope
 rtl_files = $(if $(wildcard designs/$(1).json),$(call json_files,$(1)),$(call default_files,$(1)))
 
 FLOW_COMMON := flow/platform.tcl flow/common.tcl
-STAGES := synth floorplan gpl place cts route finish
+STAGES := synth floorplan gpl place cts route eco finish
 
 # Unpacked Liberty for ABC, which reads no gzip
 PACKED_LIBS := $(sort $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_*_nldm_*.lib.gz)))
@@ -68,7 +68,8 @@ $(call stamp,$(1),place,$(BUILD)/$(1)/gpl.stamp flow/place.tcl $(FLOW_COMMON) sd
 $(call stamp,$(1),views,$(BUILD)/$(1)/finish.stamp flow/views.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),cts,$(BUILD)/$(1)/place.stamp flow/cts.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),route,$(BUILD)/$(1)/cts.stamp flow/route.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
-$(call stamp,$(1),finish,$(BUILD)/$(1)/route.stamp flow/finish.tcl flow/stream_gds.py $(FLOW_COMMON) sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/finish.stamp))
+$(call stamp,$(1),eco,$(BUILD)/$(1)/route.stamp flow/eco.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
+$(call stamp,$(1),finish,$(BUILD)/$(1)/eco.stamp flow/finish.tcl flow/stream_gds.py $(FLOW_COMMON) sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/finish.stamp))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp | libs
 	@mkdir -p $(BUILD)/$(1)/reports
@@ -81,13 +82,14 @@ $(BUILD)/$(1)/gpl.odb: $(BUILD)/$(1)/floorplan.odb
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/gpl.odb
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp | libs
 	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/$$(subst gpl,global_place,$$*).tcl > $(BUILD)/$(1)/$$*.log 2>&1 || { tail -30 $(BUILD)/$(1)/$$*.log; exit 1; }
 
 # Fill, netlist, parasitics and GDS, on the partitions' own GDS at the top
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.stamp $(BUILD)/$(1)/route.odb $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/final.odb) | libs
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.stamp $(BUILD)/$(1)/eco.odb $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/final.odb) | libs
 	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || { tail -30 $(BUILD)/$(1)/finish.log; exit 1; }
 
@@ -105,6 +107,7 @@ $(short_$(1))-place: $(BUILD)/$(1)/place.odb
 $(short_$(1))-views: $(BUILD)/$(1)/views.done
 $(short_$(1))-cts: $(BUILD)/$(1)/cts.odb
 $(short_$(1))-route: $(BUILD)/$(1)/route.odb
+$(short_$(1))-eco: $(BUILD)/$(1)/eco.odb
 $(short_$(1))-finish: $(BUILD)/$(1)/final.odb
 $(short_$(1))-check: $(short_$(1))-check-place
 $(short_$(1))-check-%: $(BUILD)/$(1)/%.odb

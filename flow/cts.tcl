@@ -16,6 +16,7 @@ set_wire_rc -clock -layer M5
 # driver (a root gate at the top) charges the long wire to it.
 set block [ord::get_db_block]
 set tree_nets {}
+set entries {}
 foreach clock [all_clocks] {
   set bterm [$block findBTerm [get_name $clock]]
   if {$bterm eq "NULL"} continue
@@ -44,8 +45,18 @@ foreach clock [all_clocks] {
     $entry setOrient [$row getOrient]
     break
   }
+
+  # Clock pins side by side would put their entries on one spot
+  set width [[$entry getMaster] getWidth]
+  foreach other $entries {
+    lassign [$other getLocation] other_x other_y
+    if {$other_y == $y && abs($other_x - $x) < $width} {
+      set x [expr {$other_x + $width + 2 * $site}]
+    }
+  }
   $entry setLocation $x $y
   $entry setPlacementStatus FIRM
+  lappend entries $entry
   lappend tree_nets [$tree getName]
 }
 connect_supplies
@@ -76,7 +87,9 @@ if {[llength [info procs level_clock_finish]]} {
   level_clock_finish
 }
 
-# Each macro clock pin joins the leaf net whose driver lies nearest to it
+# Each macro clock pin gets a buffer of its own beside the leaf buffer nearest to it,
+# driven from that buffer's input. Hung on the leaf net itself, the macro's pin load
+# slowed the leaf's edges past the clock slew limit.
 set leaves {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -107,8 +120,17 @@ foreach {iterm old_net} $macro_clocks {
   if {$best eq ""} {
     error "cts: no leaf clock net for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s/clk on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
+  set leaf [[$best getFirstOutput] getInst]
+  set name [[$iterm getInst] getName]
+  set buffer [odb::dbInst_create [ord::get_db_block] [$leaf getMaster] clkbuf_macro_[regsub -all {[^A-Za-z0-9_]} $name _]]
+  set net [odb::dbNet_create [ord::get_db_block] [$buffer getName]_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$leaf getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/clk on its own buffer beside %s, %.1f um away" $name [$leaf getName] \
     [expr {$best_distance / 1000.0}]]
 }
 

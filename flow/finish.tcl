@@ -1,14 +1,20 @@
 # Fill, final database, netlist, parasitics and GDS
 source [file dirname [info script]]/common.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
+lappend flavors SL
 read_timing_libraries
 set ::clock_tree_built 1
 read_constraints
 source $platform/setRC.tcl
 
-# Fill every row
-set fillers [lmap name {FILLERxp5 FILLER} {format %s_ASAP7_75t_%s $name [lindex $flavors 0]}]
+# Fill every row, with fill of each flavor so that every implant has its own
+set fillers {}
+foreach flavor $flavors {
+  foreach name {FILLERxp5 FILLER} {
+    lappend fillers ${name}_ASAP7_75t_$flavor
+  }
+}
 filler_placement $fillers
 check_placement -verbose
 connect_supplies

@@ -7,6 +7,10 @@ read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Every input port drives one buffer, so that the block's input load is that buffer's.
+# Synthesis buffers only the outputs.
+buffer_ports -inputs
+
 # Electrical and setup repair at placement
 estimate_parasitics -placement
 repair_design

@@ -5,6 +5,7 @@ set corner $::env(VIEW_CORNER)
 set views $build/views
 file mkdir $views
 read_db $build/final.odb
+lappend flavors SL
 
 # Liberty of this corner alone. With several corners loaded, the fast view would get
 # the slow clock-to-output.

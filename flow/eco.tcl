@@ -1,0 +1,62 @@
+# Setup ECO on the routed database. Cells on failing paths move to the SLVT flavor of
+# the same cell, which keeps every footprint, pin and wire, so nothing is rerouted.
+source [file dirname [info script]]/common.tcl
+
+read_db $build/route.odb
+foreach lef [cell_lefs SL] {
+  read_lef -library $lef
+}
+set flavors [concat $flavors SL]
+read_timing_libraries
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+
+# Parasitics from the routed wires, one rule set for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco.spef
+}
+report_timing_summary eco_before
+
+# Swap rounds. A round takes the worst path to each endpoint under the margin and
+# swaps its combinational cells. Registers and clock-tree cells keep their flavor,
+# so that the tree's balance and the hold repair stay as routed. The margin covers
+# the difference between this extraction and sign-off's.
+set margin 10
+set swapped 0
+for {set round 1} {$round <= 6} {incr round} {
+  if {[sta::worst_slack -max -corner slow] >= $margin} break
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin -corner slow] {
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] != 1 || [catch {sta::sta_to_db_inst $cell} inst]} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} continue
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master]} continue
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      if {$clock_cell || [[ord::get_db] findMaster ${stem}SL] eq "NULL"} continue
+      replace_cell $cell ${stem}SL
+      incr count
+    }
+  }
+  puts "eco: round $round swapped $count cells, worst setup [format %.1f [sta::worst_slack -max -corner slow]] ps"
+  incr swapped $count
+  if {!$count} break
+}
+puts "eco: $swapped cells moved to SLVT"
+
+# Checks, reports and checkpoint. The swaps leave placement and wires as they were.
+check_placement -verbose
+connect_supplies
+report_timing_summary eco
+write_checkpoint eco
