@@ -68,7 +68,7 @@ $(call stamp,$(1),place,$(BUILD)/$(1)/gpl.stamp flow/place.tcl $(FLOW_COMMON) sd
 $(call stamp,$(1),views,$(BUILD)/$(1)/finish.stamp flow/views.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),cts,$(BUILD)/$(1)/place.stamp flow/cts.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),route,$(BUILD)/$(1)/cts.stamp flow/route.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
-$(call stamp,$(1),eco,$(BUILD)/$(1)/route.stamp flow/eco.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
+$(call stamp,$(1),eco,$(BUILD)/$(1)/route.stamp flow/eco.tcl flow/eco_apply.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),finish,$(BUILD)/$(1)/eco.stamp flow/finish.tcl flow/stream_gds.py $(FLOW_COMMON) sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/finish.stamp))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp | libs

@@ -121,7 +121,7 @@ foreach {iterm old_net} $macro_clocks {
     error "cts: no leaf clock net for [[$iterm getInst] getName]"
   }
   set leaf [[$best getFirstOutput] getInst]
-  set name [[$iterm getInst] getName]
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set buffer [odb::dbInst_create [ord::get_db_block] [$leaf getMaster] clkbuf_macro_[regsub -all {[^A-Za-z0-9_]} $name _]]
   set net [odb::dbNet_create [ord::get_db_block] [$buffer getName]_net]
   $net setSigType CLOCK
@@ -130,7 +130,7 @@ foreach {iterm old_net} $macro_clocks {
   $iterm connect $net
   $buffer setLocation {*}[$leaf getLocation]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/clk on its own buffer beside %s, %.1f um away" $name [$leaf getName] \
+  puts [format "cts: %s on its own buffer beside %s, %.1f um away" $name [$leaf getName] \
     [expr {$best_distance / 1000.0}]]
 }
 

@@ -27,7 +27,7 @@ report_timing_summary eco_before
 # so that the tree's balance and the hold repair stay as routed. The margin covers
 # the difference between this extraction and sign-off's.
 set margin 10
-set swapped 0
+set swaps {}
 for {set round 1} {$round <= 6} {incr round} {
   if {[sta::worst_slack -max -corner slow] >= $margin} break
   set count 0
@@ -46,17 +46,21 @@ for {set round 1} {$round <= 6} {incr round} {
       }
       if {$clock_cell || [[ord::get_db] findMaster ${stem}SL] eq "NULL"} continue
       replace_cell $cell ${stem}SL
+      lappend swaps [$inst getName] ${stem}SL
       incr count
     }
   }
   puts "eco: round $round swapped $count cells, worst setup [format %.1f [sta::worst_slack -max -corner slow]] ps"
-  incr swapped $count
   if {!$count} break
 }
-puts "eco: $swapped cells moved to SLVT"
-
-# Checks, reports and checkpoint. The swaps leave placement and wires as they were.
-check_placement -verbose
-connect_supplies
+puts "eco: [expr {[llength $swaps] / 2}] cells moved to SLVT"
 report_timing_summary eco
-write_checkpoint eco
+
+# Extraction has dropped the router's patch wires from this session's database, so
+# the swaps go onto a fresh copy of the routed one.
+set stream [open $build/eco_swaps.txt w]
+foreach {name master} $swaps {
+  puts $stream [list $name $master]
+}
+close $stream
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $flow_dir/eco_apply.tcl >@ stdout 2>@ stderr

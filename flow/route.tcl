@@ -29,14 +29,15 @@ if {$failed} {
 estimate_parasitics -global_routing
 report_timing_summary groute
 
-# Repair on the routed estimates, then route the changed nets again. Slew and load
-# keep a margin, since extraction after detailed routing reads a few percent higher.
-global_route -start_incremental
+# Repair on the routed estimates, then route again. Slew and load keep a margin,
+# since extraction after detailed routing reads a few percent higher. The second
+# route is a whole one: the incremental one overflowed an edge counter at the top
+# (GRT-0228, usage 65535).
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_timing_summary groute_repair
 check_placement -verbose

@@ -21,6 +21,10 @@ P9     indri_bank    cts          -20.0        -312       28 / 9          --    
 P10    indri_engine  cts          -2.7         -14        23 / 9          --        --     --           56.3%  97b1ec8
 P11    indri_engine  global route --           --         --              49,166    --     --           --     97b1ec8
 P12    indri_bank    global route -7.6         -39        26 / 8          0         --     --           --     97b1ec8
+P13    indri_engine  global route -90.3        --         --              22        --     --           --     255985d
+P14    indri_bank    final        +8.9         0          26 / 6          0         0      3,954 um2    52.3%  255985d+
+P15    indri_engine  final        -51.4        -1,893     8 / 7           0         0      2,457 um2    35.4%  255985d+
+P16    indri_engine  eco          +10.0        0          8 / 5           0         0      2,457 um2    35.4%  0f4294f
 =====  ============  ===========  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -28,7 +32,7 @@ runs are for information. The top's utilization is that of its channels
 only and is not compared with the partitions' 51%.
 
 Records of the runs that decided something are in this folder:
-:doc:`first_placement` (P1 to P6) and :doc:`clock_tree_and_route` (P7 to
-P12). Runs P7 to P12 used the flow of 97b1ec8 on the RTL as it stood while its
+:doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
+P12) and :doc:`first_full_pass` (P13 and later). Runs P7 to P12 used the flow of 97b1ec8 on the RTL as it stood while its
 last fixes (up to d2e5139) were being made, so they are not exactly
 repeatable from one commit.

@@ -58,3 +58,14 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 module = "indri_bank_output_queue"
 text = ["if (rec_send) begin"]
 reason = "rec_send holds only when out_free does, so the branch taken while out_free is low never sees rec_send high"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["msg_data[57]", "msg_data[58]", "msg_data[59]", "msg_data[60]", "msg_data[61]", "msg_data[62]", "msg_data[63]", "msg_data[64]"]
+reason = "the token field of a bank's messages is zero; only the engine's completions carry a pending-write token"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[62]"]
+reason = "the parity bit of a command's entry; the bank generates parity on the way into its write buffer"

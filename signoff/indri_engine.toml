@@ -52,3 +52,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["msg_data[61]", "msg_data[62]", "msg_data[63]", "msg_data[64]"]
+reason = "a pending-write token is below PW_ENTRIES (16), so the upper four bits of the 8-bit token field are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["cmd_data[61]", "cmd_data[76]"]
+reason = "a bank command writes its entry unlocked (lock bit 61), and the two command kinds leave the upper opcode bit (76) at zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ack_data[8]", "ack_data[9]", "ack_data[10]", "ack_data[11]", "ack_data[12]", "ack_data[13]", "ack_data[14]", "ack_data[15]", "ack_data[16]", "ack_data[17]", "ack_data[18]", "ack_data[19]", "ack_data[20]", "ack_data[21]", "ack_data[22]", "ack_data[23]"]
+reason = "only an ack's token selects a pending write; its core and reserved fields are not checked"
+
+[[allow]]
+what = "unread_input"
+names = ["hcmd_data[49]", "hcmd_data[50]", "hcmd_data[51]", "hcmd_data[52]", "hcmd_data[53]", "hcmd_data[54]", "hcmd_data[55]", "hcmd_data[56]", "hcmd_data[57]", "hcmd_data[58]", "hcmd_data[59]", "hcmd_data[60]", "hcmd_data[61]", "hcmd_data[62]", "hcmd_data[63]"]
+reason = "no handler command format has a field above bit 48"
