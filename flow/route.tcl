@@ -34,6 +34,13 @@ report_timing_summary groute
 # route is a whole one: the incremental one overflowed an edge counter at the top
 # (GRT-0228, usage 65535).
 repair_design -slew_margin 10 -cap_margin 10
+
+# A level may time its setup and hold repair here on placement estimates instead.
+# Each buffer that repair inserts on global-route parasitics reroutes its nets, and
+# at the top the hold repair had not finished after 30 minutes.
+if {[info exists route_repair_estimate] && $route_repair_estimate eq "placement"} {
+  estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement

@@ -1,7 +1,7 @@
 First pass to GDS and sign-off
 ==============================
 
-These runs (P13 to P19 of the run table) took every level through clock
+These runs (P13 to P18 of the run table) took every level through clock
 tree, routing, an ECO and fill to GDS, and ran ``signoff run`` on each
 routed level. The RTL is that of 7454baa, whose only change after the
 partitions were synthesized was assertion code outside synthesis.
@@ -99,5 +99,79 @@ differ from the RTL over random cycles, although equiv proves the final
 netlist equal to the synthesized one. That has not been explained yet.
 Mutants: 24 of 30 (two proved equivalent), against 26.
 
-Not run in this pass: the scan shift simulation, flat timing and the
-project's own target scripts on routed databases (see the later runs).
+Top level
+---------
+
+The top (P17) was built on the views of P14 and P16. Its clock tree stage
+ended at -1.7 ps setup and +9.5 ps hold at FF on placement estimates, but
+global routing showed -636.6 ps setup and -120.7 ps hold. The worst paths
+run through the switch's dispatch logic, which is spread along the 318 um
+north channel: nets of 47 fF with 240 to 430 ps slews, and the top's own
+registers clocked at about 573 ps, after a 148 ps wire from the clock entry.
+
+Routed repair on global-route parasitics reroutes after every buffer. Setup
+repair ended at -105 ps (TNS -170 ns), and hold repair had not finished
+after 30 minutes, so the top now repairs on placement estimates in that
+stage, which did not improve the routed figures (-565.8 ps, hold -123.7 ps
+at FF). The incremental global route after repair had stopped on GRT-0228
+(an edge usage of 65535), so a whole global route follows the repair.
+Detailed routing ended after 64 iterations with 14 markers (12 shorts and
+2 spacing faults). The route stage stops on markers, and make deleted its
+database, so the ECO and finish stages were run by hand on a database read
+back from route.def. The ECO moved 1,098 cells to SLVT and reached -482.9
+ps, hold -116.3 ps at SS and -129.8 ps at FF.
+
+Flat timing (scripts/flat_timing.tcl on the routed netlists and SPEF of
+P14, P16 and P17) shows why the top cannot close as built:
+
+==========  =================  ==============================
+group        registers          insertion at SS (ps)
+==========  =================  ==============================
+top          1,853 flops        341.9 to 485.3
+u_bank0      4,237 + 4 SRAMs    632.6 to 678.4
+u_bank1      4,237 + 4 SRAMs    536.5 to 582.3
+u_bank2      4,237 + 4 SRAMs    546.0 to 591.9
+u_bank3      4,237 + 4 SRAMs    410.2 to 456.1
+u_engine     2,743 + 4 macros   563.0 to 619.6
+==========  =================  ==============================
+
+Insertion reaches 678.4 ps against 595, and skew 336.5 ps against 100. Each
+partition is within 52 ps of itself, but the top's tree delivers the four
+banks' clock pins 220 ps apart, since it balances the partitions' pins by
+their views' latency and not through their root gates. Setup is -1,073.5 ps
+at SS (into bank 2's request queue) and hold -134.9 ps at FF. In shift mode
+setup reads -3,676 ps on ``scan_en`` to the fabric-clock registers, which
+the functional crossing bound of 1,111 ps from ``dir_clk`` to ``fab_clk``
+still covers.
+
+The second bank build
+---------------------
+
+P18 rebuilt the bank in its own folder with the input port buffers, the
+SRAM clock buffers and the routed repair margins. Routing left -109 ps,
+which the ECO closed with 507 SLVT cells (+16.5 ps, hold +4.9 ps at FF).
+Sign-off's clocks, slack, routing and structure checks passed on it (clock
+slew within 60 ps at TT, every input buffered). Electrical still failed:
+20 pins at up to 437 ps slew at SS, among them scan inputs of the update
+stage. P18 is not the bank that the top was built on.
+
+Own checks on the routed databases
+----------------------------------
+
+===============================  ==========================================
+check                            result
+===============================  ==========================================
+scan shift, bank and engine      every chain shifts (bank 6 x up to 707,
+                                 engine 6 x up to 458)
+utilization                      bank 51.0% start, 52.3% final; engine
+                                 32.6% start (miss), 35.6% final
+top channels                     12.00 um at the widest
+SLVT share                       bank 0%, engine 3.9%, top 9.2%, whole
+                                 hierarchy 1.3%
+idle power (estimate)            9.1% of full load at SS (4.06 of 44.64 mW),
+                                 6.8% at TT
+flat timing                      FAIL, see above
+===============================  ==========================================
+
+The idle figure propagates activity from the workload run's idle window on
+each level's netlist, with the SRAMs left out, so it is an estimate.

@@ -24,12 +24,16 @@ P12    indri_bank    global route -7.6         -39        26 / 8          0     
 P13    indri_engine  global route -90.3        --         --              22        --     --           --     255985d
 P14    indri_bank    final        +8.9         0          26 / 6          0         0      3,954 um2    52.3%  255985d+
 P15    indri_engine  final        -51.4        -1,893     8 / 7           0         0      2,457 um2    35.4%  255985d+
-P16    indri_engine  eco          +10.0        0          8 / 5           0         0      2,457 um2    35.4%  0f4294f
+P16    indri_engine  eco          +10.0        0          8 / 5           0         0      2,457 um2    35.6%  affd386
+P17    indri_dir     eco          -482.9       --         -116 / -130     0         14     --           --     affd386+
+P18    indri_bank    eco          +16.5        0          16 / 5          0         0      --           --     affd386
 =====  ============  ===========  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
 runs are for information. The top's utilization is that of its channels
-only and is not compared with the partitions' 51%.
+only and is not compared with the partitions' 51%. From P14 on the DRC
+column counts the router's markers; the figures of P14 to P18 are
+extracted, SS, after the ECO stage where one ran.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to

@@ -24,16 +24,17 @@ def stage_file(build, level, stage):
 def newest(build, level):
     """The last stage of the level's current run, as (stage, path).
 
-    A later stage older than the one before it is left over from an earlier run
-    (a level being rebuilt keeps its old cts.odb until cts runs again), so the
-    search stops there."""
+    A stage file older than the floorplan is left over from an earlier run, so
+    it is passed over. A stage rerun by hand can leave an earlier stage newer
+    than a later one, so the order of the later stages is not relied on."""
     found = None
+    start = stage_file(build, level, STAGES[0])
     for stage in STAGES:
         path = stage_file(build, level, stage)
         if path is None:
             continue
-        if found and os.path.getmtime(path) < os.path.getmtime(found[1]):
-            break
+        if start and found and os.path.getmtime(path) < os.path.getmtime(start):
+            continue
         found = (stage, path)
     if found is None:
         raise Missing(f"no database of {level} under {build}")

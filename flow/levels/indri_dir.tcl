@@ -16,6 +16,7 @@ set die_area {0 0 318.6 320.16}
 set core_area {0 0.54 318.6 319.62}
 set setup_margin 0
 set place_density 0.5
+set route_repair_estimate placement
 
 # Chains 30 to 32 on dir_clk and 33 on fab_clk. No chain ends on a synchronizer's first stage.
 set scan_chain_ports {dir_clk {30 31 32} fab_clk {33}}

@@ -697,8 +697,9 @@ def bench(arguments):
     used_sequential = set()
     used_physical = set()
     files = []
-    for name in sorted(set(sources.values())):
-        target = os.path.join(arguments.out, "sim_" + os.path.basename(name))
+    for index, name in enumerate(sorted(set(sources.values()))):
+        # Every level's netlist is called final.v, so the copies are numbered
+        target = os.path.join(arguments.out, "sim_%d_%s" % (index, os.path.basename(name)))
         sim_netlist(name, target, kit, used_sequential, used_physical)
         files.append(target)
     cycles = 2 * max([result["flops"] for result in results] + [1]) + SHIFT_SETTLE

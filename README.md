@@ -8,32 +8,47 @@ with grants, invalidations, Nacks and PutAcks. It is built in ASAP7 at
 900 MHz as four bank partitions, one engine partition and a top, with 18
 SRAMs, and is implemented by the team's own Yosys and OpenROAD Tcl flow.
 
-![The top level after placement](runs/indri_dir_place.png)
+![The top level after routing and fill](runs/indri_dir_final.png)
 
-The top level after placement in the plan's outline (run P6). The design is
-**not signed off**: every level is placed, the bank and the engine have clock
-trees and the bank is globally routed, but no level has a GDS or a whole
-`signoff run` yet (see Open items).
+The top level after routing and fill (run P17), with the partitions as
+blocks. The design is **not signed off**. Every level has been routed to a
+GDS and run through `signoff run`, with the results and misses below and in
+[signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures from placement rest on ideal clocks and on the typical-only SRAM
-views, so they are estimates. Each names its run in [runs/runs.rst](runs/runs.rst).
+Each figure names its run in [runs/runs.rst](runs/runs.rst). SRAM power and
+every SRAM delay rest on the kit's typical-only views, so the power and the
+slack figures are estimates in that respect.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `dir_clk` | 900 MHz (1,111 ps) at SS, 0.63 V, 100 C | bank +80 ps, engine -9 ps, top +23 ps WNS at placement | P4, P5, P6 |
+| `dir_clk` in each partition | 900 MHz (1,111 ps) at SS, hold at FF | bank +3.4 ps setup, +6.2 ps hold; engine +7.0 ps, +2.0 ps (sign-off, extracted) | P14, P16 |
+| `dir_clk` at the top and flat | the same through the hierarchy | top -482.9 ps setup, -129.8 ps hold at FF; flat -1,073.5 ps setup, -134.9 ps hold (missed) | P17, flat timing |
+| insertion delay, skew | 595 ps, 100 ps through the hierarchy | 678.4 ps, 336.5 ps (missed: the top clocks the banks 220 ps apart) | flat timing |
 | grant latency, no invalidation | at most 9 cycles | 9 cycles (`FIGURE grant_latency_cycles`) | bench `+test=workload` |
-| sustained requests spread over banks | at least 0.99 a cycle | 1.00 (`FIGURE requests_per_cycle`) | bench `+test=workload` |
-| placed cells | about 109,000 | bank 26,563 x 4, engine 14,935, top 9,373: about 130,600 | P4 to P6 |
-| starting utilization | 51% in both partitions, at most 56% with the drop | bank 51.0% at 132 x 142.08 um; engine 50.9% at 19.8 um wide, which does not route (open) | P7, P8, P11 |
-| partition skew after its tree | 100 ps through the hierarchy | bank 90.6 ps, engine 95.6 ps at SS, inside each partition | P9, P10 |
-| bank update loop margin | 80 ps kept for the final drop | 85.9 ps at placement | P4 |
-| scan chains | 34, at most 800 flops each | bank 6 x at most 707, engine 6 x 457, top 3 + 1 | P4 to P6 |
-| SLVT share | at most 35% of cells | 0% | P4 to P6 |
-| skew, insertion delay | 100 ps, 595 ps through the hierarchy | not measured yet | |
-| idle power | at most 15% of full load | not measured yet | |
-| static IR drop | 1% a partition, 2% top | not measured yet | |
+| sustained requests spread over banks | one a cycle | 1.00 (`FIGURE requests_per_cycle`) | bench `+test=workload` |
+| placed cells | about 109,000 | bank 28,313 x 4, engine 18,255, top about 11,900: about 143,400 | P14, P16, P17 |
+| starting utilization | 51% in both partitions, at most 56% with the drop | bank 51.0% (52.3% final); engine 32.6% (35.6% final), below the start | P14, P16 |
+| top channels | at most 12 um | 12.00 um | P17 |
+| SLVT share | at most 35% of cells | bank 0%, engine 3.9%, top 9.2%, hierarchy 1.3% | P14, P16, P17 |
+| idle standard-cell power | at most 15% of full load | 9.1% at SS (estimate) | P14, P16, P17 |
+| static IR drop | 1% a partition, 2% top, 3% in all | bank 0.42%, engine 0.26%, top 12.0% (missed) | sign-off of P14, P16, P17 |
+| scan chains | 34 of at most 800 flops, shifted in simulation | bank 6 x up to 707, engine 6 x up to 458, top 3 + 1; bank and engine shift, the top's simulation did not build | P14, P16, P17 |
+| DRC, LVS | no error | bank and engine clean; top 14 router markers and 2 pin shorts to the supplies | P14, P16, P17 |
+| sign-off verdict | SIGNOFF PASS at every level | bank OPEN, engine OPEN, top FAIL | P14, P16, P17 |
+
+## RTL freeze
+
+The RTL is frozen at commit 7454baa. A later RTL change needs a reason from a
+report, a review or a failing test. The outlines that go with it are derived
+in the specification (Sizes and floorplan).
+
+| level | outline (um) | starting utilization |
+|---|---|---|
+| `indri_bank` | 132 x 142.08 | 51.0% |
+| `indri_engine` | 30.6 x 296.16 | 32.6%, below the 51% start (a 51% spine does not route) |
+| `indri_dir` | 318.6 x 320.16 die | channels of 12 um |
 
 ## Layout of the repository
 
@@ -64,11 +79,14 @@ and, for `make model` only, Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: reference model, bench on the RTL at every level, four-state reset check, the bank through global placement with its floorplan and scan checks, early constraint checks of every level |
+| `make test` | the landing checks: reference model, bench with coverage and mutants at every level, four-state reset check, scan and target-script self-tests, the bank through global placement with its floorplan and scan checks, early constraint checks of every level |
 | `make model` | builds and runs the Murphi models (outside CI, about 7 minutes) |
 | `make place` | every level through placement |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each |
-| `make bank-place`, `engine-route`, `top-finish`, ... | one stage of one level |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own checks below |
+| `make targets` | utilization, top channel widths, SLVT share, IR-drop split and idle power against the specification's targets |
+| `make flat-timing` | setup, hold, insertion delay and skew through the hierarchy, in sta, for each mode at SS and FF |
+| `make scan-sim` | a shift through every scan chain of every level's routed netlist |
+| `make bank-place`, `engine-eco`, `top-finish`, ... | one stage of one level (synth, floorplan, gpl, place, cts, route, eco, finish, views) |
 
 `build/` holds every result and may be a link to a cache folder.
 
@@ -83,14 +101,27 @@ survivors cannot be seen at the ports: an SRAM address bit inverted on every
 lookup and drain, which the clear of every row hides, two pseudo-LRU bits left
 uncleared in one set, which the eight fills that come before any victim
 choice rewrite, and a term of the admission count that only delays a request
-by a cycle. In the engine's modules the bench catches 25 of 30, which misses
-the bar and stands in the pending list. Each level also has a unit testbench in
+by a cycle. In the engine's modules the bench catches 24 of 30 (two more are
+proved equivalent), which misses the bar and stands in the pending list.
+Coverage is 100% of lines and branches in the partitions and 99.8% at the
+top. Each level also has a unit testbench in
 `tests/unit/`, and the Murphi models pass with every broken variant failing.
 
 ## Open items
 
-Every miss stands in [signoff/pending](signoff/pending) with its figure. The
-main ones are the engine's outline, which does not route at 51% starting
-utilization, the routing and GDS of every level, and the measurements that
-only a routed design gives (flat clock skew and insertion, idle power, IR
-drop). The RTL is not frozen yet.
+Every miss stands in [signoff/pending](signoff/pending) with its figure, and
+the runs are recorded in [runs/first_full_pass.rst](runs/first_full_pass.rst).
+The main ones are:
+
+* The top's clock tree delivers the four banks' clock pins 220 ps apart and
+  clocks its own registers up to 340 ps before them, so flat insertion
+  (678 ps) and skew (337 ps) miss, and the top misses setup and hold.
+* The top's routing left 14 markers, two groups of handler pins short to the
+  supplies, and its grid drops 12% on VDD.
+* The partitions' clock-pin slew at TT and their input buffering, fixed in
+  the flow (run P18) but not yet in the bank and engine under the top.
+* The engine starts at 32.6%, below the 51% start, because a 51% spine does
+  not route.
+* The engine's `rtl` check pairs three widened pending-write arrays with the
+  wrong RTL flops; declaring them packed is proved equal and waits for the
+  next engine build.
