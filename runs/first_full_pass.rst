@@ -144,6 +144,15 @@ setup reads -3,676 ps on ``scan_en`` to the fabric-clock registers, which
 the functional crossing bound of 1,111 ps from ``dir_clk`` to ``fab_clk``
 still covers.
 
+The top's sign-off run (P17) passed 19 checks, among them mutants (26 of 30
+and 16 of 20), coverage, gatesim, rtl, equiv and power (170.7 mW). It failed
+on slack, clock port skew (80.4 ps against 55.6 ps at SS on the message
+port), electrical (165 slew faults, worst 4.0 ns), routing and LVS (the
+handler command pins on M6 at the west edge short to the M6 straps, which
+also gives four M6.AUX.3 faults in DRC), IR drop (12.0% on VDD) and on
+structure and crossings, for which the top's configuration had no entries
+yet. The entries are now written, and were not run again in this pass.
+
 The second bank build
 ---------------------
 
@@ -161,8 +170,9 @@ Own checks on the routed databases
 ===============================  ==========================================
 check                            result
 ===============================  ==========================================
-scan shift, bank and engine      every chain shifts (bank 6 x up to 707,
-                                 engine 6 x up to 458)
+scan shift                       every chain shifts: bank 6 x up to 707,
+                                 engine 6 x up to 458, and all 34 chains
+                                 (21,594 flops) through the top
 utilization                      bank 51.0% start, 52.3% final; engine
                                  32.6% start (miss), 35.6% final
 top channels                     12.00 um at the widest
