@@ -50,8 +50,7 @@ proc macro_view {master corner kind} {
 }
 
 # Functional constraints, read strictly: a name that matches nothing stops the run.
-# scan_en stays held at 0. The SI hold checks are timed all the same, and a free
-# scan_en would be timed at the functional period and buffered as a long chain.
+# They hold scan_en at 0; the clock-tree and route stages free it for repair.
 proc read_constraints {} {
   global build
   rename ::sta::sta_warn ::sta::sta_warn_default
