@@ -72,9 +72,12 @@ module indri_engine_pending_writes
   // Bank entries
   logic [PW_BANK_ENTRIES-1:0] entry_valid;
   logic [PW_BANK_ENTRIES-1:0] entry_held;
-  logic [1:0]                 entry_kind [PW_BANK_ENTRIES];
-  logic [ACK_COUNT_W-1:0]     entry_count [PW_BANK_ENTRIES];
-  logic [StoredLineWidth-1:0] entry_line [PW_BANK_ENTRIES];
+  // Packed, so that synthesis keeps one register name per entry: as unpacked arrays
+  // these three were widened into four-entry words (opt_mem_widen), and their flops no
+  // longer named the entries that the RTL comparison pairs them with.
+  logic [PW_BANK_ENTRIES-1:0][1:0]                 entry_kind;
+  logic [PW_BANK_ENTRIES-1:0][ACK_COUNT_W-1:0]     entry_count;
+  logic [PW_BANK_ENTRIES-1:0][StoredLineWidth-1:0] entry_line;
   logic [CORE_W-1:0]          entry_src [PW_BANK_ENTRIES];
   logic [TXN_W-1:0]           entry_txn [PW_BANK_ENTRIES];
   logic [WAY_W-1:0]           entry_way [PW_BANK_ENTRIES];
