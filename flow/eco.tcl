@@ -53,6 +53,38 @@ for {set round 1} {$round <= 6} {incr round} {
   puts "eco: round $round swapped $count cells, worst setup [format %.1f [sta::worst_slack -max -corner slow]] ps"
   if {!$count} break
 }
+
+# Slew round. Extraction after detailed routing reads some nets above the slew limit
+# that repair met on global-route estimates. Each such net's driver moves to SLVT,
+# whose stronger drive in the same footprint sharpens the edge; a register counts
+# here too, since the slew at its output is the miss. Clock-tree cells keep their
+# flavor.
+set slew_swaps 0
+report_check_types -max_slew -violators -corner slow > $reports/eco_slew_before.txt
+set stream [open $reports/eco_slew_before.txt]
+set report [read $stream]
+close $stream
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -quiet -of_objects $driver]
+    if {[llength $cell] != 1 || [catch {sta::sta_to_db_inst $cell} inst]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} continue
+    if {[regexp {^(ICG|DHL|DLL|TIE)} $master]} continue
+    set iterm [$inst findITerm [get_property $driver lib_pin_name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    if {[[ord::get_db] findMaster ${stem}SL] eq "NULL"} continue
+    replace_cell $cell ${stem}SL
+    lappend swaps [$inst getName] ${stem}SL
+    incr slew_swaps
+  }
+}
+puts "eco: $slew_swaps drivers of slew misses moved to SLVT"
 puts "eco: [expr {[llength $swaps] / 2}] cells moved to SLVT"
 report_timing_summary eco
 
