@@ -592,10 +592,18 @@ vertical channel to y 219). A clock wire on M7 repeated every 100 um costs
 about 55 ps a segment at SS, so the branch takes about 135 ps. With the root
 buffer (about 25 ps) and the gate (about 40 ps) that is 200 ps (estimate).
 The lower banks' and the engine's branches are shorter and are padded to
-match. The
-top's clock tree synthesis is given each partition's measured insertion as the
-latency of its clock pin, so it balances the top's registers against the
-partitions' leaves.
+match.
+
+The tree builder makes only the top's register tree. Left to itself it put the
+five partition pins on a tree of their own with long unbuffered leaves, which
+clocked bank 0 about 240 ps after bank 3. So the root gates are taken off the
+root net while it runs, and each then gets its own chain of buffers, one every
+100 um, from the clock root along the south channel and up its vertical
+channel. The branches are then balanced at SS on placement estimates. Every
+group of registers on one leaf, and every partition counted at the middle of
+its own tree's insertion from its timing view, gets delay buffers ahead of its
+driver until its mean arrival is within about one buffer delay (25 ps) of the
+latest group's.
 
 ``fab_clk`` serves only the AHB-Lite side of the handshake in the south
 channel. The two clocks meet only in the handshake's synchronizers, whose data

@@ -17,6 +17,7 @@ set core_area {0 0.54 318.6 319.62}
 set setup_margin 0
 set place_density 0.5
 set route_repair_estimate placement
+set route_over_blocks 1
 
 # Chains 30 to 32 on dir_clk and 33 on fab_clk. No chain ends on a synchronizer's first stage.
 set scan_chain_ports {dir_clk {30 31 32} fab_clk {33}}
@@ -69,7 +70,15 @@ proc place_level_pins {} {
   set_io_pin_constraint -pin_names [level_pins {req_* msg_* ack_*}] -region top:2-[expr {$width - 2}]
   set_io_pin_constraint -pin_names [level_pins {hdl_*}] -region left:154.58-165.58
   set_io_pin_constraint -pin_names [level_pins {ahb_* scan_* dir_clk fab_clk dir_rst_n fab_rst_n}] -region bottom:2-[expr {$width - 2}]
-  place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096
+
+  # The handler pins keep clear of the two M6 strap pairs that cross the middle
+  # channel (VSS at 1.053 um and VDD at 1.437 um above each 5.4 um step), which
+  # they shorted to when they were placed over them.
+  set exclude {}
+  foreach y {157.653 163.053} {
+    lappend exclude -exclude left:[expr {$y - 0.6}]-[expr {$y + 1.0}]
+  }
+  place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096 {*}$exclude
 }
 
 # M7 straps over the whole die are the top's supply pins. They meet the partitions'
@@ -79,36 +88,35 @@ proc add_level_power {} {
   global macro_masters macro_halo
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  # The grid's halo is 1.85 um on the partitions' north side. At 2 um the core's M5
+  # straps stopped inside the first VDD rail above the upper partitions, and pdngen
+  # dropped every M2-M5 via on that rail (PDN-0195), which read 12% of drop.
   define_pdn_grid -name partitions -macro -cells $macro_masters -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $macro_halo $macro_halo $macro_halo 1.85]
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
-# The tree builder balances a hardened partition's clock pin by the insertion delay in
-# its view, but not through the root gate that drives it. Each partition pin therefore
-# stands on the root net in the gate's place while the tree is built, and the gate takes
-# the leaf net that the pin got. Each gate is moved beside its partition's clock pin.
+# Root gates come off the root net while the tree builder makes the register tree,
+# which otherwise put the five partition pins on a tree of their own with 264 um
+# leaf wires and clocked bank 0 240 ps after bank 3. Each gate is moved beside its
+# partition's clock pin and then gets a buffer chain of its own from the clock entry.
 proc level_clock_setup {} {
   global root_gates
   set block [ord::get_db_block]
   set root_gates {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set clock [$inst findITerm CLK]
-    set gated [[$inst findITerm GCLK] getNet]
     set pins {}
-    foreach iterm [$gated getITerms] {
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         lappend pins $iterm
       }
     }
     if {[llength $pins] != 1} continue
     set pin [lindex $pins 0]
-    set root [$clock getNet]
+    set clock [$inst findITerm CLK]
+    lappend root_gates $inst $pin [$clock getNet]
     $clock disconnect
-    $pin disconnect
-    $pin connect $root
-    lappend root_gates $inst $pin $gated
 
     # Beside the pin, outside the partition's halo
     lassign [$pin getAvgXY] found x y
@@ -123,15 +131,177 @@ proc level_clock_setup {} {
     $inst setLocation {*}$place
     $inst setPlacementStatus PLACED
   }
-  puts "cts: [expr {[llength $root_gates] / 3}] partition clock pins on the root net"
+  puts "cts: [expr {[llength $root_gates] / 3}] root gates held off the tree"
 }
 
+# A new clock cell of the given master, placed at a point and driven from a net
+proc clock_cell {master name net x y} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $output
+}
+
+# Buffers every 100 um from the clock entry to each root gate, first along the south
+# channel and then up the gate's channel
 proc level_clock_finish {} {
-  global root_gates
-  foreach {inst pin gated} $root_gates {
-    set leaf [$pin getNet]
-    $pin disconnect
-    [$inst findITerm CLK] connect $leaf
-    $pin connect $gated
+  global root_gates clock_root_buffer
+  set step 100000
+  foreach {gate pin root} $root_gates {
+    lassign [[[$root getFirstOutput] getInst] getLocation] x0 y0
+    lassign [$gate getLocation] x1 y1
+    set across [expr {abs($x1 - $x0)}]
+    set length [expr {$across + abs($y1 - $y0)}]
+    set net $root
+    set name [string map {. _} [$gate getName]]
+    for {set index 0} {$index * $step < $length - $step / 2} {incr index} {
+      set distance [expr {($index + 0.5) * $step}]
+      if {$distance <= $across} {
+        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * int($distance)}]
+        set y $y0
+      } else {
+        set x $x1
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * int($distance - $across)}]
+      }
+      set net [clock_cell $clock_root_buffer clkchain_${name}_$index $net $x $y]
+    }
+    [$gate findITerm CLK] connect $net
+    puts [format "cts: %s on a chain of %d buffers over %.1f um" [$gate getName] $index [expr {$length / 1000.0}]]
   }
+  balance_clock_sinks
+}
+
+# Partition clock latency from its slow view, midway between its fastest and slowest
+# register
+proc partition_latency {master} {
+  set stream [open [macro_view $master slow liberty]]
+  set text [read $stream]
+  close $stream
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "cts: no $type in the view of $master"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+# Skew trim at SS on placement estimates, clock by clock. Each group of sinks on one
+# clock net (a leaf's registers, or a partition behind its root gate, counted at its
+# registers' middle latency) gets delay buffers ahead of its driver toward the latest
+# group's mean arrival, rounded down in the first round and to the nearest count
+# after it. The delay of one buffer is measured each round.
+proc balance_clock_sinks {} {
+  global root_gates flavors
+  set ::clock_tree_built 1
+  read_constraints
+  set pad BUFx4_ASAP7_75t_[lindex $flavors 0]
+  set padded 0
+
+  # Registers on a net that also feeds other clock cells move to a leaf buffer of
+  # their own, so that a delay ahead of any group's driver delays that group alone.
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
+        lappend registers $iterm
+      } else {
+        incr others
+      }
+    }
+    if {![llength $registers] || !$others} continue
+    set x 0
+    set y 0
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] register_x register_y
+      set x [expr {$x + $register_x / [llength $registers]}]
+      set y [expr {$y + $register_y / [llength $registers]}]
+    }
+    set leaf [clock_cell BUFx8_ASAP7_75t_[lindex $flavors 0] clkleaf_[incr split] $net $x $y]
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+  }
+  puts "cts: $split register groups moved off inner tree nets"
+
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set step 30.0
+    set added {}
+    set before {}
+    for {set round 1} {$round <= 5} {incr round} {
+      estimate_parasitics -placement
+      set groups {}
+      foreach clock_pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        set driver [[$iterm getNet] getFirstOutput]
+        dict lappend groups [$driver getInst] [clock_arrival $clock_pin]
+      }
+      foreach {gate pin root} $root_gates {
+        if {[$root getName] ne "${clock_name}_tree"} continue
+        set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+        set latency [partition_latency [[[$pin getInst] getMaster] getName]]
+        dict set groups $gate [list [expr {[clock_arrival [get_pins $name]] + $latency}]]
+      }
+      set means {}
+      dict for {driver arrivals} $groups {
+        dict set means $driver [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      }
+
+      # One buffer's delay, from the groups padded in the round before
+      set steps {}
+      dict for {driver count} $added {
+        lappend steps [expr {([dict get $means $driver] - [dict get $before $driver]) / $count}]
+      }
+      if {[llength $steps]} {
+        set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+      }
+
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+      set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]
+      set last [lindex [lsort -real -stride 2 -index 1 $means] end-1]
+      puts [format "cts: %s balance round %d, %d groups, latest %.1f ps at %s, spread %.1f ps, %.1f ps a buffer" \
+        $clock_name $round [dict size $means] $latest [$last getName] $spread $step]
+      if {$spread <= 15.0 || $round == 5} break
+      set added {}
+      set before $means
+      dict for {driver mean} $means {
+        set count [expr {$round == 1 ? int(($latest - $mean) / $step) : round(($latest - $mean) / $step)}]
+        if {$count < 1} continue
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set iterm [$driver findITerm $input]
+        set net [$iterm getNet]
+        $iterm disconnect
+        lassign [$driver getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+          set net [clock_cell $pad clkpad_[incr padded] $net $x $y]
+        }
+        $iterm connect $net
+        dict set added $driver $count
+      }
+    }
+  }
+  puts "cts: $padded delay buffers in the trees"
 }
