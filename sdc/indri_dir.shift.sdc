@@ -43,7 +43,7 @@ set_output_delay {*}$fab_outside -max 4000 [get_ports {scan_out[33]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[33]}]
 
 # Functional ports keep a 4000 ps budget, so that every endpoint stays constrained.
-set dir_inputs [get_ports {scan_en req_valid req_data[*] msg_credit ack_valid ack_data[*] hdl_cmd_valid hdl_cmd_data[*] hdl_evt_ready}]
+set dir_inputs [get_ports {req_valid req_data[*] msg_credit ack_valid ack_data[*] hdl_cmd_valid hdl_cmd_data[*] hdl_evt_ready}]
 set dir_outputs [get_ports {req_credit msg_valid msg_data[*] hdl_cmd_ready hdl_evt_valid hdl_evt_data[*]}]
 set fab_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set fab_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
@@ -55,6 +55,14 @@ set_input_delay {*}$fab_outside -max 4000 $fab_inputs
 set_input_delay {*}$fab_outside -min 0 $fab_inputs
 set_output_delay {*}$fab_outside -max 4000 $fab_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_outputs
+
+# The tester drives scan_en for the chains of both clocks, so its budget is given
+# on each. Its fab_clk register pins are timed from the fab_clk budget, and the
+# dir_clk copy of the same edge is kept out of the crossing bound below.
+set_input_delay {*}$dir_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$dir_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fab_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports scan_en]
 
 # Resets, each on its own clock
 set_input_delay {*}$dir_outside 0 [get_ports dir_rst_n]
@@ -78,3 +86,5 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks dir_clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks dir_clk] -to [get_clocks fab_clk]
 # Asynchronous crossing: no hold relation between the clocks.
 set_false_path -hold -from [get_clocks dir_clk] -to [get_clocks fab_clk]
+# scan_en is no crossing. Its fab_clk pins keep the fab_clk budget given above.
+set_false_path -from [get_clocks dir_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
