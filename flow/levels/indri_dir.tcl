@@ -204,8 +204,8 @@ proc clock_arrival {pin} {
 # Skew trim at SS on placement estimates, clock by clock. Each group of sinks on one
 # clock net (a leaf's registers, or a partition behind its root gate, counted at its
 # registers' middle latency) gets delay buffers ahead of its driver toward the latest
-# group's mean arrival, rounded down in the first round and to the nearest count
-# after it. The delay of one buffer is measured each round.
+# group's mean arrival, never passing it by more than a quarter of a buffer's delay.
+# That delay is measured each round.
 proc balance_clock_sinks {} {
   global root_gates flavors
   set ::clock_tree_built 1
@@ -288,7 +288,7 @@ proc balance_clock_sinks {} {
       set added {}
       set before $means
       dict for {driver mean} $means {
-        set count [expr {$round == 1 ? int(($latest - $mean) / $step) : round(($latest - $mean) / $step)}]
+        set count [expr {int(($latest - $mean) / $step + ($round == 1 ? 0.0 : 0.25))}]
         if {$count < 1} continue
         set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
         set iterm [$driver findITerm $input]
