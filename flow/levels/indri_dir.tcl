@@ -214,7 +214,8 @@ proc balance_clock_sinks {} {
   set padded 0
 
   # Registers on a net that also feeds other clock cells move to a leaf buffer of
-  # their own, so that a delay ahead of any group's driver delays that group alone.
+  # their own beside that net's driver, so that a delay ahead of any group's driver
+  # delays that group alone.
   set block [ord::get_db_block]
   set split 0
   foreach net [$block getNets] {
@@ -231,13 +232,7 @@ proc balance_clock_sinks {} {
       }
     }
     if {![llength $registers] || !$others} continue
-    set x 0
-    set y 0
-    foreach iterm $registers {
-      lassign [[$iterm getInst] getLocation] register_x register_y
-      set x [expr {$x + $register_x / [llength $registers]}]
-      set y [expr {$y + $register_y / [llength $registers]}]
-    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
     set leaf [clock_cell BUFx8_ASAP7_75t_[lindex $flavors 0] clkleaf_[incr split] $net $x $y]
     foreach iterm $registers {
       $iterm disconnect
