@@ -279,7 +279,7 @@ proc balance_clock_sinks {} {
       set last [lindex [lsort -real -stride 2 -index 1 $means] end-1]
       puts [format "cts: %s balance round %d, %d groups, latest %.1f ps at %s, spread %.1f ps, %.1f ps a buffer" \
         $clock_name $round [dict size $means] $latest [$last getName] $spread $step]
-      if {$spread <= 15.0 || $round == 5} break
+      if {$spread <= max(15.0, $step + 1.0) || $round == 5} break
       set added {}
       set before $means
       dict for {driver mean} $means {
