@@ -237,6 +237,7 @@
     line_t line;
     int handle;
     int messages;
+    int records;
     start_up();
 
     // Read overflow from S, then from O
@@ -344,6 +345,30 @@
     wait_cycles(80);
     check(links.messages == messages, "a command with a free lock index or reserved opcode sent a message");
 
+    // Four banks trap while the handler takes no beat, so the engine must stop once the
+    // port's two entries hold the first record. Every record then arrives whole.
+    settle("before the held records");
+    for (int b = 0; b < BANKS; b++)
+      for (int core = 0; core < 4; core++) perform_quiet(110 + core, GETS, make_line(b, 44, 23'h45000 + b));
+    records = handler.seen_records.size();
+    handler.evt_ready_percent = 0;
+    for (int b = 0; b < BANKS; b++) void'(cores.issue(114 + b, GETS, make_line(b, 44, 23'h45000 + b), 1));
+    wait_cycles(300);
+    check(hdl_evt_valid, "no trap record waiting at the port");
+    handler.evt_ready_percent = 100;
+    wait_quiet(20000, "records held at the port");
+    check(handler.seen_records.size() == records + BANKS,
+          $sformatf("%0d records for %0d traps held at the port", handler.seen_records.size() - records, BANKS));
+    for (int i = records; i < handler.seen_records.size(); i++) begin
+      logic [127:0] word;
+      int bank;
+      word = handler.seen_records[i].word;
+      bank = int'(word[84:83]);
+      check(word[66:64] == TRAP_READ_OVERFLOW && word[74:67] == 8'(114 + bank) &&
+            word[115:83] == make_line(bank, 44, 23'h45000 + 23'(bank)) >> 5,
+            $sformatf("record %h after the held port is not the overflow of bank %0d", word, bank));
+    end
+
     // Several banks trapping at once to a slow handler, acks delayed past the unlocks
     handler.evt_ready_percent = 25;
     handler.think_min = 20;
@@ -379,6 +404,9 @@
     int blocked;
     int writes_held;
     int burst[3];
+    int fillers[$];
+    int victim_miss;
+    int stalled_write;
     start_up();
     cores.ack_max = 40;
 
@@ -511,6 +539,60 @@
     check(cores.operations[handle].nacks == 0, "retry after the O victim did not find the freed way");
     perform_quiet(81, GETS, make_line(3, 77, 23'h70101));
     perform_quiet(78, GETM, make_line(3, 78, 23'h70010));
+    settle("locked set released");
+
+    // A victim write sends no message, so it must complete while the message link is held
+    // and a grant of another bank waits for it. Bank 2 completes one write first and then
+    // has another to grant, bank 3 has a victim write, and both get their last ack after the
+    // link has stopped.
+    foreach (lines[i]) lines[i] = make_line(3, 120, 23'h72000 + i);
+    for (int i = 0; i < 8; i++) perform_quiet(90 + i, GETS, lines[i]);
+    line = make_line(2, 120, 23'h72100);
+    perform_quiet(98, GETS, line);
+    for (int b = 0; b < 2; b++)
+      for (int core = 0; core < 4; core++) perform_quiet(104 + core, GETS, make_line(b, 122, 23'h72200 + b));
+    perform_quiet(99, GETS, make_line(2, 121, 23'h72300));
+    perform_quiet(100, GETM, make_line(2, 121, 23'h72300));
+    for (int core = 90; core <= 98; core++) cores.ack_hold[core] = 1;
+    victim_miss = cores.issue(101, GETS, make_line(3, 120, 23'h72400), 0);
+    while (!cores.done(victim_miss)) @(tick_done);
+    check(cores.operations[victim_miss].reply == NACK, "miss in the full set of bank 3 was not Nacked");
+    stalled_write = cores.issue(102, GETM, line, 1);
+    while (links.ack_queue.size() < 2) @(tick_done);
+    wait_cycles(20);
+
+    // Every message credit is kept: fresh reads use up the link, and two writes in banks 0
+    // and 1 queue eight Invs in the top
+    links.stall_left = 1000000;
+    for (int i = 0; i < MSG_CREDITS; i++)
+      fillers.push_back(cores.issue(103, GETS, make_line(i % 2, 123, 23'h72500 + i), 0));
+    for (int waited = 0; waited < 500 && links.buffered < MSG_CREDITS; waited++) @(tick_done);
+    check(links.buffered == MSG_CREDITS, $sformatf("%0d of %0d message credits used before the held link", links.buffered,
+                                                   MSG_CREDITS));
+    for (int b = 0; b < 2; b++) void'(cores.issue(108 + b, GETM, make_line(b, 122, 23'h72200 + b), 1));
+    wait_cycles(60);
+
+    // Bank 2's ack first, then the victim's. The retry of the miss then comes after the
+    // victim's lock window and must find the freed way.
+    cores.ack_min = 2;
+    cores.ack_max = 2;
+    cores.release_acks(98, cycle);
+    wait_cycles(8);
+    for (int core = 90; core < 98; core++) cores.release_acks(core, cycle);
+    cores.ack_max = 40;
+    cores.ack_min = 1;
+    wait_cycles(sb.lock_margin + 40);
+    victim_miss = cores.issue(101, GETS, make_line(3, 120, 23'h72400), 0);
+    wait_cycles(60);
+    links.stall_left = 0;
+    while (!cores.done(victim_miss)) @(tick_done);
+    check(cores.operations[victim_miss].reply == GRANT_S,
+          $sformatf("retry in bank 3 got %s: its victim write did not complete while bank 2 waited for the link",
+                    msg_name(cores.operations[victim_miss].reply)));
+    wait_quiet(20000, "held message link");
+    foreach (fillers[i])
+      check(cores.operations[fillers[i]].reply == GRANT_S, "read behind the held message link not granted S");
+    check(cores.operations[stalled_write].reply == GRANT_M, "write of bank 2 behind the held link not granted M");
     settle("end of the writes");
     check_registers("after the writes");
   endtask
@@ -1222,6 +1304,29 @@
       wait_after_dir_reset(0);
       u_ahb.expect_read(REG_ERR_INJECT, 0, $sformatf("ERR_INJECT after a write cut by dir_rst_n at offset %0d", offset));
     end
+
+    // dir_rst_n while the handler holds two records at the port. They are lost with the
+    // reset, and the next trap's record must still reach the handler.
+    handler.evt_ready_percent = 0;
+    for (int b = 0; b < 2; b++) begin
+      line = make_line(b, 60, 23'h0F000 + 23'(b));
+      for (int core = 0; core < 4; core++) perform_quiet(20 + core, GETS, line);
+      void'(cores.issue(24, GETS, line, 1));
+    end
+    wait_cycles(300);
+    check(hdl_evt_valid, "no trap record waiting at the port before the reset");
+    #(0.23);
+    dir_rst_n = 0;
+    #(fab_period * 8 + 0.41);
+    dir_rst_n = 1;
+    wait_after_dir_reset(1);
+    handler.evt_ready_percent = 100;
+    line = make_line(3, 60, 23'h0F010);
+    for (int core = 0; core < 4; core++) perform_quiet(20 + core, GETS, line);
+    handle = cores.issue(24, GETS, line, 1);
+    for (int waited = 0; waited < 4000 && !cores.done(handle); waited++) @(tick_done);
+    check(cores.done(handle) && cores.operations[handle].reply == GRANT_S,
+          "read overflow after a reset with records held at the port was not answered");
 
     cores.ack_long_percent = 0;
     random_traffic(300, 40);

@@ -31,7 +31,7 @@ package indri_engine_pkg;
     input logic [BANK_W-1:0] first
   );
     logic [BANK_W-1:0] bank;
-    for (int offset = BANKS - 1; offset >= 0; offset--) begin
+    for (int offset = 0; offset < BANKS; offset++) begin
       bank = first + BANK_W'(offset);
       if (request[bank]) begin
         return {1'b1, bank};
