@@ -213,9 +213,10 @@ proc balance_clock_sinks {} {
   set pad BUFx4_ASAP7_75t_[lindex $flavors 0]
   set padded 0
 
-  # Registers on a net that also feeds other clock cells move to a leaf buffer of
-  # their own beside that net's driver, so that a delay ahead of any group's driver
-  # delays that group alone.
+  # Registers on a net that also feeds other clock cells get a leaf buffer each,
+  # beside the register, so that a delay ahead of any group's driver delays that
+  # group alone. These are the root gates' enable registers, which stand far from
+  # the tree's inner buffers, and a shared leaf left their clock slew at 177 ps.
   set block [ord::get_db_block]
   set split 0
   foreach net [$block getNets] {
@@ -232,14 +233,15 @@ proc balance_clock_sinks {} {
       }
     }
     if {![llength $registers] || !$others} continue
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set leaf [clock_cell BUFx8_ASAP7_75t_[lindex $flavors 0] clkleaf_[incr split] $net $x $y]
     foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set leaf [clock_cell BUFx4_ASAP7_75t_[lindex $flavors 0] clkleaf_[incr split] $net $x $y]
+      puts "cts: [[$iterm getInst] getName] on a leaf of its own"
       $iterm disconnect
       $iterm connect $leaf
     }
   }
-  puts "cts: $split register groups moved off inner tree nets"
+  puts "cts: $split registers moved off inner tree nets"
 
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
