@@ -404,9 +404,6 @@
     int blocked;
     int writes_held;
     int burst[3];
-    int fillers[$];
-    int victim_miss;
-    int stalled_write;
     start_up();
     cores.ack_max = 40;
 
@@ -542,19 +539,37 @@
     settle("locked set released");
 
     // A victim write sends no message, so it must complete while the message link is held
-    // and a grant of another bank waits for it. Bank 2 completes one write first and then
-    // has another to grant, bank 3 has a victim write, and both get their last ack after the
-    // link has stopped.
-    foreach (lines[i]) lines[i] = make_line(3, 120, 23'h72000 + i);
+    // and a grant of another bank waits for it. Run once after a write in bank 2 and once
+    // after one in bank 1, since the bank that completed last can decide which waiting
+    // completion is tried first.
+    victim_beside_held_grant(120, 2, 23'h72000);
+    settle("victim beside a held grant after bank 2");
+    victim_beside_held_grant(124, 1, 23'h74000);
+    settle("end of the writes");
+    check_registers("after the writes");
+  endtask
+
+  // Bank 2 has a grant and bank 3 a victim write, and both get their last ack after the
+  // link has stopped. A write in last_bank completes just before.
+  task automatic victim_beside_held_grant(input int set, input int last_bank, input logic [22:0] tag);
+    line_t line;
+    line_t written;
+    line_t lines[8];
+    int fillers[$];
+    int victim_miss;
+    int stalled_write;
+
+    foreach (lines[i]) lines[i] = make_line(3, set, tag + i);
     for (int i = 0; i < 8; i++) perform_quiet(90 + i, GETS, lines[i]);
-    line = make_line(2, 120, 23'h72100);
+    line = make_line(2, set, tag + 23'h100);
     perform_quiet(98, GETS, line);
     for (int b = 0; b < 2; b++)
-      for (int core = 0; core < 4; core++) perform_quiet(104 + core, GETS, make_line(b, 122, 23'h72200 + b));
-    perform_quiet(99, GETS, make_line(2, 121, 23'h72300));
-    perform_quiet(100, GETM, make_line(2, 121, 23'h72300));
+      for (int core = 0; core < 4; core++) perform_quiet(104 + core, GETS, make_line(b, set + 2, tag + 23'h200 + b));
+    written = make_line(last_bank, set + 1, tag + 23'h300);
+    perform_quiet(99, GETS, written);
+    perform_quiet(100, GETM, written);
     for (int core = 90; core <= 98; core++) cores.ack_hold[core] = 1;
-    victim_miss = cores.issue(101, GETS, make_line(3, 120, 23'h72400), 0);
+    victim_miss = cores.issue(101, GETS, make_line(3, set, tag + 23'h400), 0);
     while (!cores.done(victim_miss)) @(tick_done);
     check(cores.operations[victim_miss].reply == NACK, "miss in the full set of bank 3 was not Nacked");
     stalled_write = cores.issue(102, GETM, line, 1);
@@ -565,11 +580,11 @@
     // and 1 queue eight Invs in the top
     links.stall_left = 1000000;
     for (int i = 0; i < MSG_CREDITS; i++)
-      fillers.push_back(cores.issue(103, GETS, make_line(i % 2, 123, 23'h72500 + i), 0));
+      fillers.push_back(cores.issue(103, GETS, make_line(i % 2, set + 3, tag + 23'h500 + i), 0));
     for (int waited = 0; waited < 500 && links.buffered < MSG_CREDITS; waited++) @(tick_done);
     check(links.buffered == MSG_CREDITS, $sformatf("%0d of %0d message credits used before the held link", links.buffered,
                                                    MSG_CREDITS));
-    for (int b = 0; b < 2; b++) void'(cores.issue(108 + b, GETM, make_line(b, 122, 23'h72200 + b), 1));
+    for (int b = 0; b < 2; b++) void'(cores.issue(108 + b, GETM, make_line(b, set + 2, tag + 23'h200 + b), 1));
     wait_cycles(60);
 
     // Bank 2's ack first, then the victim's. The retry of the miss then comes after the
@@ -582,19 +597,17 @@
     cores.ack_max = 40;
     cores.ack_min = 1;
     wait_cycles(sb.lock_margin + 40);
-    victim_miss = cores.issue(101, GETS, make_line(3, 120, 23'h72400), 0);
+    victim_miss = cores.issue(101, GETS, make_line(3, set, tag + 23'h400), 0);
     wait_cycles(60);
     links.stall_left = 0;
     while (!cores.done(victim_miss)) @(tick_done);
     check(cores.operations[victim_miss].reply == GRANT_S,
-          $sformatf("retry in bank 3 got %s: its victim write did not complete while bank 2 waited for the link",
-                    msg_name(cores.operations[victim_miss].reply)));
+          $sformatf("retry in bank 3 got %s after a write in bank %0d: its victim write waited for the held grant",
+                    msg_name(cores.operations[victim_miss].reply), last_bank));
     wait_quiet(20000, "held message link");
     foreach (fillers[i])
       check(cores.operations[fillers[i]].reply == GRANT_S, "read behind the held message link not granted S");
     check(cores.operations[stalled_write].reply == GRANT_M, "write of bank 2 behind the held link not granted M");
-    settle("end of the writes");
-    check_registers("after the writes");
   endtask
 
   // Every table full in every bank
