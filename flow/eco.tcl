@@ -1,5 +1,6 @@
-# Setup ECO on the routed database. Cells on failing paths move to the SLVT flavor of
-# the same cell, which keeps every footprint, pin and wire, so nothing is rerouted.
+# Flavor ECO on the routed database. Cells on failing setup paths and drivers of slew
+# misses move to SLVT, and cells on failing hold paths to RVT. A flavor keeps every
+# footprint, pin and wire, so nothing is rerouted.
 source [file dirname [info script]]/common.tcl
 
 read_db $build/route.odb
@@ -33,8 +34,9 @@ for {set round 1} {$round <= 6} {incr round} {
   set count 0
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin -corner slow] {
     foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
       set cell [get_cells -quiet -of_objects $pin]
-      if {[llength $cell] != 1 || [catch {sta::sta_to_db_inst $cell} inst]} continue
+      if {[llength $cell] != 1 || [catch {sta::sta_to_db_inst $cell} inst] || $inst in {"" NULL}} continue
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} continue
       if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master]} continue
@@ -67,12 +69,16 @@ close $stream
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
   set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
   if {[llength $pin] != 1} continue
   set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] != 1} continue
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[$driver is_top_level_port]} continue
     set cell [get_cells -quiet -of_objects $driver]
-    if {[llength $cell] != 1 || [catch {sta::sta_to_db_inst $cell} inst]} continue
+    if {[llength $cell] != 1 || [catch {sta::sta_to_db_inst $cell} inst] || $inst in {"" NULL}} continue
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} continue
     if {[regexp {^(ICG|DHL|DLL|TIE)} $master]} continue
@@ -85,6 +91,34 @@ foreach line [split $report "\n"] {
   }
 }
 puts "eco: $slew_swaps drivers of slew misses moved to SLVT"
+
+# Hold round at FF. A cell on a failing hold path moves from LVT to the slower RVT
+# of the same footprint where its setup slack at SS keeps 40 ps, first the cell
+# nearest the endpoint. Sign-off found such misses of a few ps inside the bank,
+# between scan neighbours, after the route stage's repair on global-route estimates.
+set hold_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set count 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 2 -corner fast] {
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] != 1 || [catch {sta::sta_to_db_inst $cell} inst] || $inst in {"" NULL}} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} continue
+      if {[regexp {^(ICG|DHL|DLL|TIE)} $master] || [[ord::get_db] findMaster ${stem}R] eq "NULL"} continue
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < 40.0} continue
+      replace_cell $cell ${stem}R
+      lappend swaps [$inst getName] ${stem}R
+      incr count
+      break
+    }
+  }
+  incr hold_swaps $count
+  puts "eco: hold round $round moved $count cells to RVT, worst hold [format %.1f [sta::worst_slack -min -corner fast]] ps"
+  if {!$count} break
+}
 puts "eco: [expr {[llength $swaps] / 2}] cells moved to SLVT"
 report_timing_summary eco
 

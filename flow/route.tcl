@@ -9,8 +9,12 @@ unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
-# Layers. M1 carries only the cells' pins and rails.
-set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
+# Layers. M1 carries only the cells' pins and rails. A level may keep its clock nets
+# on the upper layers, whose wires have a third of M2's resistance.
+if {![info exists clock_bottom_layer]} {
+  set clock_bottom_layer M2
+}
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 
 # The global router blocks the top layer over a block that obstructs the layer below,
@@ -20,7 +24,7 @@ set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 if {[info exists route_over_blocks] && $route_over_blocks} {
   set ceiling [[[ord::get_db_tech] findLayer $top_routing_layer] getRoutingLevel]
   set above [[[ord::get_db_tech] findRoutingLayer [expr {$ceiling + 1}]] getName]
-  set_routing_layers -signal M2-$above -clock M2-$above
+  set_routing_layers -signal M2-$above -clock $clock_bottom_layer-$above
   set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
   set_global_routing_layer_adjustment $above 1.0
 }
@@ -40,6 +44,9 @@ if {$failed} {
 }
 estimate_parasitics -global_routing
 report_timing_summary groute
+if {[llength [info procs level_route_setup]]} {
+  level_route_setup
+}
 
 # Repair on the routed estimates, then route again. Slew and load keep a margin,
 # since extraction after detailed routing reads higher: with 10% the bank's extracted
@@ -67,7 +74,7 @@ repair_antennas -iterations 5
 check_antennas -report_file $reports/route_antenna.txt
 
 # Detailed route
-set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {

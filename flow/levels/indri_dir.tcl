@@ -18,6 +18,7 @@ set setup_margin 0
 set place_density 0.5
 set route_repair_estimate placement
 set route_over_blocks 1
+set clock_bottom_layer M5
 
 # Chains 30 to 32 on dir_clk and 33 on fab_clk. No chain ends on a synchronizer's first stage.
 set scan_chain_ports {dir_clk {30 31 32} fab_clk {33}}
@@ -173,7 +174,7 @@ proc level_clock_finish {} {
     [$gate findITerm CLK] connect $net
     puts [format "cts: %s on a chain of %d buffers over %.1f um" [$gate getName] $index [expr {$length / 1000.0}]]
   }
-  balance_clock_sinks
+  balance_clock_sinks placement clk
 }
 
 # Partition clock latency from its slow view, midway between its fastest and slowest
@@ -201,23 +202,35 @@ proc clock_arrival {pin} {
   return $arrival
 }
 
-# Skew trim at SS on placement estimates, clock by clock. Each group of sinks on one
+# Skew trim at SS, clock by clock, on placement or global-route estimates. Each group of sinks on one
 # clock net (a leaf's registers, or a partition behind its root gate, counted at its
 # registers' middle latency) gets delay buffers ahead of its driver toward the latest
 # group's mean arrival, never passing it by more than a quarter of a buffer's delay.
 # That delay is measured each round.
-proc balance_clock_sinks {} {
+proc balance_clock_sinks {estimate prefix} {
   global root_gates flavors
-  set ::clock_tree_built 1
-  read_constraints
+  if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 1
+    read_constraints
+  }
   set pad BUFx4_ASAP7_75t_[lindex $flavors 0]
   set padded 0
 
   # Registers on a net that also feeds other clock cells get a leaf buffer each,
-  # beside the register, so that a delay ahead of any group's driver delays that
-  # group alone. These are the root gates' enable registers, which stand far from
-  # the tree's inner buffers, and a shared leaf left their clock slew at 177 ps.
+  # beside the register and driven from the clock buffer nearest to it, so that a
+  # delay ahead of any group's driver delays that group alone. These are root-gate
+  # enable registers, which stand beside their gates, far from the inner buffer that
+  # the tree builder gave them: on a leaf of their own driven from there, one read
+  # 177 ps of clock slew, and another 230 ps of wire at global route.
   set block [ord::get_db_block]
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      lappend drivers $net {*}[$driver getLocation]
+    }
+  }
   set split 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
@@ -235,8 +248,18 @@ proc balance_clock_sinks {} {
     if {![llength $registers] || !$others} continue
     foreach iterm $registers {
       lassign [[$iterm getInst] getLocation] x y
-      set leaf [clock_cell BUFx4_ASAP7_75t_[lindex $flavors 0] clkleaf_[incr split] $net $x $y]
-      puts "cts: [[$iterm getInst] getName] on a leaf of its own"
+      set nearest ""
+      set distance 1e12
+      foreach {source source_x source_y} $drivers {
+        set here [expr {abs($source_x - $x) + abs($source_y - $y)}]
+        if {$here < $distance} {
+          set nearest $source
+          set distance $here
+        }
+      }
+      set leaf [clock_cell BUFx4_ASAP7_75t_[lindex $flavors 0] ${prefix}leaf_[incr split] $nearest $x $y]
+      puts [format "cts: %s on a leaf of its own from %s, %.1f um away" [[$iterm getInst] getName] \
+        [$nearest getName] [expr {$distance / 1000.0}]]
       $iterm disconnect
       $iterm connect $leaf
     }
@@ -249,7 +272,7 @@ proc balance_clock_sinks {} {
     set added {}
     set before {}
     for {set round 1} {$round <= 5} {incr round} {
-      estimate_parasitics -placement
+      estimate_parasitics -$estimate
       set groups {}
       foreach clock_pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
         set iterm [sta::sta_to_db_pin $clock_pin]
@@ -293,7 +316,7 @@ proc balance_clock_sinks {} {
         $iterm disconnect
         lassign [$driver getLocation] x y
         for {set index 0} {$index < $count} {incr index} {
-          set net [clock_cell $pad clkpad_[incr padded] $net $x $y]
+          set net [clock_cell $pad ${prefix}pad_[incr padded] $net $x $y]
         }
         $iterm connect $net
         dict set added $driver $count
@@ -301,4 +324,25 @@ proc balance_clock_sinks {} {
     }
   }
   puts "cts: $padded delay buffers in the trees"
+}
+
+# The trim again on the global route's wires, which the tree's estimates missed by
+# up to 90 ps of hold between two leaves of the message port. The repair and the
+# second global route that follow place and route the new buffers.
+proc level_route_setup {} {
+  global root_gates
+  set block [ord::get_db_block]
+  set root_gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} continue
+      set net [[$inst findITerm CLK] getNet]
+      while {![string match *_tree [$net getName]]} {
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+      }
+      lappend root_gates $inst $iterm $net
+    }
+  }
+  balance_clock_sinks global_routing clkroute
 }
