@@ -31,26 +31,34 @@ set margin 10
 set swaps {}
 for {set round 1} {$round <= 6} {incr round} {
   if {[sta::worst_slack -max -corner slow] >= $margin} break
-  set count 0
+
+  # Cells first: a swap invalidates the paths that the search returned
+  set cells {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin -corner slow] {
     foreach pin [[$path_end path] pins] {
-      if {[$pin is_top_level_port]} continue
-      set cell [get_cells -quiet -of_objects $pin]
-      if {[llength $cell] != 1 || [catch {sta::sta_to_db_inst $cell} inst] || $inst in {"" NULL}} continue
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} continue
-      if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master]} continue
-      set clock_cell 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set clock_cell 1
-        }
+      if {![$pin is_top_level_port]} {
+        set cell [get_cells -of_objects $pin]
+        dict set cells [get_full_name $cell] $cell
       }
-      if {$clock_cell || [[ord::get_db] findMaster ${stem}SL] eq "NULL"} continue
-      replace_cell $cell ${stem}SL
-      lappend swaps [$inst getName] ${stem}SL
-      incr count
     }
+  }
+
+  set count 0
+  foreach cell [dict values $cells] {
+    if {[catch {sta::sta_to_db_inst $cell} inst] || $inst in {"" NULL}} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} continue
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master]} continue
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    if {$clock_cell || [[ord::get_db] findMaster ${stem}SL] eq "NULL"} continue
+    replace_cell $cell ${stem}SL
+    lappend swaps [$inst getName] ${stem}SL
+    incr count
   }
   puts "eco: round $round swapped $count cells, worst setup [format %.1f [sta::worst_slack -max -corner slow]] ps"
   if {!$count} break
@@ -98,12 +106,22 @@ puts "eco: $slew_swaps drivers of slew misses moved to SLVT"
 # between scan neighbours, after the route stage's repair on global-route estimates.
 set hold_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
-  set count 0
+  set candidates {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 2 -corner fast] {
+    set names {}
     foreach pin [lreverse [[$path_end path] pins]] {
-      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
-      set cell [get_cells -quiet -of_objects $pin]
-      if {[llength $cell] != 1 || [catch {sta::sta_to_db_inst $cell} inst] || $inst in {"" NULL}} continue
+      if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+        lappend names $pin
+      }
+    }
+    lappend candidates $names
+  }
+
+  set count 0
+  foreach names $candidates {
+    foreach pin $names {
+      set cell [get_cells -of_objects $pin]
+      if {[catch {sta::sta_to_db_inst $cell} inst] || $inst in {"" NULL}} continue
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} continue
       if {[regexp {^(ICG|DHL|DLL|TIE)} $master] || [[ord::get_db] findMaster ${stem}R] eq "NULL"} continue
