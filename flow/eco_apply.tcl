@@ -18,6 +18,67 @@ foreach line [split [string trim [read $stream]] "\n"] {
 }
 close $stream
 
+# Hold buffers where a level asks for them, on the extracted parasitics of the ECO's
+# first session, which the swaps leave in place. Only the new cells move, and only
+# their nets are routed again.
+if {[info exists eco_hold_buffers] && $eco_hold_buffers} {
+  set flavors [concat $flavors SL]
+  read_timing_libraries
+  set ::clock_tree_built 1
+  read_constraints
+  unset_case_analysis [get_ports scan_en]
+  source $platform/setRC.tcl
+  set_dont_use $dont_use_cells
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco.spef
+  }
+  report_timing_summary eco_hold_before
+
+  if {![info exists clock_bottom_layer]} {
+    set clock_bottom_layer M2
+  }
+  set ceiling $top_routing_layer
+  if {[info exists route_over_blocks] && $route_over_blocks} {
+    set level [[[ord::get_db_tech] findLayer $top_routing_layer] getRoutingLevel]
+    set ceiling [[[ord::get_db_tech] findRoutingLayer [expr {$level + 1}]] getName]
+  }
+  set_routing_layers -signal M2-$ceiling -clock $clock_bottom_layer-$ceiling
+  set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+  set_global_routing_layer_adjustment M5 0.10
+  if {$ceiling ne $top_routing_layer} {
+    set_global_routing_layer_adjustment $ceiling 1.0
+  }
+  global_route -start_incremental
+  set old {}
+  foreach inst [$block getInsts] {
+    dict set old [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+  detailed_placement
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    } elseif {![dict exists $old [$inst getName]]} {
+      incr added
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  puts "eco: $added hold buffers"
+  global_route -end_incremental
+  set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  report_timing_summary eco_hold_after
+}
+
 check_placement -verbose
 connect_supplies
 write_checkpoint eco

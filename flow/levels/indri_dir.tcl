@@ -19,6 +19,7 @@ set place_density 0.5
 set route_repair_estimate placement
 set route_over_blocks 1
 set clock_bottom_layer M5
+set eco_hold_buffers 1
 
 # Chains 30 to 32 on dir_clk and 33 on fab_clk. No chain ends on a synchronizer's first stage.
 set scan_chain_ports {dir_clk {30 31 32} fab_clk {33}}

@@ -78,6 +78,7 @@ module indri_engine_pending_writes
   logic [PW_BANK_ENTRIES-1:0][1:0]                 entry_kind;
   logic [PW_BANK_ENTRIES-1:0][ACK_COUNT_W-1:0]     entry_count;
   logic [PW_BANK_ENTRIES-1:0][StoredLineWidth-1:0] entry_line;
+  logic [PW_BANK_ENTRIES-1:0][TAG_W-1:0]           entry_tag;
   logic [CORE_W-1:0]          entry_src [PW_BANK_ENTRIES];
   logic [TXN_W-1:0]           entry_txn [PW_BANK_ENTRIES];
   logic [WAY_W-1:0]           entry_way [PW_BANK_ENTRIES];
@@ -157,6 +158,7 @@ module indri_engine_pending_writes
                                BANK_W'(Bank),
                                entry_line[index][LINE_BANK_LO-1:0]};
     assign set = entry_line[index][LINE_SET_LO-BANK_W +: SET_W];
+    assign entry_tag[index] = entry_line[index][StoredLineWidth-1 -: TAG_W];
 
     // An ack to a free entry only changes a count that the next allocation overwrites
     assign ack_hit[index] = ack_valid_q
@@ -227,7 +229,7 @@ module indri_engine_pending_writes
         match_kind = match_kind | ({2{lowest_match[slot]}} & entry_kind[First + slot]);
         match_src = match_src | ({CORE_W{lowest_match[slot]}} & entry_src[First + slot]);
         match_tag[bank] = match_tag[bank]
-                        | ({TAG_W{lowest_match[slot]}} & entry_line[First + slot][StoredLineWidth-1 -: TAG_W]);
+                        | ({TAG_W{lowest_match[slot]}} & entry_tag[First + slot]);
       end
     end
 
