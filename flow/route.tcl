@@ -45,16 +45,6 @@ if {$failed} {
 estimate_parasitics -global_routing
 report_timing_summary groute
 
-# A level's own step on the first route's parasitics. The cells it adds are placed
-# and the design is routed again before repair, which needs routes on every net.
-if {[llength [info procs level_route_setup]]} {
-  level_route_setup
-  detailed_placement
-  global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion_setup.rpt
-  estimate_parasitics -global_routing
-  report_timing_summary groute_setup
-}
-
 # Repair on the routed estimates, then route again. Slew and load keep a margin,
 # since extraction after detailed routing reads higher: with 10% the bank's extracted
 # slew still reached 437 ps against 320 on 20 pins (P18), so the margin is 30%. The

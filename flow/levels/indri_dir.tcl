@@ -175,7 +175,7 @@ proc level_clock_finish {} {
     [$gate findITerm CLK] connect $net
     puts [format "cts: %s on a chain of %d buffers over %.1f um" [$gate getName] $index [expr {$length / 1000.0}]]
   }
-  balance_clock_sinks placement clk
+  balance_clock_sinks clk
 }
 
 # Partition clock latency from its slow view, midway between its fastest and slowest
@@ -203,17 +203,15 @@ proc clock_arrival {pin} {
   return $arrival
 }
 
-# Skew trim at SS, clock by clock, on placement or global-route estimates. Each group of sinks on one
+# Skew trim at SS on placement estimates, clock by clock. Each group of sinks on one
 # clock net (a leaf's registers, or a partition behind its root gate, counted at its
 # registers' middle latency) gets delay buffers ahead of its driver toward the latest
 # group's mean arrival, never passing it by more than a quarter of a buffer's delay.
 # That delay is measured each round.
-proc balance_clock_sinks {estimate prefix} {
+proc balance_clock_sinks {prefix} {
   global root_gates flavors
-  if {![info exists ::clock_tree_built]} {
-    set ::clock_tree_built 1
-    read_constraints
-  }
+  set ::clock_tree_built 1
+  read_constraints
   set pad BUFx4_ASAP7_75t_[lindex $flavors 0]
   set padded 0
 
@@ -273,7 +271,7 @@ proc balance_clock_sinks {estimate prefix} {
     set added {}
     set before {}
     for {set round 1} {$round <= 5} {incr round} {
-      estimate_parasitics -$estimate
+      estimate_parasitics -placement
       set groups {}
       foreach clock_pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
         set iterm [sta::sta_to_db_pin $clock_pin]
@@ -325,25 +323,4 @@ proc balance_clock_sinks {estimate prefix} {
     }
   }
   puts "cts: $padded delay buffers in the trees"
-}
-
-# The trim again on the global route's wires, which the tree's estimates missed by
-# up to 90 ps of hold between two leaves of the message port. The repair and the
-# second global route that follow place and route the new buffers.
-proc level_route_setup {} {
-  global root_gates
-  set block [ord::get_db_block]
-  set root_gates {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {![[[$iterm getInst] getMaster] isBlock]} continue
-      set net [[$inst findITerm CLK] getNet]
-      while {![string match *_tree [$net getName]]} {
-        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-      }
-      lappend root_gates $inst $iterm $net
-    }
-  }
-  balance_clock_sinks global_routing clkroute
 }
