@@ -27,16 +27,25 @@ P15    indri_engine  final        -51.4        -1,893     8 / 7           0     
 P16    indri_engine  eco          +10.0        0          8 / 5           0         0      2,457 um2    35.6%  affd386
 P17    indri_dir     eco          -482.9       --         -116 / -130     0         14     --           --     affd386+
 P18    indri_bank    eco          +16.5        0          16 / 5          0         0      --           --     affd386
+P19    indri_bank    eco          +18.1        0          13 / 2          0         0      3,965 um2    52.3%  9fb1207+
+P20    indri_engine  eco          +4.5         0          11 / -0.2       0         0      2,418 um2    35.1%  9fb1207+
+P21    indri_dir     route        -159.9       -11,412    -23 / -98       0         0      --           --     9fb1207+
+P22    indri_dir     eco          P22_WNS      P22_TNS    P22_HOLD        P22_OV    P22_M  --           --     3a3120a+
 =====  ============  ===========  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
 runs are for information. The top's utilization is that of its channels
 only and is not compared with the partitions' 51%. From P14 on the DRC
 column counts the router's markers; the figures of P14 to P18 are
-extracted, SS, after the ECO stage where one ran.
+extracted, SS, after the ECO stage where one ran. P19, P20 and P22 are
+sign-off's figures. P21 ran the new top flow on the P14 and P16 partitions
+and is the flow's own extraction before its ECO swaps. The + after a commit
+means the run used that commit's flow with later script changes that the
+record of its pass lists.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
-P12) and :doc:`first_full_pass` (P13 and later). Runs P7 to P12 used the flow of 97b1ec8 on the RTL as it stood while its
+P12) and :doc:`first_full_pass` (P13 to P18) and :doc:`second_full_pass` (P19 to
+P22). Runs P7 to P12 used the flow of 97b1ec8 on the RTL as it stood while its
 last fixes (up to d2e5139) were being made, so they are not exactly
 repeatable from one commit.

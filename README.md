@@ -50,6 +50,17 @@ in the specification (Sizes and floorplan).
 | `indri_engine` | 30.6 x 296.16 | 32.6%, below the 51% start (a 51% spine does not route) |
 | `indri_dir` | 318.6 x 320.16 die | channels of 12 um |
 
+Changes after the freeze, each with its reason:
+
+| commit | change | reason |
+|---|---|---|
+| 93685ec | the pending-write table's `entry_line`, `entry_count` and `entry_kind` declared packed | the engine's `rtl` check (P16) paired 434 registers with the wrong RTL flops, because synthesis had merged the unpacked arrays into four-entry words |
+| 9fb1207 | the engine's round-robin pick takes the first requesting bank at or after its pointer | it took the farthest, so the bank just served kept the highest priority in the pending-write completions, the trap writes and the cluster fan-out; seen while tracing the order of a bench section's completions |
+| 3a3120a | the pending-write tags read through a per-entry wire | the four-state reset check in Icarus rejected a part select after a variable index into the packed arrays |
+
+The engine under the top (P20) was synthesized from 9fb1207. signoff's `rtl`
+check proves its routed netlist equal to the RTL of 3a3120a.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -101,8 +112,11 @@ survivors cannot be seen at the ports: an SRAM address bit inverted on every
 lookup and drain, which the clear of every row hides, two pseudo-LRU bits left
 uncleared in one set, which the eight fills that come before any victim
 choice rewrite, and a term of the admission count that only delays a request
-by a cycle. In the engine's modules the bench catches 24 of 30 (two more are
-proved equivalent), which misses the bar and stands in the pending list.
+by a cycle. In the engine's modules it catches 26 of 30 and 18 of 20 (two
+and one more are proved equivalent). Two of the engine's survivors only hold
+its `wake` or `busy` high, which costs power and nothing at the ports, one
+drops a trap-credit term that a held lock always masks, and one needs a ninth
+trap from a bank that has eight lock credits.
 Coverage is 100% of lines and branches in the partitions and 99.8% at the
 top. Each level also has a unit testbench in
 `tests/unit/`, and the Murphi models pass with every broken variant failing.
