@@ -19,8 +19,7 @@ foreach line [split [string trim [read $stream]] "\n"] {
 close $stream
 
 # Hold buffers where a level asks for them, on the extracted parasitics of the ECO's
-# first session, which the swaps leave in place. Only the new cells move, and only
-# their nets are routed again.
+# first session, which the swaps leave in place. Only the new cells move.
 if {[info exists eco_hold_buffers] && $eco_hold_buffers} {
   set flavors [concat $flavors SL]
   read_timing_libraries
@@ -50,30 +49,36 @@ if {[info exists eco_hold_buffers] && $eco_hold_buffers} {
   }
   global_route -start_incremental
   set old {}
+  set locked {}
   foreach inst [$block getInsts] {
     dict set old [$inst getName] 1
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set added 0
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    } elseif {![dict exists $old [$inst getName]]} {
+    if {![dict exists $old [$inst getName]]} {
       incr added
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
     }
   }
   puts "eco: $added hold buffers"
   global_route -end_incremental
+
+  # Every signal wire goes and the router starts again from the guides. Rerouting
+  # only the new buffers' nets stopped on DRT-1231, a pin with no access point on a
+  # net the ECO had not touched.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   report_timing_summary eco_hold_after
