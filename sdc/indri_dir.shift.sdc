@@ -86,5 +86,7 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks dir_clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks dir_clk] -to [get_clocks fab_clk]
 # Asynchronous crossing: no hold relation between the clocks.
 set_false_path -hold -from [get_clocks dir_clk] -to [get_clocks fab_clk]
-# scan_en is no crossing. Its fab_clk pins keep the fab_clk budget given above.
+# scan_en is no crossing. Its register pins on each clock keep that clock's budget
+# given above.
 set_false_path -from [get_clocks dir_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks dir_clk]
