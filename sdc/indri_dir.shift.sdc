@@ -87,12 +87,14 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks dir_clk] -to [get_clo
 # Asynchronous crossing: no hold relation between the clocks.
 set_false_path -hold -from [get_clocks dir_clk] -to [get_clocks fab_clk]
 # scan_en is no crossing. It settles within one shift cycle of either clock, so the
-# scan enables of each clock's registers, and the partitions' scan_en pins, are
-# bounded by that cycle from the other clock's copy of its budget.
+# scan enables of each clock's registers, the partitions' scan_en pins and the root
+# gates' test enables are bounded by that cycle from the other clock's copy of its
+# budget.
 set scan_enables {}
 foreach clock {dir_clk fab_clk} {
   dict set scan_enables $clock [get_pins -quiet -of_objects [all_registers -clock $clock] \
     -filter "lib_pin_name == SE || lib_pin_name == scan_en"]
 }
+dict lappend scan_enables dir_clk {*}[get_pins -quiet u_gate_*/SE]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks dir_clk] -to [dict get $scan_enables fab_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -to [dict get $scan_enables dir_clk]
