@@ -108,9 +108,61 @@ came down from 437 ps on 20 pins (P18) to 322 ps on two. The engine's two
 pins lie on a net that one TIELO cell drives to 19 loads over 150 um; the
 flow gives tie cells no fanout repair yet.
 
+Top (P22)
+---------
+
+=================================  ==============  ==============
+top, SS                            P17             P22
+=================================  ==============  ==============
+after routed repair (estimates)    -565.8 ps       -49.6 ps
+hold at FF after routed repair     -123.7 ps       -9.3 ps
+router markers                     14              0
+ECO flavor swaps                   1,098           415
+hold buffers in the ECO            --              2
+sign-off setup, both modes         -482.9 ps       +3.2 ps
+sign-off hold, both modes          -129.8 ps       +1.4 ps
+IR drop (VDD, VSS)                 12.0%, 0.94%    0.84%, 0.94%
+=================================  ==============  ==============
+
+At the clock tree stage the trim put 480 delay buffers in the register tree
+and the root gates' branches, and the group means came within 25.4 ps of each
+other (latest 513 ps). Flat timing of P22 then read, at SS::
+
+  u_bank0   flop    4237   496.3 to  552.7 ps
+  u_bank3   flop    4237   442.6 to  499.0 ps
+  top       flop    1853   419.9 to  541.8 ps
+  PASS insertion_dir_clk              552.7 ps  (limit <= 595)
+  FAIL skew_dir_clk                   132.7 ps  (limit <= 100)
+
+against 678.4 ps and 336.5 ps in P17. Flat hold passes (+8.4 ps at SS, +2.4
+ps at FF). The worst flat setup path, -213.6 ps, runs from the engine's
+command bus to bank 2: the bus leaves the engine's east edge, and a top net
+can cross the engine only in the south or north channel, so its route to the
+western banks is about 500 um with 888 ps of wire.
+
+The ECO's hold buffers need a whole detailed route from the guides (25
+minutes at the top). After it the flow's own extraction read -47.2 ps on the
+handler's input port. The port's budget refers to the register nearest the
+mean clock arrival, and the flow's sessions picked different registers for it
+(one 70 ps later than the other), so its port figures differ from sign-off's,
+which read +3.2 ps.
+
+In shift, the tester's scan_en budget is given on both clocks. Each clock's
+copy of it reached the other clock's scan enables under the 1,111 ps crossing
+bound (-4.17 ns flat, -3.46 ns at the root gates' test enables). A false path
+through the port matched no path in sign-off's exception check, and one to
+the pins left the crossing unbounded, so those pins are bounded by the 10 ns
+shift cycle.
+
 Not done in this pass
 ---------------------
 
 The engine was not routed again after its ECO script changed from swapping
 while it searched to collecting first. Its swaps do not depend on the order
-within a round, so the result would be the same, but it was not rerun.
+within a round, so the result would be the same, but it was not rerun. The
+top's ECO database had its locked instances given back by a one-off script
+after the ECO step unlocked them (the corrected script does the same), and
+the later stages ran on it. The bank and engine stages and the top's stages
+up to its clock tree were not rerun after script changes that do not touch
+them (route_over_blocks, the clock layer and the ECO's hold buffers are top
+settings only), so make would redo them from a clean build.

@@ -10,8 +10,9 @@ SRAMs, and is implemented by the team's own Yosys and OpenROAD Tcl flow.
 
 ![The top level after routing and fill](runs/indri_dir_final.png)
 
-The top level after routing and fill (run P17), with the partitions as
-blocks. The design is **not signed off**. Every level has been routed to a
+The top level after routing and fill (run P22), with the partitions as
+blocks. The dark bands are the top's M7 wiring over the partitions beside the
+engine. The design is **not signed off**. Every level has been routed to a
 GDS and run through `signoff run`, with the results and misses below and in
 [signoff/pending](signoff/pending).
 
@@ -23,20 +24,21 @@ slack figures are estimates in that respect.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `dir_clk` in each partition | 900 MHz (1,111 ps) at SS, hold at FF | bank +3.4 ps setup, +6.2 ps hold; engine +7.0 ps, +2.0 ps (sign-off, extracted) | P14, P16 |
-| `dir_clk` at the top and flat | the same through the hierarchy | top -482.9 ps setup, -129.8 ps hold at FF; flat -1,073.5 ps setup, -134.9 ps hold (missed) | P17, flat timing |
-| insertion delay, skew | 595 ps, 100 ps through the hierarchy | 678.4 ps, 336.5 ps (missed: the top clocks the banks 220 ps apart) | flat timing |
+| `dir_clk` in each partition | 900 MHz (1,111 ps) at SS, hold at FF | bank +18.1 ps setup, +2.4 ps hold; engine +4.5 ps, -0.17 ps hold on one scan input port (sign-off, extracted) | P19, P20 |
+| `dir_clk` at the top | the same at the top's ports and registers | +3.2 ps setup, +1.4 ps hold in both modes (sign-off) | P22 |
+| `dir_clk` flat | the same through the hierarchy | -213.6 ps setup at SS (the engine's command bus to the western banks runs round the engine's south end), +8.4 ps and +2.4 ps hold at SS and FF; shift +295.8 ps | P22, flat timing |
+| insertion delay, skew | 595 ps, 100 ps through the hierarchy | 552.7 ps (met), 132.7 ps (missed) | P22, flat timing |
 | grant latency, no invalidation | at most 9 cycles | 9 cycles (`FIGURE grant_latency_cycles`) | bench `+test=workload` |
 | sustained requests spread over banks | one a cycle | 1.00 (`FIGURE requests_per_cycle`) | bench `+test=workload` |
-| placed cells | about 109,000 | bank 28,313 x 4, engine 18,255, top about 11,900: about 143,400 | P14, P16, P17 |
-| starting utilization | 51% in both partitions, at most 56% with the drop | bank 51.0% (52.3% final); engine 32.6% (35.6% final), below the start | P14, P16 |
-| top channels | at most 12 um | 12.00 um | P17 |
-| SLVT share | at most 35% of cells | bank 0%, engine 3.9%, top 9.2%, hierarchy 1.3% | P14, P16, P17 |
-| idle standard-cell power | at most 15% of full load | 9.1% at SS (estimate) | P14, P16, P17 |
-| static IR drop | 1% a partition, 2% top, 3% in all | bank 0.42%, engine 0.26%, top 12.0% (missed) | sign-off of P14, P16, P17 |
-| scan chains | 34 of at most 800 flops, shifted in simulation | bank 6 x up to 707, engine 6 x up to 458, top 3 + 1; all 34 chains (21,594 flops) shift through the top | P14, P16, P17 |
-| DRC, LVS | no error | bank and engine clean; top 14 router markers and 2 pin shorts to the supplies | P14, P16, P17 |
-| sign-off verdict | SIGNOFF PASS at every level | bank OPEN, engine OPEN, top FAIL | P14, P16, P17 |
+| placed cells | about 109,000 | TOP_CELLS_ROW | P19, P20, P22 |
+| starting utilization | 51% in both partitions, at most 56% with the drop | bank 51.0% (52.3% final); engine 32.6% (35.1% final), below the start | P19, P20 |
+| top channels | at most 12 um | CHANNELS_ROW | P22 |
+| SLVT share | at most 35% of cells | SLVT_ROW | P19, P20, P22 |
+| idle standard-cell power | at most 15% of full load | IDLE_ROW | P19, P20, P22 |
+| static IR drop | 1% a partition, 2% top, 3% in all | bank 0.28%, engine 0.26%, top 0.94% (VSS; VDD 0.84%) | sign-off of P19, P20, P22 |
+| scan chains | 34 of at most 800 flops, shifted in simulation | bank 6, engine 6, top 3 + 1; all 34 chains (21,594 flops) shift through the top's routed netlists | P19, P20, P22 |
+| DRC, LVS | no error | DRC_ROW | P19, P20, P22 |
+| sign-off verdict | SIGNOFF PASS at every level | VERDICT_ROW | P19, P20, P22 |
 
 ## RTL freeze
 
@@ -124,18 +126,20 @@ top. Each level also has a unit testbench in
 ## Open items
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure, and
-the runs are recorded in [runs/first_full_pass.rst](runs/first_full_pass.rst).
-The main ones are:
+the runs are recorded in [runs/first_full_pass.rst](runs/first_full_pass.rst)
+and [runs/second_full_pass.rst](runs/second_full_pass.rst). The main ones are:
 
-* The top's clock tree delivers the four banks' clock pins 220 ps apart and
-  clocks its own registers up to 340 ps before them, so flat insertion
-  (678 ps) and skew (337 ps) miss, and the top misses setup and hold.
-* The top's routing left 14 markers, two groups of handler pins short to the
-  supplies, and its grid drops 12% on VDD.
-* The partitions' clock-pin slew at TT and their input buffering, fixed in
-  the flow (run P18) but not yet in the bank and engine under the top.
+* Flat skew is 132.7 ps against 100 ps. The top's skew trim balances leaf
+  groups by their mean arrival on placement estimates, and the routed wires
+  move some of them (four message-port registers also miss the top's port
+  skew by 10 ps).
+* The engine's command bus leaves the engine's east edge and reaches the
+  western banks only round the engine's south end, since no horizontal layer
+  crosses the engine at the top; flat setup misses by 213.6 ps there.
+* Tie cells get no fanout repair: one TIELO drives 19 loads in the engine and
+  one 40 across the top (slew up to 1.7 ns), and the top's output ports have
+  no buffers.
+* The bank has two loads 2 ps over the slew limit, and the engine one scan
+  input 0.17 ps short of hold.
 * The engine starts at 32.6%, below the 51% start, because a 51% spine does
   not route.
-* The engine's `rtl` check pairs three widened pending-write arrays with the
-  wrong RTL flops; declaring them packed is proved equal and waits for the
-  next engine build.
