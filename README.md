@@ -30,15 +30,15 @@ slack figures are estimates in that respect.
 | insertion delay, skew | 595 ps, 100 ps through the hierarchy | 552.7 ps (met), 132.7 ps (missed) | P22, flat timing |
 | grant latency, no invalidation | at most 9 cycles | 9 cycles (`FIGURE grant_latency_cycles`) | bench `+test=workload` |
 | sustained requests spread over banks | one a cycle | 1.00 (`FIGURE requests_per_cycle`) | bench `+test=workload` |
-| placed cells | about 109,000 | TOP_CELLS_ROW | P19, P20, P22 |
-| starting utilization | 51% in both partitions, at most 56% with the drop | bank 51.0% (52.3% final); engine 32.6% (35.1% final), below the start | P19, P20 |
-| top channels | at most 12 um | CHANNELS_ROW | P22 |
-| SLVT share | at most 35% of cells | SLVT_ROW | P19, P20, P22 |
-| idle standard-cell power | at most 15% of full load | IDLE_ROW | P19, P20, P22 |
+| placed cells | about 109,000 | bank 28,405 x 4, engine 17,658, top 12,053: about 143,300 | P19, P20, P22 |
+| starting utilization | 51% in both partitions, at most 56% with the drop | bank 51.0% (52.3% final); engine 32.5% (35.1% final), below the start | P19, P20 |
+| top channels | at most 12 um | 12.00 um | P22 |
+| SLVT share | at most 35% of cells | bank 1.4%, engine 4.2%, top 3.3%, hierarchy 1.9% | P19, P20, P22 |
+| idle standard-cell power | at most 15% of full load | 10.9% at SS (estimate) | P19, P20, P22 |
 | static IR drop | 1% a partition, 2% top, 3% in all | bank 0.28%, engine 0.26%, top 0.94% (VSS; VDD 0.84%) | sign-off of P19, P20, P22 |
 | scan chains | 34 of at most 800 flops, shifted in simulation | bank 6, engine 6, top 3 + 1; all 34 chains (21,594 flops) shift through the top's routed netlists | P19, P20, P22 |
-| DRC, LVS | no error | DRC_ROW | P19, P20, P22 |
-| sign-off verdict | SIGNOFF PASS at every level | VERDICT_ROW | P19, P20, P22 |
+| DRC, LVS | no error | clean at every level; no router marker | P19, P20, P22 |
+| sign-off verdict | SIGNOFF PASS at every level | bank OPEN, engine OPEN, top OPEN | P19, P20, P22 |
 
 ## RTL freeze
 
@@ -108,7 +108,7 @@ and, for `make model` only, Debian's `rumur`.
 The top-level testbench (`tb/`) has twelve runs, written from the interface
 specification, which together take about 30 s. All pass on the RTL at every
 level's configuration, and the mutants drawn by `signoff` are caught within
-the bars at the top level (26 of 30 and 15 of 20, against 85% and 70%). In
+the bars at the top level (26 of 30 and 16 of 20 in the sign-off of P22, against 85% and 70%). In
 the bank's own modules it catches 26 of 30 and 19 of 20. The bank's four
 survivors cannot be seen at the ports: an SRAM address bit inverted on every
 lookup and drain, which the clear of every row hides, two pseudo-LRU bits left
@@ -141,5 +141,5 @@ and [runs/second_full_pass.rst](runs/second_full_pass.rst). The main ones are:
   no buffers.
 * The bank has two loads 2 ps over the slew limit, and the engine one scan
   input 0.17 ps short of hold.
-* The engine starts at 32.6%, below the 51% start, because a 51% spine does
+* The engine starts at 32.5%, below the 51% start, because a 51% spine does
   not route.
