@@ -6,32 +6,32 @@ setup and 8 ps hold uncertainty. Before the clock tree the clocks are ideal.
 Figures from stages before routing rest on the typical-only SRAM views, so
 they are estimates.
 
-=====  ============  ===========  ===========  =========  ==============  ========  =====  ===========  =====  ==============
-run    level         stage        WNS (ps)     TNS (ps)   hold SS/FF ps   overflow  DRC    cell area    util   commit
-=====  ============  ===========  ===========  =========  ==============  ========  =====  ===========  =====  ==============
-P1     indri_bank    place        -42.8        -1,013     15 / 5          --        --     3,956 um2    56.8%  before 4330bac
-P2     indri_engine  place        -317.8       -830,994   7 / -2          --        --     3,243 um2    47.7%  before 4330bac
-P3     indri_dir     place        -1,157.3     -1,157     10 / 3          --        --     1,559 um2    --     before 4330bac
-P4     indri_bank    place        +80.2        0          6 / -2          --        --     3,844 um2    56.1%  4330bac
-P5     indri_engine  place        -9.4         -9         -7 / -10        --        --     --           35.6%  4330bac
-P6     indri_dir     place        +22.6        0          22 / 4          --        --     1,559 um2    --     4330bac
-P7     indri_bank    place        +60.9        0          -- / -4         --        --     --           51.2%  97b1ec8
-P8     indri_engine  place        -27.2        -259       -- / -9         --        --     --           52.9%  97b1ec8
-P9     indri_bank    cts          -20.0        -312       28 / 9          --        --     --           51.7%  97b1ec8
-P10    indri_engine  cts          -2.7         -14        23 / 9          --        --     --           56.3%  97b1ec8
-P11    indri_engine  global route --           --         --              49,166    --     --           --     97b1ec8
-P12    indri_bank    global route -7.6         -39        26 / 8          0         --     --           --     97b1ec8
-P13    indri_engine  global route -90.3        --         --              22        --     --           --     255985d
-P14    indri_bank    final        +8.9         0          26 / 6          0         0      3,954 um2    52.3%  255985d+
-P15    indri_engine  final        -51.4        -1,893     8 / 7           0         0      2,457 um2    35.4%  255985d+
-P16    indri_engine  eco          +10.0        0          8 / 5           0         0      2,457 um2    35.6%  affd386
-P17    indri_dir     eco          -482.9       --         -116 / -130     0         14     --           --     affd386+
-P18    indri_bank    eco          +16.5        0          16 / 5          0         0      --           --     affd386
-P19    indri_bank    eco          +18.1        0          13 / 2          0         0      3,965 um2    52.3%  9fb1207+
-P20    indri_engine  eco          +4.5         0          11 / -0.2       0         0      2,418 um2    35.1%  9fb1207+
-P21    indri_dir     route        -159.9       -11,412    -23 / -98       0         0      --           --     9fb1207+
-P22    indri_dir     eco          P22_WNS      P22_TNS    P22_HOLD        P22_OV    P22_M  --           --     3a3120a+
-=====  ============  ===========  ===========  =========  ==============  ========  =====  ===========  =====  ==============
+=====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
+run    level         stage         WNS (ps)     TNS (ps)   hold SS/FF ps   overflow  DRC    cell area    util   commit
+=====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
+P1     indri_bank    place         -42.8        -1,013     15 / 5          --        --     3,956 um2    56.8%  before 4330bac
+P2     indri_engine  place         -317.8       -830,994   7 / -2          --        --     3,243 um2    47.7%  before 4330bac
+P3     indri_dir     place         -1,157.3     -1,157     10 / 3          --        --     1,559 um2    --     before 4330bac
+P4     indri_bank    place         +80.2        0          6 / -2          --        --     3,844 um2    56.1%  4330bac
+P5     indri_engine  place         -9.4         -9         -7 / -10        --        --     --           35.6%  4330bac
+P6     indri_dir     place         +22.6        0          22 / 4          --        --     1,559 um2    --     4330bac
+P7     indri_bank    place         +60.9        0          -- / -4         --        --     --           51.2%  97b1ec8
+P8     indri_engine  place         -27.2        -259       -- / -9         --        --     --           52.9%  97b1ec8
+P9     indri_bank    cts           -20.0        -312       28 / 9          --        --     --           51.7%  97b1ec8
+P10    indri_engine  cts           -2.7         -14        23 / 9          --        --     --           56.3%  97b1ec8
+P11    indri_engine  global route  --           --         --              49,166    --     --           --     97b1ec8
+P12    indri_bank    global route  -7.6         -39        26 / 8          0         --     --           --     97b1ec8
+P13    indri_engine  global route  -90.3        --         --              22        --     --           --     255985d
+P14    indri_bank    final         +8.9         0          26 / 6          0         0      3,954 um2    52.3%  255985d+
+P15    indri_engine  final         -51.4        -1,893     8 / 7           0         0      2,457 um2    35.4%  255985d+
+P16    indri_engine  eco           +10.0        0          8 / 5           0         0      2,457 um2    35.6%  affd386
+P17    indri_dir     eco           -482.9       --         -116 / -130     0         14     --           --     affd386+
+P18    indri_bank    eco           +16.5        0          16 / 5          0         0      --           --     affd386
+P19    indri_bank    eco           +18.1        0          13 / 2          0         0      3,965 um2    52.3%  9fb1207+
+P20    indri_engine  eco           +4.5         0          11 / -0.2       0         0      2,418 um2    35.1%  9fb1207+
+P21    indri_dir     route         -159.9       -11,412    -23 / -98       0         0      --           --     9fb1207+
+P22    indri_dir     eco           +3.2         0          8 / 1           0         0      1,675 um2    --     3a3120a+
+=====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
 runs are for information. The top's utilization is that of its channels
