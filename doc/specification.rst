@@ -603,7 +603,8 @@ channel. The branches are then balanced at SS on placement estimates. Every
 group of registers on one leaf, and every partition counted at the middle of
 its own tree's insertion from its timing view, gets delay buffers ahead of its
 driver until its mean arrival is within about one buffer delay (25 ps) of the
-latest group's.
+latest group's. The top's clock nets are routed on M5 to M7, whose wires have
+about a third of M2's resistance.
 
 ``fab_clk`` serves only the AHB-Lite side of the handshake in the south
 channel. The two clocks meet only in the handshake's synchronizers, whose data
