@@ -96,5 +96,9 @@ foreach clock {dir_clk fab_clk} {
     -filter "lib_pin_name == SE || lib_pin_name == scan_en"]
 }
 dict lappend scan_enables dir_clk {*}[get_pins -quiet u_gate_*/SE]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks dir_clk] -to [dict get $scan_enables fab_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -to [dict get $scan_enables dir_clk]
+# Before scan insertion the registers have no scan enables yet.
+foreach {from to} {dir_clk fab_clk fab_clk dir_clk} {
+  if {[llength [dict get $scan_enables $to]]} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks $from] -to [dict get $scan_enables $to]
+  }
+}
