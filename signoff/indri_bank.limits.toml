@@ -26,3 +26,8 @@ period_ns = 1.111
 name = "dir_clk"
 modes = ["shift"]
 period_ns = 10.0
+
+# Frozen outline at RTL freeze: 51% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18755

@@ -81,3 +81,8 @@ min = 0.99
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 9
+
+# Frozen die at RTL freeze: two banks at 51% starting utilization, the engine spine and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 102003
