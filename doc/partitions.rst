@@ -68,9 +68,12 @@ west side, 1 and 3 on the east) from one dispatch register, with a valid for
 each bank. A request that finds the bank's pipeline free enters stage L in
 the cycle that it lands.
 
-Commands. The engine drives one command bus shared by all banks, with a
-valid for each. Commands enter stage L with priority over requests and
-produce no message from the bank.
+Commands. The engine drives one command bus per side, ``cmd_data_west``
+for banks 0 and 2 and ``cmd_data_east`` for banks 1 and 3, from two copies of
+its command register that always hold the same command, with a valid for
+each bank. The top cannot route across the engine, so each copy leaves the
+engine on its own long edge. Commands enter stage L with priority over
+requests and produce no message from the bank.
 
 Pipelines
 ---------

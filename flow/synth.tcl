@@ -37,6 +37,13 @@ foreach module $::env(BLACKBOXES) {
   }
 }
 
+# Registers that the level keeps apart from an equal one
+if {[info exists kept_registers]} {
+  foreach pattern $kept_registers {
+    setattr -set keep 1 w:$pattern %ci1:+\[Q\] t:\$dff* %i
+  }
+}
+
 # Generic synthesis, flat below the level
 synth -top $top_module -flatten -noabc
 yosys rename -wire

@@ -62,8 +62,8 @@ set targets {
     sides {
       N {ack_* msg_*}
       S {dir_clk dir_rst_n scan_* busy}
-      W {hcmd_* evt_* bank0 bank2}
-      E {cmd_data* bank1 bank3}
+      W {hcmd_* evt_* cmd_data_west* bank0 bank2}
+      E {cmd_data_east* bank1 bank3}
     }
   }
   indri_dir {

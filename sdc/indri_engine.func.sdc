@@ -44,8 +44,8 @@ set_output_delay {*}$outside -max $output_budget [get_ports {rec_credit[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rec_credit[*]}]
 
 # Commands and table credits to the banks
-set_output_delay {*}$outside -max $output_budget [get_ports {cmd_valid[*] cmd_data[*] pw_credit[*] ll_credit[*] tq_credit[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {cmd_valid[*] cmd_data[*] pw_credit[*] ll_credit[*] tq_credit[*]}]
+set_output_delay {*}$outside -max $output_budget [get_ports {cmd_valid[*] cmd_data_west[*] cmd_data_east[*] pw_credit[*] ll_credit[*] tq_credit[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {cmd_valid[*] cmd_data_west[*] cmd_data_east[*] pw_credit[*] ll_credit[*] tq_credit[*]}]
 set_input_delay {*}$outside -max $input_budget [get_ports {cmd_credit[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {cmd_credit[*]}]
 

@@ -31,7 +31,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival dir_clk]
 set inputs [get_ports {dir_rst_n scan_en scan_in[*] rec_valid[*] rec_data[*] cmd_credit[*] msg_credit ack_valid ack_data[*] hcmd_valid hcmd_data[*] evt_credit}]
-set outputs [get_ports {scan_out[*] rec_credit[*] cmd_valid[*] cmd_data[*] pw_credit[*] ll_credit[*] tq_credit[*] msg_valid msg_data[*] hcmd_credit evt_valid evt_data[*] busy wake[*]}]
+set outputs [get_ports {scan_out[*] rec_credit[*] cmd_valid[*] cmd_data_west[*] cmd_data_east[*] pw_credit[*] ll_credit[*] tq_credit[*] msg_valid msg_data[*] hcmd_credit evt_valid evt_data[*] busy wake[*]}]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs

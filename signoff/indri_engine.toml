@@ -61,7 +61,7 @@ reason = "a pending-write token is below PW_ENTRIES (16), so the upper four bits
 
 [[allow]]
 what = "constant_output"
-names = ["cmd_data[61]", "cmd_data[76]"]
+names = ["cmd_data_west[61]", "cmd_data_west[76]", "cmd_data_east[61]", "cmd_data_east[76]"]
 reason = "a bank command writes its entry unlocked (lock bit 61), and the two command kinds leave the upper opcode bit (76) at zero"
 
 [[allow]]

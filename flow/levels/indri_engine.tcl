@@ -19,6 +19,9 @@ set core_area {0.54 0.54 30.06 295.38}
 set setup_margin 0
 set place_density 0.62
 
+# The command register's copy for each long edge
+set kept_registers {*command_west_q *command_east_q}
+
 # Six chains on dir_clk, on scan_in and scan_out 0 to 5
 set scan_chain_ports {dir_clk {0 1 2 3 4 5}}
 set scan_chain_end_avoid {}
@@ -83,8 +86,8 @@ proc place_level_macros {} {
 # Banks 0 and 2 on the west edge and banks 1 and 3 on the east edge, each at the height
 # of that bank's engine pins. Bank 2 sits below the register files, whose M4 blockage
 # covers the west edge beside them. Handler port on the west edge at the handler entry,
-# the shared command bus opposite it. Acks and messages to the merge on the north
-# edge, clock, reset, scan and busy on the south edge toward the clock root.
+# each side's copy of the command bus beside it. Acks and messages to the merge on the
+# north edge, clock, reset, scan and busy on the south edge toward the clock root.
 proc place_level_pins {} {
   global handler_entry
   set block [ord::get_db_block]
@@ -97,7 +100,8 @@ proc place_level_pins {} {
   set_io_pin_constraint -pin_names [bank_pins 2] -region left:2-45
   set_io_pin_constraint -pin_names [bank_pins 3] -region right:[expr {$handler_entry - 43}]-$handler_entry
   set_io_pin_constraint -pin_names [level_pins {hcmd_* evt_*}] -region left:[expr {$handler_entry + 1}]-[expr {$handler_entry + 31}]
-  set_io_pin_constraint -pin_names [level_pins {cmd_data*}] -region right:[expr {$handler_entry + 1}]-[expr {$handler_entry + 31}]
+  set_io_pin_constraint -pin_names [level_pins {cmd_data_west*}] -region left:[expr {$handler_entry + 32}]-[expr {$handler_entry + 62}]
+  set_io_pin_constraint -pin_names [level_pins {cmd_data_east*}] -region right:[expr {$handler_entry + 1}]-[expr {$handler_entry + 31}]
   set_io_pin_constraint -pin_names [level_pins {ack_* msg_*}] -region top:1-[expr {$width - 1}]
   set_io_pin_constraint -pin_names [level_pins {dir_clk dir_rst_n scan_* busy}] -region bottom:1-[expr {$width - 1}]
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144

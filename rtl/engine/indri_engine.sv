@@ -15,9 +15,10 @@ module indri_engine
   input  logic [BANKS*BREC_W-1:0]    rec_data,
   output logic [BANKS-1:0]           rec_credit,
 
-  // commands to the banks, one shared bus
+  // commands to the banks, one bus for each side
   output logic [BANKS-1:0]           cmd_valid,
-  output logic [BCMD_W-1:0]          cmd_data,
+  output logic [BCMD_W-1:0]          cmd_data_west,
+  output logic [BCMD_W-1:0]          cmd_data_east,
   input  logic [BANKS-1:0]           cmd_credit,
 
   // table credits to the banks
@@ -349,7 +350,8 @@ module indri_engine
     .msg_data         (msg_data),
     .msg_credit       (msg_credit),
     .cmd_valid        (cmd_valid),
-    .cmd_data         (cmd_data),
+    .cmd_data_west    (cmd_data_west),
+    .cmd_data_east    (cmd_data_east),
     .cmd_credit       (cmd_credit),
     .pw_credit        (pw_credit),
     .ll_credit        (ll_credit),

@@ -47,7 +47,8 @@ module indri_engine_out_arbiter
   output logic [MSG_W-1:0]          msg_data,
   input  logic                      msg_credit,
   output logic [BANKS-1:0]          cmd_valid,
-  output logic [BCMD_W-1:0]         cmd_data,
+  output logic [BCMD_W-1:0]         cmd_data_west,
+  output logic [BCMD_W-1:0]         cmd_data_east,
   input  logic [BANKS-1:0]          cmd_credit,
   output logic [BANKS-1:0]          pw_credit,
   output logic [BANKS-1:0]          ll_credit,
@@ -134,10 +135,23 @@ module indri_engine_out_arbiter
     if (message_go) begin
       msg_data <= message;
     end
+  end
+
+  // One command register for each long edge. The top cannot route across the
+  // engine, so each copy drives only the banks on its own side. Synthesis is
+  // told to keep both, since it would merge equal registers.
+  logic [BCMD_W-1:0] command_west_q;
+  logic [BCMD_W-1:0] command_east_q;
+
+  always_ff @(posedge dir_clk) begin
     if (command_go) begin
-      cmd_data <= command;
+      command_west_q <= command;
+      command_east_q <= command;
     end
   end
+
+  assign cmd_data_west = command_west_q;
+  assign cmd_data_east = command_east_q;
 
   // Credits
   always_ff @(posedge dir_clk) begin

@@ -111,8 +111,10 @@ module indri_dir (
   logic [BANKS-1:0][BREC_W-1:0]  bank_rec_data;
   logic [BANKS-1:0]              engine_rec_credit;
   logic [BANKS-1:0]              engine_cmd_valid;
-  logic [BCMD_W-1:0]             engine_cmd_data;
-  logic [BCMD_W-1:0]             bank_cmd_data;
+  logic [BCMD_W-1:0]             engine_cmd_data_west;
+  logic [BCMD_W-1:0]             engine_cmd_data_east;
+  logic [BCMD_W-1:0]             bank_cmd_data_west;
+  logic [BCMD_W-1:0]             bank_cmd_data_east;
   logic [BANKS-1:0]              bank_cmd_credit;
   logic [BANKS-1:0]              engine_pw_credit;
   logic [BANKS-1:0]              engine_ll_credit;
@@ -273,7 +275,7 @@ module indri_dir (
     .rec_data     (bank_rec_data[0]),
     .rec_credit   (engine_rec_credit[0]),
     .cmd_valid    (engine_cmd_valid[0]),
-    .cmd_data     (bank_cmd_data),
+    .cmd_data     (bank_cmd_data_west),
     .cmd_credit   (bank_cmd_credit[0]),
     .pw_credit    (engine_pw_credit[0]),
     .ll_credit    (engine_ll_credit[0]),
@@ -300,7 +302,7 @@ module indri_dir (
     .rec_data     (bank_rec_data[1]),
     .rec_credit   (engine_rec_credit[1]),
     .cmd_valid    (engine_cmd_valid[1]),
-    .cmd_data     (bank_cmd_data),
+    .cmd_data     (bank_cmd_data_east),
     .cmd_credit   (bank_cmd_credit[1]),
     .pw_credit    (engine_pw_credit[1]),
     .ll_credit    (engine_ll_credit[1]),
@@ -327,7 +329,7 @@ module indri_dir (
     .rec_data     (bank_rec_data[2]),
     .rec_credit   (engine_rec_credit[2]),
     .cmd_valid    (engine_cmd_valid[2]),
-    .cmd_data     (bank_cmd_data),
+    .cmd_data     (bank_cmd_data_west),
     .cmd_credit   (bank_cmd_credit[2]),
     .pw_credit    (engine_pw_credit[2]),
     .ll_credit    (engine_ll_credit[2]),
@@ -354,7 +356,7 @@ module indri_dir (
     .rec_data     (bank_rec_data[3]),
     .rec_credit   (engine_rec_credit[3]),
     .cmd_valid    (engine_cmd_valid[3]),
-    .cmd_data     (bank_cmd_data),
+    .cmd_data     (bank_cmd_data_east),
     .cmd_credit   (bank_cmd_credit[3]),
     .pw_credit    (engine_pw_credit[3]),
     .ll_credit    (engine_ll_credit[3]),
@@ -370,9 +372,12 @@ module indri_dir (
   // the engine's tokens have only TOKEN_USED_W bits. These outputs have no arcs in
   // the partitions' timing views, so the top takes the constants instead.
   always_comb begin
-    bank_cmd_data = engine_cmd_data;
-    bank_cmd_data[CMD_ENTRY_LO + ENT_LOCK] = 1'b0;
-    bank_cmd_data[CMD_OP_LO + 1] = 1'b0;
+    bank_cmd_data_west = engine_cmd_data_west;
+    bank_cmd_data_west[CMD_ENTRY_LO + ENT_LOCK] = 1'b0;
+    bank_cmd_data_west[CMD_OP_LO + 1] = 1'b0;
+    bank_cmd_data_east = engine_cmd_data_east;
+    bank_cmd_data_east[CMD_ENTRY_LO + ENT_LOCK] = 1'b0;
+    bank_cmd_data_east[CMD_OP_LO + 1] = 1'b0;
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_msg_word
@@ -392,7 +397,8 @@ module indri_dir (
     .rec_data    (bank_rec_data),
     .rec_credit  (engine_rec_credit),
     .cmd_valid   (engine_cmd_valid),
-    .cmd_data    (engine_cmd_data),
+    .cmd_data_west (engine_cmd_data_west),
+    .cmd_data_east (engine_cmd_data_east),
     .cmd_credit  (bank_cmd_credit),
     .pw_credit   (engine_pw_credit),
     .ll_credit   (engine_ll_credit),

@@ -29,7 +29,8 @@ module indri_engine_tb;
   logic [BANKS*BREC_W-1:0]   rec_data = '0;
   logic [BANKS-1:0]          rec_credit;
   logic [BANKS-1:0]          cmd_valid;
-  logic [BCMD_W-1:0]         cmd_data;
+  logic [BCMD_W-1:0]         cmd_data_west;
+  logic [BCMD_W-1:0]         cmd_data_east;
   logic [BANKS-1:0]          cmd_credit = '0;
   logic [BANKS-1:0]          pw_credit;
   logic [BANKS-1:0]          ll_credit;
@@ -70,7 +71,8 @@ module indri_engine_tb;
     .rec_data    (rec_data),
     .rec_credit  (rec_credit),
     .cmd_valid   (cmd_valid),
-    .cmd_data    (cmd_data),
+    .cmd_data_west (cmd_data_west),
+    .cmd_data_east (cmd_data_east),
     .cmd_credit  (cmd_credit),
     .pw_credit   (pw_credit),
     .ll_credit   (ll_credit),
@@ -846,7 +848,10 @@ module indri_engine_tb;
           fail($sformatf("bank %0d command queue overflow", bank));
         end
         schedule_return(2 + bank, random_below(max_delay));
-        check_command(bank, cmd_data);
+        check_command(bank, bank % 2 == 0 ? cmd_data_west : cmd_data_east);
+        if (cmd_data_west !== cmd_data_east) begin
+          fail($sformatf("bank %0d command copies differ", bank));
+        end
       end
       if (pw_credit[bank]) begin
         pw_credits[bank]++;

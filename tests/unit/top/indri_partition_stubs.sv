@@ -165,7 +165,8 @@ module indri_engine
   input  logic [BANKS*BREC_W-1:0]  rec_data,
   output logic [BANKS-1:0]         rec_credit,
   output logic [BANKS-1:0]         cmd_valid,
-  output logic [BCMD_W-1:0]        cmd_data,
+  output logic [BCMD_W-1:0]        cmd_data_west,
+  output logic [BCMD_W-1:0]        cmd_data_east,
   input  logic [BANKS-1:0]         cmd_credit,
   output logic [BANKS-1:0]         pw_credit,
   output logic [BANKS-1:0]         ll_credit,
@@ -280,7 +281,8 @@ module indri_engine
   assign scan_out = '0;
   assign rec_credit = '0;
   assign cmd_valid = '0;
-  assign cmd_data = all_ones ? '1 : '0;
+  assign cmd_data_west = all_ones ? '1 : '0;
+  assign cmd_data_east = all_ones ? '1 : '0;
   assign pw_credit = '0;
   assign ll_credit = '0;
   assign tq_credit = '0;
