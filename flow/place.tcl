@@ -7,9 +7,15 @@ read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
-# Every input port drives one buffer, so that the block's input load is that buffer's.
-# Synthesis buffers only the outputs.
-buffer_ports -inputs
+# Synthesis leaves one tie cell of each kind, which would drive its loads across the
+# whole block. Each load gets its own tie cell beside it.
+set tie_flavor [lindex $flavors 0]
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_$tie_flavor/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_$tie_flavor/H
+
+# Every port gets its own buffer, so that the block's input load and output drive are
+# that buffer's.
+buffer_ports -inputs -outputs
 
 # Electrical and setup repair at placement
 estimate_parasitics -placement
