@@ -19,7 +19,7 @@ set place_density 0.5
 set route_repair_estimate placement
 set route_over_blocks 1
 set clock_bottom_layer M5
-set eco_hold_buffers 1
+set partition_clock dir_clk
 
 # Chains 30 to 32 on dir_clk and 33 on fab_clk. No chain ends on a synchronizer's first stage.
 set scan_chain_ports {dir_clk {30 31 32} fab_clk {33}}
@@ -203,17 +203,12 @@ proc clock_arrival {pin} {
   return $arrival
 }
 
-# Skew trim at SS on placement estimates, clock by clock. Each group of sinks on one
-# clock net (a leaf's registers, or a partition behind its root gate, counted at its
-# registers' middle latency) gets delay buffers ahead of its driver toward the latest
-# group's mean arrival, never passing it by more than a quarter of a buffer's delay.
-# That delay is measured each round.
+# Leaves of their own for registers on inner tree nets, then the skew trim on
+# placement estimates
 proc balance_clock_sinks {prefix} {
-  global root_gates flavors
+  global flavors
   set ::clock_tree_built 1
   read_constraints
-  set pad BUFx4_ASAP7_75t_[lindex $flavors 0]
-  set padded 0
 
   # Registers on a net that also feeds other clock cells get a leaf buffer each,
   # beside the register and driven from the clock buffer nearest to it, so that a
@@ -264,6 +259,39 @@ proc balance_clock_sinks {prefix} {
     }
   }
   puts "cts: $split registers moved off inner tree nets"
+  trim_clock_groups $prefix placement
+}
+
+# The partitions' root gates, each with the partition's clock pin that it drives
+proc partition_root_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pins {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins $iterm
+      }
+    }
+    if {[llength $pins] == 1} {
+      lappend gates $inst [lindex $pins 0]
+    }
+  }
+  return $gates
+}
+
+# Skew trim at SS, clock by clock, on placement estimates at the tree or on the
+# extracted parasitics already read in the ECO. Each group of sinks on one clock net
+# (a leaf's registers, or a partition behind its root gate, counted at its registers'
+# middle latency from its view) gets delay buffers ahead of its driver toward the
+# latest group's mean arrival, never passing it by more than a quarter of a buffer's
+# delay. That delay is measured each round. New nets in the ECO have no parasitics,
+# which leaves a pad's short output wire out.
+proc trim_clock_groups {prefix parasitics} {
+  global flavors partition_clock
+  set pad BUFx4_ASAP7_75t_[lindex $flavors 0]
+  set padded 0
+  set gates [partition_root_gates]
 
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
@@ -271,15 +299,17 @@ proc balance_clock_sinks {prefix} {
     set added {}
     set before {}
     for {set round 1} {$round <= 5} {incr round} {
-      estimate_parasitics -placement
+      if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+      }
       set groups {}
       foreach clock_pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
         set iterm [sta::sta_to_db_pin $clock_pin]
         set driver [[$iterm getNet] getFirstOutput]
         dict lappend groups [$driver getInst] [clock_arrival $clock_pin]
       }
-      foreach {gate pin root} $root_gates {
-        if {[$root getName] ne "${clock_name}_tree"} continue
+      foreach {gate pin} $gates {
+        if {$clock_name ne $partition_clock} continue
         set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
         set latency [partition_latency [[[$pin getInst] getMaster] getName]]
         dict set groups $gate [list [expr {[clock_arrival [get_pins $name]] + $latency}]]
@@ -301,8 +331,8 @@ proc balance_clock_sinks {prefix} {
       set latest [tcl::mathfunc::max {*}[dict values $means]]
       set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]
       set last [lindex [lsort -real -stride 2 -index 1 $means] end-1]
-      puts [format "cts: %s balance round %d, %d groups, latest %.1f ps at %s, spread %.1f ps, %.1f ps a buffer" \
-        $clock_name $round [dict size $means] $latest [$last getName] $spread $step]
+      puts [format "%s: %s balance round %d, %d groups, latest %.1f ps at %s, spread %.1f ps, %.1f ps a buffer" \
+        $prefix $clock_name $round [dict size $means] $latest [$last getName] $spread $step]
       if {$spread <= max(15.0, $step + 1.0) || $round == 5} break
       set added {}
       set before $means
@@ -322,5 +352,10 @@ proc balance_clock_sinks {prefix} {
       }
     }
   }
-  puts "cts: $padded delay buffers in the trees"
+  puts "$prefix: $padded delay buffers in the trees"
+}
+
+# The ECO's trim on extracted parasitics, ahead of its hold repair
+proc level_clock_trim {} {
+  trim_clock_groups eco_clk extracted
 }
