@@ -170,6 +170,10 @@ targets:
 	$(ORPY) scripts/check_slvt.py || status=1; \
 	$(PYTHON) scripts/check_ir_split.py || status=1; \
 	$(PYTHON) scripts/check_idle_power.py --threads $(THREADS) || status=1; \
+	for level in indri_bank indri_dir; do \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level SDC_FILE=sdc/$$level.func.sdc \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_reserves.tcl || status=1; \
+	done; \
 	exit $$status
 
 # Each target check must reject its bad case
@@ -179,7 +183,8 @@ targets-selftest:
 	  "$(ORPY) scripts/check_channels.py --build tests/cases/channels_wide" \
 	  "$(ORPY) scripts/check_slvt.py --build tests/cases/slvt_heavy indri_bank" \
 	  "$(PYTHON) scripts/check_ir_split.py --reports tests/cases/ir_split_over" \
-	  "$(PYTHON) scripts/check_idle_power.py --vcd tests/cases/idle_power_no_idle/workload.vcd --log tests/cases/idle_power_no_idle/workload.log --out $(BUILD)/idle_power_selftest"; do \
+	  "$(PYTHON) scripts/check_idle_power.py --vcd tests/cases/idle_power_no_idle/workload.vcd --log tests/cases/idle_power_no_idle/workload.log --out $(BUILD)/idle_power_selftest" \
+	  "env LEVEL=indri_bank BUILD_DIR=$(BUILD)/reserves_selftest SDC_FILE=sdc/indri_bank.func.sdc $(OPENROAD) -no_init -no_splash -exit scripts/check_reserves.tcl"; do \
 	  if $$check > $(BUILD)/targets_selftest.log 2>&1; then echo "passed a bad case: $$check"; exit 1; fi; \
 	  grep -q "^FAIL" $(BUILD)/targets_selftest.log || { echo "no FAIL line: $$check"; exit 1; }; \
 	done; echo "every target check rejected its bad case"

@@ -372,6 +372,62 @@ south and north edges.
      - full width, y 0 to 12
      - 318.6 x 12
 
+Cell counts
+~~~~~~~~~~~
+
+The requirements' size of about 109,000 placed cells was an estimate made
+before any synthesis (bank 20,000, engine 19,000, top 10,000 of its own). The
+design is off it with ``PW_ENTRIES`` at 16, the setting nearest the planned
+size, so the planned size is now stated from the measured counts. A count here
+is every standard cell of the routed level except taps and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Level
+     - Estimate
+     - Synthesis
+     - Routed
+     - Placed in the die
+   * - ``indri_bank``
+     - 20,000
+     - 26,288
+     - 28,405
+     - 4 x 28,405
+   * - ``indri_engine``
+     - 19,000
+     - 14,935
+     - 17,658
+     - 17,658
+   * - ``indri_dir`` (own)
+     - 10,000
+     - 8,938
+     - 12,053
+     - 12,053
+   * - Whole slice
+     - 109,000
+     -
+     -
+     - 143,331
+
+The figures come from runs P19, P20 and P22. The bank makes the difference.
+Its synthesis has 4,237 flops (3,900 planned) and 22,051 other cells (16,100
+planned). The other cells average 0.10 um2, as planned, so the excess is more
+logic rather than smaller cells: the bypass into R, which selects each of the
+512 data bits from five sources (design review R5), and the update stage's
+compare, match and insert for eight ways, which the estimate did not break
+down. The bank's floorplan content is 9,399 um2 against 8,750 planned, and
+its outline grew from 130 to 142.08 um to keep 51%. Placement, the clock tree
+and repair add about 2,100 cells to a bank. The engine stays under its
+estimate because half of the pending-write entries and every lock field went
+into the register files. The top's tree (its chains, leaf buffers and trim
+buffers) and its port buffers add about 3,100 cells to its synthesis.
+
+The ``cells`` settings of the limits are ceilings of twice each level's
+estimate (bank 40,000, engine 38,000, top 20,000), since synthesis settings
+alone move a count by half, so the counts above are within them.
+
 Inside a bank
 ~~~~~~~~~~~~~
 

@@ -1,0 +1,73 @@
+# Setup slack kept for the final drop, from a level's final database and parasitics at SS.
+# Run in openroad with LEVEL, BUILD_DIR, SDC_FILE and THREADS set as for a flow stage.
+foreach {name value} {FLOW_HOME /opt/orfs/flow LIB_DIR build/lib} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
+}
+source [file dirname [file dirname [file normalize [info script]]]]/flow/common.tcl
+
+# Reserves of the specification (Bank update loop, Dispatch path), in ps
+set reserves {
+  indri_bank {update_loop 80.0}
+  indri_dir {dispatch_path 220.0 ingress_write 220.0}
+}
+if {![dict exists $reserves $::env(LEVEL)]} {
+  puts "FAIL reserves: no reserve is kept on $::env(LEVEL)"
+  exit 1
+}
+foreach file [list $build/final.odb $build/final_slow.spef] {
+  if {![file readable $file]} {
+    puts "FAIL reserves: $file is missing"
+    exit 1
+  }
+}
+
+read_db $build/final.odb
+lappend flavors SL
+read_timing_libraries
+set ::clock_tree_built 1
+read_constraints
+read_spef -corner slow $build/final_slow.spef
+
+# The update loop is U back to U and R into U. The dispatch path ends at the dispatch
+# registers. The ingress write, from the request port into the ingress entries, is
+# where the region match can go instead (design review D5), so its room is shown too.
+if {$::env(LEVEL) eq "indri_bank"} {
+  set update [get_cells -filter "ref_name =~ SDF*" u_update.*]
+  set read [get_cells -filter "ref_name =~ SDF*" u_lookup.r_*]
+  set groups [list update_loop [list [concat $update $read] $update]]
+} else {
+  set dispatch [get_cells -filter "ref_name =~ SDF*" u_switch.dispatch_q*]
+  set ingress [get_cells -filter "ref_name =~ SDF*" u_ingress.data_q*]
+  set groups [list dispatch_path [list [all_registers] $dispatch] \
+    ingress_write [list [get_ports {req_data[*]}] $ingress]]
+}
+
+set failures 0
+set stream [open $reports/reserves.txt w]
+foreach {name ends} $groups {
+  lassign $ends from to
+  if {![llength $from] || ![llength $to]} {
+    puts "FAIL reserves: no registers found for $name"
+    exit 1
+  }
+  set paths [find_timing_paths -from $from -to $to -path_delay max -corner slow -group_path_count 1]
+  if {![llength $paths]} {
+    puts "FAIL reserves: no timed path for $name"
+    exit 1
+  }
+  set slack [expr {[get_property [lindex $paths 0] slack]}]
+  set reserve [dict get [dict get $reserves $::env(LEVEL)] $name]
+  set verdict [expr {$slack >= $reserve ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  set line [format "%s reserve_%-16s %8.1f ps  (reserve >= %.0f)" $verdict $name $slack $reserve]
+  puts $line
+  puts $stream $line
+  report_checks -from $from -to $to -path_delay max -corner slow -format full -fields {fanout} -digits 1 \
+    > $reports/reserves_$name.txt
+}
+close $stream
+exit [expr {$failures > 0}]
