@@ -100,6 +100,12 @@ $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/final.odb
 	done
 	touch $$@
 
+# Layout pictures, drawn from a stage's DEF apart from the stage
+$(BUILD)/$(1)/reports/%.png: $(BUILD)/$(1)/%.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/$(1)/$$*.def $$@ $$$$(cat $(BUILD)/$(1)/$$*_lefs.txt)
+
+$(short_$(1))-pictures: $(BUILD)/$(1)/reports/place.png $(BUILD)/$(1)/reports/final.png
+
 $(short_$(1))-synth: $(BUILD)/$(1)/synth.v
 $(short_$(1))-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(short_$(1))-gpl: $(BUILD)/$(1)/gpl.odb
@@ -114,7 +120,7 @@ $(short_$(1))-check-%: $(BUILD)/$(1)/%.odb
 	$$($(1)_env) CHECK_INPUT=$$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 clean-$(short_$(1)):
 	rm -rf $(BUILD)/$(1)
-.PHONY: $(foreach s,$(STAGES) views check clean,$(short_$(1))-$(s))
+.PHONY: $(foreach s,$(STAGES) views check clean pictures,$(short_$(1))-$(s))
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call level,$(l))))
@@ -150,6 +156,7 @@ signoff:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(BUILD)/signoff_run.log
 	$(MAKE) bank-finish bank-views engine-finish engine-views
 	$(MAKE) top-finish
+	$(MAKE) bank-pictures engine-pictures top-pictures
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || status=1; \

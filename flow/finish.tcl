@@ -55,5 +55,7 @@ foreach master $macro_masters {
 exec $::env(PYTHON_EXE) $flow_dir/stream_gds.py $build/final.def $build/final.gds $top_module {*}$lefs -- {*}$layouts \
   >@ stdout 2>@ stderr
 
-# Layout picture
-exec $::env(PYTHON_EXE) $flow_dir/layout_image.py $build/final.def $reports/final.png {*}$lefs
+# Views for the layout picture, which make draws apart from the stage
+set stream [open $build/final_lefs.txt w]
+puts $stream $lefs
+close $stream

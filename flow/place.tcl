@@ -40,7 +40,8 @@ if {[llength [info procs report_level_paths]]} {
 }
 write_checkpoint place
 
-# Layout picture
+# Placement and views for the layout picture, which make draws apart from the stage
 write_def $build/place.def
-set lefs [concat [list $tech_lef] [cell_lefs $flavors] [lmap master $macro_masters {macro_view $master slow lef}]]
-exec $::env(PYTHON_EXE) $flow_dir/layout_image.py $build/place.def $reports/place.png {*}$lefs
+set stream [open $build/place_lefs.txt w]
+puts $stream [concat [list $tech_lef] [cell_lefs $flavors] [lmap master $macro_masters {file normalize [macro_view $master slow lef]}]]
+close $stream
