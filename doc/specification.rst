@@ -662,6 +662,15 @@ driver until its mean arrival is within about one buffer delay (25 ps) of the
 latest group's. The top's clock nets are routed on M5 to M7, whose wires have
 about a third of M2's resistance.
 
+Routed wires move the groups away from that balance. In P22 the banks' trees
+came out 54 ps apart and the top's own registers spread over 122 ps, so the
+flat skew was 132.7 ps. The ECO stage therefore runs the same trim again on
+the parasitics extracted from the routed top, with each partition still
+counted at the middle of its view's insertion, before its hold repair. The
+new delay buffers stand beside the drivers they delay, and the top is then
+routed again from its global routes. Flat timing checks the result through
+the partitions' own netlists and parasitics.
+
 ``fab_clk`` serves only the AHB-Lite side of the handshake in the south
 channel. The two clocks meet only in the handshake's synchronizers, whose data
 stays stable while the toggle crosses. Those paths are held to one
