@@ -8,12 +8,11 @@ with grants, invalidations, Nacks and PutAcks. It is built in ASAP7 at
 900 MHz as four bank partitions, one engine partition and a top, with 18
 SRAMs, and is implemented by the team's own Yosys and OpenROAD Tcl flow.
 
-![The top level after routing and fill](runs/indri_dir_final.png)
+![The top level after routing and fill, cells shaded by unit](runs/indri_dir_final.png)
 
 The top level after routing and fill (run P22), with the partitions as
-blocks. The dark bands are the top's M7 wiring over the partitions beside the
-engine. The design is **not signed off**. Every level has been routed to a
-GDS and run through `signoff run`, with the results and misses below and in
+blocks and the top's own cells in the channels shaded by unit. The design is
+**not signed off**. Every level has been routed to a GDS and run through `signoff run`, with the results and misses below and in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
