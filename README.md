@@ -12,7 +12,8 @@ SRAMs, and is implemented by the team's own Yosys and OpenROAD Tcl flow.
 
 The top level after routing and fill (run P22), with the partitions as
 blocks and the top's own cells in the channels shaded by unit. The design is
-**not signed off**. Every level has been routed to a GDS and run through `signoff run`, with the results and misses below and in
+**not signed off**. Every level has been routed to a GDS and run through
+`signoff run`, with the results and misses below and in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
