@@ -65,7 +65,9 @@ macros = []
 for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", section("COMPONENTS"), re.M):
     name, master, rest = match.groups()
     place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", rest)
-    if not place or master not in masters:
+    if master not in masters:
+        sys.exit(f"layout_image.py: no LEF gives {master}, the master of {name}")
+    if not place:
         continue
     kind, width, height = masters[master]
     if kind[-1] in ("SPACER", "WELLTAP") or kind[-1].startswith("ENDCAP") or master.startswith(("FILLER", "DECAP")):
@@ -179,6 +181,8 @@ def text_width(string, size):
 
 
 def label(string, x, y, size, rotate=False, centered=False):
+    global extent
+
     # Hershey strokes come out one pixel wide, so every label is laid down
     # a few times at sub-pixel offsets to make it legible when scaled down.
     for dx in (-0.6, 0.0, 0.6):
@@ -194,7 +198,6 @@ def label(string, x, y, size, rotate=False, centered=False):
     length = text_width(string, size) * scale
     start = -length / 2 if centered else 0
     box = db.DBox(start, -0.3 * size * scale, start + length, size * scale)
-    global extent
     extent += box.transformed(db.DCplxTrans(1, 90 if rotate else 0, False, x, y)).to_itype(1)
 
 
@@ -230,12 +233,13 @@ else:
     columns = max(1, min(3, int((picture_width - 2 * margin) // column)))
     origin = db.Point(die.left, round(die.bottom - (margin + legend_size) * scale))
 rows = (len(entries) + columns - 1) // columns
+swatches = {}
 for index, (color, string) in enumerate(entries):
     x = origin.x + (index // rows) * column * scale
     y = origin.y - (index % rows) * row * scale
     key = f"swatch {index}"
     top.shapes(layer(key)).insert(db.Box(round(x), round(y), round(x + legend_size * scale), round(y + legend_size * scale)))
-    color_of[key] = color
+    swatches[key] = color
     label(string, x + 1.5 * legend_size * scale, y + 0.1 * legend_size * scale, 0.75 * legend_size)
 
 # How units were found, and a scale bar
@@ -310,7 +314,7 @@ styles = {
     "leader": (outline_color, outline_color, 0, 0),
     "text": (text_color, text_color, 0, 0),
 }
-styles.update({key: (color, color, 0, 0) for key, color in color_of.items()})
+styles.update({key: (color, color, 0, 0) for key, color in (color_of | swatches).items()})
 
 # Draw
 view = lay.LayoutView()
