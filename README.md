@@ -59,6 +59,7 @@ Changes after the freeze, each with its reason:
 | 93685ec | the pending-write table's `entry_line`, `entry_count` and `entry_kind` declared packed | the engine's `rtl` check (P16) paired 434 registers with the wrong RTL flops, because synthesis had merged the unpacked arrays into four-entry words |
 | 9fb1207 | the engine's round-robin pick takes the first requesting bank at or after its pointer | it took the farthest, so the bank just served kept the highest priority in the pending-write completions, the trap writes and the cluster fan-out; seen while tracing the order of a bench section's completions |
 | 3a3120a | the pending-write tags read through a per-entry wire | the four-state reset check in Icarus rejected a part select after a variable index into the packed arrays |
+| f1f6aa0 | the engine's command register has a copy for each long edge (`cmd_data_west` to banks 0 and 2, `cmd_data_east` to banks 1 and 3) | flat setup missed by 213.6 ps at SS, because the single east-edge bus reached the western banks only round the engine's south end (P22, flat timing; design review F4) |
 
 The engine under the top (P20) was synthesized from 9fb1207. signoff's `rtl`
 check proves its routed netlist equal to the RTL of 3a3120a.
