@@ -197,7 +197,8 @@ of an earlier one, the earlier row says so.
      - The lock fields live in the trap-queue row of each lock instead of
        flops, and ``PW_ENTRIES`` is 16. The first synthesis then gave 2,742
        engine flops, whose longest chain holds 457 (run P5), so the six
-       chains stand.
+       chains stand. Row G3 moves the lock fields back into flops, which
+       gives 4,213 engine flops, about 703 a chain.
      - the first synthesis's flop count, the floorplan and scan check in CI,
        the scan shift simulation
    * - F2
@@ -281,7 +282,13 @@ of an earlier one, the earlier row says so.
      - The trap queue's 128 rows cannot all be used. Every trap holds one
        of the 32 lock indexes until its unlock, so at most 32 records wait.
      - low
-     - Each record stays in the row of its lock index until the unlock, and
-       the 96 other rows of the two register files are unused. The banks'
-       trap-record credits never bind before their lock credits.
-     - ``+test=full``, the engine's unit test with all tables full
+     - The queue is first in, first out over all 128 rows, and a row is
+       free once the handler logic has read it. A Put to an O line takes no
+       lock: it is answered with PutAck and leaves a put owned report, so
+       records and lock indexes are counted apart (32 and 8 a bank). The
+       lock fields that the commands need move from the row to flops of
+       the locked-line table, which costs about 6,150 engine cells at
+       synthesis (21,695 against 15,543).
+     - ``+test=full``, the engine's unit test with all 128 rows in use, the
+       message model's put owned report and its variant
+       ``messages_reports_out_of_order``

@@ -160,8 +160,9 @@ ready low.
 Trap records (``hdl_evt_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A trap record is 128 bits sent as two beats, bits [63:0] first. Records leave
-in the order in which the engine receives them.
+A trap record is 128 bits sent as two beats, bits [63:0] first. The engine
+keeps up to 128 records in a first-in first-out queue and sends them in the
+order in which it takes them from the banks (see `Order`_).
 
 ==========  =======  ==========================================================
 bits        field    meaning
@@ -172,23 +173,29 @@ bits        field    meaning
 [82:75]     txn      requester's txn
 [115:83]    addr     PA[43:11] of the request (parity: of the request that found it)
 [118:116]   way      way of the entry in its set
-[123:119]   lock     lock index, named by the handler's commands
+[123:119]   lock     lock index, named by the handler's commands; zero for kind 2
 [127:124]   --       zero
 ==========  =======  ==========================================================
 
-=====  ====================  ========================================================
-kind   name                  cause
-=====  ====================  ========================================================
-0      read overflow         GetS to an S line with four other sharers, or to an O line
-1      write owned           GetM to an O line
-2      put owned             PutS or PutM to an O line
-3      victim owned          a miss chose a victim in O; addr and entry are the victim's
-4      parity                a lookup found a parity error in the set
-=====  ====================  ========================================================
+=====  ====================  ============================================================  ===========  ====================
+kind   name                  cause                                                         locks        request
+=====  ====================  ============================================================  ===========  ====================
+0      read overflow         GetS to an S line with four other sharers, or to an O line    line         waits for the unlock
+1      write owned           GetM to an O line                                             line         waits for the unlock
+2      put owned             PutS or PutM to an O line                                     nothing      PutAck at once
+3      victim owned          a miss chose a victim in O; addr and entry are the victim's   victim line  Nack at once
+4      parity                a lookup found a parity error in the set                      set          Nack at once
+=====  ====================  ============================================================  ===========  ====================
 
-Each trap locks its line (parity: its whole set) and holds one lock index
-until the handler's unlock. For kind 3 the addr field holds the victim's
-PA[43:11], built from the entry's tag and the set.
+Kinds 0, 1, 3 and 4 hold a lock index from the trap until the handler's
+unlock. For kind 3 the addr field holds the victim's PA[43:11], built from
+the entry's tag and the set.
+
+A put owned record (kind 2) is a report. The directory has already answered
+the Put with PutAck and left the O entry as it was, so the handler only
+removes src from its own list of the line's sharers. The record holds no lock
+index, and its lock field is zero and must be ignored. The entry field holds
+the O entry as read, with its lock bit clear.
 
 Handler commands (``hdl_cmd_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,12 +213,13 @@ command waits at the head of the command buffers, and ``hdl_cmd_ready`` falls
 once the top's two-entry port buffer and the engine's two-entry buffer are
 full.
 
-Unlock writes the locked entry and releases it:
+Unlock writes the locked entry and releases it. A command names a lock index
+only through a record of kind 0, 1, 3 or 4.
 
 ==========  ===========================================================
 bits        field
 ==========  ===========================================================
-[9:8]       reply to the waiting request: 0 none, 1 GrantS, 2 GrantM, 3 PutAck
+[9:8]       reply to the waiting request: 0 none, 1 GrantS, 2 GrantM, 3 PutAck (sent as given, although no trap of this revision waits for it)
 [12:10]     state of the new entry
 [44:13]     pointers of the new entry, pointer 0 in [20:13]
 [47:45]     count of the new entry
@@ -221,8 +229,9 @@ bits        field
 The tag of the new entry is the lock's tag. The unlock is held at the port
 (``hdl_cmd_ready`` low) until every invalidate issued for the same lock index
 has been acknowledged, so a grant never overtakes the invalidations that it
-depends on. The unlock frees the lock index. For a parity trap it also
-releases the set.
+depends on. It is also held until the lock's own record has left the trap
+queue, which matters only to a handler that sends commands ahead of reading.
+The unlock frees the lock index. For a parity trap it also releases the set.
 
 Write tag ([30:8] tag) replaces the lock's tag, so that the handler can
 repair a line whose tag was hit by the parity error. A command with a
@@ -291,7 +300,7 @@ entry                    PutS, PutM
 =======================  ===============================================
 S or M, src listed       remove src, packing the rest; count 0 gives I; PutAck
 miss, or src not listed  PutAck, no change (stale Put)
-O                        put owned trap
+O                        PutAck, no change, and a put owned record
 =======================  ===============================================
 
 A new entry takes the lowest-numbered free way. Each set has a 7-bit
@@ -316,10 +325,18 @@ after which its way is I. A victim in O takes a victim owned trap. In both
 cases the miss gets Nack, and its retry finds the freed way.
 
 Traps. The line is locked, a lock index is taken and a record is queued for
-the handler. A read overflow, write owned or put owned request waits for the
-handler's unlock, whose reply field answers it. The handler may use
-invalidate commands before unlocking. A victim owned or parity trap Nacks the
-request at once.
+the handler. A read overflow or write owned request waits for the handler's
+unlock, whose reply field answers it. The handler may use invalidate commands
+before unlocking. A victim owned or parity trap Nacks the request at once.
+
+Put to an O line. The Put is answered with PutAck at once, the entry keeps
+its state, pointers and count, and a put owned record is queued. No lock is
+taken, so the line stays open to the next request. A Put to a locked O line
+gets Nack like any request to a locked line. For example, core 9 holds an O
+line whose software list is {4, 9, 12, 20, 33}. Core 9's PutS gets PutAck and
+queues a put owned record with src 9. If core 9 then sends GetS, it takes a
+read overflow trap behind that record, so the handler first removes 9 and
+then adds it back with the read overflow.
 
 Parity trap. A lookup that finds an entry with bad parity locks the whole
 set, queues a parity record with that entry as read (the lowest failing way)
@@ -334,14 +351,33 @@ completion has rewritten keeps its entry, and the unlock only releases the
 set. A second parity error injected on the completion's own write-back
 defeats this, since the way then fails parity again.
 
-Table shares. With 16 pending-write entries (``PW_ENTRIES``), each bank holds
-credits for 3 pending-write entries, 8 lock indexes and 32 trap records, and
-the handler's invalidations have 4 pending-write entries of their own. A trap
-record stays in the trap queue, at the row of its lock index, until the
-unlock, so at most 32 records are held and the lock credits bind before the
-trap record credits. An unlock waits until its record has been read. A trap record credit is returned when the handler has
-read both beats, a lock index when it is unlocked, and a pending write when
-its last ack arrives.
+Table shares. Each bank holds credits for its share of the engine's tables,
+and the handler's invalidations have pending-write entries of their own:
+
+==================  ========  ==========  ===================  ==========================================
+table               entries   per bank    taken by             returned when
+==================  ========  ==========  ===================  ==========================================
+pending writes      16        3           pending write,       its last ack arrives
+                                          victim invalidation
+lock indexes        32        8           kinds 0, 1, 3, 4     the handler's unlock is performed
+trap records        128       32          kinds 0 to 4         its second beat leaves the trap queue
+==================  ========  ==========  ===================  ==========================================
+
+The handler's invalidations have the other 4 of the 16 pending-write entries
+(``PW_ENTRIES``). A case that needs an entry of a table for which its bank
+holds no credit is answered with Nack and changes nothing. A locking trap
+needs a lock credit and a record credit, a Put to an O line a record credit
+only.
+
+A record's credit goes back to its bank when its second beat is read out of
+the trap queue into the engine's event register, which can be before the
+handler takes that beat. The engine and the handler port hold at most two
+beats past the queue, which is one record. So with ``hdl_evt_ready`` held low,
+a bank that alone traps gets 33 records accepted (32 held in the queue and
+one in the port) and every further trap or Put to an O line gets Nack for
+want of a record credit. The credit reaches the bank a few cycles after the
+read, so a test should count on it only once the handler has taken the
+record's second beat and 8 more cycles have passed.
 
 Order
 -----
@@ -352,8 +388,15 @@ Order
   Requests to different banks are independent, and the order between their
   replies is free.
 * A pending write's Invs leave in pointer order. Acks may arrive in any order.
-* Trap records leave in the order in which the traps were decided within a
-  bank; between banks the order is free.
+* Trap records of one bank leave in the order in which the bank decided
+  them. Between banks the order is free. Every record of a line comes from
+  the bank that holds the line, so a put owned record always reaches the
+  handler before any record of the same line that the bank decided later,
+  such as the read overflow of the core that had just put the line.
+* The handler must take each put owned record into its list before it acts
+  on any later record of the same line. An Inv that the handler sends to a
+  core that has already put the line is acknowledged like any other, so a
+  report still in the queue does no harm.
 * Handler commands take effect in the order given.
 
 Latency and throughput

@@ -52,7 +52,11 @@ the search passed 58 million states in 15 minutes without finishing.
      - 32 per bank
 
 With two pointers the third core's read overflows to the handler. Two lock
-indexes allow a parity trap on a way that another trap holds.
+indexes allow a parity trap on a way that another trap holds. Records and
+lock indexes are counted apart, because a put owned report takes a record and
+no lock. Two records are the fewest at which a report can wait ahead of a
+later trap of its line, and at which the records run out while a lock index
+is free.
 
 A request is decided against the entry in one step, with the outcomes and
 precedence of the interface specification (Transactions). The engine sends
@@ -76,16 +80,17 @@ Nacked request is sent again unchanged. An Inv is acknowledged in S, M, SM
 soon as its GrantM arrives, by stepping a one-bit version, and it writes the
 version back to memory on a Put or an Inv.
 
-The handler reads trap records in order and may act at any time. Its rules
-are these:
+The handler keeps its own list of the sharers of every O line, reads trap
+records in order and may act at any time. Its rules are these:
 
 * Read overflow: the software list is the entry's pointers (or, for an O
   line, its own list) plus the requester. The unlock writes S when the list
   fits the pointers and O otherwise, and replies GrantS.
 * Write owned: the handler invalidates every listed core but the requester,
   then writes M with the requester and replies GrantM.
-* Put owned: the requester leaves the list, and the unlock writes I, S or O
-  by the size of the list and replies PutAck.
+* Put owned: the directory has already answered PutAck and left the O
+  entry as it was. The handler takes src off its own list when it reads the
+  record, and sends no command.
 * Victim owned: the handler invalidates every listed core, then writes I.
 * Parity: the handler writes back the state and pointers of the record (for
   O, with its own list unchanged), and neither invalidates from the record
@@ -99,6 +104,11 @@ The model checks these properties:
 * Single writer, multiple readers: no core holds M while another holds S or
   M, or waits in SM with its S copy.
 * Data: every copy in S, M or SM holds the latest version.
+* Every core that holds the line (S, M or SM) is in the entry's pointers or
+  in the handler's list. While a change is on its way the core may instead
+  be in a command queued for the bank, in the list of a trap that the
+  handler is working on, or in an invalidation that has not been
+  acknowledged.
 * No message arrives that its receiver does not expect. A core fails on a
   grant, Nack or PutAck that it is not waiting for, and on an Inv in I, IS
   or IM. The engine fails on an ack whose token names no waiting write, or
@@ -230,6 +240,9 @@ Every variant fails as intended:
    * - ``messages_hold_by_record``
      - hold decided from the record
      - liveness violated, 231,716 states (two cores, one lock index)
+   * - ``messages_reports_out_of_order``
+     - the handler may take any queued record, not only the oldest
+     - holder missing from the pointers and the handler's list
    * - ``pipeline_no_bypass_u``
      - no bypass from U into R
      - stale read, request spacing 2
@@ -296,6 +309,24 @@ Hold decided from the record. The lock bit in a parity record stays set, so
 a hold on it never ends, the set stays locked and every retry gets Nack. The
 hold must come from the engine's tables.
 
+Put report taken after a later trap. This is the broken variant
+``messages_reports_out_of_order``, in which the handler may take a younger
+record first. Line 0 starts in I. Core 1 reads it and sends PutS, which stays
+in flight. Core 2 reads it too, and core 0's read overflows. The handler
+takes that record and unlocks with O and the list {0, 1, 2}. Core 1's PutS
+then reaches the O line, gets PutAck and queues a put owned record. Core 1
+sends GetS again, which takes a read overflow trap behind the report. The
+broken handler takes the read overflow first, finds core 1 already listed
+and answers GrantS. It then takes the report and removes core 1, which holds
+S while neither the entry nor the list has it, so a later GetM would leave
+core 1's copy alive. The variant lets a core ack an Inv in any state, as the
+design's cores do. With the model's strict cores it fails sooner, on a
+victim owned trap taken ahead of core 2's report, whose Inv reaches core 2
+after its Put. In the correct model the handler takes the report first, so
+core 1 is removed and then added back. ``+test=traps`` should send PutS and
+then GetS from one core to an O line while the handler is slow, and then a
+GetM from another core, which must invalidate the first core.
+
 Bypass sources (row R5). A write-back P and a lookup X of the same set that
 enters L *n* cycles after P need these sources:
 
@@ -356,3 +387,8 @@ The models needed these rules, and the specification should state each one:
    enters L. The free cycle drains one entry, and M adds at most one, so the
    buffer needs no room for the requests already in the pipeline.
 10. A bank claims an engine entry only against its own credits.
+11. A Put to an unlocked O line is answered with PutAck at once, leaves the
+    entry as it is and queues a put owned record that takes a record credit
+    and no lock index. Without a record credit it gets Nack.
+12. The handler takes records in the order in which they leave, and takes a
+    put owned record into its list before it acts on any later record.

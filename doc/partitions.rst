@@ -40,6 +40,10 @@ Each bank also holds its shares of the engine's tables as credits (3 pending
 writes, 8 lock indexes, 32 trap records), taken when its record is sent and
 returned by a one-cycle pulse on ``pw_credit``, ``ll_credit`` or
 ``tq_credit``.
+A locking trap takes a lock index and a trap record, and a put owned record
+(kind 2) a trap record only. The engine returns a trap record's credit to the
+bank named by the record's address bits PA[12:11], since a put owned record
+has no lock index.
 
 A bank returns its 4 request credits only after its SRAM clear; before that
 its credit output stays low. The top counts a bank as clear once it has

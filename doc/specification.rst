@@ -151,15 +151,30 @@ Engine
        one a cycle. Eight entries are the handler's own.
    * - Locked-line table
      - 32
-     - one lock index for each trap, held until the handler's unlock
+     - one lock index for each locking trap, held until the handler's
+       unlock. Each index keeps in flops what the handler's commands need:
+       tag, set, way, requester, transaction, slice bits and whether the
+       lock is a parity lock.
    * - Trap queue
      - 128 records of 128 bits
-     - one 64-bit half in each ``fakeregfile_128x64``
+     - a first-in first-out queue over every row of both
+       ``fakeregfile_128x64``, one 64-bit half in each
 
 Each bank holds its share of the three tables as credits (3 pending writes, 8
 lock indexes and 32 trap records at ``PW_ENTRIES`` = 16), so a bank never
 claims an entry that another bank took in the same cycle. ``PW_ENTRIES`` moves
 the engine's size most, and it bounds the invalidating writes in flight.
+
+A record takes the row at the queue's tail and is read out from the head, low
+half first. Its row is free once both halves have been read, and its credit
+then goes back to the bank named by the record's address field. The row is
+not kept for the lock, because a Put to an O line queues a record that takes
+no lock (a put owned report), so the 128 rows can all be in use while at
+most 32 lines are locked. What an invalidate, unlock or write tag command
+needs therefore lives in the locked-line table, and write tag replaces the
+tag there. An unlock still waits until its own record has been read out. A
+bit for each lock index, set by the trap and cleared when the record's
+second half is read, tells the handler logic so.
 
 Top
 ~~~
@@ -301,7 +316,12 @@ the bank became 132 x 142.08 um for 51.0%. The engine moved its lock fields
 into the trap-queue rows and ``PW_ENTRIES`` was set to 16, which gave 14,935
 cells, 2,742 flops and 2,808 um2 of content.
 
-At 51% that content needs a 19.8 um spine, and that spine does not route.
+The full 128-record trap queue later moved the lock fields back into flops
+(see Scan). The engine's synthesis then gave 21,695 cells with 4,213 flops,
+against 15,543 cells and 2,818 flops before, or about 3,800 um2 of content
+(estimate, not yet placed).
+
+At 51% the first content needs a 19.8 um spine, and that spine does not route.
 Nearly every engine net runs lengthwise, so the vertical layers carry the
 whole demand (run P11: M3 at 95%, M5 at 77%, overflow 49,166). We therefore
 keep the plan's spine width and the plan's die width. The engine is 30.6 x
@@ -325,7 +345,8 @@ Frozen outlines
      - 51.0% (9,399 um2 of content)
    * - ``indri_engine``
      - 30.6 x 296.16
-     - about 32% (2,815 um2 of content), see above
+     - about 42% (estimate from synthesis, was 32% with 2,815 um2 of
+       content), see above
    * - ``indri_dir``
      - 318.6 x 320.16
      - channels only, no bound
@@ -777,10 +798,13 @@ words of 32 bits) is about 200 flops.
 
 On the plan's estimate the engine did not fit, because a locked-line entry
 in flops must keep the waiting request's line, source and transaction for
-the unlock's reply (the design review, row F1). The engine keeps those fields
-in the trap-queue row of each lock instead, and at ``PW_ENTRIES`` = 16 it has
-2,742 flops, so its six chains hold at most 457 each (run P5) and the 34
-chains stand.
+the unlock's reply (the design review, row F1). The engine first kept those
+fields in the trap-queue row of each lock, with 2,742 flops (run P5). A full
+128-record queue frees a row as soon as it has been read, so the fields are
+in flops again, 56 bits for each of the 32 lock indexes. At ``PW_ENTRIES`` =
+16 the engine's synthesis gives 4,213 flops, about 703 in each of its six
+chains, which leaves 587 flops of the chains for the drop. The 34 chains
+stand.
 
 Final drop
 ----------

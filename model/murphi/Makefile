@@ -25,6 +25,8 @@ messages:
 	$(RUN) messages.m $(BUILD) messages_patch_record 1 "$(PROTOCOL_ERROR)" PARITY_KEEP=false
 	$(RUN) messages.m $(BUILD) messages_hold_by_record 1 "liveness property" \
 	  PARITY_HOLD_BY_TABLE=false CORE_COUNT=2 LOCK_COUNT=1 RECORD_COUNT=1
+	$(RUN) messages.m $(BUILD) messages_reports_out_of_order 1 "pointers or the handler's list" \
+	  RECORDS_IN_ORDER=false ACK_ANY_INV=true
 
 pipeline:
 	$(RUN) pipeline.m $(BUILD) pipeline $(THREADS) pass

@@ -17,6 +17,11 @@ const
   PARITY_HOLD_TRAPS: true;
   PARITY_HOLD_BY_TABLE: true;
   PARITY_KEEP: true;
+  RECORDS_IN_ORDER: true;
+
+  -- A core of the design acks an Inv in any state. The model treats an Inv
+  -- to a core without a copy as an error, to show that none is sent.
+  ACK_ANY_INV: false;
 
 type
   Core: scalarset(CORE_COUNT);
@@ -219,30 +224,38 @@ begin
   return exists i: LockIndex do !locks[i].valid end;
 end;
 
-function TrapCredits(): boolean;
+function RecordCredit(): boolean;
 begin
-  return FreeLock() & trap_count < RECORD_COUNT;
+  return trap_count < RECORD_COUNT;
 end;
 
--- Lock the way (or the set, for parity) and queue its record as read.
+function TrapCredits(): boolean;
+begin
+  return FreeLock() & RecordCredit();
+end;
+
+-- Lock the way (or the set, for parity) and queue its record as read. A put
+-- owned record only reports its src and takes no lock.
 procedure TakeTrap(kind: TrapKind; src: Core; l: Line);
 var i: LockIndex;
     found: boolean;
 begin
-  found := false;
-  for j: LockIndex do
-    if !found & !locks[j].valid then
-      i := j;
-      found := true;
+  if kind != TRAP_PUT_OWNED then
+    found := false;
+    for j: LockIndex do
+      if !found & !locks[j].valid then
+        i := j;
+        found := true;
+      end;
     end;
-  end;
-  locks[i].valid := true;
-  locks[i].parity := kind = TRAP_PARITY;
-  if kind = TRAP_PARITY then
-    set_locked := true;
-    rewritten := false;
-  else
-    way.lock := true;
+    locks[i].valid := true;
+    locks[i].parity := kind = TRAP_PARITY;
+    if kind = TRAP_PARITY then
+      set_locked := true;
+      rewritten := false;
+    else
+      way.lock := true;
+    end;
   end;
 
   undefine traps[trap_count];
@@ -258,7 +271,9 @@ begin
   if kind = TRAP_PARITY then
     traps[trap_count].locked := way.lock;
   end;
-  traps[trap_count].lock := i;
+  if kind != TRAP_PUT_OWNED then
+    traps[trap_count].lock := i;
+  end;
   traps[trap_count].received := PARITY_KEEP;
   trap_count := trap_count + 1;
 end;
@@ -407,11 +422,14 @@ begin
 
   -- overflowed line
   if way.state = DIR_O then
-    if TrapCredits() then
-      switch r
-      case REQ_GETS: TakeTrap(TRAP_READ_OVERFLOW, c, l);
-      case REQ_GETM: TakeTrap(TRAP_WRITE_OWNED, c, l);
-      case REQ_PUT: TakeTrap(TRAP_PUT_OWNED, c, l);
+    if r = REQ_PUT & RecordCredit() then
+      TakeTrap(TRAP_PUT_OWNED, c, l);
+      PutDone(c, l);
+    elsif r != REQ_PUT & TrapCredits() then
+      if r = REQ_GETS then
+        TakeTrap(TRAP_READ_OVERFLOW, c, l);
+      else
+        TakeTrap(TRAP_WRITE_OWNED, c, l);
       end;
     else
       SendNack(c, l, r);
@@ -606,7 +624,7 @@ ruleset c: Core; l: Line do
       else
         -- Without PutAck a core cannot tell whether a Put is still in
         -- flight, so it must answer any Inv.
-        if PUT_ACK then error "Inv to a core that holds no copy"; end;
+        if PUT_ACK & !ACK_ANY_INV then error "Inv to a core that holds no copy"; end;
       end;
       ack[c][l].valid := true;
       ack[c][l].token := m.token;
@@ -794,19 +812,29 @@ begin
   return r.locked;
 end;
 
+-- The broken variant lets the handler take any record, not only the oldest.
+ruleset k: 0..RECORD_COUNT - 1 do
+
 rule "handler reads trap record"
-  trap_count > 0 & traps[0].received & !Held(traps[0])
+  k < trap_count & (k = 0 | !RECORDS_IN_ORDER)
+  & traps[k].received & !Held(traps[k])
 ==>
 var oldest: Trap;
 begin
-  oldest := traps[0];
-  for k := 0 to RECORD_COUNT - 1 do
-    if k + 1 < RECORD_COUNT then
-      traps[k] := traps[k + 1];
+  oldest := traps[k];
+  for j := 0 to RECORD_COUNT - 1 do
+    if j >= k & j + 1 < RECORD_COUNT then
+      traps[j] := traps[j + 1];
     end;
   end;
   undefine traps[RECORD_COUNT - 1];
   trap_count := trap_count - 1;
+
+  -- A put owned report only takes src off the handler's list.
+  if oldest.kind = TRAP_PUT_OWNED then
+    software[oldest.line][oldest.src] := false;
+    return;
+  end;
 
   alias h: handling[oldest.lock] do
     assert !h.active "lock index in use twice";
@@ -825,13 +853,12 @@ begin
     else
       h.holders := oldest.sharers;
     end;
-    if oldest.kind = TRAP_PUT_OWNED then
-      h.holders[oldest.src] := false;
-    end;
     if oldest.kind != TRAP_PARITY then
       undefine h.state;
     end;
   end;
+end;
+
 end;
 
 ruleset i: LockIndex; c: Core do
@@ -893,8 +920,6 @@ ruleset i: LockIndex do
     case TRAP_WRITE_OWNED:
       list[handling[i].src] := true;
       Reply(handling[i].src, l, MSG_GRANT_M);
-    case TRAP_PUT_OWNED:
-      PutDone(handling[i].src, l);
     end;
 
     n := Count(list);
@@ -967,6 +992,55 @@ invariant "entry within its pointers"
   & (way.state = DIR_M -> Count(way.sharers) = 1)
   & (way.state = DIR_S -> Count(way.sharers) >= 1);
 
+-- A core with a copy is in the entry's pointers or the handler's list, or is
+-- about to be: in a command on its way to the bank, a trap in hand or an
+-- invalidation that has not been acknowledged.
+function Tracked(c: Core; l: Line): boolean;
+begin
+  if software[l][c] then
+    return true;
+  end;
+  if way.state = DIR_S | way.state = DIR_M then
+    if way.tag = l & way.sharers[c] then
+      return true;
+    end;
+  end;
+  for k := 0 to COMMAND_DEPTH - 1 do
+    if k < command_count then
+      if commands[k].state = DIR_S | commands[k].state = DIR_M then
+        if commands[k].line = l & commands[k].sharers[c] then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  for i: LockIndex do
+    if handling[i].active then
+      if !isundefined(handling[i].line) then
+        if handling[i].line = l & handling[i].holders[c] then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  for t: Token do
+    if writes[t].valid then
+      if writes[t].line = l & (writes[t].to_send[c] | writes[t].waiting[c]) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+invariant "every holder is in the pointers or the handler's list"
+  forall l: Line do
+    forall c: Core do
+      (cache[c][l].state = CORE_S | cache[c][l].state = CORE_M
+       | cache[c][l].state = CORE_SM) -> Tracked(c, l)
+    end
+  end;
+
 liveness "every request is answered"
   forall c: Core do
     forall l: Line do
@@ -992,8 +1066,15 @@ cover "write owned trap with handler invalidate"
   exists t: Token do writes[t].valid & writes[t].kind = WRITE_HANDLER end
   & exists i: LockIndex do handling[i].active & handling[i].kind = TRAP_WRITE_OWNED end;
 
-cover "put owned trap"
-  exists i: LockIndex do handling[i].active & handling[i].kind = TRAP_PUT_OWNED end;
+-- A Put to this line now gets Nack for want of a record credit alone.
+cover "no record credit for a Put to an unlocked O line"
+  trap_count = RECORD_COUNT & way.state = DIR_O & !way.lock & !set_locked
+  & exists i: LockIndex do !locks[i].valid end;
+
+cover "put owned report ahead of a trap from the same core"
+  trap_count = 2 & traps[0].kind = TRAP_PUT_OWNED & traps[1].kind != TRAP_PUT_OWNED
+  & traps[1].kind != TRAP_PARITY & traps[1].kind != TRAP_VICTIM_OWNED
+  & traps[0].src = traps[1].src;
 
 cover "Put crosses Inv"
   exists c: Core do exists l: Line do

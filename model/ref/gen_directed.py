@@ -58,8 +58,8 @@ def scenario():
     send(GETS, 6, x, "GetS O: read overflow")
     send(PUTS, 3, x, "PutS O: put owned")
     send(PUTS, 9, x, "PutS O, src not listed: put owned")
-    send(PUTS, 1, x, "PutS O: put owned, back to S")
-    send(GETM, 7, x, "GetM S, src not a sharer: pending write")
+    send(PUTS, 1, x, "PutS O: put owned, the entry stays O")
+    send(GETM, 7, x, "GetM O after put owned reports: write owned")
     send(GETS, 7, x, "GetS M, src the owner")
     send(GETM, 7, x, "GetM M, src the owner")
     send(GETS, 8, x, "GetS M, another owner: pending write")
@@ -100,6 +100,9 @@ def scenario():
         send(kind, 40, w, "reserved type")
     send(GETS, 40, w, "GetS miss after reserved types")
     send(PUTS, 40, w, "PutS S, src listed")
+    send(GETS, 41, w, "GetS miss, free way")
+    send(GETM, 42, w, "GetM S, src not a sharer: pending write")
+    send(PUTM, 42, w, "PutM M, src listed")
 
     for index in range(8):
         send(GETS, 50, make_line(3, 4, 0x100 + index), "GetS, fill a set with S lines")

@@ -199,13 +199,8 @@ class Directory:
         if entry is None:
             return Outcome(PUT_ACK)
         if entry.state == ST_O:
-            sharers = [core for core in self.software[line] if core != src]
-            if len(sharers) > POINTERS:
-                self.software[line] = sharers
-            else:
-                del self.software[line]
-                entry.state = ST_S if sharers else ST_I
-                entry.pointers = sharers
+            # The entry stays as it is and the report takes src off the handler's list.
+            self.software[line] = [core for core in self.software[line] if core != src]
             return Outcome(PUT_ACK, trap=PUT_OWNED)
         if src in entry.pointers:
             entry.pointers.remove(src)

@@ -74,7 +74,23 @@ class PutTable(unittest.TestCase):
         directory = shared(1, 2, 3, 4, 5)
         outcome = directory.request(PUTS, 3, X)
         self.assertEqual((outcome.reply, outcome.trap), (PUT_ACK, PUT_OWNED))
-        self.assertEqual(directory.entry(X), (ST_S, [1, 2, 4, 5]))
+        self.assertEqual(directory.entry(X), (ST_O, [1, 2, 3, 4]))
+        self.assertEqual(directory.software[X], [1, 2, 4, 5])
+
+    def test_put_owned_then_read(self):
+        directory = shared(1, 2, 3, 4, 5)
+        directory.request(PUTS, 3, X)
+        outcome = directory.request(GETS, 3, X)
+        self.assertEqual((outcome.reply, outcome.trap), (GRANT_S, READ_OVERFLOW))
+        self.assertEqual(directory.software[X], [1, 2, 4, 5, 3])
+
+    def test_put_owned_to_an_empty_list(self):
+        directory = shared(1, 2, 3, 4, 5)
+        for core in (1, 2, 3, 4, 5):
+            self.assertEqual(directory.request(PUTM, core, X).trap, PUT_OWNED)
+        self.assertEqual(directory.entry(X)[0], ST_O)
+        outcome = directory.request(GETM, 6, X)
+        self.assertEqual((outcome.reply, outcome.invs, outcome.trap), (GRANT_M, [], WRITE_OWNED))
 
 
 class Victims(unittest.TestCase):
