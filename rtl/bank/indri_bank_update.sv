@@ -271,6 +271,7 @@ module indri_bank_update
   logic upgrade;
   logic pending;
   logic owned_trap;
+  logic owned_put;
   logic remove;
   logic put_stale;
   logic fresh;
@@ -283,19 +284,22 @@ module indri_bank_update
   assign owner = on_hit && is_get && hit_m && hit_listed;
   assign upgrade = on_hit && is_getm && hit_s && hit_listed && (hit_count == 3'd1);
   assign pending = on_hit && ((is_get && hit_m && !hit_listed) || (is_getm && hit_s && !(hit_listed && hit_count == 3'd1)));
-  assign owned_trap = on_hit && hit_o;
+  assign owned_trap = on_hit && hit_o && is_get;
+  assign owned_put = on_hit && hit_o && is_put;
   assign remove = on_hit && is_put && !hit_o && hit_listed;
   assign put_stale = (on_hit && is_put && !hit_o && !hit_listed) || (on_miss && is_put);
   assign fresh = on_miss && is_get && any_free;
   assign victim_inv = on_miss && is_get && !any_free && any_victim && (victim_state != ST_O);
   assign victim_owned = on_miss && is_get && !any_free && any_victim && (victim_state == ST_O);
 
-  // Engine table credits; a case that needs an entry without a credit is Nacked unchanged
+  // Engine table credits; a case that needs an entry without a credit is Nacked unchanged.
+  // A Put to an O line queues a record that takes no lock index.
   logic [2:0] pw_count_q;
   logic [3:0] ll_count_q;
   logic [5:0] tq_count_q;
   logic       need_pw;
   logic       need_trap;
+  logic       need_report;
   logic       short;
   logic       record;
   logic       lock_target;
@@ -303,9 +307,10 @@ module indri_bank_update
 
   assign need_pw = pending || victim_inv;
   assign need_trap = overflow || owned_trap || victim_owned || parity_case;
-  assign short = (need_pw && pw_count_q == '0) || (need_trap && (ll_count_q == '0 || tq_count_q == '0));
-  assign record = (need_pw || need_trap) && !short;
-  assign lock_target = record && !parity_case;
+  assign need_report = owned_put;
+  assign short = (need_pw && pw_count_q == '0) || (need_trap && (ll_count_q == '0 || tq_count_q == '0)) || (need_report && tq_count_q == '0);
+  assign record = (need_pw || need_trap || need_report) && !short;
+  assign lock_target = record && !parity_case && !need_report;
   assign set_lock_new = record && parity_case;
 
   // Message
@@ -317,7 +322,7 @@ module indri_bank_update
 
   assign grant_s = keep_shared || insert || (fresh && is_gets);
   assign grant_m = owner || upgrade || (fresh && is_getm);
-  assign put_ack = remove || put_stale;
+  assign put_ack = remove || put_stale || (owned_put && record);
   assign nack = !(grant_s || grant_m || put_ack) && !(record && (pending || overflow || owned_trap));
 
   always_comb begin
@@ -346,7 +351,7 @@ module indri_bank_update
       rec_kind = REC_VICTIM_OWNED;
     end else if (owned_trap && is_getm) begin
       rec_kind = REC_WRITE_OWNED;
-    end else if (owned_trap && is_put) begin
+    end else if (owned_put) begin
       rec_kind = REC_PUT_OWNED;
     end else begin
       rec_kind = REC_READ_OVERFLOW;
@@ -571,9 +576,11 @@ module indri_bank_update
   logic tq_credit_q;
   logic take_pw;
   logic take_trap;
+  logic take_record;
 
   assign take_pw = is_request && record && need_pw;
   assign take_trap = is_request && record && need_trap;
+  assign take_record = is_request && record && (need_trap || need_report);
 
   // Both next values are formed ahead of the late decision
   logic [2:0] pw_kept;
@@ -598,7 +605,7 @@ module indri_bank_update
       tq_credit_q <= tq_credit;
       pw_count_q <= take_pw ? pw_kept - 1'b1 : pw_kept;
       ll_count_q <= take_trap ? ll_kept - 1'b1 : ll_kept;
-      tq_count_q <= take_trap ? tq_kept - 1'b1 : tq_kept;
+      tq_count_q <= take_record ? tq_kept - 1'b1 : tq_kept;
     end
   end
 

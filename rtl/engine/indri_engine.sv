@@ -94,14 +94,19 @@ module indri_engine
 
   // Trap path and lock state
   logic                              trap_write;
+  logic                              trap_locks;
   logic [LOCK_W-1:0]                 trap_lock;
   logic [TRAP_W-1:0]                 trap_record;
   logic [LOCK_W-1:0]                 lock_index;
   logic                              lock_valid;
   logic [SLICE_W-1:0]                lock_slice;
+  logic [TAG_W-1:0]                  lock_tag;
+  logic [SET_W-1:0]                  lock_set;
+  logic [WAY_W-1:0]                  lock_way;
+  logic [CORE_W-1:0]                 lock_src;
+  logic [TXN_W-1:0]                  lock_txn;
+  logic                              lock_parity;
   logic                              unlock;
-  logic                              lookup_read;
-  logic [TRAP_W-1:0]                 lookup_record;
   logic                              record_unread;
   logic                              tag_write;
   logic [TAG_W-1:0]                  tag_value;
@@ -186,13 +191,21 @@ module indri_engine
     .parity_done    (parity_done),
     .parity_entry   (parity_entry),
     .parity_release (parity_release),
-    .write_blocked  (tag_write),
     .trap_write     (trap_write),
+    .trap_locks     (trap_locks),
     .trap_lock      (trap_lock),
     .trap_record    (trap_record),
     .lookup_index   (lock_index),
     .lookup_valid   (lock_valid),
     .lookup_slice   (lock_slice),
+    .lookup_tag     (lock_tag),
+    .lookup_set     (lock_set),
+    .lookup_way     (lock_way),
+    .lookup_src     (lock_src),
+    .lookup_txn     (lock_txn),
+    .lookup_parity  (lock_parity),
+    .tag_write      (tag_write),
+    .tag_value      (tag_value),
     .unlock         (unlock),
     .bank_locked    (bank_locked),
     .occupied       (locks_occupied)
@@ -203,13 +216,10 @@ module indri_engine
     .dir_clk       (dir_clk),
     .dir_rst_n     (reset_n),
     .write_valid   (trap_write),
+    .write_locks   (trap_locks),
     .write_lock    (trap_lock),
     .write_record  (trap_record),
     .handler_lock  (lock_index),
-    .lookup_read   (lookup_read),
-    .lookup_record (lookup_record),
-    .tag_write     (tag_write),
-    .tag_value     (tag_value),
     .record_unread (record_unread),
     .evt_valid     (evt_valid),
     .evt_data      (evt_data),
@@ -296,9 +306,13 @@ module indri_engine
     .lock_index        (lock_index),
     .lock_valid        (lock_valid),
     .lock_slice        (lock_slice),
+    .lock_tag          (lock_tag),
+    .lock_set          (lock_set),
+    .lock_way          (lock_way),
+    .lock_src          (lock_src),
+    .lock_txn          (lock_txn),
+    .lock_parity       (lock_parity),
     .unlock            (unlock),
-    .lookup_read       (lookup_read),
-    .lookup_record     (lookup_record),
     .record_unread     (record_unread),
     .tag_write         (tag_write),
     .tag_value         (tag_value),

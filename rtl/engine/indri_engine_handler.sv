@@ -1,6 +1,6 @@
 // Handler commands. Two buffered commands behind the port credits, executed
-// in order from the head. Invalidate and unlock first read their lock's row
-// from the trap queue into a snapshot register. Invalidate then waits for a
+// in order from the head. Invalidate and unlock first copy their lock's fields
+// from the locked-line table into a snapshot register. Invalidate then waits for a
 // free handler pending-write entry; unlock waits until every invalidate of its
 // lock has been acked and its record has been read out. These conditions are
 // registered before the command asks for the output, which is safe because
@@ -24,13 +24,13 @@ module indri_engine_handler
   output logic [LOCK_W-1:0]        lock_index,
   input  logic                     lock_valid,
   input  logic [SLICE_W-1:0]       lock_slice,
+  input  logic [TAG_W-1:0]         lock_tag,
+  input  logic [SET_W-1:0]         lock_set,
+  input  logic [WAY_W-1:0]         lock_way,
+  input  logic [CORE_W-1:0]        lock_src,
+  input  logic [TXN_W-1:0]         lock_txn,
+  input  logic                     lock_parity,
   output logic                     unlock,
-
-  // lock row in the trap queue
-  output logic                     lookup_read,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [TRAP_W-1:0]        lookup_record,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                     record_unread,
   output logic                     tag_write,
   output logic [TAG_W-1:0]         tag_value,
@@ -69,9 +69,6 @@ module indri_engine_handler
   localparam int TagLo = 8;
   localparam int StoredWidth = SpareBit + 1;
 
-  // Set bits within the record's address field PA[43:11]
-  localparam int RecordSetLo = TRAP_ADDR_LO + LINE_SET_LO - LINE_BANK_LO;
-
   logic                   head_valid;
   logic [StoredWidth-1:0] head;
   logic                   pop;
@@ -82,8 +79,8 @@ module indri_engine_handler
   logic                   unlock_ready;
   logic                   inv_ready;
 
-  // Snapshot of the lock's row
-  logic                   lookup_pending;
+  // Snapshot of the lock's fields
+  logic                   lookup_read;
   logic                   row_valid;
   logic [TAG_W-1:0]       row_tag;
   logic [SET_W-1:0]       row_set;
@@ -119,27 +116,26 @@ module indri_engine_handler
                    & lock_valid
                    & ((opcode == HDL_INVALIDATE) | (opcode == HDL_UNLOCK));
 
-  // Row lookup: read in one cycle, captured at the end of the next
-  assign lookup_read = needs_row & ~row_valid & ~lookup_pending;
+  // Lock fields, copied once per command so that the 32-way select stays off
+  // the paths to the output arbiter
+  assign lookup_read = needs_row & ~row_valid;
 
   always_ff @(posedge dir_clk) begin
     if (!dir_rst_n) begin
-      lookup_pending <= 1'b0;
       row_valid <= 1'b0;
     end else begin
-      lookup_pending <= lookup_read;
-      row_valid <= (row_valid | lookup_pending) & ~pop;
+      row_valid <= (row_valid | lookup_read) & ~pop;
     end
   end
 
   always_ff @(posedge dir_clk) begin
-    if (lookup_pending) begin
-      row_tag <= lookup_record[REC_ENTRY_LO + ENT_TAG_LO +: TAG_W];
-      row_set <= lookup_record[RecordSetLo +: SET_W];
-      row_way <= lookup_record[TRAP_WAY_LO +: WAY_W];
-      row_src <= lookup_record[REC_SRC_LO +: CORE_W];
-      row_txn <= lookup_record[REC_TXN_LO +: TXN_W];
-      row_parity <= lookup_record[REC_KIND_LO +: KIND_W] == REC_PARITY;
+    if (lookup_read) begin
+      row_tag <= lock_tag;
+      row_set <= lock_set;
+      row_way <= lock_way;
+      row_src <= lock_src;
+      row_txn <= lock_txn;
+      row_parity <= lock_parity;
     end
   end
 
@@ -212,6 +208,6 @@ module indri_engine_handler
     end
   end
 
-  assign occupied = head_valid | hcmd_credit | lookup_pending | row_valid;
+  assign occupied = head_valid | hcmd_credit | row_valid;
 
 endmodule

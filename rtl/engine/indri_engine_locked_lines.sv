@@ -1,9 +1,9 @@
-// Lock indexes and the trap writer. A trap record at the head of a bank's
-// buffer takes the lowest free lock index of that bank's group (index bits
-// [4:3] are the bank) and is written to the trap queue at that index, whose
-// row then holds the lock's line, way, requester and kind. Only the valid bit
-// and the slice bits of the line stay here. Banks are served in turn, chosen
-// one cycle before the write. A parity record whose way has a running pending
+// Lock indexes and the trap writer. A locking trap record at the head of a
+// bank's buffer takes the lowest free lock index of that bank's group (index
+// bits [4:3] are the bank), which keeps the line, way, requester and kind that
+// the handler's commands need. A put owned record takes no index. Every record
+// goes on to the tail of the trap queue. Banks are served in turn, chosen one
+// cycle before the write. A parity record whose way has a running pending
 // write waits until that write has completed, and then carries the entry that
 // the completion wrote.
 module indri_engine_locked_lines
@@ -26,8 +26,8 @@ module indri_engine_locked_lines
   output logic [BANKS-1:0]                  parity_release,
 
   // trap queue
-  input  logic                              write_blocked,
   output logic                              trap_write,
+  output logic                              trap_locks,
   output logic [LOCK_W-1:0]                 trap_lock,
   output logic [TRAP_W-1:0]                 trap_record,
 
@@ -35,6 +35,14 @@ module indri_engine_locked_lines
   input  logic [LOCK_W-1:0]                 lookup_index,
   output logic                              lookup_valid,
   output logic [SLICE_W-1:0]                lookup_slice,
+  output logic [TAG_W-1:0]                  lookup_tag,
+  output logic [SET_W-1:0]                  lookup_set,
+  output logic [WAY_W-1:0]                  lookup_way,
+  output logic [CORE_W-1:0]                 lookup_src,
+  output logic [TXN_W-1:0]                  lookup_txn,
+  output logic                              lookup_parity,
+  input  logic                              tag_write,
+  input  logic [TAG_W-1:0]                  tag_value,
   input  logic                              unlock,
 
   output logic [BANKS-1:0]                  bank_locked,
@@ -46,11 +54,18 @@ module indri_engine_locked_lines
   // Lock table
   logic [LL_ENTRIES-1:0] lock_valid;
   logic [SLICE_W-1:0]    lock_slice [LL_ENTRIES];
+  logic [TAG_W-1:0]      lock_tag [LL_ENTRIES];
+  logic [SET_W-1:0]      lock_set [LL_ENTRIES];
+  logic [WAY_W-1:0]      lock_way [LL_ENTRIES];
+  logic [CORE_W-1:0]     lock_src [LL_ENTRIES];
+  logic [TXN_W-1:0]      lock_txn [LL_ENTRIES];
+  logic                  lock_parity [LL_ENTRIES];
 
   // Trap choice
   logic [BANKS-1:0]      free_valid;
   logic [SlotWidth-1:0]  free_slot [BANKS];
   logic [BANKS-1:0]      trap_kind;
+  logic [BANKS-1:0]      locking_kind;
   logic [BANKS-1:0]      discard_kind;
   logic [BANKS-1:0]      writable;
   logic [BANKS-1:0]      head_settled;
@@ -70,6 +85,7 @@ module indri_engine_locked_lines
   logic [LINE_W-1:0]     line;
   logic [ENTRY_W-1:0]    entry;
   logic                  replace_entry;
+  logic [LINE_W-LINE_BANK_LO-1:0] address;
 
   // Lowest free lock index of each bank
   always_comb begin
@@ -106,11 +122,12 @@ module indri_engine_locked_lines
 
     assign head_kind = head_record[bank][REC_KIND_LO +: KIND_W];
     assign trap_kind[bank] = head_kind <= KIND_W'(REC_PARITY);
+    assign locking_kind[bank] = trap_kind[bank] & (head_kind != REC_PUT_OWNED);
     assign discard_kind[bank] = head_kind == KIND_W'(7);
     assign writable[bank] = head_valid[bank]
                           & (discard_kind[bank]
                              | (trap_kind[bank]
-                                & free_valid[bank]
+                                & (free_valid[bank] | ~locking_kind[bank])
                                 & ((head_kind != REC_PARITY) | (head_settled[bank] & ~parity_blocked[bank]))));
   end
 
@@ -145,7 +162,7 @@ module indri_engine_locked_lines
     end
   end
 
-  assign chosen = chosen_valid & ~write_blocked;
+  assign chosen = chosen_valid;
 
   // Trap record
   always_comb begin
@@ -155,20 +172,22 @@ module indri_engine_locked_lines
     replace_entry = (kind == REC_PARITY) & chosen_replace;
     entry = replace_entry ? with_parity(chosen_entry) : record[REC_ENTRY_LO +: ENTRY_W];
     trap_lock = {chosen_bank, free_slot[chosen_bank]};
+    if (kind == REC_VICTIM_OWNED) begin
+      address = {entry[ENT_TAG_LO +: TAG_W], line[LINE_SET_LO +: SET_W], chosen_bank};
+    end else begin
+      address = line[LINE_W-1:LINE_BANK_LO];
+    end
 
     trap_write = chosen & ~discard_kind[chosen_bank];
+    trap_locks = trap_write & locking_kind[chosen_bank];
     trap_record = '0;
     trap_record[REC_ENTRY_LO +: ENTRY_W] = entry;
     trap_record[REC_KIND_LO +: KIND_W] = kind;
     trap_record[REC_SRC_LO +: CORE_W] = record[REC_SRC_LO +: CORE_W];
     trap_record[REC_TXN_LO +: TXN_W] = record[REC_TXN_LO +: TXN_W];
-    if (kind == REC_VICTIM_OWNED) begin
-      trap_record[TRAP_ADDR_LO +: LINE_W - LINE_BANK_LO] = {entry[ENT_TAG_LO +: TAG_W], line[LINE_SET_LO +: SET_W], chosen_bank};
-    end else begin
-      trap_record[TRAP_ADDR_LO +: LINE_W - LINE_BANK_LO] = line[LINE_W-1:LINE_BANK_LO];
-    end
+    trap_record[TRAP_ADDR_LO +: LINE_W - LINE_BANK_LO] = address;
     trap_record[TRAP_WAY_LO +: WAY_W] = record[REC_WAY_LO +: WAY_W];
-    trap_record[TRAP_LOCK_LO +: LOCK_W] = trap_lock;
+    trap_record[TRAP_LOCK_LO +: LOCK_W] = locking_kind[chosen_bank] ? trap_lock : '0;
 
     for (int bank = 0; bank < BANKS; bank++) begin
       head_pop[bank] = chosen & (chosen_bank == BANK_W'(bank));
@@ -182,7 +201,7 @@ module indri_engine_locked_lines
       lock_valid <= '0;
     end else begin
       for (int index = 0; index < LL_ENTRIES; index++) begin
-        if (trap_write && trap_lock == LOCK_W'(index)) begin
+        if (trap_locks && trap_lock == LOCK_W'(index)) begin
           lock_valid[index] <= 1'b1;
         end else if (unlock && lookup_index == LOCK_W'(index)) begin
           lock_valid[index] <= 1'b0;
@@ -191,10 +210,23 @@ module indri_engine_locked_lines
     end
   end
 
+  // Lock fields. The tag comes from the entry as the record carries it, and
+  // write tag replaces it. A trap never takes a valid index and write tag
+  // names only a valid one, so the two never meet on one index.
   always_ff @(posedge dir_clk) begin
     for (int index = 0; index < LL_ENTRIES; index++) begin
-      if (trap_write && trap_lock == LOCK_W'(index)) begin
+      if (trap_locks && trap_lock == LOCK_W'(index)) begin
         lock_slice[index] <= line[LINE_SLICE_LO +: SLICE_W];
+        lock_set[index] <= address[LINE_SET_LO - LINE_BANK_LO +: SET_W];
+        lock_way[index] <= record[REC_WAY_LO +: WAY_W];
+        lock_src[index] <= record[REC_SRC_LO +: CORE_W];
+        lock_txn[index] <= record[REC_TXN_LO +: TXN_W];
+        lock_parity[index] <= kind == REC_PARITY;
+      end
+      if (trap_locks && trap_lock == LOCK_W'(index)) begin
+        lock_tag[index] <= entry[ENT_TAG_LO +: TAG_W];
+      end else if (tag_write && lookup_index == LOCK_W'(index)) begin
+        lock_tag[index] <= tag_value;
       end
     end
   end
@@ -202,6 +234,12 @@ module indri_engine_locked_lines
   // Handler lookup
   assign lookup_valid = lock_valid[lookup_index];
   assign lookup_slice = lock_slice[lookup_index];
+  assign lookup_tag = lock_tag[lookup_index];
+  assign lookup_set = lock_set[lookup_index];
+  assign lookup_way = lock_way[lookup_index];
+  assign lookup_src = lock_src[lookup_index];
+  assign lookup_txn = lock_txn[lookup_index];
+  assign lookup_parity = lock_parity[lookup_index];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -223,7 +261,7 @@ module indri_engine_locked_lines
 
   always_ff @(posedge dir_clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (reset_seen && dir_rst_n && head_valid[bank] && trap_kind[bank] && !free_valid[bank]) begin
+      if (reset_seen && dir_rst_n && head_valid[bank] && locking_kind[bank] && !free_valid[bank]) begin
         $error("indri_engine_locked_lines: bank %0d sent a trap with no free lock index", bank);
       end
     end

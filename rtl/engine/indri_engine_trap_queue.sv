@@ -1,9 +1,9 @@
-// Trap records and their read-out. A record is kept in two register files,
-// bits [63:0] in one and [127:64] in the other, at the row of its lock index,
-// until the lock is released, so the row also serves the handler's commands
-// as the locked-line table. An order queue of lock indexes gives the read-out
-// order. Each half is read in the cycle before its beat enters the event
-// register, and the handler's lookups and tag writes go first.
+// Trap records and their read-out. The two register files form one first-in
+// first-out queue of 128 rows, bits [63:0] of a record in one and [127:64] in
+// the other. A record is written at the tail and read from the head, each half
+// in the cycle before its beat enters the event register. The row is free once
+// the high half has been read, and the record's credit then goes back to the
+// bank named by its address field.
 module indri_engine_trap_queue
   import indri_pkg::*;
   import indri_engine_pkg::*;
@@ -13,15 +13,12 @@ module indri_engine_trap_queue
 
   // new record from the trap writer
   input  logic                  write_valid,
+  input  logic                  write_locks,
   input  logic [LOCK_W-1:0]     write_lock,
   input  logic [TRAP_W-1:0]     write_record,
 
-  // handler access to the row of its lock
+  // whether the record of the handler's lock is still queued
   input  logic [LOCK_W-1:0]     handler_lock,
-  input  logic                  lookup_read,
-  output logic [TRAP_W-1:0]     lookup_record,
-  input  logic                  tag_write,
-  input  logic [TAG_W-1:0]      tag_value,
   output logic                  record_unread,
 
   // events
@@ -39,15 +36,17 @@ module indri_engine_trap_queue
 
   localparam int HalfWidth = TRAP_W / 2;
   localparam int RowWidth = $clog2(TQ_ENTRIES);
-  localparam int FillWidth = LOCK_W + 1;
-  localparam logic [HalfWidth-1:0] TagMask = HalfWidth'({TAG_W{1'b1}}) << ENT_TAG_LO;
+  localparam int FillWidth = RowWidth + 1;
 
-  // Order queue of lock indexes
-  logic [LOCK_W-1:0]       order [LL_ENTRIES];
-  logic [LOCK_W-1:0]       order_head;
-  logic [LOCK_W-1:0]       order_tail;
-  logic [FillWidth-1:0]    order_fill;
-  logic [LOCK_W-1:0]       reading_lock;
+  // Fields of the high half
+  localparam int HighKindLo = REC_KIND_LO - HalfWidth;
+  localparam int HighBankLo = TRAP_ADDR_LO - HalfWidth;
+  localparam int HighLockLo = TRAP_LOCK_LO - HalfWidth;
+
+  // Queue pointers
+  logic [RowWidth-1:0]     head;
+  logic [RowWidth-1:0]     tail;
+  logic [FillWidth-1:0]    fill;
 
   // Read-out state
   logic [LL_ENTRIES-1:0]   unread;
@@ -58,75 +57,52 @@ module indri_engine_trap_queue
   logic                    read_high;
   logic                    low_read_q;
   logic                    high_read_q;
-  logic [BANK_W-1:0]       leaving_bank_q;
+  logic [BANK_W-1:0]       leaving_bank;
+  logic                    leaving_locked;
+  logic [LOCK_W-1:0]       leaving_lock;
   logic [BANKS-1:0]        owed_drain;
 
   // Register-file ports
-  logic                    low_write;
-  logic [RowWidth-1:0]     write_row;
-  logic [HalfWidth-1:0]    low_write_data;
-  logic [HalfWidth-1:0]    low_write_mask;
-  logic [RowWidth-1:0]     read_row;
   logic [HalfWidth-1:0]    low_data;
   logic [HalfWidth-1:0]    high_data;
 
-  // A tag write replaces bits [22:0] of the low half. The trap writer holds
-  // off in that cycle, and no lookup or beat read shares it.
-  assign low_write = write_valid | tag_write;
-  assign write_row = RowWidth'(tag_write ? handler_lock : write_lock);
-  assign low_write_data = tag_write ? HalfWidth'(tag_value) << ENT_TAG_LO : write_record[HalfWidth-1:0];
-  assign low_write_mask = tag_write ? TagMask : '1;
-
-  assign reading_lock = order[order_head];
-  assign read_low = (order_fill != '0)
-                  & (event_credits != 2'd0)
-                  & ~high_next
-                  & ~lookup_read
-                  & ~tag_write;
-  assign read_high = (order_fill != '0)
-                   & (event_credits != 2'd0)
-                   & high_next
-                   & ~lookup_read
-                   & ~tag_write;
-  assign read_row = RowWidth'(lookup_read ? handler_lock : reading_lock);
+  assign read_low = (fill != '0) & (event_credits != 2'd0) & ~high_next;
+  assign read_high = (fill != '0) & (event_credits != 2'd0) & high_next;
 
   indri_rf_128x64 u_low_half (
     .clk           (dir_clk),
-    .write_enable  (low_write),
-    .write_address (write_row),
-    .write_data    (low_write_data),
-    .write_mask    (low_write_mask),
-    .read_enable   (read_low | lookup_read),
-    .read_address  (read_row),
+    .write_enable  (write_valid),
+    .write_address (tail),
+    .write_data    (write_record[HalfWidth-1:0]),
+    .write_mask    ('1),
+    .read_enable   (read_low),
+    .read_address  (head),
     .read_data     (low_data)
   );
 
   indri_rf_128x64 u_high_half (
     .clk           (dir_clk),
     .write_enable  (write_valid),
-    .write_address (write_row),
+    .write_address (tail),
     .write_data    (write_record[TRAP_W-1:HalfWidth]),
     .write_mask    ('1),
-    .read_enable   (read_high | lookup_read),
-    .read_address  (read_row),
+    .read_enable   (read_high),
+    .read_address  (head),
     .read_data     (high_data)
   );
 
-  assign lookup_record = {high_data, low_data};
+  // The record leaving, as its high half comes out of the register file
+  assign leaving_bank = high_data[HighBankLo +: BANK_W];
+  assign leaving_locked = high_data[HighKindLo +: KIND_W] != KIND_W'(REC_PUT_OWNED);
+  assign leaving_lock = high_data[HighLockLo +: LOCK_W];
   assign record_unread = unread[handler_lock];
 
-  // Order queue
-  always_ff @(posedge dir_clk) begin
-    if (write_valid) begin
-      order[order_tail] <= write_lock;
-    end
-  end
-
+  // Queue
   always_ff @(posedge dir_clk) begin
     if (!dir_rst_n) begin
-      order_head <= '0;
-      order_tail <= '0;
-      order_fill <= '0;
+      head <= '0;
+      tail <= '0;
+      fill <= '0;
       unread <= '0;
       high_next <= 1'b0;
       event_credits <= 2'(ENG_EVT_CREDITS);
@@ -136,16 +112,16 @@ module indri_engine_trap_queue
       evt_valid <= 1'b0;
     end else begin
       if (write_valid) begin
-        order_tail <= order_tail + 1'b1;
+        tail <= tail + 1'b1;
       end
       if (read_high) begin
-        order_head <= order_head + 1'b1;
+        head <= head + 1'b1;
       end
-      order_fill <= order_fill + FillWidth'(write_valid) - FillWidth'(read_high);
+      fill <= fill + FillWidth'(write_valid) - FillWidth'(read_high);
       for (int lock = 0; lock < LL_ENTRIES; lock++) begin
-        if (write_valid && write_lock == LOCK_W'(lock)) begin
+        if (write_locks && write_lock == LOCK_W'(lock)) begin
           unread[lock] <= 1'b1;
-        end else if (read_high && reading_lock == LOCK_W'(lock)) begin
+        end else if (high_read_q && leaving_locked && leaving_lock == LOCK_W'(lock)) begin
           unread[lock] <= 1'b0;
         end
       end
@@ -162,9 +138,6 @@ module indri_engine_trap_queue
 
   // Event beat
   always_ff @(posedge dir_clk) begin
-    if (read_high) begin
-      leaving_bank_q <= reading_lock[LOCK_W-1 -: BANK_W];
-    end
     if (low_read_q | high_read_q) begin
       evt_data <= high_read_q ? high_data : low_data;
     end
@@ -179,7 +152,7 @@ module indri_engine_trap_queue
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         credit_owed[bank] <= (credit_owed[bank] & ~owed_drain[bank])
-                           | (high_read_q & (leaving_bank_q == BANK_W'(bank)));
+                           | (high_read_q & (leaving_bank == BANK_W'(bank)));
       end
       tq_credit <= owed_drain;
     end
@@ -187,7 +160,7 @@ module indri_engine_trap_queue
 
   assign owed_drain = credit_owed & wake;
 
-  assign occupied = (order_fill != '0)
+  assign occupied = (fill != '0)
                   | low_read_q
                   | high_read_q
                   | evt_valid
@@ -207,14 +180,11 @@ module indri_engine_trap_queue
   end
 
   always_ff @(posedge dir_clk) begin
-    if (reset_seen && dir_rst_n && write_valid && tag_write) begin
-      $error("indri_engine_trap_queue: trap write during a tag write");
-    end
-    if (reset_seen && dir_rst_n && write_valid && order_fill == FillWidth'(LL_ENTRIES)) begin
-      $error("indri_engine_trap_queue: record with a full order queue");
+    if (reset_seen && dir_rst_n && write_valid && fill == FillWidth'(TQ_ENTRIES)) begin
+      $error("indri_engine_trap_queue: record with a full queue");
     end
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (reset_seen && dir_rst_n && high_read_q && leaving_bank_q == BANK_W'(bank) && credit_owed[bank] && !owed_drain[bank]) begin
+      if (reset_seen && dir_rst_n && high_read_q && leaving_bank == BANK_W'(bank) && credit_owed[bank] && !owed_drain[bank]) begin
         $error("indri_engine_trap_queue: second credit owed to bank %0d", bank);
       end
     end

@@ -365,13 +365,23 @@ module indri_bank_tb;
       end
       touch = 1;
       touch_way = hit;
-      if (state == ST_O) begin
+      if (state == ST_O && (kind == REQ_PUTS || kind == REQ_PUTM)) begin
+        // PutAck and a report that takes a record credit only, entry unchanged
+        if (model_tq > 0) begin
+          model_tq--;
+          result.msg[2:0] = MSG_PUT_ACK;
+          result.has_rec = 1'b1;
+          result.rec = {3'(hit), line, txn, src, REC_PUT_OWNED, with_parity(value, 1'b0)};
+        end else begin
+          touch = 0;
+        end
+      end else if (state == ST_O) begin
         if (trap_ok) begin
           model_ll--;
           model_tq--;
           result.has_msg = 1'b0;
           result.has_rec = 1'b1;
-          result.rec = {3'(hit), line, txn, src, (kind == REQ_GETS) ? REC_READ_OVERFLOW : (kind == REQ_GETM) ? REC_WRITE_OWNED : REC_PUT_OWNED, with_parity(value, 1'b0)};
+          result.rec = {3'(hit), line, txn, src, (kind == REQ_GETS) ? REC_READ_OVERFLOW : REC_WRITE_OWNED, with_parity(value, 1'b0)};
           value[ENT_LOCK] = 1'b1;
           model_write(set, hit, value);
         end else begin
@@ -784,7 +794,11 @@ module indri_bank_tb;
       oldest = engine_records[0];
     end
     if (!hold_completion && engine_records.size() > 0 && oldest.ready <= cycle) begin
-      command_queue.push_back(complete(oldest.data));
+      if (oldest.data[REC_KIND_LO +: 3] == REC_PUT_OWNED) begin
+        tq_due.push_back(cycle + longint'($urandom_range(2, 9)));
+      end else begin
+        command_queue.push_back(complete(oldest.data));
+      end
       void'(engine_records.pop_front());
     end
 
@@ -1088,8 +1102,10 @@ module indri_bank_tb;
       send_request(REQ_GETS, src, 14, 4);
     end
     wait_quiet("second overflow");
-    expect_outcome("PutS on O line", REQ_PUTS, 1, 14, 4, -1, REC_PUT_OWNED);
-    wait_quiet("put owned unlock");
+    expect_outcome("PutS on O line", REQ_PUTS, 1, 14, 4, MSG_PUT_ACK, REC_PUT_OWNED);
+    expect_outcome("PutM on O line", REQ_PUTM, 7, 14, 4, MSG_PUT_ACK, REC_PUT_OWNED);
+    expect_outcome("GetS on O line after its Put", REQ_GETS, 1, 14, 4, -1, REC_READ_OVERFLOW);
+    wait_quiet("put owned reports");
 
     // Locked line on set 5
     expect_outcome("GetS E1", REQ_GETS, 1, 15, 5, MSG_GRANT_S, -1);
@@ -1177,6 +1193,7 @@ module indri_bank_tb;
       expect_outcome("trap", REQ_GETS, 5, 910 + tag, 42, -1, REC_READ_OVERFLOW);
     end
     expect_outcome("no lock index", REQ_GETS, 6, 900, 41, MSG_NACK, -1);
+    expect_outcome("put report needs no lock index", REQ_PUTS, 1, 900, 41, MSG_PUT_ACK, REC_PUT_OWNED);
     hold_completion = 0;
     wait_quiet("lock indexes back");
 
@@ -1187,6 +1204,7 @@ module indri_bank_tb;
       wait_quiet("trap unlock");
     end
     expect_outcome("no trap credit", REQ_GETS, 6, 900, 41, MSG_NACK, -1);
+    expect_outcome("no trap credit for a put report", REQ_PUTS, 2, 900, 41, MSG_NACK, -1);
     hold_tq = 0;
     wait_quiet("trap credits back");
     expect_outcome("trap credit returned", REQ_GETS, 6, 900, 41, -1, REC_READ_OVERFLOW);

@@ -404,7 +404,8 @@ module indri_engine_tb;
   endtask
 
   // Trap of kind 0 to 4. For kind 4 the record waits for the pending write
-  // on the same way, when there is one whose last ack is still held.
+  // on the same way, when there is one whose last ack is still held. Kind 2
+  // is a put owned report, which takes a record credit and no lock.
   task automatic send_trap(
     input int               bank,
     input int               kind,
@@ -418,15 +419,19 @@ module indri_engine_tb;
     int slot;
     int wait_pw;
     logic [LINE_W-1:0] line;
-    if (ll_credits[bank] == 0 || tq_credits[bank] == 0) begin
+    if ((kind != 2 && ll_credits[bank] == 0) || tq_credits[bank] == 0) begin
       fail("trap sent without credits");
       return;
     end
-    ll_credits[bank]--;
+    if (kind != 2) begin
+      ll_credits[bank]--;
+    end
     tq_credits[bank]--;
     line = make_line(tag, set, bank, 5'(bank * 7 + kind));
     wait_pw = -1;
-    if (kind == 4) begin
+    if (kind == 2) begin
+      // no lock
+    end else if (kind == 4) begin
       set_parity[bank*256 + int'(set)] = 1'b1;
       for (int id = 0; id < Slots; id++) begin
         if (pw_used[id] && pw_bank[id] == bank && pw_line[id][LINE_SET_LO +: 8] == set && pw_way[id] == way) begin
@@ -758,7 +763,7 @@ module indri_engine_tb;
     int bank;
     int slot;
     lock = int'(record[TRAP_LOCK_LO +: 5]);
-    bank = lock / 8;
+    bank = int'(record[TRAP_ADDR_LO +: 2]);
     records_seen++;
     if (trap_head[bank] == trap_tail[bank]) begin
       fail($sformatf("trap record from bank %0d with none expected", bank));
@@ -777,6 +782,18 @@ module indri_engine_tb;
         || record[127:124] != 4'd0) begin
       fail($sformatf("trap record %h, expected entry %h kind %0d addr %h way %0d", record, trap_entry[slot],
                      trap_kind[slot], trap_addr[slot], trap_way[slot]));
+    end
+    if (trap_kind[slot] == 2) begin
+      if (lock != 0) begin
+        fail($sformatf("put owned record with lock field %0d", lock));
+      end
+      trap_head[bank]++;
+      records_read[bank]++;
+      tq_owed[bank]++;
+      return;
+    end
+    if (lock / 8 != bank) begin
+      fail($sformatf("lock index %0d for a record of bank %0d", lock, bank));
     end
     if (lock_predicted[lock]) begin
       lock_predicted[lock] = 1'b0;
@@ -1322,7 +1339,6 @@ module indri_engine_tb;
     push_command(write_tag_command(last_lock[0], 23'h5a5a5));
     push_command(invalidate_command(last_lock[0], 8'd77));
     push_command(unlock_command(last_lock[0], 1, 3'd1, {16'd0, 8'd9, 8'd60}, 3'd2, 1'b0));
-    push_command(unlock_command(last_lock[2], 3, 3'd0, 32'd0, 3'd0, 1'b0));
     push_command(unlock_command(last_lock[3], 0, 3'd0, 32'd0, 3'd0, 1'b1));
     drain("trap kinds", 1000);
     handler_auto = 1'b1;
@@ -1427,8 +1443,8 @@ module indri_engine_tb;
         pw_stall[id] = 1'b1;
       end
       for (int index = 0; index < LL_BANK_SHARE; index++) begin
-        send_trap(bank, index % 4, 8'(index), 8'(bank*16 + 8 + index), 23'(bank*200 + index), 8'(20 + index),
-                  3, make_entry(23'(bank*200 + index), 3'd3, 32'h0, 3'd4, 1'b1, 1'b0));
+        send_trap(bank, (index % 4 == 2) ? 3 : index % 4, 8'(index), 8'(bank*16 + 8 + index), 23'(bank*200 + index),
+                  8'(20 + index), 3, make_entry(23'(bank*200 + index), 3'd3, 32'h0, 3'd4, 1'b1, 1'b0));
       end
     end
     wait_cycles(200);
@@ -1459,6 +1475,44 @@ module indri_engine_tb;
       end
     end
     drain("tables full", 4000);
+    handler_auto = 1'b1;
+  endtask
+
+  task automatic test_queue_full();
+    // Every record credit of every bank taken with the read-out stopped: 8
+    // locking traps and 24 put owned reports a bank fill all 128 rows
+    handler_auto = 1'b0;
+    hold_events = 1'b1;
+    mark_records();
+    for (int index = 0; index < TQ_BANK_SHARE; index++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (index % 4 == 0) begin
+          send_trap(bank, index % 8 == 0 ? 0 : 1, 8'(index), 8'(bank*32 + index), 23'(bank*300 + index),
+                    8'(60 + index), 2, make_entry(23'(bank*300 + index), 3'd3, 32'h0, 3'd4, 1'b1, 1'b0));
+        end else begin
+          send_trap(bank, 2, 8'(index), 8'(bank*32 + index), 23'(bank*300 + index), 8'(60 + index), 4,
+                    make_entry(23'(bank*300 + index), 3'd3, 32'h0, 3'd4, 1'b0, 1'b0));
+        end
+      end
+    end
+    wait_cycles(400);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      // Only the record whose beats hold the two event credits has left
+      if (tq_credits[bank] != records_read[bank] - read_mark[bank] || ll_credits[bank] != 0) begin
+        fail($sformatf("bank %0d holds %0d record and %0d lock credits after %0d reads", bank,
+                       tq_credits[bank], ll_credits[bank], records_read[bank] - read_mark[bank]));
+      end
+    end
+    hold_events = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      wait_records(bank, TQ_BANK_SHARE);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 0; index < LL_BANK_SHARE; index++) begin
+        push_command(unlock_command(bank * 8 + index, 0, 3'd0, 32'd0, 3'd0, 1'b0));
+      end
+    end
+    drain("trap queue full", 4000);
     handler_auto = 1'b1;
   endtask
 
@@ -1517,6 +1571,7 @@ module indri_engine_tb;
     test_no_effect();
     test_parity_hold();
     test_tables_full();
+    test_queue_full();
     test_random(3000, 3);
     test_random(3000, 30);
     test_reset(3, 1'b1);
