@@ -194,9 +194,9 @@ Results
 -------
 
 These are the runs of ``make model`` on the development machine, which took
-about seven minutes in all. The correct models run on four threads and the
-variants on one, so that a variant's first error is always the same. Times
-are the range over two runs.
+about ten minutes in all on a shared machine. The correct models run on four
+threads and the variants on one, so that a variant's first error is always
+the same. Times are the range over the runs made.
 
 .. list-table::
    :header-rows: 1
@@ -207,14 +207,21 @@ are the range over two runs.
      - Time
      - Result
    * - ``messages``
-     - 3,816,976
-     - 164 to 176 s
-     - no error, all 10 scenarios reached (52 s of search, then the
+     - 5,238,728
+     - 256 to 271 s
+     - no error, all 11 scenarios reached (about 85 s of search, then the
        liveness proof on one thread)
    * - ``pipeline``
      - 836,010
-     - 45 to 50 s
+     - 45 to 54 s
      - no error, all 9 scenarios reached (9 s of search)
+
+The put owned report made the message model grow from 3,816,976 states, since
+an O line now keeps its entry while the handler's list shrinks, even to
+nothing. The run stays under the five-minute limit with little to spare. If
+it must be cut, the first thing to drop is the second record (the report
+ahead of a trap of its line needs it), and the model would then no longer
+check the order of records.
 
 Every variant fails as intended:
 
@@ -230,19 +237,23 @@ Every variant fails as intended:
      - GrantM in an unexpected core state, 4,646 states
    * - ``messages_no_parity_hold``
      - parity record never held
-     - Inv to a core that holds no copy, 298,319 states
+     - Inv to a core that holds no copy, 298,587 states
    * - ``messages_hold_writes_only``
      - held for pending writes only
-     - single writer violated, 1,007,788 states
+     - single writer violated, 1,022,894 states
    * - ``messages_patch_record``
      - the draft's patched record
-     - GrantM in an unexpected core state, 741,953 states
+     - holder missing from the pointers and the handler's list, 440,656
+       states (the restored entry drops the core that the completion
+       granted)
    * - ``messages_hold_by_record``
      - hold decided from the record
      - liveness violated, 231,716 states (two cores, one lock index)
    * - ``messages_reports_out_of_order``
-     - the handler may take any queued record, not only the oldest
-     - holder missing from the pointers and the handler's list
+     - the handler may take any queued record, not only the oldest, and
+       cores ack an Inv in any state
+     - holder missing from the pointers and the handler's list, 567,388
+       states
    * - ``pipeline_no_bypass_u``
      - no bypass from U into R
      - stale read, request spacing 2
