@@ -213,8 +213,8 @@ command waits at the head of the command buffers, and ``hdl_cmd_ready`` falls
 once the top's two-entry port buffer and the engine's two-entry buffer are
 full.
 
-Unlock writes the locked entry and releases it. A command names a lock index
-only through a record of kind 0, 1, 3 or 4.
+Unlock writes the locked entry and releases it. The handler takes the lock
+index from a record of kind 0, 1, 3 or 4.
 
 ==========  ===========================================================
 bits        field
@@ -372,10 +372,10 @@ only.
 A record's credit goes back to its bank when its second beat is read out of
 the trap queue into the engine's event register, which can be before the
 handler takes that beat. The engine and the handler port hold at most two
-beats past the queue, which is one record. So with ``hdl_evt_ready`` held low,
-a bank that alone traps gets 33 records accepted (32 held in the queue and
-one in the port) and every further trap or Put to an O line gets Nack for
-want of a record credit. The credit reaches the bank a few cycles after the
+beats past the queue, which is one record. So with ``hdl_evt_ready`` held low
+and the queue empty at the start, one bank can have 33 records accepted (32
+in the queue and one in the port), for example 33 Puts to O lines, and its
+next trap or Put to an O line gets Nack for want of a record credit. The credit reaches the bank a few cycles after the
 read, so a test should count on it only once the handler has taken the
 record's second beat and 8 more cycles have passed.
 
