@@ -60,6 +60,10 @@ if {[info exists route_repair_estimate] && $route_repair_estimate eq "placement"
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+
+# Setup repair removes buffers, among them the ones that fixed slew above: the
+# engine's scan enable reached 400 ps at 2,700 SE pins after it. Those are put back.
+repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
