@@ -292,3 +292,206 @@ of an earlier one, the earlier row says so.
      - ``+test=full``, the engine's unit test with all 128 rows in use, the
        message model's put owned report and its variant
        ``messages_reports_out_of_order``
+
+Review of the 128-record trap queue
+-----------------------------------
+
+This review covers the change that made the trap queue first in, first out
+over all 128 rows, answers a Put to an O line at once with a put owned report,
+and counts record and lock credits apart (row G3). We read the interface
+specification (Trap records, Handler commands, Transactions, Order, Reset),
+the specification (Engine), the protocol models and the RTL of the trap queue,
+the locked-line table, the handler command logic and the bank update against
+the requirements, and worked each case below step by step. We also ran the
+message model (no error in 5,238,728 states, 331 s on two threads), its
+variants ``messages_hold_writes_only`` and ``messages_reports_out_of_order``
+(both fail as listed under the protocol models' results), the reference
+model's 13 tests, the engine and bank unit tests (all pass), and the top-level
+testbench with each of its 12 plusarg sets. The testbench was built with
+Verilator 5.046 outside sign-off, with a behavioural latch in place of the
+library's clock gate cell, and five of its runs fail. The put owned rule
+itself held in every case that we worked, but the faults H1 to H5 were found
+around it. H2, H4 and H5 are older than the change. For H2 we also ran a copy
+of the engine unit test with one added case, which is not kept: a read
+overflow record of bank 1 for set 5, way 2, and then a parity record for the
+same way. The parity record was read out within 80 cycles while the read
+overflow still held its lock index. This review changed no RTL, testbench or
+specification, so every fix below is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The top-level testbench still follows the previous put owned rule. Its
+       scoreboard expects a Put to an O line to trap and hold a lock, its
+       handler answers a put owned record with an unlock of the record's lock
+       field (0) and reply 3, and ``+test=traps`` checks that the line goes
+       back to S. On the current RTL five of the 12 runs fail:
+       ``+test=directed``, ``+test=traps``, ``+test=full``,
+       ``+test=reset_dir`` and ``+test=random +seed=7``. Typical lines are
+       "PutAck for request 13 PutS src 22 ... expected a trap" and "trap
+       record names lock index 0, which is held". This testbench is the bench
+       of all three sign-off configurations, so their bench check cannot
+       pass, the coverage given for row G3 is not shown, and the top-level
+       put owned path stays unchecked until the testbench is fixed.
+     - high
+     - Bring the testbench to the new rule. The scoreboard answers a Put to an
+       unlocked O line with PutAck and expects a report that takes a record
+       credit and no lock. The handler model takes src off its list and sends
+       no command. ``+test=traps`` checks that the entry stays O and adds the
+       case of the protocol models (Counterexamples, put report taken after a
+       later trap): PutS and then GetS from one core while the handler is
+       slow, then a GetM from another core, which must invalidate the first.
+     - all 12 runs of the top-level testbench
+   * - H2
+     - A parity record is not held for a trap lock on its way. In bank 0, X
+       is S with pointers {1, 2, 3, 4} and ERR_INJECT is armed. Core 5's GetS
+       overflows and locks X with lock index 0, and that lock's write-back
+       carries the inverted parity. Core 6's lookup of another line of the
+       set then takes a parity trap with lock index 1, whose record carries
+       X's entry with its lock bit set. No pending write runs on the way, so
+       the engine sends the record at once, since the interface
+       specification (Transactions) and the locked-line table hold a parity
+       record only for a pending write. The handler reads both records and
+       unlocks 1 first with S and {1, 2, 3, 4}, which nothing forbids. The
+       way still fails parity, so the bank rewrites it with the lock bit
+       clear and releases the set. Core 1's GetM invalidates 2, 3 and 4 and
+       is granted M. The unlock of 0 then writes O and sends GrantS to core
+       5, which shares X with an M owner. This is the model's variant
+       ``messages_hold_writes_only`` (single writer violated after 1,022,894
+       states), and the hold that it breaks is rule 5 of the protocol models
+       (Rules for the specification), which the specification and the RTL
+       leave out. The engine unit test never sends a parity record for a way
+       that a trap holds, so it cannot see this.
+     - high
+     - The engine holds a parity record while the locked-line table holds a
+       lock of the same bank, set and way, as it does for a running pending
+       write. The lock's set and way are now in flops, so the check is eight
+       compares for each bank. The interface specification (Transactions,
+       parity trap) states the hold.
+     - a ``+test=parity`` case with ERR_INJECT armed before a read overflow,
+       a handler that unlocks the parity trap first, and a GetM from a listed
+       core, an engine unit test case with a parity record on a way that a
+       trap holds, and the variant ``messages_hold_writes_only``
+   * - H3
+     - An unlock with reply 3 unlocks a trap that waits for a grant. Cores 20
+       to 24 share X, which is O in bank 0. Cores 22 and 23 put X, and each
+       gets PutAck and a report whose lock field is 0. Core 25's GetM then
+       takes a write owned trap with lock index 0. A handler that still
+       answers a report the previous way sends unlock 0 with reply 3 and
+       state S. Lock 0 is valid and its record has been read, so the engine
+       performs it. X's way gets the handler's S entry, lock 0 is freed, and
+       core 25 gets PutAck for its GetM, a reply that a Get never gets. The
+       handler's own answer to core 25's record then names a free index and
+       does nothing. ``+test=traps`` shows this on the RTL ("PutAck answers
+       request 15 GetM src 25 ... before the handler unlocked it"). The
+       specification treats such a command as a handler error, yet keeps the
+       encoding and sends it as given, and a report's zero lock field names a
+       valid index.
+     - medium
+     - Make reply 3 reserved. Keep one more bit for each lock index, set for
+       kinds 0 and 1, and let the unlock reply only for such a lock, with
+       GrantS or GrantM as given and with Nack for reply 0 or 3. The waiting
+       request then gets exactly one reply, and a lock of kind 3 or 4 sends
+       none. Record bit 124 can mark a lock field that names no lock.
+     - a handler port test that sends reply 3, and a reply to a victim owned
+       and to a parity lock, and checks the messages that leave
+   * - H4
+     - A record cut in half by ``dir_rst_n`` shifts every later record. The
+       handler has taken the low beat of a record when ``dir_rst_n`` is
+       asserted. After the clear, the low beat of the first new record
+       arrives and the handler pairs it with the beat that it holds, so it
+       reads kind, src and lock from the wrong bits, and every later record
+       is off by one beat. An unlock still to be sent may also name an index
+       that a new trap has taken. The interface specification (Reset) says
+       that handler events in flight are discarded, but not what the handler
+       must drop.
+     - low
+     - State in the interface specification (Reset) that the handler resets
+       with ``dir_rst_n``. It drops a half-taken record, every command not
+       yet accepted and its sharer lists, since the clear leaves every entry
+       in I.
+     - ``+test=reset_dir`` with the reset between the two beats of a record
+   * - H5
+     - The handler's share of pending writes is given three ways. The
+       interface specification (Table shares) gives the handler 4 of the 16
+       entries, the specification (Engine) says that eight entries are the
+       handler's own, and the size table of the protocol models gives 6 per
+       bank and 8 for the handler. A test written from the specification
+       expects a fifth handler invalidate to go out at once, while the design
+       holds it until an ack frees an entry.
+     - low
+     - Give the share once, in the interface specification, and let the
+       other documents refer to it.
+     - ``+test=traps`` with more than four invalidates for one trap
+   * - H6
+     - Checked: a Put and later requests of the same core. Core 9 is on the
+       list {4, 9, 12, 20, 33} of O line X. Its PutS gets PutAck and a
+       report, and its GetS takes a read overflow behind that report in the
+       bank's order, so the handler removes 9 and adds it back, and core 4's
+       later GetM invalidates 9. A PutS that reaches X while a write owned
+       trap holds it gets Nack, the core acks the handler's Inv while it
+       waits, and its retry finds M and gets a stale PutAck. The handler
+       never invalidates from a stale list.
+     - none
+     - none needed
+     - the message model (cover "put owned report ahead of a trap from the
+       same core", no Inv to a core without a copy)
+   * - H7
+     - Checked: every sharer puts. Cores 4, 9, 12, 20 and 33 put X and get
+       PutAck, and the entry stays O while the list empties. The next GetS
+       takes a read overflow and the handler writes S with the requester
+       alone. A GetM instead takes a write owned trap with no Inv, and a
+       victim choice takes a victim owned trap that writes I. The outcome is
+       right, at the cost of one trap.
+     - none
+     - none needed
+     - the reference model's test of a put owned list that empties
+   * - H8
+     - Checked: credits with the handler held off. With ``hdl_evt_ready``
+       low, bank 2 accepts 33 reports, and its next Put to an O line and its
+       next trap get Nack while Puts to S and M lines and grants go on. With
+       its 8 lock indexes in use, its Puts to O lines are still reported. A
+       Put to a locked O line gets Nack and is retried. The queue cannot
+       overflow, since 4 banks of 32 record credits fill exactly its 128
+       rows.
+     - none
+     - none needed
+     - ``+test=full`` (fails, row H1), the engine unit test
+   * - H9
+     - Checked: order, the unlock's wait and write tag. Every record of a
+       line comes from the bank that holds it, and the trap writer takes each
+       bank's records in order, so the free order between banks never
+       reorders one line's records. A parity record held at a bank's head
+       holds that bank's later records too. The unlock's wait for its record
+       never binds for a handler that takes the lock index from the second
+       beat. Write tag now writes the locked-line table, whose fields outlive
+       the freed row.
+     - none
+     - none needed
+     - the engine unit test
+   * - H10
+     - Checked: a parity trap with reports for lines of its set. A report
+       decided before the parity trap reaches the handler first. After the
+       trap every Put to the set gets Nack until the parity unlock, and a Put
+       whose lookup finds the error takes the parity trap in place of a
+       report.
+     - none
+     - none needed
+     - the message model, ``+test=parity``
+   * - H11
+     - Checked: resets with records queued. ``fab_rst_n`` leaves the queue
+       and the credits as they are. ``dir_rst_n`` empties the queue, the lock
+       table and the unread bits, each bank restarts with 32 record and 8
+       lock credits, and the clear leaves every entry in I, so no list kept
+       for an old O line is needed after the reset (row H4).
+     - none
+     - none needed
+     - ``+test=reset_dir`` (fails, row H1), ``+test=reset_fab``,
+       ``+test=reset_both``
