@@ -365,7 +365,7 @@ specification, so every fix below is still open.
        is granted M. The unlock of 0 then writes O and sends GrantS to core
        5, which shares X with an M owner. This is the model's variant
        ``messages_hold_writes_only`` (single writer violated after 1,022,894
-       states), and the hold that it breaks is rule 5 of the protocol models
+       states), and the hold that it drops is rule 5 of the protocol models
        (Rules for the specification), which the specification and the RTL
        leave out. The engine unit test never sends a parity record for a way
        that a trap holds, so it cannot see this.
@@ -387,8 +387,8 @@ specification, so every fix below is still open.
        answers a report the previous way sends unlock 0 with reply 3 and
        state S. Lock 0 is valid and its record has been read, so the engine
        performs it. X's way gets the handler's S entry, lock 0 is freed, and
-       core 25 gets PutAck for its GetM, a reply that a Get never gets. The
-       handler's own answer to core 25's record then names a free index and
+       core 25 gets PutAck for its GetM, a reply that the message link never
+       gives a Get. The handler's own answer to core 25's record then names a free index and
        does nothing. ``+test=traps`` shows this on the RTL ("PutAck answers
        request 15 GetM src 25 ... before the handler unlocked it"). The
        specification treats such a command as a handler error, yet keeps the
@@ -413,10 +413,10 @@ specification, so every fix below is still open.
        that handler events in flight are discarded, but not what the handler
        must drop.
      - low
-     - State in the interface specification (Reset) that the handler resets
-       with ``dir_rst_n``. It drops a half-taken record, every command not
-       yet accepted and its sharer lists, since the clear leaves every entry
-       in I.
+     - State in the interface specification (Reset) that the handler treats
+       ``dir_rst_n`` as a reset of its own state. It drops a half-taken
+       record, every command not yet accepted and its sharer lists, since the
+       clear leaves every entry in I.
      - ``+test=reset_dir`` with the reset between the two beats of a record
    * - H5
      - The handler's share of pending writes is given three ways. The
