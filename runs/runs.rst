@@ -31,6 +31,11 @@ P19    indri_bank    eco           +18.1        0          13 / 2          0    
 P20    indri_engine  eco           +4.5         0          11 / -0.2       0         0      2,418 um2    35.1%  9fb1207+
 P21    indri_dir     route         -159.9       -11,412    -23 / -98       0         0      --           --     9fb1207+
 P22    indri_dir     eco           +3.2         0          8 / 1           0         0      1,675 um2    --     3a3120a+
+P23    indri_engine  global route  -156.9       -31,808    -37 / -65       52,568    --     2,527 um2    56.1%  dae5a03+
+P24    indri_engine  global route  -73.1        -25,624    25 / 1          0         --     2,451 um2    34.7%  dae5a03
+P25    indri_engine  global route  -312.1       -116,747   -65 / -77       7,813     --     2,504 um2    55.6%  dae5a03+
+P26    indri_engine  global route  -131.3       -32,561    10 / -18        6,669     --     2,494 um2    55.5%  dae5a03+
+P27    indri_engine  global route  -146.4       -28,645    1 / -28         4,984     --     2,494 um2    55.5%  dae5a03+
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -43,9 +48,15 @@ and is the flow's own extraction before its ECO swaps. The + after a commit
 means the run used that commit's flow with later script changes that the
 record of its pass lists.
 
+P23 to P27 stop after global route with 10 congestion iterations (P24 with
+50), and their timing is on the global route's parasitics before any repair.
+Their cell area and utilization are those after the clock tree, and the
+19.8 um runs start at 51.1%. P23 repeats P11 on the current netlist, P24 is
+the committed 30.6 um outline, and P25 to P27 are the attempts at a 51% start.
+
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
 P12) and :doc:`first_full_pass` (P13 to P18) and :doc:`second_full_pass` (P19 to
-P22). Runs P7 to P12 used the flow of 97b1ec8 on the RTL as it stood while its
-last fixes (up to d2e5139) were being made, so they are not exactly
-repeatable from one commit.
+P22) and :doc:`engine_utilization` (P23 to P27). Runs P7 to P12 used the flow
+of 97b1ec8 on the RTL as it stood while its last fixes (up to d2e5139) were
+being made, so they are not exactly repeatable from one commit.
