@@ -303,12 +303,63 @@ cells, 2,742 flops and 2,808 um2 of content.
 
 At 51% that content needs a 19.8 um spine, and that spine does not route.
 Nearly every engine net runs lengthwise, so the vertical layers carry the
-whole demand (run P11: M3 at 95%, M5 at 77%, overflow 49,166). We therefore
-keep the plan's spine width and the plan's die width. The engine is 30.6 x
-296.16 um (30.6 rather than 30.5 keeps the east banks on the top's M5 tracks
-and the die on whole sites) and starts at about 32%, below the 51% start.
-This is listed as a miss of the utilization target. It leaves the drop
-plenty of room, since the drop adds about 8% of logic.
+whole demand (run P11: M3 at 95%, M5 at 77%, overflow 49,166). Two later
+attempts moved the register files to the spine's south end (P25) and then the
+interfaces of banks 0 and 1 down to the handler entry (P26). The overflow fell
+to 6,669, but about 800 nets still cross the spine at the handler entry, where
+a row of the 19.8 um spine holds about 710 vertical tracks. The run record
+"Engine at a 51% start" gives the details. We therefore keep the plan's spine
+width and the plan's die width. The engine is 30.6 x 296.16 um (30.6 rather
+than 30.5 keeps the east banks on the top's M5 tracks and the die on whole
+sites) and starts at about 32%, below the 51% start. This is listed as a miss
+of the utilization target. It leaves the drop plenty of room, since the drop
+adds about 8% of logic.
+
+Engine shape
+~~~~~~~~~~~~
+
+The banks fix the engine's shape. A bank is 132 x 142.08 um and cannot be
+turned by 90 degrees, since its SRAMs stand in a row along its south edge and
+its engine pins face the spine. In a near-square die the four banks stand in
+two columns of two, because a single row or column of four would be about
+4:1. At 51% the engine needs about 5,860 um2 of outline (2,813 um2 of content
+over 51%, with the core's 0.54 um margins).
+
+The engine must fill a band between or beside the banks, and that band runs
+the whole height or width of the bank array. If the engine runs the whole
+band, it is a strip whose width is its area over the band's length. Between
+the columns the band is 296.16 um long (two banks and the middle channel), so
+the strip is 19.8 um wide. Between the rows it is 276 um long (two banks and a
+vertical channel), so the strip is 21.2 um tall. If the engine is shorter than
+its band, it is wider still, and the rest of the band beside it is an empty
+gap as wide as the engine, more than 12 um, so it cannot pass as a channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Engine placed
+     - Engine (um)
+     - Result
+   * - Between the columns, full height
+     - 19.8 x 296.16
+     - strip as long as the die
+   * - Between the rows, full width
+     - 276 x 21.2
+     - strip as long as the die
+   * - Square, between the columns
+     - 76.6 x 76.6
+     - gaps of 76.6 um beside it over 219.6 um
+   * - In place of a fourth bank
+     - 132 x 142.08
+     - the slot's free area is a gap, 15% start
+   * - In a 12 um channel
+     - 12 x 488
+     - longer than the die
+
+Every arrangement thus makes the engine a strip as long as the die or leaves
+a gap wider than a channel. The strip between the columns is the one the
+plan chose, and at 51% it does not route.
 
 Frozen outlines
 ~~~~~~~~~~~~~~~
