@@ -138,11 +138,12 @@ package indri_pkg;
     HDL_WRITE_TAG = 3'd2
   } hdl_op_e;
 
+  // Reply 3 is reserved and gives Nack like reply 0
   typedef enum logic [1:0] {
-    REPLY_NONE = 2'd0,
+    REPLY_NACK = 2'd0,
     REPLY_GRANT_S = 2'd1,
     REPLY_GRANT_M = 2'd2,
-    REPLY_PUT_ACK = 2'd3
+    REPLY_RESERVED = 2'd3
   } hdl_reply_e;
 
   // Engine tables and the shares that each bank holds as credits

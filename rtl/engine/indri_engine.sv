@@ -107,6 +107,7 @@ module indri_engine
   logic [CORE_W-1:0]                 lock_src;
   logic [TXN_W-1:0]                  lock_txn;
   logic                              lock_parity;
+  logic                              lock_answers;
   logic                              unlock;
   logic                              record_unread;
   logic                              tag_write;
@@ -205,6 +206,7 @@ module indri_engine
     .lookup_src     (lock_src),
     .lookup_txn     (lock_txn),
     .lookup_parity  (lock_parity),
+    .lookup_answers (lock_answers),
     .tag_write      (tag_write),
     .tag_value      (tag_value),
     .unlock         (unlock),
@@ -313,6 +315,7 @@ module indri_engine
     .lock_src          (lock_src),
     .lock_txn          (lock_txn),
     .lock_parity       (lock_parity),
+    .lock_answers      (lock_answers),
     .unlock            (unlock),
     .record_unread     (record_unread),
     .tag_write         (tag_write),

@@ -5,7 +5,9 @@
 // lock has been acked and its record has been read out. These conditions are
 // registered before the command asks for the output, which is safe because
 // only the head command itself can make them false again. Commands that name
-// a free lock index, and reserved opcodes, only leave the buffer.
+// a free lock index, and reserved opcodes, only leave the buffer. Only a read
+// overflow or write owned lock has a request waiting, and its unlock always
+// answers it, with Nack unless the reply field asks for a grant.
 module indri_engine_handler
   import indri_pkg::*;
   import indri_engine_pkg::*;
@@ -30,6 +32,7 @@ module indri_engine_handler
   input  logic [CORE_W-1:0]        lock_src,
   input  logic [TXN_W-1:0]         lock_txn,
   input  logic                     lock_parity,
+  input  logic                     lock_answers,
   output logic                     unlock,
   input  logic                     record_unread,
   output logic                     tag_write,
@@ -88,6 +91,7 @@ module indri_engine_handler
   logic [CORE_W-1:0]      row_src;
   logic [TXN_W-1:0]       row_txn;
   logic                   row_parity;
+  logic                   row_answers;
   logic [LINE_W-1:0]      row_line;
   logic [ENTRY_W-1:0]     new_entry;
 
@@ -136,6 +140,7 @@ module indri_engine_handler
       row_src <= lock_src;
       row_txn <= lock_txn;
       row_parity <= lock_parity;
+      row_answers <= lock_answers;
     end
   end
 
@@ -145,7 +150,7 @@ module indri_engine_handler
     case (reply)
       REPLY_GRANT_S: reply_type = MSG_GRANT_S;
       REPLY_GRANT_M: reply_type = MSG_GRANT_M;
-      default:       reply_type = MSG_PUT_ACK;
+      default:       reply_type = MSG_NACK;
     endcase
   end
 
@@ -181,7 +186,7 @@ module indri_engine_handler
 
   assign unlock_valid = unlock_ready;
   assign unlock_bank = lock_index[LOCK_W-1 -: BANK_W];
-  assign unlock_has_reply = reply != REPLY_NONE;
+  assign unlock_has_reply = row_answers;
   assign unlock_message = build_message(reply_type, row_src, row_txn, row_line, '0);
   assign unlock_command = build_command(row_parity ? CMD_WRITE_SET_UNLOCK : CMD_WRITE,
                                         row_set,

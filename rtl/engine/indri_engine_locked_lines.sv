@@ -5,7 +5,8 @@
 // goes on to the tail of the trap queue. Banks are served in turn, chosen one
 // cycle before the write. A parity record whose way has a running pending
 // write waits until that write has completed, and then carries the entry that
-// the completion wrote.
+// the completion wrote. A parity record whose way a lock holds waits for that
+// lock's unlock and carries the entry as read.
 module indri_engine_locked_lines
   import indri_pkg::*;
   import indri_engine_pkg::*;
@@ -41,6 +42,7 @@ module indri_engine_locked_lines
   output logic [CORE_W-1:0]                 lookup_src,
   output logic [TXN_W-1:0]                  lookup_txn,
   output logic                              lookup_parity,
+  output logic                              lookup_answers,
   input  logic                              tag_write,
   input  logic [TAG_W-1:0]                  tag_value,
   input  logic                              unlock,
@@ -60,6 +62,7 @@ module indri_engine_locked_lines
   logic [CORE_W-1:0]     lock_src [LL_ENTRIES];
   logic [TXN_W-1:0]      lock_txn [LL_ENTRIES];
   logic                  lock_parity [LL_ENTRIES];
+  logic                  lock_answers [LL_ENTRIES];
 
   // Trap choice
   logic [BANKS-1:0]      free_valid;
@@ -70,6 +73,9 @@ module indri_engine_locked_lines
   logic [BANKS-1:0]      writable;
   logic [BANKS-1:0]      head_settled;
   logic [BANKS-1:0]      parity_blocked;
+  logic [BANKS-1:0]      lock_on_way;
+  logic [SET_W-1:0]      head_set [BANKS];
+  logic [WAY_W-1:0]      head_way [BANKS];
   logic [BANK_W-1:0]     round_robin;
   logic [BANKS-1:0]      pickable;
   logic                  pick_valid;
@@ -101,10 +107,11 @@ module indri_engine_locked_lines
     end
   end
 
-  // A parity record waits while a pending write on its way has not completed.
-  // That check is registered, so a parity record spends at least one cycle at
-  // the head first. No pending write can start on its way meanwhile, since its
-  // set is locked. Kind 7 is not defined and is dropped.
+  // A parity record waits while a pending write on its way has not completed
+  // or a lock holds its way. That check is registered, so a parity record
+  // spends at least one cycle at the head first. No pending write or lock can
+  // start on its way meanwhile, since its set is locked and the bank's older
+  // records have all been written. Kind 7 is not defined and is dropped.
   always_ff @(posedge dir_clk) begin
     if (!dir_rst_n) begin
       head_settled <= '0;
@@ -113,14 +120,32 @@ module indri_engine_locked_lines
     end
   end
 
+  // Locks on the way of each bank's head record. Only the bank's own eight
+  // indexes can hold that way. The set's parity lock is never among them,
+  // because the bank decides no second parity trap for a locked set.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      lock_on_way[bank] = 1'b0;
+      for (int slot = 0; slot < LL_BANK_SHARE; slot++) begin
+        if (lock_valid[bank * LL_BANK_SHARE + slot]
+            && lock_set[bank * LL_BANK_SHARE + slot] == head_set[bank]
+            && lock_way[bank * LL_BANK_SHARE + slot] == head_way[bank]) begin
+          lock_on_way[bank] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge dir_clk) begin
-    parity_blocked <= parity_match & ~parity_done;
+    parity_blocked <= (parity_match & ~parity_done) | lock_on_way;
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [KIND_W-1:0] head_kind;
 
     assign head_kind = head_record[bank][REC_KIND_LO +: KIND_W];
+    assign head_set[bank] = head_record[bank][REC_LINE_LO + LINE_SET_LO +: SET_W];
+    assign head_way[bank] = head_record[bank][REC_WAY_LO +: WAY_W];
     assign trap_kind[bank] = head_kind <= KIND_W'(REC_PARITY);
     assign locking_kind[bank] = trap_kind[bank] & (head_kind != REC_PUT_OWNED);
     assign discard_kind[bank] = head_kind == KIND_W'(7);
@@ -222,6 +247,7 @@ module indri_engine_locked_lines
         lock_src[index] <= record[REC_SRC_LO +: CORE_W];
         lock_txn[index] <= record[REC_TXN_LO +: TXN_W];
         lock_parity[index] <= kind == REC_PARITY;
+        lock_answers[index] <= (kind == REC_READ_OVERFLOW) | (kind == REC_WRITE_OWNED);
       end
       if (trap_locks && trap_lock == LOCK_W'(index)) begin
         lock_tag[index] <= entry[ENT_TAG_LO +: TAG_W];
@@ -240,6 +266,7 @@ module indri_engine_locked_lines
   assign lookup_src = lock_src[lookup_index];
   assign lookup_txn = lock_txn[lookup_index];
   assign lookup_parity = lock_parity[lookup_index];
+  assign lookup_answers = lock_answers[lookup_index];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin

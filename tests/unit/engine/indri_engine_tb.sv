@@ -104,6 +104,7 @@ module indri_engine_tb;
   int records_seen = 0;
   int acks_sent = 0;
   int busy_idle_cycles = 0;
+  int parity_on_trap_way = 0;
 
   // Credits held by the bank models, as the banks count them
   int rec_credits [BANKS];
@@ -297,6 +298,16 @@ module indri_engine_tb;
 
   function automatic logic [LINE_W-1:0] lock_line(input int lock);
     return make_line(lock_tag[lock], lock_set[lock], lock / 8, lock_slice[lock]);
+  endfunction
+
+  // Only read overflow and write owned locks answer a waiting request. Reply 3
+  // is reserved and, like reply 0, gives Nack.
+  function automatic logic lock_answers(input int lock);
+    return lock_kind[lock] <= 1;
+  endfunction
+
+  function automatic int reply_message(input int reply);
+    return (reply == 1) ? 0 : (reply == 2) ? 1 : 3;
   endfunction
 
   task automatic fail(input string text);
@@ -512,9 +523,11 @@ module indri_engine_tb;
     case (lock_kind[lock])
       0: reply = 1;
       1: reply = 2;
-      2: reply = 3;
-      default: reply = 0;
+      default: reply = random_below(4);
     endcase
+    if (lock_kind[lock] <= 1 && random_below(8) == 0) begin
+      reply = 3 * random_below(2);
+    end
     if (reply == 2) begin
       state = 3'd2;
       pointers = {24'd0, lock_src[lock]};
@@ -640,7 +653,7 @@ module indri_engine_tb;
         token_busy[token] = 1'b1;
       end
       schedule_ack(token, -1, found);
-    end else if (kind == 0 || kind == 1 || kind == 4) begin
+    end else if (kind == 0 || kind == 1 || kind == 3) begin
       for (int id = 0; id < Slots; id++) begin
         if (pw_used[id] && !pw_victim[id] && !pw_grant_seen[id] && pw_src[id] == dst && pw_txn[id] == txn
             && pw_line[id] == line) begin
@@ -659,7 +672,7 @@ module indri_engine_tb;
         return;
       end
       for (int lock = 0; lock < 32; lock++) begin
-        if (lock_held[lock] && lock_unlocking[lock] && !lock_reply_seen[lock] && lock_reply[lock] != 0
+        if (lock_held[lock] && lock_unlocking[lock] && !lock_reply_seen[lock] && lock_answers(lock)
             && lock_src[lock] == dst && lock_txn[lock] == txn) begin
           found = lock;
         end
@@ -668,8 +681,7 @@ module indri_engine_tb;
         fail($sformatf("message type %0d to %0d txn %0d with none expected", kind, dst, txn));
         return;
       end
-      if (kind != ((lock_reply[found] == 1) ? 0 : (lock_reply[found] == 2) ? 1 : 4)
-          || line != lock_line(found) || token != 0) begin
+      if (kind != reply_message(lock_reply[found]) || line != lock_line(found) || token != 0) begin
         fail($sformatf("unlock reply of lock %0d: type %0d line %h, expected reply %0d line %h", found, kind,
                        line, lock_reply[found], lock_line(found)));
       end
@@ -748,7 +760,7 @@ module indri_engine_tb;
       fail($sformatf("unlock of lock %0d: op %0d entry %h, expected %h", found, operation, entry,
                      lock_new_entry[found]));
     end
-    if (lock_reply[found] != 0 && (!lock_reply_seen[found] || lock_reply_cycle[found] != cycle)) begin
+    if (lock_answers(found) && (!lock_reply_seen[found] || lock_reply_cycle[found] != cycle)) begin
       fail("unlock reply and state write not sent together");
     end
     if (lock_kind[found] == 4) begin
@@ -774,6 +786,14 @@ module indri_engine_tb;
     slot = bank*QueueDepth + trap_head[bank] % QueueDepth;
     if (trap_wait_pw[slot] >= 0) begin
       fail("parity record left before the pending write on its way completed");
+    end
+    if (trap_kind[slot] == 4) begin
+      for (int index = bank * 8; index < bank * 8 + 8; index++) begin
+        if (lock_held[index] && !lock_predicted[index] && lock_kind[index] != 4
+            && lock_set[index] == trap_addr[slot][9:2] && lock_way[index] == trap_way[slot]) begin
+          fail($sformatf("parity record left while lock %0d held its way", index));
+        end
+      end
     end
     if (record[REC_ENTRY_LO +: ENTRY_W] !== trap_entry[slot]
         || record[REC_KIND_LO +: 3] != 3'(trap_kind[slot])
@@ -1047,7 +1067,8 @@ module indri_engine_tb;
         continue;
       end
       if (kind == 9) begin
-        // Parity record: waits only for a pending write whose last ack the bench can still hold
+        // Parity record. On a pending write's way it needs a last ack that the bench can still
+        // hold, while on a trap's way the engine holds it until the handler's unlock.
         id = -1;
         for (int index = 0; index < Slots; index++) begin
           if (pw_used[index] && pw_bank[index] == bank && pw_line[index][LINE_SET_LO +: 8] == set
@@ -1055,9 +1076,11 @@ module indri_engine_tb;
             id = index;
           end
         end
-        if ((id >= 0 && pw_acks[id] + 1 >= pw_invs[id]) || way_busy_locked(bank, set, way, id)
-            || ll_credits[bank] == 0 || tq_credits[bank] == 0) begin
+        if ((id >= 0 && pw_acks[id] + 1 >= pw_invs[id]) || ll_credits[bank] == 0 || tq_credits[bank] == 0) begin
           continue;
+        end
+        if (id < 0 && way_busy[(bank*256 + int'(set))*8 + way]) begin
+          parity_on_trap_way++;
         end
         send_trap(bank, 4, src, 8'($urandom), tag, set, way, $urandom ^ {$urandom, 32'd0});
         continue;
@@ -1087,11 +1110,6 @@ module indri_engine_tb;
       end
     end
   endtask
-
-  // A way taken by a trap or by a parity lock on its set may not get a parity record
-  function automatic logic way_busy_locked(input int bank, input logic [7:0] set, input int way, input int id);
-    return way_busy[(bank*256 + int'(set))*8 + way] && id < 0;
-  endfunction
 
   always @(posedge clk) begin
     cycle++;
@@ -1435,6 +1453,83 @@ module indri_engine_tb;
     drain("parity hold", 2000);
   endtask
 
+  // Lock of the given bank and kind, as the handler has read it
+  function automatic int held_lock(input int bank, input int kind);
+    for (int lock = bank * 8; lock < bank * 8 + 8; lock++) begin
+      if (lock_held[lock] && lock_kind[lock] == kind) begin
+        return lock;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic test_parity_lock_hold();
+    int lock;
+    logic [ENTRY_W-1:0] entry;
+    // Read overflow on bank 1, set 5, way 2, then a parity record for that way,
+    // then a write owned trap of bank 2. The parity record must wait for the
+    // read overflow's unlock, and bank 2's record must pass it.
+    handler_auto = 1'b0;
+    mark_records();
+    entry = make_entry(23'h0d0d0, 3'd1, 32'h04030201, 3'd4, 1'b1, 1'b0);
+    send_trap(1, 0, 8'd5, 8'd40, 23'h0d0d0, 8'd5, 2, entry);
+    wait_records(1, 1);
+    lock = last_lock[1];
+    send_trap(1, 4, 8'd6, 8'd41, 23'h0c0c0, 8'd5, 2, entry ^ (64'd1 << ENT_PARITY));
+    send_trap(2, 1, 8'd7, 8'd42, 23'h0b0b0, 8'd5, 2, make_entry(23'h0b0b0, 3'd3, 32'h0, 3'd4, 1'b1, 1'b0));
+    wait_records(2, 1);
+    wait_cycles(80);
+    if (records_read[1] != read_mark[1] + 1) begin
+      fail("parity record left while a read overflow held its way");
+    end
+    push_command(unlock_command(lock, 1, 3'd3, 32'h04030201, 3'd4, 1'b0));
+    wait_records(1, 2);
+    push_command(unlock_command(last_lock[1], 0, 3'd1, 32'h04030201, 3'd4, 1'b0));
+    push_command(unlock_command(last_lock[2], 2, 3'd2, {24'd0, 8'd7}, 3'd1, 1'b0));
+    drain("parity record held for a trap lock", 2000);
+
+    // A victim owned lock holds no parity record of another way or another set
+    mark_records();
+    send_trap(1, 3, 8'd8, 8'd43, 23'h0a0a0, 8'd9, 6, make_entry(23'h0a0a7, 3'd3, 32'h0, 3'd4, 1'b0, 1'b0));
+    wait_records(1, 1);
+    lock = last_lock[1];
+    send_trap(1, 4, 8'd9, 8'd44, 23'h0a0a1, 8'd9, 1, 64'h0123_4567_89ab_cdef);
+    send_trap(1, 4, 8'd10, 8'd45, 23'h0a0a2, 8'd10, 6, 64'h1111_2222_3333_4444);
+    wait_records(1, 3);
+    for (int index = 8; index < 16; index++) begin
+      if (lock_held[index] && lock_kind[index] == 4) begin
+        push_command(unlock_command(index, 0, 3'd0, 32'd0, 3'd0, 1'b0));
+      end
+    end
+    push_command(unlock_command(lock, 0, 3'd0, 32'd0, 3'd0, 1'b0));
+    drain("parity records beside a victim owned lock", 2000);
+    handler_auto = 1'b1;
+  endtask
+
+  task automatic test_unlock_replies();
+    // A read overflow, write owned, victim owned and parity lock of bank 0 and a
+    // put owned report. Unlock 0 with reply 3 is a stale answer to the report,
+    // and it must give the read overflow's request Nack. Reply 0 also gives
+    // Nack, and the victim owned and parity unlocks reply to nothing.
+    handler_auto = 1'b0;
+    mark_records();
+    send_trap(0, 0, 8'd20, 8'd50, 23'h0a0a1, 8'd12, 1, make_entry(23'h0a0a1, 3'd3, 32'h0, 3'd4, 1'b1, 1'b0));
+    send_trap(0, 1, 8'd25, 8'd51, 23'h0a0a2, 8'd13, 2, make_entry(23'h0a0a2, 3'd3, 32'h0, 3'd4, 1'b1, 1'b0));
+    send_trap(0, 3, 8'd26, 8'd52, 23'h0a0a3, 8'd14, 3, make_entry(23'h0b0b3, 3'd3, 32'h0, 3'd4, 1'b0, 1'b0));
+    send_trap(0, 4, 8'd27, 8'd53, 23'h0a0a4, 8'd15, 4, 64'h5555_aaaa_5555_aaaa);
+    send_trap(0, 2, 8'd22, 8'd54, 23'h0a0a5, 8'd16, 5, make_entry(23'h0a0a5, 3'd3, 32'h0, 3'd4, 1'b0, 1'b0));
+    wait_records(0, 5);
+    if (held_lock(0, 0) != 0) begin
+      fail($sformatf("read overflow took lock %0d, expected 0", held_lock(0, 0)));
+    end
+    push_command(unlock_command(held_lock(0, 0), 3, 3'd1, {16'd0, 8'd21, 8'd22}, 3'd2, 1'b0));
+    push_command(unlock_command(held_lock(0, 1), 0, 3'd3, 32'h01020304, 3'd4, 1'b0));
+    push_command(unlock_command(held_lock(0, 3), 2, 3'd0, 32'd0, 3'd0, 1'b0));
+    push_command(unlock_command(held_lock(0, 4), 1, 3'd1, 32'h0000_0009, 3'd1, 1'b0));
+    drain("unlock replies", 2000);
+    handler_auto = 1'b1;
+  endtask
+
   task automatic test_tables_full();
     int id;
     int lock;
@@ -1462,7 +1557,8 @@ module indri_engine_tb;
     wait_records(1, 8);
     wait_records(2, 8);
     wait_records(3, 8);
-    // Ten invalidates on one lock with acks held: the ninth waits for a free entry
+    // Ten invalidates on one lock with acks held: four leave, and the fifth waits
+    // for a free entry with the sixth behind it
     hold_handler_acks = 1'b1;
     lock = last_lock[2];
     for (int index = 0; index < 10; index++) begin
@@ -1575,6 +1671,8 @@ module indri_engine_tb;
     test_unlock_before_read();
     test_no_effect();
     test_parity_hold();
+    test_parity_lock_hold();
+    test_unlock_replies();
     test_tables_full();
     test_queue_full();
     test_random(3000, 3);
@@ -1588,6 +1686,7 @@ module indri_engine_tb;
     $display("FIGURE engine_commands %0d", commands_seen);
     $display("FIGURE engine_trap_records %0d", records_seen);
     $display("FIGURE engine_acks %0d", acks_sent);
+    $display("FIGURE engine_parity_on_trap_way %0d", parity_on_trap_way);
     if (errors == 0) begin
       $display("PASS indri_engine unit test");
       $finish;
