@@ -316,7 +316,8 @@ of the engine unit test with one added case, which is not kept: a read
 overflow record of bank 1 for set 5, way 2, and then a parity record for the
 same way. The parity record was read out within 80 cycles while the read
 overflow still held its lock index. This review changed no RTL, testbench or
-specification, so every fix below is still open.
+specification. Rows H2 to H5 have since been fixed as their Fix column
+gives, and H1 is still open.
 
 .. list-table::
    :header-rows: 1
@@ -370,15 +371,33 @@ specification, so every fix below is still open.
        leave out. The engine unit test never sends a parity record for a way
        that a trap holds, so it cannot see this.
      - high
-     - The engine holds a parity record while the locked-line table holds a
-       lock of the same bank, set and way, as it does for a running pending
-       write. The lock's set and way are now in flops, so the check is eight
-       compares for each bank. The interface specification (Transactions,
-       parity trap) states the hold.
-     - a ``+test=parity`` case with ERR_INJECT armed before a read overflow,
-       a handler that unlocks the parity trap first, and a GetM from a listed
-       core, an engine unit test case with a parity record on a way that a
-       trap holds, and the variant ``messages_hold_writes_only``
+     - Fixed. The engine holds a parity record at the head of its bank's
+       record buffer while the locked-line table holds a lock of the same
+       bank, set and way, as it does for a running pending write, and lets
+       it go once that lock's unlock has been performed. The check is eight
+       registered compares for each bank. The record then carries the entry
+       as read, and the parity unlock finds the way rewritten and only
+       releases the set. The hold cannot deadlock, because the lock's own
+       record is ahead of the held one in the queue and its unlock needs
+       only the acks of its own invalidations, and the held record stops
+       only its own bank. The interface specification (Transactions, parity
+       trap) and the specification (Engine) state the hold, and the handler
+       must be able to unlock without reading a later record. The engine
+       grew from 21,878 to 22,786 cells at synthesis, together with row H3.
+     - the engine unit test's ``test_parity_lock_hold`` (a read overflow of
+       bank 1 for set 5, way 2 and a parity record for the same way, which
+       must wait 80 cycles while bank 2's record passes it, and parity
+       records beside a victim owned lock, which must not wait) and its
+       random traffic, which now sends parity records to ways that traps
+       hold. Both fail on the RTL before the fix ("parity record left while
+       lock 8 held its way"). The correct message model holds the record in
+       the same way and ``messages_hold_writes_only`` shows its loss. Neither
+       was rerun, since the model is unchanged. A ``+test=parity`` case
+       is to be added to the top-level testbench: ERR_INJECT armed before a
+       read overflow, a parity error on the way that the read overflow
+       holds, the handler unlocking the parity trap first, and then a GetM
+       from a listed core, which must not be granted before the read
+       overflow's unlock.
    * - H3
      - An unlock with reply 3 unlocks a trap that waits for a grant. Cores 20
        to 24 share X, which is O in bank 0. Cores 22 and 23 put X, and each
@@ -395,13 +414,26 @@ specification, so every fix below is still open.
        encoding and sends it as given, and a report's zero lock field names a
        valid index.
      - medium
-     - Make reply 3 reserved. Keep one more bit for each lock index, set for
-       kinds 0 and 1, and let the unlock reply only for such a lock, with
+     - Fixed. Reply 3 is reserved. Each lock index keeps one more bit, set
+       for kinds 0 and 1, and the unlock replies only for such a lock, with
        GrantS or GrantM as given and with Nack for reply 0 or 3. The waiting
-       request then gets exactly one reply, and a lock of kind 3 or 4 sends
-       none. Record bit 124 can mark a lock field that names no lock.
-     - a handler port test that sends reply 3, and a reply to a victim owned
-       and to a parity lock, and checks the messages that leave
+       request gets exactly one reply, and a lock of kind 3 or 4 sends none.
+       A stale unlock in answer to a report still frees the trap that holds
+       index 0 and writes its entry, but that request now gets Nack and is
+       retried. Record bit 124 was not used, since the kind field already
+       marks a report, so bits [127:124] stay zero. The interface
+       specification (Handler commands, Trap records) states the reply rule
+       and that a report's lock field must never be used in a command.
+     - the engine unit test's ``test_unlock_replies`` (unlock 0 with reply 3
+       while a read overflow holds index 0, reply 0 to a write owned lock,
+       reply 2 to a victim owned and reply 1 to a parity lock) and random
+       handler replies of 0 to 3. They fail on the RTL before the fix
+       ("message type 4 from the engine", "message type 1 ... with none
+       expected"). A ``+test=traps`` case is to be added to the top-level
+       testbench: a put owned report whose stale answer, an unlock of index
+       0 with reply 3, reaches a write owned trap holding index 0, which
+       must get Nack, and unlocks with replies to a victim owned and a
+       parity lock, after which no message may leave.
    * - H4
      - A record cut in half by ``dir_rst_n`` shifts every later record. The
        handler has taken the low beat of a record when ``dir_rst_n`` is
@@ -413,11 +445,13 @@ specification, so every fix below is still open.
        that handler events in flight are discarded, but not what the handler
        must drop.
      - low
-     - State in the interface specification (Reset) that the handler treats
-       ``dir_rst_n`` as a reset of its own state. It drops a half-taken
-       record, every command not yet accepted and its sharer lists, since the
-       clear leaves every entry in I.
-     - ``+test=reset_dir`` with the reset between the two beats of a record
+     - Fixed in the interface specification (Reset), which now says that
+       the handler treats ``dir_rst_n`` as a reset of its own state. It
+       drops a half-taken record, every command not yet accepted and its
+       sharer lists, since the clear leaves every entry in I.
+     - a ``+test=reset_dir`` case, to be added to the top-level testbench,
+       with the reset asserted after the handler has taken the low beat of
+       a record and the next records checked field by field
    * - H5
      - The handler's share of pending writes is given three ways. The
        interface specification (Table shares) gives the handler 4 of the 16
@@ -427,9 +461,15 @@ specification, so every fix below is still open.
        expects a fifth handler invalidate to go out at once, while the design
        holds it until an ack frees an entry.
      - low
-     - Give the share once, in the interface specification, and let the
-       other documents refer to it.
-     - ``+test=traps`` with more than four invalidates for one trap
+     - Fixed. The RTL gives the handler ``PW_HANDLER_SHARE`` = 4 entries at
+       any ``PW_ENTRIES``, and the banks split the rest (3 each at 16). The
+       interface specification (Transactions, table shares) states it once,
+       with the fifth invalidate waiting for an ack, and the specification
+       and the protocol models refer to it.
+     - the engine unit test's ``test_tables_full`` (ten invalidates with
+       acks held, of which four leave), and a ``+test=traps`` case, to be
+       added to the top-level testbench, with six invalidates for one trap
+       and the acks held, of which exactly four Invs may leave
    * - H6
      - Checked: a Put and later requests of the same core. Core 9 is on the
        list {4, 9, 12, 20, 33} of O line X. Its PutS gets PutAck and a

@@ -193,9 +193,10 @@ the entry's tag and the set.
 
 A put owned record (kind 2) is a report. The directory has already answered
 the Put with PutAck and left the O entry as it was, so the handler only
-removes src from its own list of the line's sharers. The record holds no lock
-index, and its lock field is zero and must be ignored. The entry field holds
-the O entry as read, with its lock bit clear.
+removes src from its own list of the line's sharers and sends no command. The
+record holds no lock index. Its lock field is zero, which is also a valid
+index of bank 0, so the handler must never use it in a command. The entry
+field holds the O entry as read, with its lock bit clear.
 
 Handler commands (``hdl_cmd_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,7 +209,8 @@ bits        field
 ==========  ===========================================================
 
 Invalidate ([15:8] core) sends Inv for the locked line to that core. It uses
-a pending write of the handler's own share (4 entries). While none is free the
+a pending write of the handler's own share (see the table shares under
+`Transactions`_). While none is free the
 command waits at the head of the command buffers, and ``hdl_cmd_ready`` falls
 once the top's two-entry port buffer and the engine's two-entry buffer are
 full.
@@ -219,12 +221,18 @@ index from a record of kind 0, 1, 3 or 4.
 ==========  ===========================================================
 bits        field
 ==========  ===========================================================
-[9:8]       reply to the waiting request: 0 none, 1 GrantS, 2 GrantM, 3 PutAck (sent as given, although no trap of this revision waits for it)
+[9:8]       reply to the waiting request: 0 Nack, 1 GrantS, 2 GrantM, 3 reserved, sent as Nack
 [12:10]     state of the new entry
 [44:13]     pointers of the new entry, pointer 0 in [20:13]
 [47:45]     count of the new entry
 [48]        spare bit of the new entry
 ==========  ===========================================================
+
+Only a read overflow or write owned lock (kind 0 or 1) has a request
+waiting, and its unlock sends that request exactly one reply, as the reply
+field gives. The unlock of a victim owned or parity lock sends no message,
+whatever the reply field holds. Note that an unlock sent in answer to a put
+owned report acts on whichever trap holds index 0 of bank 0.
 
 The tag of the new entry is the lock's tag. The unlock is held at the port
 (``hdl_cmd_ready`` low) until every invalidate issued for the same lock index
@@ -341,15 +349,32 @@ then adds it back with the read overflow.
 Parity trap. A lookup that finds an entry with bad parity locks the whole
 set, queues a parity record with that entry as read (the lowest failing way)
 and answers Nack. The entry is not rewritten until the handler's unlock,
-except by the completion of a pending write that was already running on that
-way. When the engine still holds that pending write as the record arrives,
-it keeps the record until the write completes, and the record carries the
-entry as the completion wrote it. When the completion reached the bank
-first, the record carries the entry as read. In both cases the handler's
-unlock rewrites the way only if the way still fails parity; a way that a
-completion has rewritten keeps its entry, and the unlock only releases the
-set. A second parity error injected on the completion's own write-back
-defeats this, since the way then fails parity again.
+except by work that already held the way: the completion of a pending write
+that was running on it, or the unlock of a trap that had locked it. The
+engine holds the parity record while either holds the way, so the record
+never reaches the handler ahead of that work. A record held for a pending
+write carries the entry as the completion wrote it. A record held for a trap
+lock leaves once the handler's unlock of that lock has been performed, and
+carries the entry as read. When a completion reached the bank before the
+record reached the engine, the record also carries the entry as read. In
+every case the parity unlock rewrites the way only if the way still fails
+parity. A way that a completion or an unlock has rewritten keeps its entry,
+and the parity unlock only releases the set. A second parity error injected
+on that completion's or unlock's own write-back defeats this, since the way
+then fails parity again.
+
+For example, a read overflow on line X of bank 0 holds lock index 0, and the
+write-back that locked X carried inverted parity. A lookup of another line
+of the set then takes a parity trap on X's way with lock index 1. Its record
+waits in the engine until the handler's unlock of index 0 has been
+performed, so the handler cannot release the set and clear X's lock while
+the read overflow still waits. The hold cannot deadlock. The trap's own
+record was queued when its lock was taken, so it is ahead of the held
+record, and its unlock waits only for the acks of its own invalidations. The
+handler must therefore be able to unlock a lock without first reading a
+later record. While a parity record is held, the later records of its bank
+wait behind it and that bank's replies can be delayed, while the other banks
+go on.
 
 Table shares. Each bank holds credits for its share of the engine's tables,
 and the handler's invalidations have pending-write entries of their own:
@@ -364,7 +389,9 @@ trap records        128       32          kinds 0 to 4         its second beat l
 ==================  ========  ==========  ===================  ==========================================
 
 The handler's invalidations have the other 4 of the 16 pending-write entries
-(``PW_ENTRIES``). A case that needs an entry of a table for which its bank
+(``PW_ENTRIES``), so at most 4 handler Invs wait for acks at a time and a
+fifth invalidate waits at the head of the command buffers until an ack
+frees an entry. A case that needs an entry of a table for which its bank
 holds no credit is answered with Nack and changes nothing. A locking trap
 needs a lock credit and a record credit, a Put to an O line a record credit
 only.
@@ -452,6 +479,13 @@ flight are discarded: the link partners reset their credit counters with the
 same reset, and the processor must discard this slice's outstanding Inv and
 acks and the lines that its cores hold from it, since a stale ack from before
 the reset could otherwise complete a new pending write.
+
+The handler must treat the assertion of ``dir_rst_n`` as a reset of its own
+state. It drops a record of which it has taken only the low beat, so that
+the next beat it takes is the low beat of a new record. It drops every
+command that the port has not accepted, since a lock index that it names may
+be taken by a new trap. It also drops its sharer lists, because the clear
+leaves every entry in I.
 
 ``fab_rst_n`` resets the AHB-Lite slave. Either reset, synchronized into the
 other domain, also clears both sides of the register handshake, so that no

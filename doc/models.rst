@@ -43,7 +43,8 @@ the search passed 58 million states in 15 minutes without finishing.
      - 4
    * - pending writes
      - 1 for the bank, 1 for the handler
-     - 6 per bank, 8 for the handler
+     - the shares of the interface specification (Transactions, table
+       shares)
    * - lock indexes
      - 2
      - 8 per bank

@@ -148,13 +148,16 @@ Engine
      - ``PW_ENTRIES``
      - planned 32, accepted 16 to 48. Each entry holds the line, requester,
        transaction, way, kind and an 8-bit ack count. Acks index it directly,
-       one a cycle. Eight entries are the handler's own.
+       one a cycle. The handler's invalidations have a fixed share
+       (``PW_HANDLER_SHARE``, given in the interface specification under
+       Transactions, table shares), and the banks split the rest evenly.
    * - Locked-line table
      - 32
      - one lock index for each locking trap, held until the handler's
        unlock. Each index keeps in flops what the handler's commands need:
-       tag, set, way, requester, transaction, slice bits and whether the
-       lock is a parity lock.
+       tag, set, way, requester, transaction, slice bits, whether the
+       lock is a parity lock and whether a request waits for its unlock
+       (kinds 0 and 1).
    * - Trap queue
      - 128 records of 128 bits
      - a first-in first-out queue over every row of both
@@ -175,6 +178,28 @@ needs therefore lives in the locked-line table, and write tag replaces the
 tag there. An unlock still waits until its own record has been read out. A
 bit for each lock index, set by the trap and cleared when the record's
 second half is read, tells the handler logic so.
+
+Only a read overflow or write owned lock has a request waiting. Its unlock
+always sends that request one reply (GrantS or GrantM as the reply field
+asks, Nack for reply 0 or the reserved reply 3), and the unlock of any other
+lock sends none. We keep one bit for each lock index for this, because a put
+owned report's lock field of 0 is also a valid index, and an unlock sent in
+answer to a report must not send a PutAck to a waiting Get.
+
+A parity record waits at the head of its bank's record buffer while a
+pending write runs on its way, or while the locked-line table holds a lock
+of the same bank, set and way. The second check compares the head's set and
+way with the bank's eight lock indexes and is registered like the first, so
+the record spends at least one cycle at the head. Without it the handler
+could release the set, and with it the trap's lock on the way, while the
+trap's request still waits. The hold cannot deadlock. The trap's own record
+went into the queue when its lock was taken, so it is ahead of the held
+record, and its unlock waits only for the acks of its own invalidations and
+needs nothing from the held bank. The held record stops only its own bank's
+later records, and the bank's commands still go ahead of its requests, so
+the unlock's write reaches the SRAM. The record carries the entry as read,
+and the parity unlock then finds the way rewritten by the trap's unlock and
+only releases the set.
 
 Top
 ~~~
@@ -319,7 +344,9 @@ cells, 2,742 flops and 2,808 um2 of content.
 The full 128-record trap queue later moved the lock fields back into flops
 (see Scan). The engine's synthesis then gave 21,695 cells with 4,213 flops,
 against 15,543 cells and 2,818 flops before, or about 3,800 um2 of content
-(estimate, not yet placed).
+(estimate, not yet placed). The parity hold for trap locks and the reply bit
+of each lock index took it from 21,878 cells and 4,288 flops to 22,786
+cells and 4,320 flops, or 3,610 um2 of cell area at synthesis.
 
 At 51% the first content needs a 19.8 um spine, and that spine does not route.
 Nearly every engine net runs lengthwise, so the vertical layers carry the
@@ -866,9 +893,9 @@ in flops must keep the waiting request's line, source and transaction for
 the unlock's reply (the design review, row F1). The engine first kept those
 fields in the trap-queue row of each lock, with 2,742 flops (run P5). A full
 128-record queue frees a row as soon as it has been read, so the fields are
-in flops again, 56 bits for each of the 32 lock indexes. At ``PW_ENTRIES`` =
-16 the engine's synthesis gives 4,213 flops, about 703 in each of its six
-chains, which leaves 587 flops of the chains for the drop. The 34 chains
+in flops again, 57 bits for each of the 32 lock indexes. At ``PW_ENTRIES`` =
+16 the engine's synthesis gives 4,320 flops, 720 in each of its six chains,
+which leaves 480 flops of the chains for the drop. The 34 chains
 stand.
 
 Final drop
