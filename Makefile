@@ -179,7 +179,8 @@ targets-selftest:
 	  "$(ORPY) scripts/check_channels.py --build tests/cases/channels_wide" \
 	  "$(ORPY) scripts/check_slvt.py --build tests/cases/slvt_heavy indri_bank" \
 	  "$(PYTHON) scripts/check_ir_split.py --reports tests/cases/ir_split_over" \
-	  "$(PYTHON) scripts/check_idle_power.py --vcd tests/cases/idle_power_no_idle/workload.vcd --log tests/cases/idle_power_no_idle/workload.log --out $(BUILD)/idle_power_selftest"; do \
+	  "$(PYTHON) scripts/check_idle_power.py --log tests/cases/idle_power_no_idle/workload.log --trace full=tests/cases/idle_power_no_idle/workload.vcd --out $(BUILD)/idle_power_selftest" \
+	  "$(PYTHON) scripts/check_idle_power.py --log tests/cases/idle_power_unnamed/workload.log --trace full=tests/cases/idle_power_unnamed/workload.vcd --trace idle=tests/cases/idle_power_unnamed/workload.vcd --out $(BUILD)/idle_power_selftest"; do \
 	  if $$check > $(BUILD)/targets_selftest.log 2>&1; then echo "passed a bad case: $$check"; exit 1; fi; \
 	  grep -q "^FAIL" $(BUILD)/targets_selftest.log || { echo "no FAIL line: $$check"; exit 1; }; \
 	done; echo "every target check rejected its bad case"

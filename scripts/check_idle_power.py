@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-# Idle against full-load standard-cell power (at most 15%), an estimate: each level on its own netlist,
-# with flop, port and macro outputs from the workload run's VCD and the rest propagated by OpenSTA.
-# Run as python3 scripts/check_idle_power.py [--stage STAGE] [--out DIR] after every level is built.
+# Idle against full-load standard-cell power (at most 15%), measured on the routed netlists.
+# Run as python3 scripts/check_idle_power.py [--build DIR] [--out DIR] after every level is finished.
 
 import argparse
+import concurrent.futures
+import hashlib
 import json
 import os
 import re
@@ -12,27 +13,30 @@ import subprocess
 import sys
 
 MAX_PCT = 15.0
+MAX_UNREAD = 20
 PERIOD_NS = 1.111
 INSTANCES = {"top": "indri_dir", "u_bank0": "indri_bank", "u_bank1": "indri_bank", "u_bank2": "indri_bank",
              "u_bank3": "indri_bank", "u_engine": "indri_engine"}
+LEVELS = ["indri_bank", "indri_engine", "indri_dir"]
 CORNERS = ["slow", "typical"]
+WINDOWS = ["full", "idle"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--build", default="build")
 parser.add_argument("--out", default="build/idle_power")
-parser.add_argument("--stage", default="final",
-                    help="database of each level, or newest; any stage but final is timed on placement parasitics")
-parser.add_argument("--vcd", help="a workload VCD already dumped, with --log, instead of a new simulation")
-parser.add_argument("--log", help="the bench's log of that run")
-parser.add_argument("--threads", default="2")
+parser.add_argument("--threads", type=int, default=2)
+parser.add_argument("--log", help="the bench's log of a gate-level workload run, instead of a new run")
+parser.add_argument("--trace", action="append", default=[], metavar="WINDOW=VCD",
+                    help="a trace already dumped for a window, with --log")
 arguments = parser.parse_args()
 
 repository = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(repository, "scripts"))
-import layout_levels as levels
+import liberty_cells
 
 os.chdir(repository)
 os.makedirs(arguments.out, exist_ok=True)
+kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 
 
 def verdict(ok, text):
@@ -46,220 +50,201 @@ def bench_windows(log):
         text = stream.read()
     figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) ([-0-9.eE]+)", text, re.M)}
     if "BENCH PASS" not in text or "BENCH FAIL" in text:
-        verdict(False, f"the workload run did not pass, see {log}")
+        verdict(False, f"the workload run on the routed netlists did not pass, see {log}")
     for name in ["workload_start_ns", "idle_start_ns", "idle_end_ns"]:
         if name not in figures:
             verdict(False, f"the workload run printed no FIGURE {name}")
     windows = {"full": (figures["workload_start_ns"], figures["idle_start_ns"]),
                "idle": (figures["idle_start_ns"], figures["idle_end_ns"])}
-    if not all(end > start for start, end in windows.values()):
-        verdict(False, f"empty window in {windows}")
+    if not all(end - start > 100 * PERIOD_NS for start, end in windows.values()):
+        verdict(False, f"a window shorter than 100 cycles in {windows}")
     return windows
 
 
-if arguments.vcd:
-    if not arguments.log or not os.path.exists(arguments.vcd) or not os.path.exists(arguments.log):
-        verdict(False, "--vcd needs an existing VCD and the --log of its run")
-    vcd, log = arguments.vcd, arguments.log
-    windows = bench_windows(log)
+# Scope of the slice in a trace, the instance scopes below it, and its first and last times in ns
+def trace_outline(path):
+    scope = []
+    below = {}
+    dut = None
+    scale = 1e-3
+    first = last = None
+    with open(path, "rb") as stream:
+        for raw in stream:
+            line = raw.decode(errors="replace")
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$timescale":
+                unit = " ".join(words[1:]) if len(words) > 2 else stream.readline().decode().strip()
+                found = re.match(r"(\d+)\s*(s|ms|us|ns|ps|fs)", unit)
+                scale = int(found.group(1)) * {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1, "ps": 1e-3, "fs": 1e-6}[found.group(2)]
+            elif words[0] == "$scope":
+                scope.append(words[2])
+                if scope[-2:] == ["bench", "dut"] and dut is None:
+                    dut = list(scope)
+                elif dut and scope[:-1] == dut:
+                    below[words[2]] = 0
+            elif words[0] == "$upscope":
+                scope.pop()
+            elif words[0] == "$var" and dut and len(scope) > len(dut) and scope[:len(dut)] == dut:
+                below[scope[len(dut)]] = below.get(scope[len(dut)], 0) + 1
+            elif words[0] == "$enddefinitions":
+                break
+        for raw in stream:
+            if raw.startswith(b"#"):
+                first = int(raw[1:]) * scale
+                break
+        size = os.path.getsize(path)
+        stream.seek(max(0, size - 65536))
+        for raw in stream.read().splitlines():
+            if raw.startswith(b"#"):
+                last = int(raw[1:]) * scale
+    return dut, below, first, last
+
+
+def check_trace(window, path, span):
+    dut, below, first, last = trace_outline(path)
+    if dut is None:
+        verdict(False, f"{path} has no scope bench.dut")
+    for instance in INSTANCES:
+        if instance != "top" and not below.get(instance):
+            verdict(False, f"{path} has no signals under {instance}")
+    start, end = span
+    if first is None or last is None or abs(first - start) > PERIOD_NS or abs(last - end) > PERIOD_NS:
+        verdict(False, f"{path} runs from {first} to {last} ns, not over the {window} window {start} to {end} ns")
+    return "/".join(dut)
+
 
 # Inputs of every level
+netlists = {}
 databases = {}
-stages = {}
-for level in sorted(set(INSTANCES.values())):
-    stage = arguments.stage
-    if stage == "newest":
-        try:
-            stage = levels.newest(arguments.build, level)[0]
-        except levels.Missing as error:
-            verdict(False, str(error))
-    database = os.path.join(arguments.build, level, f"{stage}.odb")
-    spef = os.path.join(arguments.build, level, "final_slow.spef") if stage == "final" else ""
-    for path in [database, spef]:
-        if path and not os.path.exists(path):
+if arguments.log:
+    if not os.path.exists(arguments.log):
+        verdict(False, f"{arguments.log} is missing")
+    windows = bench_windows(arguments.log)
+traces = {}
+for item in arguments.trace:
+    window, _, path = item.partition("=")
+    if window not in WINDOWS or not os.path.exists(path) or not arguments.log:
+        verdict(False, f"--trace {item} needs a window ({', '.join(WINDOWS)}), an existing VCD and --log")
+    traces[window] = (path, check_trace(window, path, windows[window]))
+for level in LEVELS:
+    folder = os.path.join(arguments.build, level)
+    for path in [os.path.join(folder, name) for name in ["final.v", "final.odb", "final_slow.spef"]]:
+        if not os.path.exists(path):
             verdict(False, f"{path} is missing")
-    databases[level] = (database, spef)
-    stages[level] = stage
+    netlists[level] = os.path.join(folder, "final.v")
+    databases[level] = (os.path.join(folder, "final.odb"), os.path.join(folder, "final_slow.spef"))
+finals = {level: os.path.getmtime(netlists[level]) for level in LEVELS}
+if finals["indri_dir"] < max(finals["indri_bank"], finals["indri_engine"]):
+    print("  note: a partition's netlist is newer than the top's, so the top was finished on older views")
 
-# Workload run, traced
-if not arguments.vcd:
+if set(traces) != set(WINDOWS):
+    # Cell models from the TT Liberty of every flavor
+    models = os.path.join(arguments.out, "cells.v")
+    libraries = sorted(os.path.join(kit, "lib/NLDM", name) for name in os.listdir(os.path.join(kit, "lib/NLDM"))
+                       if re.match(r"asap7sc7p5t_(AO|INVBUF|OA|SIMPLE|SEQ)_(R|L|SL)VT_TT_nldm_2[0-9]+\.lib(\.gz)?$", name)
+                       and "250407" not in name)
+    try:
+        new_text = liberty_cells.models(libraries, netlists.values())[0]
+    except liberty_cells.Failure as error:
+        verdict(False, str(error))
+    if not os.path.exists(models) or open(models).read() != new_text:
+        with open(models, "w") as stream:
+            stream.write(new_text)
+
+    # Bench on the netlists. The package gives the bench its constants and holds no logic.
     with open("designs/indri_dir.json") as stream:
         design = json.load(stream)
-    kit_cells = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                             "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
-    sources = ["sim/fakeram_256x128.sv", "sim/fakeregfile_128x64.sv", kit_cells] + design["files"] \
-        + design["bench"]["files"] + ["scripts/idle_power_trace.sv"]
+    sources = ["rtl/common/indri_pkg.sv", models, "sim/fakeram_256x128.sv", "sim/fakeregfile_128x64.sv"] \
+        + [netlists[level] for level in LEVELS] + design["bench"]["files"] + ["scripts/idle_power_gates.sv"]
     missing = [path for path in sources if not os.path.exists(path)]
     if missing:
         verdict(False, f"{missing[0]} is missing")
 
-    # The SRAM contents (256 words and more) stay out of the trace
+    # Signals named with a leading underscore (most of Yosys's cells) are traced only on request
     objects = os.path.join(arguments.out, "obj")
-    shutil.rmtree(objects, ignore_errors=True)
-    command = ["verilator", "--binary", "--timing", "--trace", "--trace-max-array", "255", "--trace-max-width", "65536",
-               "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
-               "-j", arguments.threads, "--top-module", "indri_power_trace", "--x-assign", "unique",
+    command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "--trace-max-array", "255",
+               "--trace-max-width", "65536", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-j", str(arguments.threads), "--top-module", "indri_power_gates", "--x-assign", "unique",
                "--x-initial", "unique", "-Mdir", objects, "-o", "bench"] \
         + [f"-I{folder}" for folder in design["bench"]["inc"]] + sources
-    with open(os.path.join(arguments.out, "build.log"), "w") as stream:
-        if subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT).returncode:
-            verdict(False, f"the traced bench did not build, see {arguments.out}/build.log")
+    digest = hashlib.sha1(" ".join(command).encode())
+    for path in sources + [os.path.join(folder, name) for folder in design["bench"]["inc"]
+                           for name in sorted(os.listdir(folder))]:
+        with open(path, "rb") as stream:
+            digest.update(stream.read())
+    stamp = os.path.join(objects, "sources.sha1")
+    binary = os.path.join(objects, "bench")
+    if not (os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest()):
+        shutil.rmtree(objects, ignore_errors=True)
+        with open(os.path.join(arguments.out, "build.log"), "w") as stream:
+            if subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT).returncode:
+                verdict(False, f"the bench on the netlists did not build, see {arguments.out}/build.log")
+        with open(stamp, "w") as stream:
+            stream.write(digest.hexdigest())
 
-    vcd = os.path.join(arguments.out, "workload.vcd")
-    log = os.path.join(arguments.out, "workload.log")
-    with open(log, "w") as stream:
-        subprocess.run([os.path.join(objects, "bench"), "+test=workload", f"+period_ns={PERIOD_NS}", f"+vcd={vcd}"],
-                       stdout=stream, stderr=subprocess.STDOUT, timeout=600)
-    windows = bench_windows(log)
+    def simulate(name, plusargs):
+        log = os.path.join(arguments.out, f"{name}.log")
+        with open(log, "w") as stream:
+            try:
+                status = subprocess.run([binary, "+test=workload", f"+period_ns={PERIOD_NS}"] + plusargs,
+                                        stdout=stream, stderr=subprocess.STDOUT, timeout=1800).returncode
+            except subprocess.TimeoutExpired:
+                verdict(False, f"the {name} run timed out, see {log}")
+        if status:
+            verdict(False, f"the {name} run ended with exit {status}, see {log}")
+        return log
 
+    # Whole run without a trace, for the verdict and the windows
+    if not arguments.log:
+        windows = bench_windows(simulate("workload", []))
 
-# Toggles and time at 1 of every bit in each window. A bit toggles only between
-# known values; time at 1 counts while it is known to be 1.
-def read_vcd(path, windows):
-    scale = 1e-3
-    signals = {}
-    names = []
-    scope = []
-    edges = sorted({edge for window in windows.values() for edge in window})
-    snapshots = {}
-    now = 0
+    # One traced run a window. The clock must run through both, with requests in the full window only.
+    for window in WINDOWS:
+        if window in traces:
+            continue
+        start, end = windows[window]
+        path = os.path.join(arguments.out, f"{window}.vcd")
+        log = simulate(window, [f"+vcd={path}", f"+start_ns={start}", f"+end_ns={end}"])
+        with open(log) as stream:
+            text = stream.read()
+        found = re.search(r"^WINDOW END \S+ edges (\d+) requests (\d+)", text, re.M)
+        if "BENCH FAIL" in text or not found:
+            verdict(False, f"the {window} window's run did not reach the window's end, see {log}")
+        edges, requests = int(found.group(1)), int(found.group(2))
+        if abs(edges - (end - start) / PERIOD_NS) > 2:
+            verdict(False, f"dir_clk rose {edges} times in the {window} window of {(end - start) / PERIOD_NS:.0f} cycles")
+        if (requests == 0) == (window == "full"):
+            verdict(False, f"{requests} requests in the {window} window")
+        traces[window] = (path, check_trace(window, path, windows[window]))
 
-    def snapshot(time):
-        taken = {}
-        for code, signal in signals.items():
-            high = list(signal["high"])
-            ones = signal["value"] & signal["known"]
-            while ones:
-                lowest = ones & -ones
-                bit = lowest.bit_length() - 1
-                high[bit] += time - signal["rise"][bit]
-                ones ^= lowest
-            taken[code] = (list(signal["toggles"]), high)
-        return taken
-
-    def change(code, value):
-        signal = signals.get(code)
-        if signal is None:
-            return
-        width = signal["width"]
-        if len(value) < width:
-            value = (value[0] if value[0] in "xXzZ" else "0") * (width - len(value)) + value
-        if set(value) <= {"0", "1"}:
-            new, known = int(value, 2), (1 << width) - 1
-        else:
-            new = int("".join("1" if c == "1" else "0" for c in value), 2)
-            known = int("".join("1" if c in "01" else "0" for c in value), 2)
-        old_ones = signal["value"] & signal["known"]
-        new_ones = new & known
-        flipped = (signal["value"] ^ new) & signal["known"] & known
-        while flipped:
-            lowest = flipped & -flipped
-            signal["toggles"][lowest.bit_length() - 1] += 1
-            flipped ^= lowest
-        rising = new_ones & ~old_ones
-        while rising:
-            lowest = rising & -rising
-            signal["rise"][lowest.bit_length() - 1] = now
-            rising ^= lowest
-        falling = old_ones & ~new_ones
-        while falling:
-            lowest = falling & -falling
-            bit = lowest.bit_length() - 1
-            signal["high"][bit] += now - signal["rise"][bit]
-            falling ^= lowest
-        signal["value"], signal["known"] = new, known
-
-    with open(path) as stream:
-        header = True
-        for line in stream:
-            if header:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "$timescale":
-                    unit = " ".join(words[1:]) if len(words) > 2 else next(stream).strip()
-                    found = re.match(r"(\d+)\s*(s|ms|us|ns|ps|fs)", unit)
-                    scale = int(found.group(1)) * {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1, "ps": 1e-3, "fs": 1e-6}[found.group(2)]
-                elif words[0] == "$scope":
-                    scope.append(words[2])
-                elif words[0] == "$upscope":
-                    scope.pop()
-                elif words[0] == "$var":
-                    width, code, name = int(words[2]), words[3], words[4]
-                    bits = re.match(r"\[(-?\d+)(?::(-?\d+))?\]", words[5]) if len(words) > 6 else None
-                    high, low = (int(bits.group(1)), int(bits.group(2) or bits.group(1))) if bits else (None, None)
-                    names.append((".".join(scope), name, code, width, high, low))
-                    if code not in signals:
-                        signals[code] = {"width": width, "value": 0, "known": 0, "toggles": [0] * width,
-                                         "high": [0.0] * width, "rise": [0.0] * width}
-                elif words[0] == "$enddefinitions":
-                    header = False
-                continue
-            if line[0] == "#":
-                now = int(line[1:]) * scale
-                while edges and now > edges[0]:
-                    snapshots[edges[0]] = snapshot(edges[0])
-                    edges.pop(0)
-            elif line[0] in "01xXzZ":
-                change(line[1:].strip(), line[0])
-            elif line[0] in "bB":
-                value, code = line[1:].split()
-                change(code, value)
-    for edge in edges:
-        snapshots[edge] = snapshot(edge)
-    return names, snapshots
-
-
-names, snapshots = read_vcd(vcd, windows)
-if not names:
-    verdict(False, f"{vcd} holds no signals")
-prefix = next((scope for scope, name, *_ in names if scope.endswith(".bench.dut")), None)
-if prefix is None:
-    verdict(False, f"{vcd} has no scope bench.dut")
-
-# One activity file per instance and window: bit name under the instance, toggles a ns, duty
-activity = os.path.join(arguments.out, "activity")
-os.makedirs(activity, exist_ok=True)
-clock_runs = {}
-for instance in INSTANCES:
-    scope_prefix = prefix if instance == "top" else f"{prefix}.{instance}"
-    for window, (start, end) in windows.items():
-        span = end - start
-        path = os.path.join(activity, f"{instance}_{window}.txt")
-        with open(path, "w") as stream:
-            for scope, name, code, width, high, low in names:
-                if scope != scope_prefix and not scope.startswith(scope_prefix + "."):
-                    continue
-                local = scope[len(scope_prefix) + 1:]
-                stem = f"{local}.{name}" if local else name
-                toggles_start, high_start = snapshots[start][code]
-                toggles_end, high_end = snapshots[end][code]
-                for bit in range(width):
-                    toggles = toggles_end[bit] - toggles_start[bit]
-                    duty = min(1.0, max(0.0, (high_end[bit] - high_start[bit]) / span))
-                    if high is None:
-                        label = stem
-                    else:
-                        label = f"{stem}[{low + bit if high >= low else low - bit}]"
-                    stream.write(f"{label} {toggles / span:.6g} {duty:.6g}\n")
-                if instance != "top" and stem == "dir_clk":
-                    clock_runs[instance, window] = (toggles_end[0] - toggles_start[0]) / 2 / (span / PERIOD_NS)
 
 # Power of each level, one openroad session a level
-results = {}
-for level in sorted(set(INSTANCES.values())):
+def measure(level):
     database, spef = databases[level]
-    runs = " ".join(f"{instance} {window} {os.path.join(activity, f'{instance}_{window}.txt')}"
-                    for instance, owner in INSTANCES.items() if owner == level for window in windows)
+    runs = " ".join(f"{instance} {window} {traces[window][0]} "
+                    f"{traces[window][1] if instance == 'top' else traces[window][1] + '/' + instance}"
+                    for instance, owner in INSTANCES.items() if owner == level for window in WINDOWS)
     environment = dict(os.environ, LEVEL=level, POWER_DB=database, POWER_SPEF=spef, POWER_RUNS=runs,
-                       BUILD_DIR=os.path.join(arguments.build, level), LIB_DIR=os.path.join(arguments.build, "lib"))
+                       POWER_MAX_UNREAD=str(MAX_UNREAD), BUILD_DIR=os.path.join(arguments.build, level),
+                       LIB_DIR=os.path.join(arguments.build, "lib"))
     log_path = os.path.join(arguments.out, f"{level}.log")
     with open(log_path, "w") as stream:
-        status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", arguments.threads,
-                                 "scripts/idle_power.tcl"], env=environment, stdout=stream, stderr=subprocess.STDOUT,
-                                timeout=3600).returncode
+        try:
+            status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1",
+                                     "scripts/idle_power.tcl"], env=environment, stdout=stream,
+                                    stderr=subprocess.STDOUT, timeout=3600).returncode
+        except subprocess.TimeoutExpired:
+            status = "time-out"
     with open(log_path) as stream:
-        lines = stream.read().splitlines()
+        return level, status, log_path, stream.read().splitlines()
+
+
+results = {}
+with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(3, arguments.threads))) as pool:
+    sessions = list(pool.map(measure, LEVELS))
+for level, status, log_path, lines in sessions:
     for line in lines:
         words = line.split()
         if words[:1] == ["POWER"]:
@@ -267,25 +252,24 @@ for level in sorted(set(INSTANCES.values())):
             results[instance, window, corner] = float(words[4])
         elif words[:1] == ["ANNOTATED"]:
             print(f"  {' '.join(words[1:])}")
+        elif words[:1] == ["UNREAD"]:
+            print(f"    unread {' '.join(words[3:])}")
     if status:
         failure = next((line for line in lines if line.startswith(("FAIL", "Error"))), f"exit {status}")
         verdict(False, f"{level}: {failure}, see {log_path}")
 
-missing = [(instance, window, corner) for instance in INSTANCES for window in windows for corner in CORNERS
+missing = [(instance, window, corner) for instance in INSTANCES for window in WINDOWS for corner in CORNERS
            if (instance, window, corner) not in results]
 if missing:
     verdict(False, f"no power for {missing[0]}")
 
 # Sum over the hierarchy and judge each corner
-print(f"  windows: full load {windows['full'][0]:.1f} to {windows['full'][1]:.1f} ns, "
-      f"idle {windows['idle'][0]:.1f} to {windows['idle'][1]:.1f} ns")
+rows = [f"windows: full load {windows['full'][0]:.1f} to {windows['full'][1]:.1f} ns, "
+        f"idle {windows['idle'][0]:.1f} to {windows['idle'][1]:.1f} ns"]
 for instance in INSTANCES:
     row = "  ".join(f"{corner} {results[instance, 'full', corner]:.3f} / {results[instance, 'idle', corner]:.3f} mW"
                     for corner in CORNERS)
-    clock = ""
-    if (instance, "full") in clock_runs:
-        clock = f", clock on {100 * clock_runs[instance, 'full']:.0f}% / {100 * clock_runs[instance, 'idle']:.1f}% of cycles"
-    print(f"  {instance:9s} full / idle: {row}{clock}")
+    rows.append(f"{instance:9s} full / idle: {row}")
 shares = {}
 for corner in CORNERS:
     full = sum(results[instance, "full", corner] for instance in INSTANCES)
@@ -293,10 +277,12 @@ for corner in CORNERS:
     if full <= 0:
         verdict(False, f"no full-load power at the {corner} corner")
     shares[corner] = (100.0 * idle / full, idle, full)
-worst = max(shares, key=lambda corner: shares[corner][0])
-if set(stages.values()) == {"final"}:
-    parasitics = "extracted parasitics"
-else:
-    parasitics = "placement parasitics on " + ", ".join(f"{level} {stage}.odb" for level, stage in sorted(stages.items()))
+rows.append("SRAM views are typical-only; the SRAMs' own power is left out of both windows")
+for row in rows:
+    print(f"  {row}")
 text = "; ".join(f"{corner} {share:.1f}% ({idle:.2f} of {full:.2f} mW)" for corner, (share, idle, full) in shares.items())
-verdict(shares[worst][0] <= MAX_PCT, f"{text} (at most {MAX_PCT:.0f}%; estimate, propagated activity, {parasitics})")
+with open(os.path.join(arguments.out, "result.txt"), "w") as stream:
+    stream.write("\n".join(rows + [text]) + "\n")
+worst = max(shares, key=lambda corner: shares[corner][0])
+verdict(shares[worst][0] <= MAX_PCT, f"{text} (at most {MAX_PCT:.0f}%; simulated activity of the routed netlists, "
+        "extracted parasitics)")
