@@ -277,7 +277,8 @@ for corner in CORNERS:
     if full <= 0:
         verdict(False, f"no full-load power at the {corner} corner")
     shares[corner] = (100.0 * idle / full, idle, full)
-rows.append("SRAM views are typical-only; the SRAMs' own power is left out of both windows")
+rows.append("caveat: the SRAMs have typical views only, at both corners. Their pin loads and output slews enter "
+            "the cells' power, their own power is left out.")
 for row in rows:
     print(f"  {row}")
 text = "; ".join(f"{corner} {share:.1f}% ({idle:.2f} of {full:.2f} mW)" for corner, (share, idle, full) in shares.items())
