@@ -729,6 +729,38 @@ and only the top's trunks, its gates and its own registers (about 1,800 of
 some 23,300 flops, or 8%) still see the clock, so idle power should be about
 10% of full load (estimate).
 
+The figure is measured on the routed netlists. The bench's ``+test=workload``
+run gives two windows by its own figures. Full load runs from
+``workload_start_ns`` to ``idle_start_ns``, while requests arrive at one a
+cycle spread over the banks. Idle runs from ``idle_start_ns`` to
+``idle_end_ns``, 1,500 cycles with ``dir_clk`` running and no request. The
+bench runs in Verilator on the top's final netlist, with the four banks and
+the engine as their own final netlists and the SRAM models of ``sim/``. The
+cells are two-state, zero-delay models written from the kit's TT Liberty,
+because the kit's Verilog models are built on UDPs, which Verilator does not
+read. Every net of the slice is dumped in each window, and OpenSTA reads the
+trace into each level's final database with its extracted parasitics and
+reports standard-cell power at SS and TT. Every pin takes its activity from
+the trace, so nothing is propagated.
+
+The check (``scripts/check_idle_power.py``) fails when a level has no final
+netlist, database or parasitics, when the run on the netlists does not pass,
+when ``dir_clk`` does not rise once a cycle through a window or the idle
+window has a request, and when more than 20 pins of an instance have no
+activity in a window. It takes about 15 minutes with 4 threads, 10 of them
+for the Verilator build, which is kept while its inputs do not change.
+
+Three things limit the figure:
+
+* The SRAMs have typical views only, at both corners. Their pin loads and
+  output slews enter the cells' power, and their own power is not counted.
+* The simulation has no delays, so glitches and their power are missing.
+* In a cycle without ``ce_in`` the ``fakeram_256x128`` model drives its
+  unknown value, which two-state simulation makes a fixed pattern. Its
+  outputs therefore toggle in about every other cycle of the full-load
+  window, where a real SRAM would hold its last read, and full-load power is
+  somewhat high.
+
 Scan
 ----
 

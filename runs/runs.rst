@@ -46,6 +46,7 @@ record of its pass lists.
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
 P12) and :doc:`first_full_pass` (P13 to P18) and :doc:`second_full_pass` (P19 to
-P22). Runs P7 to P12 used the flow of 97b1ec8 on the RTL as it stood while its
+P22). :doc:`idle_power` measures idle power on the routed netlists of P19, P20
+and P22. Runs P7 to P12 used the flow of 97b1ec8 on the RTL as it stood while its
 last fixes (up to d2e5139) were being made, so they are not exactly
 repeatable from one commit.

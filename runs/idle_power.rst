@@ -1,0 +1,118 @@
+Idle power on the routed netlists
+=================================
+
+The idle power target was judged until now by an estimate. The RTL run of
+the workload gave the activity of flops, ports, SRAM outputs and clock gates,
+and OpenSTA propagated it through the combinational logic of each level's
+routed netlist. The figure is now measured on the routed netlists of P19, P20
+and P22 themselves, with every pin's activity taken from a simulation of
+those netlists. The method and its limits are given in the specification
+(Power).
+
+Method and cost
+---------------
+
+The bench runs ``+test=workload`` in Verilator on the top's ``final.v``, with
+the four banks and the engine as their own ``final.v``. The kit's cell models
+are built on UDPs, which Verilator does not read, so the 185 cell masters in
+use get two-state models written from their TT Liberty functions. The bench
+takes the netlist in place of the RTL without change, because the netlist
+keeps the module name and every port, and the bench already holds the scan
+ports at 0.
+
+On the netlists the whole run passes with the RTL's windows::
+
+  FIGURE workload_start_ns 440.5
+  FIGURE idle_start_ns 4895.6
+  FIGURE idle_end_ns 6562.1
+  FIGURE cycles 6054
+  requests 4004 grants 2262 nacks 0 (credit 0, lock 0) writes 0 victims 0 traps 0
+  BENCH PASS
+
+Each window is then dumped in a run of its own, which stops at the window's
+end::
+
+  WINDOW END 4895.6 edges 4010 requests 4000
+  WINDOW END 6562.1 edges 1500 requests 0
+
+Verilator leaves names with a leading underscore out of a trace unless
+told, and most of Yosys's cells are named ``_NNNNN_``. The first trace held
+only 8,889 of a bank's 28,409 cell scopes, so the trace now takes
+``--trace-underscore``. OpenSTA gives a clock network the ideal activity of
+its clock instead of the traced one, which was wrong for the gated banks
+(4.15 mW of flop power in an idle bank whose clock port never toggled). The
+power sessions therefore define only a virtual clock, which ``read_vcd``
+needs.
+
+=================================  ==================  ============
+step                               wall time           peak memory
+=================================  ==================  ============
+Verilator build (4 threads)        8 to 10 min         3.5 GB
+three runs on the netlists         16 s                0.1 GB
+OpenSTA, one session a level       4 min               1.5 GB each
+whole check from ``make targets``  about 12 min
+=================================  ==================  ============
+
+The build is kept while the netlists, models and bench do not change, and
+the check then takes about 5 minutes. The full-load trace is 288 MB and the
+idle one 31 MB. Every pin of every instance was read in both windows
+(106,896 a bank, 64,794 in the engine, 43,443 at the top, none unread).
+
+Results
+-------
+
+Standard-cell power in mW, measured against the estimate of the same
+databases.
+
+==========  ======================  ======================  ======================  ======================
+instance    full load SS            idle SS                 full load TT            idle TT
+==========  ======================  ======================  ======================  ======================
+top         5.394 (est. 5.634)      3.790 (3.776)           6.489 (6.814)           4.484 (4.499)
+u_bank0     9.467 (9.596)           0.249 (0.250)           11.433 (11.596)         0.028 (0.031)
+u_bank1     9.417 (10.062)          0.249 (0.250)           11.372 (12.183)         0.028 (0.031)
+u_bank2     9.420 (10.007)          0.253 (0.254)           11.371 (12.112)         0.033 (0.037)
+u_bank3     9.408 (9.958)           0.258 (0.259)           11.363 (12.055)         0.039 (0.042)
+u_engine    0.288 (0.295)           0.189 (0.196)           0.148 (0.164)           0.022 (0.038)
+sum         43.39 (45.55)           4.99 (4.99)             52.18 (54.92)           4.64 (4.68)
+==========  ======================  ======================  ======================  ======================
+
+=================  ==========  ==========
+idle / full load   SS          TT
+=================  ==========  ==========
+estimate           10.9%       8.5%
+measured           11.5%       8.9%
+=================  ==========  ==========
+
+The target (at most 15%) is met at both corners. Idle power agrees with the
+estimate within 1%. At idle the banks and the engine have no switching at
+all and only leak, and the top's clock trunk and registers, whose activity
+the estimate also took from the simulation, make 76% of the total. The
+estimate put full load 5% high, mostly in banks 1 to 3, where propagated
+activity overstates the toggles of the lookup and update logic. Full load is
+the denominator, so the measured share is 0.6 points above the estimate.
+
+Checks seen to fail
+-------------------
+
+Each check of the script was run once on a bad input:
+
+* a bench log without the idle window (``tests/cases/idle_power_no_idle``)
+  and a trace without the partitions' signals
+  (``tests/cases/idle_power_unnamed``), both in ``make targets-selftest``,
+* a build folder without netlists (``final.v is missing``),
+* the cell-model writer given the SEQ Liberty only (``no Liberty cell for
+  AND2x2_ASAP7_75t_L, ...``),
+* traces with 30 of bank 0's cells taken out of their headers. OpenSTA then
+  read 106,778 pins, and the check failed first on the pin count that
+  differed from bank 1's and, once the unread bound was checked ahead of it,
+  on ``118 pins of u_bank0 have no activity in the full window (at most 20)``.
+
+Open
+----
+
+The SRAM model's two-state output in cycles without ``ce_in`` toggles the
+bank's read data in about every other full-load cycle, so full load is
+somewhat high and the share somewhat low. Glitch power is missing, as it was
+from the estimate. The figure stays open in the pending list until the
+hierarchy that signs off is measured, since the partitions and the top are
+being rebuilt.
