@@ -115,9 +115,7 @@ def check_trace(window, path, span):
     return "/".join(dut)
 
 
-# Inputs of every level
-netlists = {}
-databases = {}
+# A given bench log and traces are checked before the build is looked at
 if arguments.log:
     if not os.path.exists(arguments.log):
         verdict(False, f"{arguments.log} is missing")
@@ -128,6 +126,10 @@ for item in arguments.trace:
     if window not in WINDOWS or not os.path.exists(path) or not arguments.log:
         verdict(False, f"--trace {item} needs a window ({', '.join(WINDOWS)}), an existing VCD and --log")
     traces[window] = (path, check_trace(window, path, windows[window]))
+
+# Inputs of every level
+netlists = {}
+databases = {}
 for level in LEVELS:
     folder = os.path.join(arguments.build, level)
     for path in [os.path.join(folder, name) for name in ["final.v", "final.odb", "final_slow.spef"]]:
@@ -143,8 +145,7 @@ if set(traces) != set(WINDOWS):
     # Cell models from the TT Liberty of every flavor
     models = os.path.join(arguments.out, "cells.v")
     libraries = sorted(os.path.join(kit, "lib/NLDM", name) for name in os.listdir(os.path.join(kit, "lib/NLDM"))
-                       if re.match(r"asap7sc7p5t_(AO|INVBUF|OA|SIMPLE|SEQ)_(R|L|SL)VT_TT_nldm_2[0-9]+\.lib(\.gz)?$", name)
-                       and "250407" not in name)
+                       if re.match(r"asap7sc7p5t_(AO|INVBUF|OA|SIMPLE|SEQ)_(R|L|SL)VT_TT_nldm_2[0-9]+\.lib(\.gz)?$", name))
     try:
         new_text = liberty_cells.models(libraries, netlists.values())[0]
     except liberty_cells.Failure as error:
