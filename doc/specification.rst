@@ -747,8 +747,8 @@ The check (``scripts/check_idle_power.py``) fails when a level has no final
 netlist, database or parasitics, when the run on the netlists does not pass,
 when ``dir_clk`` does not rise once a cycle through a window or the idle
 window has a request, and when more than 20 pins of an instance have no
-activity in a window. It takes about 15 minutes with 4 threads, 10 of them
-for the Verilator build, which is kept while its inputs do not change.
+activity in a window. It takes 12 to 15 minutes with 4 threads, 8 to 10 of
+them for the Verilator build, which is kept while its inputs do not change.
 
 Three things limit the figure:
 

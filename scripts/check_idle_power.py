@@ -163,9 +163,11 @@ if set(traces) != set(WINDOWS):
     if missing:
         verdict(False, f"{missing[0]} is missing")
 
-    # Signals named with a leading underscore (most of Yosys's cells) are traced only on request
+    # Signals named with a leading underscore (most of Yosys's cells) are traced only on request.
+    # The SRAM model keeps its last read in a cycle without ce_in, as a real macro's output would.
     objects = os.path.join(arguments.out, "obj")
-    command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "--trace-max-array", "255",
+    command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "+define+INDRI_SRAM_HOLD",
+               "--trace-max-array", "255",
                "--trace-max-width", "65536", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-j", str(arguments.threads), "--top-module", "indri_power_gates", "--x-assign", "unique",
                "--x-initial", "unique", "-Mdir", objects, "-o", "bench"] \

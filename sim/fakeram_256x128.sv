@@ -13,6 +13,9 @@ module fakeram_256x128 (
 
   // The read returns the word before a write to the same address, as the kit model does.
   // A cycle without ce_in leaves the output unknown, so that a stale read is caught.
+  // Power runs define INDRI_SRAM_HOLD to keep the last read instead, because two-state
+  // simulation turns the unknown value into a fixed pattern that would toggle the read
+  // data in every cycle without ce_in.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
@@ -20,7 +23,9 @@ module fakeram_256x128 (
       end
       rd_out <= mem[addr_in];
     end else begin
+`ifndef INDRI_SRAM_HOLD
       rd_out <= 'x;
+`endif
     end
   end
 
