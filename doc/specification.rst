@@ -756,10 +756,11 @@ Three things limit the figure:
   output slews enter the cells' power, and their own power is not counted.
 * The simulation has no delays, so glitches and their power are missing.
 * In a cycle without ``ce_in`` the ``fakeram_256x128`` model drives its
-  unknown value, which two-state simulation makes a fixed pattern. Its
-  outputs therefore toggle in about every other cycle of the full-load
-  window, where a real SRAM would hold its last read, and full-load power is
-  somewhat high.
+  unknown value, which two-state simulation makes a fixed pattern. The
+  power run defines ``INDRI_SRAM_HOLD`` so that the model keeps its last
+  read, as a real macro would. The kit's own model drives an unknown value
+  there too, so the held read is an assumption. With the pattern instead,
+  each bank's full load is 17% higher.
 
 Scan
 ----

@@ -1,7 +1,7 @@
 Idle power on the routed netlists
 =================================
 
-The idle power target was judged until now by an estimate. The RTL run of
+The idle power target was first judged by an estimate. The RTL run of
 the workload gave the activity of flops, ports, SRAM outputs and clock gates,
 and OpenSTA propagated it through the combinational logic of each level's
 routed netlist. The figure is now measured on the routed netlists of P19, P20
@@ -47,49 +47,64 @@ needs.
 =================================  ==================  ============
 step                               wall time           peak memory
 =================================  ==================  ============
-Verilator build (4 threads)        8 to 10 min         3.5 GB
+Verilator build (4 threads)        8 to 10 min         3.2 GB
 three runs on the netlists         16 s                0.1 GB
-OpenSTA, one session a level       4 min               1.5 GB each
-whole check from ``make targets``  about 12 min
+OpenSTA, one session a level       3 min               1.5 GB each
+whole check                        11.6 min
 =================================  ==================  ============
 
 The build is kept while the netlists, models and bench do not change, and
-the check then takes about 5 minutes. The full-load trace is 288 MB and the
+the check then takes about 4 minutes. The full-load trace is 150 MB and the
 idle one 31 MB. Every pin of every instance was read in both windows
 (106,896 a bank, 64,794 in the engine, 43,443 at the top, none unread).
+
+SRAM read data
+--------------
+
+The first measurement used the SRAM model as the bench does. In a cycle
+without ``ce_in`` it drives its unknown value, as the kit's own model does,
+and two-state simulation makes that a fixed pattern. Bank 0's first SRAM
+then changed its read data 2,959 times in the 4,010 full-load cycles,
+alternating between the pattern and real reads, and the lookup logic behind
+it toggled with it. A real macro holds its output, so power runs now define
+``INDRI_SRAM_HOLD``, under which the model keeps its last read. A bank's full
+load fell from 9.42 to 7.80 mW at SS, and the idle share rose by 2 points.
 
 Results
 -------
 
-Standard-cell power in mW, measured against the estimate of the same
-databases.
+Standard-cell power in mW with the SRAMs' read data held, against the
+estimate of the same databases in parentheses.
 
 ==========  ======================  ======================  ======================  ======================
 instance    full load SS            idle SS                 full load TT            idle TT
 ==========  ======================  ======================  ======================  ======================
-top         5.394 (est. 5.634)      3.790 (3.776)           6.489 (6.814)           4.484 (4.499)
-u_bank0     9.467 (9.596)           0.249 (0.250)           11.433 (11.596)         0.028 (0.031)
-u_bank1     9.417 (10.062)          0.249 (0.250)           11.372 (12.183)         0.028 (0.031)
-u_bank2     9.420 (10.007)          0.253 (0.254)           11.371 (12.112)         0.033 (0.037)
-u_bank3     9.408 (9.958)           0.258 (0.259)           11.363 (12.055)         0.039 (0.042)
+top         5.394 (5.634)           3.790 (3.776)           6.489 (6.814)           4.484 (4.499)
+u_bank0     7.811 (9.596)           0.250 (0.250)           9.367 (11.596)          0.028 (0.031)
+u_bank1     7.801 (10.062)          0.249 (0.250)           9.353 (12.183)          0.028 (0.031)
+u_bank2     7.794 (10.007)          0.254 (0.254)           9.346 (12.112)          0.033 (0.037)
+u_bank3     7.805 (9.958)           0.257 (0.259)           9.360 (12.055)          0.038 (0.042)
 u_engine    0.288 (0.295)           0.189 (0.196)           0.148 (0.164)           0.022 (0.038)
-sum         43.39 (45.55)           4.99 (4.99)             52.18 (54.92)           4.64 (4.68)
+sum         36.89 (45.55)           4.99 (4.99)             44.06 (54.92)           4.63 (4.68)
 ==========  ======================  ======================  ======================  ======================
 
-=================  ==========  ==========
-idle / full load   SS          TT
-=================  ==========  ==========
-estimate           10.9%       8.5%
-measured           11.5%       8.9%
-=================  ==========  ==========
+=====================================================  ==========  ==========
+idle / full load                                       SS          TT
+=====================================================  ==========  ==========
+estimate, propagated activity                          10.9%       8.5%
+simulated, SRAM read data as in the bench              11.5%       8.9%
+simulated, SRAM read data held (the check's figure)    13.5%       10.5%
+=====================================================  ==========  ==========
 
-The target (at most 15%) is met at both corners. Idle power agrees with the
-estimate within 1%. At idle the banks and the engine have no switching at
-all and only leak, and the top's clock trunk and registers, whose activity
-the estimate also took from the simulation, make 76% of the total. The
-estimate put full load 5% high, mostly in banks 1 to 3, where propagated
-activity overstates the toggles of the lookup and update logic. Full load is
-the denominator, so the measured share is 0.6 points above the estimate.
+The target (at most 15%) is met at both corners, with 1.5 points to spare
+at SS. Idle power agrees with the estimate within 1%. At idle the banks and
+the engine have no switching at all and only leak, and the top's clock trunk
+and registers, whose activity the estimate also took from the simulation,
+make 76% of the total. Full load is where the two differ. With the same
+read data as the estimate, the simulated banks draw 1 to 6% less than the
+propagated figure, and holding the read data takes off another 17%. The
+engine draws almost nothing in either window, because the workload needs no
+Nack, pending write or trap.
 
 Checks seen to fail
 -------------------
@@ -110,9 +125,8 @@ Each check of the script was run once on a bad input:
 Open
 ----
 
-The SRAM model's two-state output in cycles without ``ce_in`` toggles the
-bank's read data in about every other full-load cycle, so full load is
-somewhat high and the share somewhat low. Glitch power is missing, as it was
-from the estimate. The figure stays open in the pending list until the
-hierarchy that signs off is measured, since the partitions and the top are
-being rebuilt.
+Glitch power is missing, as it was from the estimate, and the SRAMs' views
+are typical-only at both corners. The engine's full-load figure comes from a
+workload that leaves it idle, so a trap-heavy load is not covered. The
+figure stays open in the pending list until the hierarchy that signs off is
+measured, since the partitions and the top are being rebuilt.

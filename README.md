@@ -34,7 +34,7 @@ slack figures are estimates in that respect.
 | starting utilization | 51% in both partitions, at most 56% with the drop | bank 51.0% (52.3% final); engine 32.5% (35.1% final), below the start | P19, P20 |
 | top channels | at most 12 um | 12.00 um | P22 |
 | SLVT share | at most 35% of cells | bank 1.4%, engine 4.2%, top 3.3%, hierarchy 1.9% | P19, P20, P22 |
-| idle standard-cell power | at most 15% of full load | 11.5% at SS (4.99 of 43.39 mW), 8.9% at TT, simulated on the routed netlists | P19, P20, P22 |
+| idle standard-cell power | at most 15% of full load | 13.5% at SS (4.99 of 36.89 mW), 10.5% at TT, simulated on the routed netlists with the SRAMs' read data held | P19, P20, P22 |
 | static IR drop | 1% a partition, 2% top, 3% in all | bank 0.28%, engine 0.26%, top 0.94% (VSS; VDD 0.84%) | sign-off of P19, P20, P22 |
 | scan chains | 34 of at most 800 flops, shifted in simulation | bank 6, engine 6, top 3 + 1; all 34 chains (21,594 flops) shift through the top's routed netlists | P19, P20, P22 |
 | DRC, LVS | no error | clean at every level; no router marker | P19, P20, P22 |
