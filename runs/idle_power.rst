@@ -117,10 +117,23 @@ Each check of the script was run once on a bad input:
 * a build folder without netlists (``final.v is missing``),
 * the cell-model writer given the SEQ Liberty only (``no Liberty cell for
   AND2x2_ASAP7_75t_L, ...``),
+* a bench log whose idle window starts at 3,000 ns (``1698 requests in the
+  idle window``) and one whose idle window ends after the bench
+  (``the idle window's run did not reach the window's end``), both run on
+  the bench already built, since the build folder had changed by then,
+* the idle trace given as the full-load one (``runs from 4895.6 to 6562.1
+  ns, not over the full window``),
 * traces with 30 of bank 0's cells taken out of their headers. OpenSTA then
   read 106,778 pins, and the check failed first on the pin count that
   differed from bank 1's and, once the unread bound was checked ahead of it,
   on ``118 pins of u_bank0 have no activity in the full window (at most 20)``.
+
+After these figures were taken, a new engine was finished in the build
+folder under the P22 top, with a renamed command port. The next check
+stopped at the Verilator build (``Pin not found: 'cmd_data'``), so a
+hierarchy whose levels do not fit together is rejected. The figures above
+read the P20 engine. Its power is the same in all three measurements,
+including one built before the engine changed.
 
 Open
 ----
