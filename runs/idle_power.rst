@@ -132,8 +132,9 @@ After these figures were taken, a new engine was finished in the build
 folder under the P22 top, with a renamed command port. The next check
 stopped at the Verilator build (``Pin not found: 'cmd_data'``), so a
 hierarchy whose levels do not fit together is rejected. The figures above
-read the P20 engine. Its power is the same in all three measurements,
-including one built before the engine changed.
+read the P20 engine, whose files were rewritten only after the last power
+session had finished with them, and the engine's power is the same in all
+three measurements.
 
 Open
 ----
