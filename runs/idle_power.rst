@@ -97,10 +97,10 @@ simulated, SRAM read data held (the check's figure)    13.5%       10.5%
 =====================================================  ==========  ==========
 
 The target (at most 15%) is met at both corners, with 1.5 points to spare
-at SS. Idle power agrees with the estimate within 1%. At idle the banks and
-the engine have no switching at all and only leak, and the top's clock trunk
-and registers, whose activity the estimate also took from the simulation,
-make 76% of the total. Full load is where the two differ. With the same
+at SS. Idle power agrees with the estimate within 1%. At idle the banks have
+no switching at all and only leak, and the top's clock trunk and registers,
+whose activity the estimate also took from the simulation, make 76% of the
+total. Full load is where the two differ. With the same
 read data as the estimate, the simulated banks draw 1 to 6% less than the
 propagated figure, and holding the read data takes off another 17%. The
 engine draws almost nothing in either window, because the workload needs no
