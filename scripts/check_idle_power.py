@@ -289,4 +289,4 @@ with open(os.path.join(arguments.out, "result.txt"), "w") as stream:
     stream.write("\n".join(rows + [text]) + "\n")
 worst = max(shares, key=lambda corner: shares[corner][0])
 verdict(shares[worst][0] <= MAX_PCT, f"{text} (at most {MAX_PCT:.0f}%; simulated activity of the routed netlists, "
-        "extracted parasitics)")
+        "SRAM read data held between reads, extracted parasitics)")
