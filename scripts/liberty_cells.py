@@ -2,7 +2,7 @@
 # Two-state Verilog models of the standard cells that some netlists use, written from
 # the cells' Liberty functions. The kit's own models are built on UDPs, which Verilator
 # does not read.
-# Run as python3 scripts/liberty_cells.py --out FILE LIBERTY... -- NETLIST...
+# Run as python3 scripts/liberty_cells.py --out FILE LIBERTY... --netlists NETLIST...
 
 import argparse
 import gzip
