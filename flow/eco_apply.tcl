@@ -46,6 +46,11 @@ if {[info exists route_over_blocks] && $route_over_blocks} {
 set_routing_layers -signal M2-$ceiling -clock $clock_bottom_layer-$ceiling
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 set_global_routing_layer_adjustment M5 0.10
+if {[info exists route_layer_adjustments]} {
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 if {$ceiling ne $top_routing_layer} {
   set_global_routing_layer_adjustment $ceiling 1.0
 }

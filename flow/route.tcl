@@ -32,6 +32,11 @@ if {[info exists route_over_blocks] && $route_over_blocks} {
 # M5 runs over the register files and SRAMs, where M3 cannot, so it gets more of its
 # tracks. The engine's spine overflowed on M3 beside its register files without this.
 set_global_routing_layer_adjustment M5 0.10
+if {[info exists route_layer_adjustments]} {
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 # Global route. Overflow stops the stage here, with the congestion report written,
 # so that no detailed route starts on an overflowed design.

@@ -19,6 +19,14 @@ set core_area {0.54 0.54 30.06 295.38}
 set setup_margin 0
 set place_density 0.62
 
+# Vertical room at the handler entry. With the lock fields in flops, about 1,000 nets
+# cross the spine's middle beside the register files, and global route overflowed
+# there on M3 and M5 (908, P29's first route). M5 straps every 10.8 um instead of
+# 5.4 give M5 back about 5% of its tracks, and the global router keeps less of M3
+# and M5 in reserve. The drop of the engine's grid stays far under its share.
+set m5_strap_pitch 10.8
+set route_layer_adjustments {M3 0.15 M5 0.05}
+
 # The command register's copy for each long edge
 set kept_registers {*command_west_q *command_east_q}
 
