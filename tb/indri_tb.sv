@@ -394,6 +394,24 @@ module indri_tb;
     wait_cycles(sb.lock_margin + 4);
   endtask
 
+  // The handler's own sharer list of an O line, as a set
+  function automatic string core_list(int list[$]);
+    string text;
+    text = "";
+    foreach (list[i]) text = {text, (i > 0) ? " " : "", $sformatf("%0d", list[i])};
+    return {"{", text, "}"};
+  endfunction
+
+  task automatic check_software(input line_t line, input int expected[$], input string where);
+    int list[$];
+    bit same;
+    if (handler.software.exists(line)) list = handler.software[line];
+    same = list.size() == expected.size();
+    foreach (expected[i]) if (!handler.listed(list, expected[i])) same = 0;
+    if (!same)
+      fail($sformatf("%s: handler's list of %h is %s, expected %s", where, line, core_list(list), core_list(expected)));
+  endtask
+
   task automatic run_operation(input int core, input int kind, input line_t line, output int handle);
     handle = cores.issue(core, kind, line, 0);
     while (!cores.done(handle)) @(tick_done);
@@ -483,13 +501,13 @@ module indri_tb;
     $finish;
   end
 
-  initial begin
-    #0.1;
-    $display("test %s seed %0d period %0.3f ns", test_name, seed, dir_period);
-    case (test_name)
+  // A run may name several tests, separated by commas, which then follow each other
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "directed": test_directed();
       "traps": test_traps();
+      "trap_queue": test_trap_queue();
       "writes": test_writes();
       "full": test_full();
       "same_set": test_same_set();
@@ -500,10 +518,27 @@ module indri_tb;
       "reset_both": test_reset_both();
       "random": test_random();
       default: begin
-        $display("BENCH FAIL: unknown test '%s'", test_name);
+        $display("BENCH FAIL: unknown test '%s'", name);
         $finish;
       end
     endcase
+  endtask
+
+  initial begin
+    string name;
+    #0.1;
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, dir_period);
+    name = "";
+    for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name[i] != ",") begin
+        name = {name, string'(test_name[i])};
+      end else begin
+        run_test(name);
+        wait_quiet(40000, {"end of ", name});
+        name = "";
+      end
+    end
+    run_test(name);
     finish_run();
   end
 

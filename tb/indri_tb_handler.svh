@@ -153,6 +153,11 @@ class tb_handler;
     cmd_data_next = offering ? commands[0].word : '0;
   endfunction
 
+  function bit listed(int list[$], int core);
+    foreach (list[i]) if (list[i] == core) return 1;
+    return 0;
+  endfunction
+
   function void remove_core(ref int list[$], input int core);
     foreach (list[i]) if (list[i] == core) begin
       list.delete(i);
@@ -193,7 +198,7 @@ class tb_handler;
           push_command(make_unlock(index, REPLY_GRANT_S, ST_S, pointers), unlock_at);
         end else begin
           if (state == ST_S) list = pointers;
-          list.push_back(src);
+          if (!listed(list, src)) list.push_back(src);
           software[line] = list;
           push_command(make_unlock(index, REPLY_GRANT_S, ST_O, pointers), unlock_at);
         end
@@ -205,18 +210,11 @@ class tb_handler;
         single.push_back(src);
         push_command(make_unlock(index, REPLY_GRANT_M, ST_M, single), unlock_at);
       end
+      // The line stays O with no lock, so only the list changes
       TRAP_PUT_OWNED: begin
         remove_core(list, src);
-        if (list.size() == 0) begin
-          software.delete(line);
-          push_command(make_unlock(index, REPLY_PUT_ACK, ST_I, list), unlock_at);
-        end else if (list.size() <= 4) begin
-          software.delete(line);
-          push_command(make_unlock(index, REPLY_PUT_ACK, ST_S, list), unlock_at);
-        end else begin
-          software[line] = list;
-          push_command(make_unlock(index, REPLY_PUT_ACK, ST_O, pointers), unlock_at);
-        end
+        if (list.size() == 0) software.delete(line);
+        else software[line] = list;
       end
       TRAP_VICTIM_OWNED: begin
         int none[$];

@@ -26,6 +26,7 @@ class tb_scoreboard;
   int victim_window = 200;
   int victim_window_optional = 24;
   int record_wait = 40000;
+  int report_reply_wait = 2000;
   int decide_timeout = 40000;
 
   // Queues are grouped in keyed arrays, not in fixed arrays, because Verilator 5.046 loses
@@ -84,6 +85,18 @@ class tb_scoreboard;
   } record_seen_t;
   record_seen_t record_pool[$];
 
+  // Put-owned records that the model has decided and the handler has not yet read, in
+  // decision order for each bank. Such a record takes no lock, so its PutAck comes first.
+  typedef struct {
+    int request_id;
+    logic [63:0] entry_word;
+    tb_entry entry;
+    int way;
+    longint decided_at;
+  } report_t;
+  report_t report_wait[int][$];
+  int count_reports = 0;
+
   // Waits for the second half of a decision (victim or parity record)
   localparam int WAIT_NONE = 0;
   localparam int WAIT_VICTIM = 1;
@@ -117,6 +130,7 @@ class tb_scoreboard;
   localparam int OUT_WRITE = 1;
   localparam int OUT_TRAP = 2;
   localparam int OUT_NO_WAY = 3;
+  localparam int OUT_REPORT = 4;
 
   function void fail(string text);
     errors++;
@@ -171,6 +185,7 @@ class tb_scoreboard;
     inv_pool.delete();
     ack_log.delete();
     record_pool.delete();
+    report_wait.delete();
     foreach (wait_kind[b]) begin
       wait_kind[b] = WAIT_NONE;
       wait_request[b] = -1;
@@ -186,6 +201,7 @@ class tb_scoreboard;
     count_parity_traps = 0;
     count_ack_errors = 0;
     count_ack_stray = 0;
+    count_reports = 0;
     last_parity_bank = -1;
     last_parity_set = -1;
     last_parity_way = -1;
@@ -231,14 +247,16 @@ class tb_scoreboard;
     return credit_taken[index] - (credit_freed[index] - late) >= share_of(kind);
   endfunction
 
-  // Fewest entries in use at a decision seen before at seen
+  // Fewest entries in use at a decision seen before at seen. A record credit goes back
+  // when the record leaves the queue for the handler port, but the model frees it when the
+  // handler takes the second beat, so the one record held past the queue is allowed for.
   function bit credit_surely_short(int bank, int kind, longint seen);
     int index;
     int later;
     index = bank * 3 + kind;
     later = 0;
     foreach (credit_recent[index][i]) if (credit_recent[index][i] >= seen) later++;
-    return credit_taken[index] - (credit_freed[index] - later) >= share_of(kind);
+    return credit_taken[index] - (credit_freed[index] - later) >= share_of(kind) + (kind == CR_TQ ? 1 : 0);
   endfunction
 
   // Lock windows
@@ -580,14 +598,52 @@ class tb_scoreboard;
     finish_request(r, kind, at);
   endfunction
 
+  function int record_bank(logic [127:0] word);
+    return int'(word[84:83]);
+  endfunction
+
   function void note_record(logic [127:0] word, longint at);
     record_seen_t seen;
     int index;
+    int b;
     count_traps++;
     if (trace) $display("record cycle %0d: kind %0d src %0d txn %0d addr %h way %0d lock %0d entry %h", at, word[66:64],
                         word[74:67], word[82:75], word[115:83], word[118:116], word[123:119], word[63:0]);
     if (word[127:124] != 0) fail($sformatf("trap record reserved bits set: %h", word));
     if (word[66:64] > 4) fail($sformatf("trap record of kind %0d", word[66:64]));
+    seen.word = word;
+    seen.at = at;
+    seen.lock = null;
+
+    // While a bank owes put-owned records, its next record must be the oldest of them
+    b = record_bank(word);
+    if (report_wait.exists(b) && report_wait[b].size() > 0) begin
+      if (report_matches(word, report_wait[b][0])) begin
+        finish_report(report_wait[b].pop_front(), seen);
+        resolve();
+        return;
+      end
+      foreach (report_wait[b][k]) begin
+        if (!report_matches(word, report_wait[b][k])) continue;
+        fail($sformatf("put-owned record of %s reached the handler ahead of the one of %s in bank %0d",
+                       request_text(requests[report_wait[b][k].request_id]),
+                       request_text(requests[report_wait[b][0].request_id]), b));
+        finish_report(report_wait[b][k], seen);
+        report_wait[b].delete(k);
+        resolve();
+        return;
+      end
+      fail($sformatf("trap record %h of bank %0d reached the handler ahead of the put-owned record of %s", word, b,
+                     request_text(requests[report_wait[b][0].request_id])));
+    end
+
+    // A put-owned record holds no lock index, so its lock field is zero
+    if (word[66:64] == TRAP_PUT_OWNED) begin
+      if (word[123:119] != 0) fail($sformatf("put-owned record %h carries lock index %0d", word, word[123:119]));
+      record_pool.push_back(seen);
+      resolve();
+      return;
+    end
     index = int'(word[123:119]);
     if (locks[index] != null) fail($sformatf("trap record names lock index %0d, which is held", index));
 
@@ -599,7 +655,7 @@ class tb_scoreboard;
     else seen.lock.line = {word[115:83], SLICE};
 
     // A record has no slice bits, so a waiting request's line gives them
-    if (seen.lock.kind <= TRAP_PUT_OWNED && outstanding.exists(int'(word[74:67]) * 256 + int'(word[82:75]))) begin
+    if (seen.lock.kind <= TRAP_WRITE_OWNED && outstanding.exists(int'(word[74:67]) * 256 + int'(word[82:75]))) begin
       line_t asked;
       asked = requests[outstanding[int'(word[74:67]) * 256 + int'(word[82:75])]].line;
       if (asked[37:5] == word[115:83]) seen.lock.line = asked;
@@ -609,20 +665,80 @@ class tb_scoreboard;
     seen.lock.way = int'(word[118:116]);
     seen.lock.tag = line_tag(seen.lock.line);
     locks[index] = seen.lock;
-    seen.word = word;
-    seen.at = at;
     record_pool.push_back(seen);
     resolve();
   endfunction
 
-  function int find_record(int kind_low, int kind_high, int src, int txn);
+  function int find_record(int bank, int kind_low, int kind_high, int src, int txn);
     foreach (record_pool[i]) begin
       logic [127:0] word;
       word = record_pool[i].word;
-      if (word[66:64] >= kind_low && word[66:64] <= kind_high && word[74:67] == src[7:0] && word[82:75] == txn[7:0])
+      if (record_bank(word) == bank && word[66:64] >= kind_low && word[66:64] <= kind_high &&
+          word[74:67] == src[7:0] && word[82:75] == txn[7:0])
         return i;
     end
     return -1;
+  endfunction
+
+  // Takes a record from the pool for the decision that the model is placing. The model
+  // places a bank's decisions in order, so an older record of the same bank that is still
+  // in the pool belongs to a later decision and has overtaken this one.
+  function record_seen_t take_record(int index, string where);
+    record_seen_t seen;
+    int b;
+    seen = record_pool[index];
+    b = record_bank(seen.word);
+    for (int k = 0; k < index; k++)
+      if (record_bank(record_pool[k].word) == b)
+        fail($sformatf("%s: its record reached the handler after record %h of a later decision in bank %0d", where,
+                       record_pool[k].word, b));
+    record_pool.delete(index);
+    return seen;
+  endfunction
+
+  // Put-owned reports
+
+  function bit report_matches(logic [127:0] word, report_t item);
+    tb_request r;
+    r = requests[item.request_id];
+    return word[66:64] == TRAP_PUT_OWNED && word[74:67] == r.src[7:0] && word[82:75] == r.txn[7:0] &&
+           word[115:83] == r.line[37:5];
+  endfunction
+
+  function void finish_report(report_t item, record_seen_t seen);
+    tb_request r;
+    string where;
+    r = requests[item.request_id];
+    where = $sformatf("put-owned record for %s", request_text(r));
+    if (seen.word[123:119] != 0) fail($sformatf("%s: lock field %0d, expected 0", where, seen.word[123:119]));
+    if (seen.word[63:0] != item.entry_word)
+      fail($sformatf("%s: entry %h, expected %h", where, seen.word[63:0], item.entry_word));
+    if (item.way >= 0 && int'(seen.word[118:116]) != item.way)
+      fail($sformatf("%s: way %0d, expected %0d", where, seen.word[118:116], item.way));
+    else if (item.way < 0 && entries.exists(r.line) && entries[r.line] == item.entry)
+      learn_way(item.entry, int'(seen.word[118:116]), where);
+    credit_free(r.bank, CR_TQ, seen.at);
+    count_reports++;
+  endfunction
+
+  // A Put to an O line was answered PutAck: its record is due, unless it has come already
+  function void expect_report(tb_request r, tb_entry e, longint at);
+    report_t item;
+    int index;
+    item.request_id = r.id;
+    item.entry = e;
+    item.entry_word = e.word(0);
+    item.way = e.way;
+    item.decided_at = at;
+    credit_take(r.bank, CR_TQ);
+    index = -1;
+    foreach (record_pool[i])
+      if (index < 0 && record_bank(record_pool[i].word) == r.bank && report_matches(record_pool[i].word, item)) index = i;
+    if (index >= 0) begin
+      finish_report(item, take_record(index, $sformatf("put-owned record for %s", request_text(r))));
+      return;
+    end
+    report_wait[r.bank].push_back(item);
   endfunction
 
   function void check_record(logic [127:0] word, int kind, tb_request r, tb_entry e,
@@ -822,7 +938,7 @@ class tb_scoreboard;
     if (r.kind == PUTS || r.kind == PUTM) begin
       reply = PUT_ACK;
       if (e != null && e.state == ST_O) begin
-        outcome = OUT_TRAP;
+        outcome = OUT_REPORT;
         trap_kind = TRAP_PUT_OWNED;
       end
       return;
@@ -966,12 +1082,11 @@ class tb_scoreboard;
     // Evidence of a trap
     if (outcome == OUT_TRAP) begin
       int index;
-      index = find_record(TRAP_READ_OVERFLOW, TRAP_PUT_OWNED, r.src, r.txn);
+      index = find_record(b, TRAP_READ_OVERFLOW, TRAP_WRITE_OWNED, r.src, r.txn);
       if (index >= 0) begin
         record_seen_t seen;
         tb_lock lock;
-        seen = record_pool[index];
-        record_pool.delete(index);
+        seen = take_record(index, $sformatf("trap for %s", request_text(r)));
         if (credit_surely_short(b, CR_LL, seen.at) || credit_surely_short(b, CR_TQ, seen.at))
           fail($sformatf("trap for %s taken with no lock index or trap record credit", request_text(r)));
         check_record(seen.word, trap_kind, r, view, view.word(0), r.line);
@@ -985,6 +1100,36 @@ class tb_scoreboard;
         if (r.phase == PH_WAIT_TRAP && take_reply(r, kind, at)) complete_trap(r, kind, at);
         return 1;
       end
+    end
+
+    // Put to an O line: PutAck at once and a put-owned record, with no lock
+    if (outcome == OUT_REPORT && take_reply(r, kind, at)) begin
+      if (kind == PUT_ACK) begin
+        if (credit_surely_short(b, CR_TQ, at))
+          fail($sformatf("PutAck for %s, a put-owned report, with all %0d of its bank's record credits in use",
+                         request_text(r), TQ_SHARE));
+        order_check(r, at, "PutAck");
+        mru_known[set_key] = 0;
+        decided(r);
+        finish_request(r, PUT_ACK, at);
+        expect_report(r, view, at);
+        return 1;
+      end
+      if (kind == NACK) begin
+        if (!lock_maybe && !credit_maybe_short(b, CR_TQ, r.sent))
+          fail($sformatf("Nack for %s, expected PutAck and a put-owned record (bank records in use: %0d)",
+                         request_text(r), credit_taken[b * 3 + CR_TQ] - credit_freed[b * 3 + CR_TQ]));
+        else if (lock_maybe) count_lock_nacks++;
+        else count_credit_nacks++;
+        if (!lock_maybe) order_check(r, at, "Nack");
+        decided(r);
+        finish_request(r, NACK, at);
+        return 1;
+      end
+      fail($sformatf("%s for %s, expected PutAck and a put-owned record", msg_name(kind), request_text(r)));
+      decided(r);
+      finish_request(r, kind, at);
+      return 1;
     end
 
     if (take_reply(r, kind, at)) begin
@@ -1033,9 +1178,21 @@ class tb_scoreboard;
     end
 
     // Evidence that fits no outcome of this request
-    if (outcome != OUT_TRAP && find_record(TRAP_READ_OVERFLOW, TRAP_PUT_OWNED, r.src, r.txn) >= 0) begin
+    if (outcome == OUT_REPORT) begin
+      int index;
+      index = find_record(b, TRAP_PUT_OWNED, TRAP_PUT_OWNED, r.src, r.txn);
+      if (index >= 0 && now - record_pool[index].at > report_reply_wait) begin
+        fail($sformatf("put-owned record for %s read at cycle %0d, and no PutAck %0d cycles later", request_text(r),
+                       record_pool[index].at, report_reply_wait));
+        record_pool.delete(index);
+        decided(r);
+        finish_request(r, -1, now);
+        return 1;
+      end
+    end
+    if (outcome != OUT_TRAP && outcome != OUT_REPORT && find_record(b, TRAP_READ_OVERFLOW, TRAP_PUT_OWNED, r.src, r.txn) >= 0) begin
       fail($sformatf("trap record for %s, which must not trap", request_text(r)));
-      record_pool.delete(find_record(TRAP_READ_OVERFLOW, TRAP_PUT_OWNED, r.src, r.txn));
+      record_pool.delete(find_record(b, TRAP_READ_OVERFLOW, TRAP_PUT_OWNED, r.src, r.txn));
     end
     if (outcome != OUT_WRITE && inv_pool.exists(r.line) && inv_pool[r.line].size() > 0) begin
       fail($sformatf("Inv to core %0d for the line of %s, which needs no invalidation", inv_pool[r.line][0].dst,
@@ -1172,7 +1329,8 @@ class tb_scoreboard;
       foreach (record_pool[k]) begin
         logic [127:0] word;
         word = record_pool[k].word;
-        if (word[66:64] != TRAP_VICTIM_OWNED || word[74:67] != r.src[7:0] || word[82:75] != r.txn[7:0]) continue;
+        if (word[66:64] != TRAP_VICTIM_OWNED || word[74:67] != r.src[7:0] || word[82:75] != r.txn[7:0] ||
+            record_bank(word) != b) continue;
         foreach (set_lines[set_key][i]) begin
           tb_entry e;
           line_t line;
@@ -1185,9 +1343,8 @@ class tb_scoreboard;
           check_record(word, TRAP_VICTIM_OWNED, r, e, e.word(0), line);
           begin
             tb_lock lock;
-            lock = take_lock(record_pool[k], e, -1);
+            lock = take_lock(take_record(k, $sformatf("victim owned trap for %s", request_text(r))), e, -1);
             e.lock = LK_TRAP;
-            record_pool.delete(k);
             finish_lock(lock);
           end
           mru_known[set_key] = 0;
@@ -1210,13 +1367,12 @@ class tb_scoreboard;
     // Parity record for the request that found the error
     begin
       int index;
-      index = find_record(TRAP_PARITY, TRAP_PARITY, r.src, r.txn);
+      index = find_record(b, TRAP_PARITY, TRAP_PARITY, r.src, r.txn);
       if (index >= 0) begin
         record_seen_t seen;
         tb_entry bad;
         tb_lock lock;
-        seen = record_pool[index];
-        record_pool.delete(index);
+        seen = take_record(index, $sformatf("parity trap for %s", request_text(r)));
         bad = null;
         foreach (set_lines[set_key][i]) if (entries[set_lines[set_key][i]].pending_parity_lock) bad = entries[set_lines[set_key][i]];
         if (bad == null) begin
@@ -1310,6 +1466,7 @@ class tb_scoreboard;
     if (outstanding.size() > 0 || writes.size() > 0) return 0;
     foreach (locks[i]) if (locks[i] != null) return 0;
     if (record_pool.size() > 0 || reply_pool_type.size() > 0 || ack_log.size() > 0) return 0;
+    foreach (report_wait[b]) if (report_wait[b].size() > 0) return 0;
     foreach (inv_pool[line]) if (inv_pool[line].size() > 0) return 0;
     return 1;
   endfunction
@@ -1321,6 +1478,8 @@ class tb_scoreboard;
                                         writes[id].targets.size(), writes[id].acks_sent));
     foreach (locks[i]) if (locks[i] != null) fail($sformatf("lock %0d on %s never unlocked", i, line_text(locks[i].line)));
     foreach (record_pool[i]) fail($sformatf("trap record %h belongs to no decision", record_pool[i].word));
+    foreach (report_wait[b]) foreach (report_wait[b][i])
+      fail($sformatf("no put-owned record for %s", request_text(requests[report_wait[b][i].request_id])));
     foreach (inv_pool[line]) if (inv_pool[line].size() > 0) fail($sformatf("Inv for %s belongs to no decision", line_text(line)));
   endfunction
 

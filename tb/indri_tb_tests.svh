@@ -259,13 +259,27 @@
     cores.ack_max = 12;
     perform_quiet(16, PUTM, line);
 
-    // Put owned, back to S, then an ordinary write
+    // Put owned: PutAck at once, the line stays O, and the handler drops the core from its
+    // list, so the write owned trap that follows invalidates only the cores left
     line = make_line(0, 61, 23'h22222);
     for (int core = 20; core <= 24; core++) perform_quiet(core, GETS, line);
-    perform_quiet(22, PUTS, line);
-    check(sb.entry_state(line) == ST_S && sb.entry_count(line) == 4, "put owned did not return the line to S");
-    perform_quiet(23, PUTS, line);
+    expect_operation(22, PUTS, line, PUT_ACK, "PutS to an O line");
+    settle("put owned");
+    check(sb.entry_state(line) == ST_O && sb.entry_count(line) == 4, "put owned changed the entry");
+    check_software(line, '{20, 21, 23, 24}, "after a put owned");
+    expect_operation(23, PUTS, line, PUT_ACK, "second PutS to an O line");
+    settle("second put owned");
+    check_software(line, '{20, 21, 24}, "after a second put owned");
+    cores.inv_log.delete();
+    cores.log_invs = 1;
     perform_quiet(25, GETM, line);
+    cores.log_invs = 0;
+    check(cores.inv_log.size() == 3, $sformatf("write owned after two put owned sent %0d Invs, expected 3",
+                                               cores.inv_log.size()));
+    foreach (cores.inv_log[i])
+      check(cores.inv_log[i].dst != 22 && cores.inv_log[i].dst != 23,
+            $sformatf("write owned invalidated core %0d, whose put owned record the handler had read",
+                      cores.inv_log[i].dst));
     perform_quiet(25, PUTM, line);
 
     // Overflow answered by invalidating one sharer and keeping S
@@ -1488,4 +1502,238 @@
     links.stall_percent = 0;
     settle("end of the random run");
     check_registers("after the random run");
+  endtask
+
+  // Trap queue at its full 128 records. Seven O lines a bank, each with six sharers, give
+  // the Puts whose records take no lock index. S lines with four sharers give the read
+  // overflow traps that hold the lock indexes.
+  function automatic line_t queue_o_line(int bank, int index);
+    return make_line(bank, 30 + index, 23'h7A000 + 23'(index));
+  endfunction
+
+  function automatic line_t queue_s_line(int bank, int index);
+    return make_line(bank, 40 + index, 23'h7B000 + 23'(index));
+  endfunction
+
+  function automatic int queue_sharer(int bank, int index, int position);
+    return (42 * bank + 6 * index + position) % CORES;
+  endfunction
+
+  // Records read since mark, of one bank, as kind and src
+  function automatic string record_sequence(int mark, int bank);
+    string text;
+    text = "";
+    for (int i = mark; i < handler.seen_records.size(); i++) begin
+      logic [127:0] word;
+      word = handler.seen_records[i].word;
+      if (int'(word[84:83]) == bank) text = {text, $sformatf(" %0d:%0d", word[66:64], word[74:67])};
+    end
+    return text;
+  endfunction
+
+  // The handler lists that the run expects, keyed by bank and O line
+  int queue_lists[int][$];
+
+  function automatic void unlist(line_t line, int core);
+    int key;
+    key = 7 * line_bank(line) + line_set(line) - 30;
+    foreach (queue_lists[key][i]) if (queue_lists[key][i] == core) begin
+      queue_lists[key].delete(i);
+      return;
+    end
+  endfunction
+
+  task automatic check_queue_lists(input string where);
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < 7; k++)
+        check_software(queue_o_line(b, k), queue_lists[7 * b + k], $sformatf("O line %0d of bank %0d %s", k, b, where));
+  endtask
+
+  task automatic test_trap_queue();
+    int handles[$];
+    int waiting[$];
+    int put_handles[$];
+    int probes[BANKS];
+    int refused[$];
+    string expected[BANKS];
+    int mark;
+    int held_locks[BANKS];
+    int extra_bank;
+    start_up();
+    queue_lists.delete();
+
+    // O lines and S lines, with the handler answering
+    for (int position = 0; position < 6; position++) begin
+      handles.delete();
+      for (int b = 0; b < BANKS; b++)
+        for (int k = 0; k < 7; k++) begin
+          handles.push_back(cores.issue(queue_sharer(b, k, position), GETS, queue_o_line(b, k), 1));
+          queue_lists[7 * b + k].push_back(queue_sharer(b, k, position));
+        end
+      expect_replies(handles, GRANT_S, "O lines for the trap queue");
+    end
+    handles.delete();
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < (b == 0 ? LL_SHARE : 1); i++)
+        for (int core = 104; core < 108; core++) handles.push_back(cores.issue(core, GETS, queue_s_line(b, i), 1));
+    expect_replies(handles, GRANT_S, "S lines for the trap queue");
+    settle("lines for the trap queue");
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < 7; k++)
+        check(sb.entry_state(queue_o_line(b, k)) == ST_O, $sformatf("line %0d of bank %0d not in O", k, b));
+    check_queue_lists("before the queue fills");
+
+    // From here the handler takes no event beat
+    handler.evt_ready_percent = 0;
+    mark = handler.seen_records.size();
+
+    // Read overflow traps: one on O line 6 of every bank, and seven more on S lines in bank
+    // 0, which then holds all its lock indexes
+    for (int b = 0; b < BANKS; b++) begin
+      waiting.push_back(cores.issue(100 + b, GETS, queue_o_line(b, 6), 0));
+      expected[b] = $sformatf(" %0d:%0d", TRAP_READ_OVERFLOW, 100 + b);
+      queue_lists[7 * b + 6].push_back(100 + b);
+      held_locks[b] = 1;
+    end
+    for (int i = 0; i < LL_SHARE - 1; i++) begin
+      waiting.push_back(cores.issue(108 + i, GETS, queue_s_line(0, i), 0));
+      expected[0] = {expected[0], $sformatf(" %0d:%0d", TRAP_READ_OVERFLOW, 108 + i)};
+      held_locks[0]++;
+    end
+    wait_cycles(100);
+    foreach (waiting[i])
+      check(!cores.done(waiting[i]), $sformatf("read overflow %0d answered while the handler reads nothing", i));
+    check(hdl_evt_valid, "no trap record offered to the held handler");
+    expect_operation(108 + LL_SHARE - 1, GETS, queue_s_line(0, LL_SHARE - 1), NACK,
+                     "read overflow in bank 0 with every lock index held");
+
+    // A Put to an O line that a trap holds is Nacked, and the core stays listed
+    handles.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      handles.push_back(cores.issue(queue_sharer(b, 6, 0), PUTS, queue_o_line(b, 6), 0));
+      refused.push_back(handles[b]);
+    end
+    expect_replies(handles, NACK, "Put to a locked O line");
+
+    // Puts fill every bank's 32 records. Bank 0 holds no lock index, and its Puts still get
+    // PutAck, since a put-owned record needs only a record credit.
+    for (int n = 0; n < TQ_SHARE - 1; n++)
+      for (int b = 0; b < BANKS; b++) begin
+        int core;
+        if (n >= TQ_SHARE - held_locks[b]) continue;
+        core = queue_sharer(b, n / 6, n % 6);
+        put_handles.push_back(cores.issue(core, PUTS, queue_o_line(b, n / 6), 0));
+        expected[b] = {expected[b], $sformatf(" %0d:%0d", TRAP_PUT_OWNED, core)};
+        unlist(queue_o_line(b, n / 6), core);
+      end
+    expect_replies(put_handles, PUT_ACK, "Put to an O line with record credits left");
+
+    // One more Put a bank. The record waiting in the handler port has left the queue and
+    // returned its credit, so exactly one bank takes this Put: the bank of that record.
+    for (int b = 0; b < BANKS; b++) begin
+      int n;
+      n = TQ_SHARE - held_locks[b];
+      probes[b] = cores.issue(queue_sharer(b, n / 6, n % 6), PUTS, queue_o_line(b, n / 6), 0);
+    end
+    extra_bank = -1;
+    for (int b = 0; b < BANKS; b++) begin
+      while (!cores.done(probes[b])) @(tick_done);
+      if (cores.operations[probes[b]].reply == PUT_ACK) begin
+        check(extra_bank < 0, $sformatf("banks %0d and %0d both took a 33rd record", extra_bank, b));
+        extra_bank = b;
+        expected[b] = {expected[b], $sformatf(" %0d:%0d", TRAP_PUT_OWNED, cores.operations[probes[b]].core)};
+        unlist(cores.operations[probes[b]].line, cores.operations[probes[b]].core);
+      end else begin
+        check(cores.operations[probes[b]].reply == NACK, "33rd Put of a bank neither PutAck nor Nack");
+        refused.push_back(probes[b]);
+      end
+    end
+    check(extra_bank >= 0, "no bank took a record in place of the one in the handler port");
+
+    // Every bank is full now: Puts and overflow traps get Nack and queue nothing
+    handles.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      int n;
+      n = TQ_SHARE - held_locks[b] + 1;
+      handles.push_back(cores.issue(queue_sharer(b, n / 6, n % 6), PUTS, queue_o_line(b, n / 6), 0));
+      refused.push_back(handles[handles.size() - 1]);
+      handles.push_back(cores.issue(117 + b, GETS, queue_o_line(b, 0), 0));
+      if (b > 0) handles.push_back(cores.issue(108, GETS, queue_s_line(b, 0), 0));
+    end
+    expect_replies(handles, NACK, "request with every record credit of its bank held");
+    wait_cycles(200);
+    check(handler.seen_records.size() == mark, "the held handler read a record");
+    foreach (waiting[i]) check(!cores.done(waiting[i]), "read overflow answered before its record was read");
+
+    // The handler drains the queue. Records come in decision order within each bank, and
+    // the first is the one that waited in the port.
+    handler.evt_ready_percent = 100;
+    wait_quiet(40000, "draining the full trap queue");
+    expect_replies(waiting, GRANT_S, "read overflow held in the full queue");
+    check(handler.seen_records.size() - mark == TQ_SHARE * BANKS + 1,
+          $sformatf("%0d records read from the full queue, expected %0d", handler.seen_records.size() - mark,
+                    TQ_SHARE * BANKS + 1));
+    if (handler.seen_records.size() > mark)
+      check(int'(handler.seen_records[mark].word[84:83]) == extra_bank,
+            $sformatf("first record read is of bank %0d, but bank %0d took the 33rd record",
+                      handler.seen_records[mark].word[84:83], extra_bank));
+    for (int b = 0; b < BANKS; b++)
+      check(record_sequence(mark, b) == expected[b],
+            $sformatf("records of bank %0d (kind:src)%s, expected%s", b, record_sequence(mark, b), expected[b]));
+    check_queue_lists("after the drain");
+
+    // The refused Puts again, now with room
+    handles.delete();
+    foreach (refused[i]) begin
+      handles.push_back(cores.issue(cores.operations[refused[i]].core, PUTS, cores.operations[refused[i]].line, 0));
+      unlist(cores.operations[refused[i]].line, cores.operations[refused[i]].core);
+    end
+    expect_replies(handles, PUT_ACK, "Put retried after the drain");
+    settle("Puts retried after the drain");
+    check_queue_lists("after the retries");
+
+    // Every O line written once: the write owned trap must reach every core still listed
+    handles.delete();
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < 7; k++) handles.push_back(cores.issue(119, GETM, queue_o_line(b, k), 1));
+    expect_replies(handles, GRANT_M, "write to an O line after the drain");
+    settle("writes after the drain");
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < 7; k++)
+        check(cores.holders[queue_o_line(b, k)] == 1, $sformatf("O line %0d of bank %0d still shared after the write", k, b));
+
+    put_then_get();
+    check_registers("after the trap queue");
+  endtask
+
+  // A core's PutS and then its GetS to an O line while the handler reads nothing. The report
+  // must reach the handler before the trap, so that the core stays listed once.
+  task automatic put_then_get();
+    line_t line;
+    int get;
+    int mark;
+    int sharers[$];
+    line = make_line(2, 77, 23'h7C000);
+    for (int core = 50; core <= 55; core++) begin
+      perform_quiet(core, GETS, line);
+      sharers.push_back(core);
+    end
+    settle("O line for the PutS and GetS");
+    handler.evt_ready_percent = 0;
+    mark = handler.seen_records.size();
+    expect_operation(52, PUTS, line, PUT_ACK, "PutS to an O line with the handler held");
+    get = cores.issue(52, GETS, line, 0);
+    wait_cycles(100);
+    check(!cores.done(get), "GetS after the PutS answered while the handler reads nothing");
+    handler.evt_ready_percent = 100;
+    while (!cores.done(get)) @(tick_done);
+    check(cores.operations[get].reply == GRANT_S, "GetS after the PutS not granted S");
+    settle("PutS and GetS");
+    check(record_sequence(mark, 2) == $sformatf(" %0d:52 %0d:52", TRAP_PUT_OWNED, TRAP_READ_OVERFLOW),
+          $sformatf("records of the PutS and GetS (kind:src)%s", record_sequence(mark, 2)));
+    check_software(line, sharers, "after the PutS and GetS");
+    perform_quiet(56, GETM, line);
+    for (int core = 50; core <= 55; core++)
+      check(cores.hold_of(core, line) == 0, $sformatf("core %0d still holds the line after GrantM", core));
+    perform_quiet(56, PUTM, line);
   endtask
