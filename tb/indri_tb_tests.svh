@@ -407,6 +407,10 @@
     handler.rewrite_tags = 0;
     cores.ack_long_percent = 0;
     settle("end of the traps");
+
+    put_then_get();
+    report_before_victim();
+    settle("reports ahead of later traps");
     check_registers("after the traps");
   endtask
 
@@ -1702,12 +1706,12 @@
       for (int k = 0; k < 7; k++)
         check(cores.holders[queue_o_line(b, k)] == 1, $sformatf("O line %0d of bank %0d still shared after the write", k, b));
 
-    put_then_get();
     check_registers("after the trap queue");
   endtask
 
   // A core's PutS and then its GetS to an O line while the handler reads nothing. The report
-  // must reach the handler before the trap, so that the core stays listed once.
+  // must reach the handler before the trap, so that the core stays listed once. A handler
+  // that took the trap first would add the core, then drop it with the report.
   task automatic put_then_get();
     line_t line;
     int get;
@@ -1736,4 +1740,56 @@
     for (int core = 50; core <= 55; core++)
       check(cores.hold_of(core, line) == 0, $sformatf("core %0d still holds the line after GrantM", core));
     perform_quiet(56, PUTM, line);
+  endtask
+
+  // A PutS to an O line, and then a miss that takes the line as its victim, while the handler
+  // reads nothing. The other seven ways hold read overflow traps, so the O line is the only
+  // victim. The report comes first, so the victim owned trap must not invalidate the core
+  // that put the line.
+  task automatic report_before_victim();
+    line_t line;
+    line_t others[7];
+    line_t missed;
+    int waiting[$];
+    int miss;
+    int mark;
+    string expected;
+    line = make_line(1, 150, 23'h7D000);
+    missed = make_line(1, 150, 23'h7D100);
+    for (int core = 60; core <= 65; core++) perform_quiet(core, GETS, line);
+    foreach (others[i]) begin
+      others[i] = make_line(1, 150, 23'h7D001 + 23'(i));
+      for (int core = 66; core < 70; core++) perform_quiet(core, GETS, others[i]);
+    end
+    settle("full set for the victim owned trap");
+    check(sb.entry_state(line) == ST_O, "line for the victim owned trap not in O");
+
+    handler.evt_ready_percent = 0;
+    mark = handler.seen_records.size();
+    foreach (others[i]) waiting.push_back(cores.issue(70 + i, GETS, others[i], 0));
+    wait_cycles(60);
+    expect_operation(62, PUTS, line, PUT_ACK, "PutS to an O line in a locked set");
+    cores.inv_log.delete();
+    cores.log_invs = 1;
+    miss = cores.issue(77, GETS, missed, 0);
+    while (!cores.done(miss)) @(tick_done);
+    check(cores.operations[miss].reply == NACK, "miss in a set with one unlocked way not Nacked");
+    wait_cycles(60);
+    handler.evt_ready_percent = 100;
+    expect_replies(waiting, GRANT_S, "read overflow beside the O victim");
+    settle("victim owned trap behind a report");
+    cores.log_invs = 0;
+
+    expected = "";
+    foreach (others[i]) expected = {expected, $sformatf(" %0d:%0d", TRAP_READ_OVERFLOW, 70 + i)};
+    expected = {expected, $sformatf(" %0d:62 %0d:77", TRAP_PUT_OWNED, TRAP_VICTIM_OWNED)};
+    check(record_sequence(mark, 1) == expected,
+          $sformatf("records of the report and the victim (kind:src)%s, expected%s", record_sequence(mark, 1), expected));
+    check(cores.inv_log.size() == 5, $sformatf("victim owned trap sent %0d Invs, expected 5", cores.inv_log.size()));
+    foreach (cores.inv_log[i])
+      check(cores.inv_log[i].dst != 62 && cores.inv_log[i].line == line,
+            $sformatf("victim owned trap sent Inv to core %0d for %h", cores.inv_log[i].dst, cores.inv_log[i].line));
+    for (int core = 60; core <= 65; core++)
+      check(cores.hold_of(core, line) == 0, $sformatf("core %0d still holds the victim", core));
+    expect_operation(77, GETS, missed, GRANT_S, "miss retried after the victim owned trap");
   endtask
