@@ -546,9 +546,9 @@ module indri_tb;
     wait_quiet(40000, "end of run");
     sb.report_open();
     $display("FIGURE cycles %0d", cycle);
-    $display("requests %0d grants %0d nacks %0d (credit %0d, lock %0d) writes %0d victims %0d traps %0d",
+    $display("requests %0d grants %0d nacks %0d (credit %0d, lock %0d) writes %0d victims %0d traps %0d (reports %0d)",
              sb.count_requests, sb.count_grants, sb.count_nacks, sb.count_credit_nacks,
-             sb.count_lock_nacks, sb.count_writes, sb.count_victims, sb.count_traps);
+             sb.count_lock_nacks, sb.count_writes, sb.count_victims, sb.count_traps, sb.count_reports);
     if (sb.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", sb.errors);
     $finish;

@@ -92,7 +92,6 @@ class tb_scoreboard;
     logic [63:0] entry_word;
     tb_entry entry;
     int way;
-    longint decided_at;
   } report_t;
   report_t report_wait[int][$];
   int count_reports = 0;
@@ -722,14 +721,13 @@ class tb_scoreboard;
   endfunction
 
   // A Put to an O line was answered PutAck: its record is due, unless it has come already
-  function void expect_report(tb_request r, tb_entry e, longint at);
+  function void expect_report(tb_request r, tb_entry e);
     report_t item;
     int index;
     item.request_id = r.id;
     item.entry = e;
     item.entry_word = e.word(0);
     item.way = e.way;
-    item.decided_at = at;
     credit_take(r.bank, CR_TQ);
     index = -1;
     foreach (record_pool[i])
@@ -1112,7 +1110,7 @@ class tb_scoreboard;
         mru_known[set_key] = 0;
         decided(r);
         finish_request(r, PUT_ACK, at);
-        expect_report(r, view, at);
+        expect_report(r, view);
         return 1;
       end
       if (kind == NACK) begin
@@ -1190,7 +1188,8 @@ class tb_scoreboard;
         return 1;
       end
     end
-    if (outcome != OUT_TRAP && outcome != OUT_REPORT && find_record(b, TRAP_READ_OVERFLOW, TRAP_PUT_OWNED, r.src, r.txn) >= 0) begin
+    if (outcome != OUT_TRAP && outcome != OUT_REPORT &&
+        find_record(b, TRAP_READ_OVERFLOW, TRAP_PUT_OWNED, r.src, r.txn) >= 0) begin
       fail($sformatf("trap record for %s, which must not trap", request_text(r)));
       record_pool.delete(find_record(b, TRAP_READ_OVERFLOW, TRAP_PUT_OWNED, r.src, r.txn));
     end

@@ -1553,6 +1553,7 @@
         check_software(queue_o_line(b, k), queue_lists[7 * b + k], $sformatf("O line %0d of bank %0d %s", k, b, where));
   endtask
 
+  // Every bank's share of the queue full while the handler reads nothing, then the drain
   task automatic test_trap_queue();
     int handles[$];
     int waiting[$];
@@ -1704,7 +1705,8 @@
     settle("writes after the drain");
     for (int b = 0; b < BANKS; b++)
       for (int k = 0; k < 7; k++)
-        check(cores.holders[queue_o_line(b, k)] == 1, $sformatf("O line %0d of bank %0d still shared after the write", k, b));
+        check(cores.holders[queue_o_line(b, k)] == 1,
+              $sformatf("O line %0d of bank %0d still shared after the write", k, b));
 
     check_registers("after the trap queue");
   endtask
@@ -1784,7 +1786,8 @@
     foreach (others[i]) expected = {expected, $sformatf(" %0d:%0d", TRAP_READ_OVERFLOW, 70 + i)};
     expected = {expected, $sformatf(" %0d:62 %0d:77", TRAP_PUT_OWNED, TRAP_VICTIM_OWNED)};
     check(record_sequence(mark, 1) == expected,
-          $sformatf("records of the report and the victim (kind:src)%s, expected%s", record_sequence(mark, 1), expected));
+          $sformatf("records of the report and the victim (kind:src)%s, expected%s", record_sequence(mark, 1),
+                    expected));
     check(cores.inv_log.size() == 5, $sformatf("victim owned trap sent %0d Invs, expected 5", cores.inv_log.size()));
     foreach (cores.inv_log[i])
       check(cores.inv_log[i].dst != 62 && cores.inv_log[i].line == line,
