@@ -19,6 +19,10 @@ class tb_handler;
   // Parity records left unanswered, so that their set locks stay, while other traps are answered
   bit park_parity = 0;
 
+  // Read overflow and write owned records left unanswered until release_parked, while the
+  // records behind them are answered
+  bit park_waiting = 0;
+
   // Event beats
   bit have_low = 0;
   logic [63:0] low_beat = '0;
@@ -145,12 +149,18 @@ class tb_handler;
   function void drive(longint cycle);
     evt_ready_next = evt_ready_percent >= 100 || random.chance(evt_ready_percent);
     if (park_parity && records.size() > 0 && records[0].word[66:64] == TRAP_PARITY) parked.push_back(records.pop_front());
+    if (park_waiting && records.size() > 0 && records[0].word[66:64] <= TRAP_WRITE_OWNED)
+      parked.push_back(records.pop_front());
     if (!hold_records && records.size() > 0 && records[0].at + random.range(think_min, think_max) <= cycle) begin
       plan(records.pop_front().word, cycle);
     end
     if (!offering && commands.size() > 0 && cycle >= gap_until && cycle >= commands[0].not_before) offering = 1;
     cmd_valid_next = offering;
     cmd_data_next = offering ? commands[0].word : '0;
+  endfunction
+
+  function void release_parked();
+    while (parked.size() > 0) records.push_front(parked.pop_back());
   endfunction
 
   function bit listed(int list[$], int core);

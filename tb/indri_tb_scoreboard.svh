@@ -853,7 +853,9 @@ class tb_scoreboard;
       for (int i = 0; i < count; i++) e.pointers.push_back(int'(word[13 + 8 * i +: 8]));
       if (state == ST_I) e.leaving = 1;
     end
-    e.rewritten = 0;
+    // A trap's unlock that writes a way whose parity record the engine still holds marks it,
+    // so the parity unlock that follows leaves the entry as the trap's unlock wrote it
+    e.rewritten = lock.kind != TRAP_PARITY && e.pending_parity_lock;
     mru_known[lock.set_key] = 0;
     if (lock.kind == TRAP_PARITY) set_lock_end[lock.set_key] = at + lock_margin;
     if (lock.request_id >= 0 && requests.exists(lock.request_id)) begin
@@ -1379,6 +1381,9 @@ class tb_scoreboard;
         end else begin
           if (bad.lock == LK_WRITE)
             fail($sformatf("parity record for %s sent before the pending write on %s completed", request_text(r),
+                           line_text(bad.line)));
+          if (bad.lock == LK_TRAP)
+            fail($sformatf("parity record for %s sent while a trap still holds %s", request_text(r),
                            line_text(bad.line)));
           // A completion that reached the bank before the record reached the engine leaves the
           // record with the entry as read; one that the engine still held, with its own entry

@@ -410,6 +410,7 @@
 
     put_then_get();
     report_before_victim();
+    parity_behind_trap();
     settle("reports ahead of later traps");
     check_registers("after the traps");
   endtask
@@ -1795,4 +1796,48 @@
     for (int core = 60; core <= 65; core++)
       check(cores.hold_of(core, line) == 0, $sformatf("core %0d still holds the victim", core));
     expect_operation(77, GETS, missed, GRANT_S, "miss retried after the victim owned trap");
+  endtask
+
+  // A parity error on a way that a read overflow trap holds. The engine must keep the parity
+  // record until that trap's unlock: a handler that unlocked the parity trap first would
+  // release the line under the read overflow, and a sharer's upgrade would get M while the
+  // reader still waits for S. The trap's unlock marks the way, so the parity unlock then
+  // leaves the O entry as it is.
+  task automatic parity_behind_trap();
+    line_t line;
+    int reader;
+    int upgrade;
+    int traps;
+    line = make_line(1, 160, 23'h0E500);
+    for (int core = 1; core <= 4; core++) perform_quiet(core, GETS, line);
+    settle("S line for the parity error under a trap");
+
+    // The read overflow's own write-back carries the error
+    handler.park_waiting = 1;
+    arm_injection(1);
+    reader = cores.issue(5, GETS, line, 0);
+    while (handler.parked.size() == 0) @(tick_done);
+    sb.inject_parity(line);
+    wait_injected(1);
+
+    traps = sb.count_traps;
+    expect_operation(6, GETS, make_line(1, 160, 23'h0E501), NACK, "lookup of a set whose locked way fails parity");
+    upgrade = cores.issue(1, GETM, line, 1);
+    wait_cycles(300);
+    check(sb.count_traps == traps, "parity record sent while a read overflow trap holds its way");
+    check(!cores.done(upgrade), "upgrade answered while the line is locked by a read overflow trap");
+
+    handler.park_waiting = 0;
+    handler.release_parked();
+    while (!cores.done(reader)) @(tick_done);
+    check(cores.operations[reader].reply == GRANT_S, "read overflow under the parity error not granted S");
+    while (!cores.done(upgrade)) @(tick_done);
+    check(cores.operations[upgrade].reply == GRANT_M, "upgrade after the parity recovery not granted M");
+    settle("parity error under a read overflow trap");
+    check(sb.count_traps == traps + 2,
+          $sformatf("%0d records after the read overflow, expected a parity and a write owned record",
+                    sb.count_traps - traps));
+    for (int core = 2; core <= 5; core++)
+      check(cores.hold_of(core, line) == 0, $sformatf("core %0d still holds the line after the upgrade", core));
+    perform_quiet(1, PUTM, line);
   endtask
