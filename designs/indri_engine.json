@@ -68,14 +68,14 @@
       "+test=workload",
       "+test=directed",
       "+test=traps",
+      "+test=trap_queue",
       "+test=writes",
       "+test=full",
       "+test=same_set",
       "+test=parity",
       "+test=idle",
       "+test=reset_dir",
-      "+test=reset_fab",
-      "+test=reset_both +seed=3",
+      "+test=reset_fab,reset_both +seed=3",
       "+test=random +seed=7"
     ],
     "instance": "dut.u_engine"

@@ -59,14 +59,14 @@ RUNS = [
     "+test=workload",
     "+test=directed",
     "+test=traps",
+    "+test=trap_queue",
     "+test=writes",
     "+test=full",
     "+test=same_set",
     "+test=parity",
     "+test=idle",
     "+test=reset_dir",
-    "+test=reset_fab",
-    "+test=reset_both +seed=3",
+    "+test=reset_fab,reset_both +seed=3",
     "+test=random +seed=7",
 ]
 DIR_CLOCK = {"port": "dir_clk", "period_ns": 1.111, "target_ns": 1.111}

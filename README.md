@@ -106,9 +106,13 @@ and, for `make model` only, Debian's `rumur`.
 ## Verification
 
 The top-level testbench (`tb/`) has twelve runs, written from the interface
-specification, which together take about 30 s. All pass on the RTL at every
-level's configuration, and the mutants drawn by `signoff` are caught within
-the bars at the top level (26 of 30 and 16 of 20 in the sign-off of P22, against 85% and 70%). In
+specification, which together take about 30 s. All but `traps` pass on the
+RTL at every level's configuration. That run fails on a parity error under a
+held read overflow trap, whose record the engine sends without waiting for
+the trap's unlock, and `signoff/pending` lists it. The mutants are not judged
+while it fails. Before that test was added, the mutants drawn by `signoff`
+were caught within the bars at the top level (26 of 30 and 16 of 20 in the
+sign-off of P22, against 85% and 70%). In
 the bank's own modules it catches 26 of 30 and 19 of 20. The bank's four
 survivors cannot be seen at the ports: an SRAM address bit inverted on every
 lookup and drain, which the clear of every row hides, two pseudo-LRU bits left
