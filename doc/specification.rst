@@ -148,13 +148,16 @@ Engine
      - ``PW_ENTRIES``
      - planned 32, accepted 16 to 48. Each entry holds the line, requester,
        transaction, way, kind and an 8-bit ack count. Acks index it directly,
-       one a cycle. Eight entries are the handler's own.
+       one a cycle. The handler's invalidations have a fixed share
+       (``PW_HANDLER_SHARE``, given in the interface specification under
+       Transactions, table shares), and the banks split the rest evenly.
    * - Locked-line table
      - 32
      - one lock index for each locking trap, held until the handler's
        unlock. Each index keeps in flops what the handler's commands need:
-       tag, set, way, requester, transaction, slice bits and whether the
-       lock is a parity lock.
+       tag, set, way, requester, transaction, slice bits, whether the
+       lock is a parity lock and whether a request waits for its unlock
+       (kinds 0 and 1).
    * - Trap queue
      - 128 records of 128 bits
      - a first-in first-out queue over every row of both
@@ -175,6 +178,28 @@ needs therefore lives in the locked-line table, and write tag replaces the
 tag there. An unlock still waits until its own record has been read out. A
 bit for each lock index, set by the trap and cleared when the record's
 second half is read, tells the handler logic so.
+
+Only a read overflow or write owned lock has a request waiting. Its unlock
+always sends that request one reply (GrantS or GrantM as the reply field
+asks, Nack for reply 0 or the reserved reply 3), and the unlock of any other
+lock sends none. We keep one bit for each lock index for this, because a put
+owned report's lock field of 0 is also a valid index, and an unlock sent in
+answer to a report must not send a PutAck to a waiting Get.
+
+A parity record waits at the head of its bank's record buffer while a
+pending write runs on its way, or while the locked-line table holds a lock
+of the same bank, set and way. The second check compares the head's set and
+way with the bank's eight lock indexes and is registered like the first, so
+the record spends at least one cycle at the head. Without it the handler
+could release the set, and with it the trap's lock on the way, while the
+trap's request still waits. The hold cannot deadlock. The trap's own record
+went into the queue when its lock was taken, so it is ahead of the held
+record, and its unlock waits only for the acks of its own invalidations and
+needs nothing from the held bank. The held record stops only its own bank's
+later records, and the bank's commands still go ahead of its requests, so
+the unlock's write reaches the SRAM. The record carries the entry as read,
+and the parity unlock then finds the way rewritten by the trap's unlock and
+only releases the set.
 
 Top
 ~~~
@@ -319,16 +344,69 @@ cells, 2,742 flops and 2,808 um2 of content.
 The full 128-record trap queue later moved the lock fields back into flops
 (see Scan). The engine's synthesis then gave 21,695 cells with 4,213 flops,
 against 15,543 cells and 2,818 flops before, or about 3,800 um2 of content
-(estimate, not yet placed).
+(estimate, not yet placed). The parity hold for trap locks and the reply bit
+of each lock index took it from 21,878 cells and 4,288 flops to 22,786
+cells and 4,320 flops, or 3,610 um2 of cell area at synthesis.
 
 At 51% the first content needs a 19.8 um spine, and that spine does not route.
 Nearly every engine net runs lengthwise, so the vertical layers carry the
-whole demand (run P11: M3 at 95%, M5 at 77%, overflow 49,166). We therefore
-keep the plan's spine width and the plan's die width. The engine is 30.6 x
-296.16 um (30.6 rather than 30.5 keeps the east banks on the top's M5 tracks
-and the die on whole sites) and starts at about 32%, below the 51% start.
-This is listed as a miss of the utilization target. It leaves the drop
-plenty of room, since the drop adds about 8% of logic.
+whole demand (run P11: M3 at 95%, M5 at 77%, overflow 49,166). Two later
+attempts moved the register files to the spine's south end (P25) and then the
+interfaces of banks 0 and 1 down to the handler entry (P26). The overflow fell
+to 6,669, but about 800 nets still cross the spine at the handler entry, where
+a row of the 19.8 um spine holds about 710 vertical tracks. The run record
+"Engine at a 51% start" gives the details. We therefore keep the plan's spine
+width and the plan's die width. The engine is 30.6 x 296.16 um (30.6 rather
+than 30.5 keeps the east banks on the top's M5 tracks and the die on whole
+sites) and starts at about 32%, below the 51% start. This is listed as a miss
+of the utilization target. It leaves the drop plenty of room, since the drop
+adds about 8% of logic.
+
+Engine shape
+~~~~~~~~~~~~
+
+The banks fix the engine's shape. A bank is 132 x 142.08 um and cannot be
+turned by 90 degrees, since its SRAMs stand in a row along its south edge and
+its engine pins face the spine. In a near-square die the four banks stand in
+two columns of two, because a single row or column of four would be about
+4:1. At 51% the engine needs about 5,860 um2 of outline (2,813 um2 of content
+over 51%, with the core's 0.54 um margins).
+
+The engine must fill a band between or beside the banks, and that band runs
+the whole height or width of the bank array. If the engine runs the whole
+band, it is a strip whose width is its area over the band's length. Between
+the columns the band is 296.16 um long (two banks and the middle channel), so
+the strip is 19.8 um wide. Between the rows it is 276 um long (two banks and a
+vertical channel), so the strip is 21.2 um tall. If the engine is shorter than
+its band, it is wider still, and the rest of the band beside it is an empty
+gap as wide as the engine, more than 12 um, so it cannot pass as a channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Engine placed
+     - Engine (um)
+     - Result
+   * - Between the columns, full height
+     - 19.8 x 296.16
+     - strip as long as the die
+   * - Between the rows, full width
+     - 276 x 21.2
+     - strip as long as the die
+   * - Square, between the columns
+     - 76.6 x 76.6
+     - gaps of 76.6 um beside it over 219.6 um
+   * - In place of a fourth bank
+     - 132 x 142.08
+     - the slot's free area is a gap, 15% start
+   * - In a 12 um channel
+     - 12 x 488
+     - longer than the die
+
+Every arrangement thus makes the engine a strip as long as the die or leaves
+a gap wider than a channel. The strip between the columns is the one the
+plan chose, and at 51% it does not route.
 
 Frozen outlines
 ~~~~~~~~~~~~~~~
@@ -392,6 +470,62 @@ south and north edges.
        scan
      - full width, y 0 to 12
      - 318.6 x 12
+
+Cell counts
+~~~~~~~~~~~
+
+The requirements' size of about 109,000 placed cells was an estimate made
+before any synthesis (bank 20,000, engine 19,000, top 10,000 of its own). The
+design is off it with ``PW_ENTRIES`` at 16, the setting nearest the planned
+size, so the planned size is now stated from the measured counts. A count here
+is every standard cell of the routed level except taps and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Level
+     - Estimate
+     - Synthesis
+     - Routed
+     - Placed in the die
+   * - ``indri_bank``
+     - 20,000
+     - 26,288
+     - 28,405
+     - 4 x 28,405
+   * - ``indri_engine``
+     - 19,000
+     - 14,935
+     - 17,658
+     - 17,658
+   * - ``indri_dir`` (own)
+     - 10,000
+     - 8,938
+     - 12,053
+     - 12,053
+   * - Whole slice
+     - 109,000
+     -
+     -
+     - 143,331
+
+The figures come from runs P19, P20 and P22. The bank makes the difference.
+Its synthesis has 4,237 flops (3,900 planned) and 22,051 other cells (16,100
+planned). The other cells average 0.10 um2, as planned, so the excess is more
+logic rather than smaller cells: the bypass into R, which selects each of the
+512 data bits from five sources (design review R5), and the update stage's
+compare, match and insert for eight ways, which the estimate did not break
+down. The bank's floorplan content is 9,399 um2 against 8,750 planned, and
+its outline grew from 130 to 142.08 um to keep 51%. Placement, the clock tree
+and repair add about 2,100 cells to a bank. The engine stays under its
+estimate because half of the pending-write entries and every lock field went
+into the register files. The top's tree (its chains, leaf buffers and trim
+buffers) and its port buffers add about 3,100 cells to its synthesis.
+
+The ``cells`` settings of the limits are ceilings of twice each level's
+estimate (bank 40,000, engine 38,000, top 20,000), since synthesis settings
+alone move a count by half, so the counts above are within them.
 
 Inside a bank
 ~~~~~~~~~~~~~
@@ -627,6 +761,15 @@ driver until its mean arrival is within about one buffer delay (25 ps) of the
 latest group's. The top's clock nets are routed on M5 to M7, whose wires have
 about a third of M2's resistance.
 
+Routed wires move the groups away from that balance. In P22 the banks' trees
+came out 54 ps apart and the top's own registers spread over 122 ps, so the
+flat skew was 132.7 ps. The ECO stage therefore runs the same trim again on
+the parasitics extracted from the routed top, with each partition still
+counted at the middle of its view's insertion, before its hold repair. The
+new delay buffers stand beside the drivers they delay, and the top is then
+routed again from its global routes. Flat timing checks the result through
+the partitions' own netlists and parasitics.
+
 ``fab_clk`` serves only the AHB-Lite side of the handshake in the south
 channel. The two clocks meet only in the handshake's synchronizers, whose data
 stays stable while the toggle crosses. Those paths are held to one
@@ -801,9 +944,9 @@ in flops must keep the waiting request's line, source and transaction for
 the unlock's reply (the design review, row F1). The engine first kept those
 fields in the trap-queue row of each lock, with 2,742 flops (run P5). A full
 128-record queue frees a row as soon as it has been read, so the fields are
-in flops again, 56 bits for each of the 32 lock indexes. At ``PW_ENTRIES`` =
-16 the engine's synthesis gives 4,213 flops, about 703 in each of its six
-chains, which leaves 587 flops of the chains for the drop. The 34 chains
+in flops again, 57 bits for each of the 32 lock indexes. At ``PW_ENTRIES`` =
+16 the engine's synthesis gives 4,320 flops, 720 in each of its six chains,
+which leaves 480 flops of the chains for the drop. The 34 chains
 stand.
 
 Final drop

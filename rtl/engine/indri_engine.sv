@@ -15,9 +15,10 @@ module indri_engine
   input  logic [BANKS*BREC_W-1:0]    rec_data,
   output logic [BANKS-1:0]           rec_credit,
 
-  // commands to the banks, one shared bus
+  // commands to the banks, one bus for each side
   output logic [BANKS-1:0]           cmd_valid,
-  output logic [BCMD_W-1:0]          cmd_data,
+  output logic [BCMD_W-1:0]          cmd_data_west,
+  output logic [BCMD_W-1:0]          cmd_data_east,
   input  logic [BANKS-1:0]           cmd_credit,
 
   // table credits to the banks
@@ -106,6 +107,7 @@ module indri_engine
   logic [CORE_W-1:0]                 lock_src;
   logic [TXN_W-1:0]                  lock_txn;
   logic                              lock_parity;
+  logic                              lock_answers;
   logic                              unlock;
   logic                              record_unread;
   logic                              tag_write;
@@ -204,6 +206,7 @@ module indri_engine
     .lookup_src     (lock_src),
     .lookup_txn     (lock_txn),
     .lookup_parity  (lock_parity),
+    .lookup_answers (lock_answers),
     .tag_write      (tag_write),
     .tag_value      (tag_value),
     .unlock         (unlock),
@@ -312,6 +315,7 @@ module indri_engine
     .lock_src          (lock_src),
     .lock_txn          (lock_txn),
     .lock_parity       (lock_parity),
+    .lock_answers      (lock_answers),
     .unlock            (unlock),
     .record_unread     (record_unread),
     .tag_write         (tag_write),
@@ -363,7 +367,8 @@ module indri_engine
     .msg_data         (msg_data),
     .msg_credit       (msg_credit),
     .cmd_valid        (cmd_valid),
-    .cmd_data         (cmd_data),
+    .cmd_data_west    (cmd_data_west),
+    .cmd_data_east    (cmd_data_east),
     .cmd_credit       (cmd_credit),
     .pw_credit        (pw_credit),
     .ll_credit        (ll_credit),

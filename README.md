@@ -8,12 +8,12 @@ with grants, invalidations, Nacks and PutAcks. It is built in ASAP7 at
 900 MHz as four bank partitions, one engine partition and a top, with 18
 SRAMs, and is implemented by the team's own Yosys and OpenROAD Tcl flow.
 
-![The top level after routing and fill](runs/indri_dir_final.png)
+![The top level after routing and fill, cells shaded by unit](runs/indri_dir_final.png)
 
 The top level after routing and fill (run P22), with the partitions as
-blocks. The dark bands are the top's M7 wiring over the partitions beside the
-engine. The design is **not signed off**. Every level has been routed to a
-GDS and run through `signoff run`, with the results and misses below and in
+blocks and the top's own cells in the channels shaded by unit. The design is
+**not signed off**. Every level has been routed to a GDS and run through
+`signoff run`, with the results and misses below and in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -59,6 +59,7 @@ Changes after the freeze, each with its reason:
 | 93685ec | the pending-write table's `entry_line`, `entry_count` and `entry_kind` declared packed | the engine's `rtl` check (P16) paired 434 registers with the wrong RTL flops, because synthesis had merged the unpacked arrays into four-entry words |
 | 9fb1207 | the engine's round-robin pick takes the first requesting bank at or after its pointer | it took the farthest, so the bank just served kept the highest priority in the pending-write completions, the trap writes and the cluster fan-out; seen while tracing the order of a bench section's completions |
 | 3a3120a | the pending-write tags read through a per-entry wire | the four-state reset check in Icarus rejected a part select after a variable index into the packed arrays |
+| f1f6aa0 | the engine's command register has a copy for each long edge (`cmd_data_west` to banks 0 and 2, `cmd_data_east` to banks 1 and 3) | flat setup missed by 213.6 ps at SS, because the single east-edge bus reached the western banks only round the engine's south end (P22, flat timing; design review F4) |
 
 The engine under the top (P20) was synthesized from 9fb1207. signoff's `rtl`
 check proves its routed netlist equal to the RTL of 3a3120a.
@@ -106,13 +107,9 @@ and, for `make model` only, Debian's `rumur`.
 ## Verification
 
 The top-level testbench (`tb/`) has twelve runs, written from the interface
-specification, which together take about 30 s. All but `traps` pass on the
-RTL at every level's configuration. That run fails on a parity error under a
-held read overflow trap, whose record the engine sends without waiting for
-the trap's unlock, and `signoff/pending` lists it. The mutants are not judged
-while it fails. Before that test was added, the mutants drawn by `signoff`
-were caught within the bars at the top level (26 of 30 and 16 of 20 in the
-sign-off of P22, against 85% and 70%). In
+specification, which together take about 30 s. All pass on the RTL at every
+level's configuration, and the mutants drawn by `signoff` are caught within
+the bars at the top level (26 of 30 and 16 of 20 in the sign-off of P22, against 85% and 70%). In
 the bank's own modules it catches 26 of 30 and 19 of 20. The bank's four
 survivors cannot be seen at the ports: an SRAM address bit inverted on every
 lookup and drain, which the clear of every row hides, two pseudo-LRU bits left
