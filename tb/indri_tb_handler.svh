@@ -23,6 +23,13 @@ class tb_handler;
   // records behind them are answered
   bit park_waiting = 0;
 
+  // Reply fields of the unlocks of victim owned and parity locks, which send no message
+  int victim_reply = REPLY_NACK;
+  int parity_reply = REPLY_NACK;
+
+  // Event beats taken while evt_ready_percent holds the port off
+  int beats_to_take = 0;
+
   // Event beats
   bit have_low = 0;
   logic [63:0] low_beat = '0;
@@ -117,6 +124,7 @@ class tb_handler;
     if (last_valid && !last_ready && (!hdl_evt_valid || hdl_evt_data != last_data))
       sb.fail("handler event dropped or changed while waiting for ready");
     if (hdl_evt_valid && evt_ready_next) begin
+      if (beats_to_take > 0) beats_to_take--;
       if (!have_low) begin
         low_beat = hdl_evt_data;
         have_low = 1;
@@ -147,7 +155,7 @@ class tb_handler;
   endfunction
 
   function void drive(longint cycle);
-    evt_ready_next = evt_ready_percent >= 100 || random.chance(evt_ready_percent);
+    evt_ready_next = beats_to_take > 0 || evt_ready_percent >= 100 || random.chance(evt_ready_percent);
     if (park_parity && records.size() > 0 && records[0].word[66:64] == TRAP_PARITY) parked.push_back(records.pop_front());
     if (park_waiting && records.size() > 0 && records[0].word[66:64] <= TRAP_WRITE_OWNED)
       parked.push_back(records.pop_front());
@@ -230,12 +238,12 @@ class tb_handler;
         int none[$];
         foreach (list[i]) push_command(make_invalidate(index, list[i]), cycle);
         software.delete(line);
-        push_command(make_unlock(index, REPLY_NONE, ST_I, none), unlock_at);
+        push_command(make_unlock(index, victim_reply, ST_I, none), unlock_at);
       end
       default: begin
         if (repair_tag_set) push_command(make_write_tag(index, repair_tag), cycle);
         else if (parity_write_tag) push_command(make_write_tag(index, word[22:0]), cycle);
-        push_command(make_unlock(index, REPLY_NONE, state, pointers), unlock_at);
+        push_command(make_unlock(index, parity_reply, state, pointers), unlock_at);
       end
     endcase
   endfunction

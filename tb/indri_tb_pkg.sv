@@ -34,10 +34,10 @@ package indri_tb_pkg;
   localparam int OP_INVALIDATE = 0;
   localparam int OP_UNLOCK = 1;
   localparam int OP_WRITE_TAG = 2;
-  localparam int REPLY_NONE = 0;
+  localparam int REPLY_NACK = 0;
   localparam int REPLY_GRANT_S = 1;
   localparam int REPLY_GRANT_M = 2;
-  localparam int REPLY_PUT_ACK = 3;
+  localparam int REPLY_RESERVED = 3;
 
   // Sizes and table shares
   localparam int CORES = 128;

@@ -861,15 +861,12 @@ class tb_scoreboard;
     if (lock.request_id >= 0 && requests.exists(lock.request_id)) begin
       tb_request r;
       r = requests[lock.request_id];
+      // Reply 0 and the reserved reply 3 both send Nack
       if (r.phase == PH_WAIT_TRAP) begin
         case (reply)
           REPLY_GRANT_S: r.expected_reply = GRANT_S;
           REPLY_GRANT_M: r.expected_reply = GRANT_M;
-          REPLY_PUT_ACK: r.expected_reply = PUT_ACK;
-          default: begin
-            r.expected_reply = -1;
-            finish_request(r, -1, at);
-          end
+          default: r.expected_reply = NACK;
         endcase
       end
     end

@@ -303,6 +303,13 @@
       for (int b = 0; b < BANKS; b++)
         check(sb.entry_state(make_line(b, 230, 23'h55000 + way)) == ST_O, "line of an all-O set left O");
 
+    // A miss in each all-O set takes a victim owned trap. Its unlock carries reply 2, and
+    // must still send no message.
+    handler.victim_reply = REPLY_GRANT_M;
+    for (int b = 0; b < BANKS; b++) void'(cores.issue(120, GETS, make_line(b, 230, 23'h55100), 1));
+    wait_quiet(30000, "victim owned traps in the all-O sets");
+    handler.victim_reply = REPLY_NACK;
+
     // Lines of other slice bits, which must come back unchanged in every message. Every
     // lock index of every bank is taken by a held overflow trap, each on a line of its own
     // slice bits, and each trap is answered by an invalidate and a grant.
@@ -410,7 +417,7 @@
 
     put_then_get();
     report_before_victim();
-    parity_behind_trap();
+    stale_report_unlock();
     settle("reports ahead of later traps");
     check_registers("after the traps");
   endtask
@@ -896,6 +903,7 @@
     start_up();
     handler.think_min = 30;
     handler.think_max = 60;
+    handler.parity_reply = REPLY_GRANT_S;
 
     // Error in a tag: the set is Nacked until the handler repairs the tag and unlocks. A
     // first line in each set puts the failing entry in a way other than 0.
@@ -921,6 +929,8 @@
     perform_quiet(5, GETM, line);
     check(cores.hold_of(1, line) == 0 && cores.hold_of(2, line) == 0, "sharers lost by the parity recovery");
     perform_quiet(5, PUTM, line);
+
+    parity_behind_trap();
 
     // Error in a pointer: the handler rewrites the pointers from its own list
     line = make_line(2, 21, 23'h0BBBB);
@@ -1024,7 +1034,7 @@
     for (int core = 50; core < 55; core++) perform_quiet(core, GETS, make_line(0, 30, 23'h0EEEE));
     settle("trap after the parity traps");
     u_ahb.read_ok(REG_ERR_LOG, value);
-    check(value[31:16] == 5 + BANKS * PW_SHARE + 3 * BANKS && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
+    check(value[31:16] == 6 + BANKS * PW_SHARE + 3 * BANKS && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
           sb.last_parity_way == 2, $sformatf("ERR_LOG %h at the end, the last parity record named way %0d", value,
                                             sb.last_parity_way));
     u_ahb.expect_read(REG_ERR_INJECT, 32'h6, "ERR_INJECT at the end");
@@ -1234,6 +1244,7 @@
     logic [31:0] value;
     int response;
     int handle;
+    int records;
     start_up();
     build_pool(16, 4, 6, 64);
     cores.ack_long_percent = 20;
@@ -1347,6 +1358,12 @@
     end
     wait_cycles(300);
     check(hdl_evt_valid, "no trap record waiting at the port before the reset");
+
+    // The handler takes only the low beat of the first record, so the reset cuts that record
+    // in half. The handler drops the beat, and the next record must start with its low beat.
+    handler.beats_to_take = 1;
+    while (handler.beats_to_take > 0) @(tick_done);
+    check(handler.have_low, "handler holds no low beat before the reset");
     #(0.23);
     dir_rst_n = 0;
     #(fab_period * 8 + 0.41);
@@ -1355,10 +1372,20 @@
     handler.evt_ready_percent = 100;
     line = make_line(3, 60, 23'h0F010);
     for (int core = 0; core < 4; core++) perform_quiet(20 + core, GETS, line);
+    records = handler.seen_records.size();
     handle = cores.issue(24, GETS, line, 1);
     for (int waited = 0; waited < 4000 && !cores.done(handle); waited++) @(tick_done);
     check(cores.done(handle) && cores.operations[handle].reply == GRANT_S,
           "read overflow after a reset with records held at the port was not answered");
+    if (handler.seen_records.size() == records + 1) begin
+      logic [127:0] word;
+      word = handler.seen_records[records].word;
+      check(word[66:64] == TRAP_READ_OVERFLOW && word[74:67] == 8'd24 && word[115:83] == line[37:5] &&
+            word[25:23] == ST_S && word[60:58] == 3'd4 && word[127:124] == 0,
+            $sformatf("first record after a reset that cut a record in half reads %h", word));
+    end else begin
+      fail($sformatf("%0d records for one read overflow after the reset", handler.seen_records.size() - records));
+    end
 
     cores.ack_long_percent = 0;
     random_traffic(300, 40);
@@ -1840,4 +1867,36 @@
     for (int core = 2; core <= 5; core++)
       check(cores.hold_of(core, line) == 0, $sformatf("core %0d still holds the line after the upgrade", core));
     perform_quiet(1, PUTM, line);
+  endtask
+
+  // A handler that still answered a put owned report the old way would unlock the report's
+  // lock field with reply 3. When a write owned trap holds that index, the unlock releases
+  // it and its GetM gets Nack, and the retry traps again.
+  task automatic stale_report_unlock();
+    line_t line;
+    int write;
+    logic [127:0] word;
+    int pointers[$];
+    line = make_line(0, 151, 23'h7E000);
+    for (int core = 80; core <= 85; core++) perform_quiet(core, GETS, line);
+    expect_operation(82, PUTS, line, PUT_ACK, "PutS to an O line before the stale unlock");
+    settle("report before the stale unlock");
+
+    handler.hold_records = 1;
+    write = cores.issue(86, GETM, line, 1);
+    while (handler.records.size() == 0) @(tick_done);
+    word = handler.records[0].word;
+    check(word[66:64] == TRAP_WRITE_OWNED, $sformatf("record %h for the GetM to an O line", word));
+    for (int i = 0; i < 4; i++) pointers.push_back(int'(word[26 + 8 * i +: 8]));
+    handler.push_command(handler.make_unlock(int'(word[123:119]), REPLY_RESERVED, ST_O, pointers), cycle);
+    while (cores.operations[write].nacks == 0 && !cores.done(write)) @(tick_done);
+    check(cores.operations[write].nacks == 1, "write owned trap unlocked with reply 3 was not Nacked");
+    void'(handler.records.pop_front());
+    handler.hold_records = 0;
+    while (!cores.done(write)) @(tick_done);
+    check(cores.operations[write].reply == GRANT_M, "GetM retried after the stale unlock not granted M");
+    settle("stale unlock of a write owned trap");
+    for (int core = 80; core <= 85; core++)
+      check(cores.hold_of(core, line) == 0, $sformatf("core %0d still holds the line after GrantM", core));
+    perform_quiet(86, PUTM, line);
   endtask
