@@ -394,7 +394,6 @@ module indri_tb;
     wait_cycles(sb.lock_margin + 4);
   endtask
 
-  // The handler's own sharer list of an O line, as a set
   function automatic string core_list(int list[$]);
     string text;
     text = "";
@@ -402,6 +401,7 @@ module indri_tb;
     return {"{", text, "}"};
   endfunction
 
+  // The handler's own sharer list of an O line, compared as a set
   task automatic check_software(input line_t line, input int expected[$], input string where);
     int list[$];
     bit same;
