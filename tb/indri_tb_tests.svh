@@ -931,6 +931,7 @@
     perform_quiet(5, PUTM, line);
 
     parity_behind_trap();
+    parity_beside_traps();
 
     // Error in a pointer: the handler rewrites the pointers from its own list
     line = make_line(2, 21, 23'h0BBBB);
@@ -1034,7 +1035,7 @@
     for (int core = 50; core < 55; core++) perform_quiet(core, GETS, make_line(0, 30, 23'h0EEEE));
     settle("trap after the parity traps");
     u_ahb.read_ok(REG_ERR_LOG, value);
-    check(value[31:16] == 6 + BANKS * PW_SHARE + 3 * BANKS && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
+    check(value[31:16] == 7 + BANKS * PW_SHARE + 3 * BANKS && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
           sb.last_parity_way == 2, $sformatf("ERR_LOG %h at the end, the last parity record named way %0d", value,
                                             sb.last_parity_way));
     u_ahb.expect_read(REG_ERR_INJECT, 32'h6, "ERR_INJECT at the end");
@@ -1899,4 +1900,42 @@
     for (int core = 80; core <= 85; core++)
       check(cores.hold_of(core, line) == 0, $sformatf("core %0d still holds the line after GrantM", core));
     perform_quiet(86, PUTM, line);
+  endtask
+
+  // A parity error on way 0 of bank 1, set 176, while read overflow traps hold way 0 of
+  // bank 1, set 184 (the set differs in bit 3 only) and way 0 of bank 0, set 176. Neither
+  // trap holds the failing way, so the parity record must not wait for their unlocks.
+  task automatic parity_beside_traps();
+    line_t line;
+    line_t held[2];
+    int readers[$];
+    int traps;
+    held[0] = make_line(1, 184, 23'h0E600);
+    held[1] = make_line(0, 176, 23'h0E601);
+    line = make_line(1, 176, 23'h0E602);
+    foreach (held[i])
+      for (int core = 1; core <= 4; core++) perform_quiet(core, GETS, held[i]);
+    perform_quiet(1, GETS, line);
+    settle("traps beside a parity error");
+
+    handler.park_waiting = 1;
+    foreach (held[i]) readers.push_back(cores.issue(5, GETS, held[i], 0));
+    while (handler.parked.size() < 2) @(tick_done);
+    arm_injection(1);
+    perform_quiet(2, GETS, line);
+    sb.inject_parity(line);
+    wait_injected(1);
+    traps = sb.count_traps;
+    expect_operation(6, GETS, make_line(1, 176, 23'h0E603), NACK, "lookup of a set with a parity error");
+    for (int waited = 0; waited < 300 && sb.count_traps == traps; waited++) @(tick_done);
+    check(sb.count_traps == traps + 1, "parity record held for a trap on another set or bank");
+    foreach (readers[i]) check(!cores.done(readers[i]), "parked read overflow answered");
+
+    handler.park_waiting = 0;
+    handler.release_parked();
+    expect_replies(readers, GRANT_S, "read overflow beside a parity error");
+    settle("parity error beside traps");
+    perform_quiet(7, GETM, line);
+    check(cores.hold_of(1, line) == 0 && cores.hold_of(2, line) == 0, "sharer lost by the parity recovery beside traps");
+    perform_quiet(7, PUTM, line);
   endtask
