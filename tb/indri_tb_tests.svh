@@ -1035,7 +1035,7 @@
     for (int core = 50; core < 55; core++) perform_quiet(core, GETS, make_line(0, 30, 23'h0EEEE));
     settle("trap after the parity traps");
     u_ahb.read_ok(REG_ERR_LOG, value);
-    check(value[31:16] == 7 + BANKS * PW_SHARE + 3 * BANKS && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
+    check(value[31:16] == 10 + BANKS * PW_SHARE + 3 * BANKS && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
           sb.last_parity_way == 2, $sformatf("ERR_LOG %h at the end, the last parity record named way %0d", value,
                                             sb.last_parity_way));
     u_ahb.expect_read(REG_ERR_INJECT, 32'h6, "ERR_INJECT at the end");
@@ -1902,40 +1902,51 @@
     perform_quiet(86, PUTM, line);
   endtask
 
-  // A parity error on way 0 of bank 1, set 176, while read overflow traps hold way 0 of
-  // bank 1, set 184 (the set differs in bit 3 only) and way 0 of bank 0, set 176. Neither
-  // trap holds the failing way, so the parity record must not wait for their unlocks.
+  // Parity errors beside traps on the same way of other sets and banks. In every bank, read
+  // overflow traps hold way 0 of seven of the sets 200 to 207 (lock slots 0 to 6), and the
+  // parity error is on way 0 of the eighth, set 200 + bank, which the partner bank (bank
+  // with bit 0 flipped) holds. No trap holds the failing way, so no parity record may wait.
   task automatic parity_beside_traps();
-    line_t line;
-    line_t held[2];
+    int handles[$];
     int readers[$];
     int traps;
-    held[0] = make_line(1, 184, 23'h0E600);
-    held[1] = make_line(0, 176, 23'h0E601);
-    line = make_line(1, 176, 23'h0E602);
-    foreach (held[i])
-      for (int core = 1; core <= 4; core++) perform_quiet(core, GETS, held[i]);
-    perform_quiet(1, GETS, line);
-    settle("traps beside a parity error");
+    line_t line;
+    for (int core = 1; core <= 4; core++) begin
+      handles.delete();
+      for (int b = 0; b < BANKS; b++)
+        for (int set = 200; set < 208; set++)
+          if (set != 200 + b) handles.push_back(cores.issue(core, GETS, make_line(b, set, 23'h0E600), 1));
+      expect_replies(handles, GRANT_S, "S lines beside the parity errors");
+    end
+    for (int b = 0; b < BANKS; b++) perform_quiet(1, GETS, make_line(b, 200 + b, 23'h0E601));
+    settle("traps beside parity errors");
 
     handler.park_waiting = 1;
-    foreach (held[i]) readers.push_back(cores.issue(5, GETS, held[i], 0));
-    while (handler.parked.size() < 2) @(tick_done);
-    arm_injection(1);
-    perform_quiet(2, GETS, line);
-    sb.inject_parity(line);
-    wait_injected(1);
-    traps = sb.count_traps;
-    expect_operation(6, GETS, make_line(1, 176, 23'h0E603), NACK, "lookup of a set with a parity error");
-    for (int waited = 0; waited < 300 && sb.count_traps == traps; waited++) @(tick_done);
-    check(sb.count_traps == traps + 1, "parity record held for a trap on another set or bank");
+    for (int b = 0; b < BANKS; b++)
+      for (int set = 200; set < 208; set++)
+        if (set != 200 + b) readers.push_back(cores.issue(5, GETS, make_line(b, set, 23'h0E600), 0));
+    while (handler.parked.size() < readers.size()) @(tick_done);
+    for (int b = 0; b < BANKS; b++) begin
+      line = make_line(b, 200 + b, 23'h0E601);
+      arm_injection(b);
+      perform_quiet(2, GETS, line);
+      sb.inject_parity(line);
+      wait_injected(b);
+      traps = sb.count_traps;
+      expect_operation(6, GETS, make_line(b, 200 + b, 23'h0E602), NACK, "lookup of a set with a parity error");
+      for (int waited = 0; waited < 300 && sb.count_traps == traps; waited++) @(tick_done);
+      check(sb.count_traps == traps + 1, $sformatf("parity record of bank %0d held for traps on other sets or banks", b));
+    end
     foreach (readers[i]) check(!cores.done(readers[i]), "parked read overflow answered");
 
     handler.park_waiting = 0;
     handler.release_parked();
     expect_replies(readers, GRANT_S, "read overflow beside a parity error");
-    settle("parity error beside traps");
-    perform_quiet(7, GETM, line);
-    check(cores.hold_of(1, line) == 0 && cores.hold_of(2, line) == 0, "sharer lost by the parity recovery beside traps");
-    perform_quiet(7, PUTM, line);
+    settle("parity errors beside traps");
+    for (int b = 0; b < BANKS; b++) begin
+      line = make_line(b, 200 + b, 23'h0E601);
+      perform_quiet(7, GETM, line);
+      check(cores.hold_of(1, line) == 0 && cores.hold_of(2, line) == 0, "sharer lost by the parity recovery beside traps");
+      perform_quiet(7, PUTM, line);
+    end
   endtask
