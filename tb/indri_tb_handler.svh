@@ -19,6 +19,17 @@ class tb_handler;
   // Parity records left unanswered, so that their set locks stay, while other traps are answered
   bit park_parity = 0;
 
+  // Read overflow and write owned records left unanswered until release_parked, while the
+  // records behind them are answered
+  bit park_waiting = 0;
+
+  // Reply fields of the unlocks of victim owned and parity locks, which send no message
+  int victim_reply = REPLY_NACK;
+  int parity_reply = REPLY_NACK;
+
+  // Event beats taken while evt_ready_percent holds the port off
+  int beats_to_take = 0;
+
   // Event beats
   bit have_low = 0;
   logic [63:0] low_beat = '0;
@@ -113,6 +124,7 @@ class tb_handler;
     if (last_valid && !last_ready && (!hdl_evt_valid || hdl_evt_data != last_data))
       sb.fail("handler event dropped or changed while waiting for ready");
     if (hdl_evt_valid && evt_ready_next) begin
+      if (beats_to_take > 0) beats_to_take--;
       if (!have_low) begin
         low_beat = hdl_evt_data;
         have_low = 1;
@@ -143,14 +155,25 @@ class tb_handler;
   endfunction
 
   function void drive(longint cycle);
-    evt_ready_next = evt_ready_percent >= 100 || random.chance(evt_ready_percent);
+    evt_ready_next = beats_to_take > 0 || evt_ready_percent >= 100 || random.chance(evt_ready_percent);
     if (park_parity && records.size() > 0 && records[0].word[66:64] == TRAP_PARITY) parked.push_back(records.pop_front());
+    if (park_waiting && records.size() > 0 && records[0].word[66:64] <= TRAP_WRITE_OWNED)
+      parked.push_back(records.pop_front());
     if (!hold_records && records.size() > 0 && records[0].at + random.range(think_min, think_max) <= cycle) begin
       plan(records.pop_front().word, cycle);
     end
     if (!offering && commands.size() > 0 && cycle >= gap_until && cycle >= commands[0].not_before) offering = 1;
     cmd_valid_next = offering;
     cmd_data_next = offering ? commands[0].word : '0;
+  endfunction
+
+  function void release_parked();
+    while (parked.size() > 0) records.push_front(parked.pop_back());
+  endfunction
+
+  function bit listed(int list[$], int core);
+    foreach (list[i]) if (list[i] == core) return 1;
+    return 0;
   endfunction
 
   function void remove_core(ref int list[$], input int core);
@@ -193,7 +216,7 @@ class tb_handler;
           push_command(make_unlock(index, REPLY_GRANT_S, ST_S, pointers), unlock_at);
         end else begin
           if (state == ST_S) list = pointers;
-          list.push_back(src);
+          if (!listed(list, src)) list.push_back(src);
           software[line] = list;
           push_command(make_unlock(index, REPLY_GRANT_S, ST_O, pointers), unlock_at);
         end
@@ -205,29 +228,22 @@ class tb_handler;
         single.push_back(src);
         push_command(make_unlock(index, REPLY_GRANT_M, ST_M, single), unlock_at);
       end
+      // The line stays O with no lock, so only the list changes
       TRAP_PUT_OWNED: begin
         remove_core(list, src);
-        if (list.size() == 0) begin
-          software.delete(line);
-          push_command(make_unlock(index, REPLY_PUT_ACK, ST_I, list), unlock_at);
-        end else if (list.size() <= 4) begin
-          software.delete(line);
-          push_command(make_unlock(index, REPLY_PUT_ACK, ST_S, list), unlock_at);
-        end else begin
-          software[line] = list;
-          push_command(make_unlock(index, REPLY_PUT_ACK, ST_O, pointers), unlock_at);
-        end
+        if (list.size() == 0) software.delete(line);
+        else software[line] = list;
       end
       TRAP_VICTIM_OWNED: begin
         int none[$];
         foreach (list[i]) push_command(make_invalidate(index, list[i]), cycle);
         software.delete(line);
-        push_command(make_unlock(index, REPLY_NONE, ST_I, none), unlock_at);
+        push_command(make_unlock(index, victim_reply, ST_I, none), unlock_at);
       end
       default: begin
         if (repair_tag_set) push_command(make_write_tag(index, repair_tag), cycle);
         else if (parity_write_tag) push_command(make_write_tag(index, word[22:0]), cycle);
-        push_command(make_unlock(index, REPLY_NONE, state, pointers), unlock_at);
+        push_command(make_unlock(index, parity_reply, state, pointers), unlock_at);
       end
     endcase
   endfunction

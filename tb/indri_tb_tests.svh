@@ -259,13 +259,27 @@
     cores.ack_max = 12;
     perform_quiet(16, PUTM, line);
 
-    // Put owned, back to S, then an ordinary write
+    // Put owned: PutAck at once, the line stays O, and the handler drops the core from its
+    // list, so the write owned trap that follows invalidates only the cores left
     line = make_line(0, 61, 23'h22222);
     for (int core = 20; core <= 24; core++) perform_quiet(core, GETS, line);
-    perform_quiet(22, PUTS, line);
-    check(sb.entry_state(line) == ST_S && sb.entry_count(line) == 4, "put owned did not return the line to S");
-    perform_quiet(23, PUTS, line);
+    expect_operation(22, PUTS, line, PUT_ACK, "PutS to an O line");
+    settle("put owned");
+    check(sb.entry_state(line) == ST_O && sb.entry_count(line) == 4, "put owned changed the entry");
+    check_software(line, '{20, 21, 23, 24}, "after a put owned");
+    expect_operation(23, PUTS, line, PUT_ACK, "second PutS to an O line");
+    settle("second put owned");
+    check_software(line, '{20, 21, 24}, "after a second put owned");
+    cores.inv_log.delete();
+    cores.log_invs = 1;
     perform_quiet(25, GETM, line);
+    cores.log_invs = 0;
+    check(cores.inv_log.size() == 3, $sformatf("write owned after two put owned sent %0d Invs, expected 3",
+                                               cores.inv_log.size()));
+    foreach (cores.inv_log[i])
+      check(cores.inv_log[i].dst != 22 && cores.inv_log[i].dst != 23,
+            $sformatf("write owned invalidated core %0d, whose put owned record the handler had read",
+                      cores.inv_log[i].dst));
     perform_quiet(25, PUTM, line);
 
     // Overflow answered by invalidating one sharer and keeping S
@@ -288,6 +302,13 @@
     for (int way = 0; way < 8; way++)
       for (int b = 0; b < BANKS; b++)
         check(sb.entry_state(make_line(b, 230, 23'h55000 + way)) == ST_O, "line of an all-O set left O");
+
+    // A miss in each all-O set takes a victim owned trap. Its unlock carries reply 2, and
+    // must still send no message.
+    handler.victim_reply = REPLY_GRANT_M;
+    for (int b = 0; b < BANKS; b++) void'(cores.issue(120, GETS, make_line(b, 230, 23'h55100), 1));
+    wait_quiet(30000, "victim owned traps in the all-O sets");
+    handler.victim_reply = REPLY_NACK;
 
     // Lines of other slice bits, which must come back unchanged in every message. Every
     // lock index of every bank is taken by a held overflow trap, each on a line of its own
@@ -393,6 +414,11 @@
     handler.rewrite_tags = 0;
     cores.ack_long_percent = 0;
     settle("end of the traps");
+
+    put_then_get();
+    report_before_victim();
+    stale_report_unlock();
+    settle("reports ahead of later traps");
     check_registers("after the traps");
   endtask
 
@@ -877,6 +903,7 @@
     start_up();
     handler.think_min = 30;
     handler.think_max = 60;
+    handler.parity_reply = REPLY_GRANT_S;
 
     // Error in a tag: the set is Nacked until the handler repairs the tag and unlocks. A
     // first line in each set puts the failing entry in a way other than 0.
@@ -902,6 +929,9 @@
     perform_quiet(5, GETM, line);
     check(cores.hold_of(1, line) == 0 && cores.hold_of(2, line) == 0, "sharers lost by the parity recovery");
     perform_quiet(5, PUTM, line);
+
+    parity_behind_trap();
+    parity_beside_traps();
 
     // Error in a pointer: the handler rewrites the pointers from its own list
     line = make_line(2, 21, 23'h0BBBB);
@@ -1005,7 +1035,7 @@
     for (int core = 50; core < 55; core++) perform_quiet(core, GETS, make_line(0, 30, 23'h0EEEE));
     settle("trap after the parity traps");
     u_ahb.read_ok(REG_ERR_LOG, value);
-    check(value[31:16] == 5 + BANKS * PW_SHARE + 3 * BANKS && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
+    check(value[31:16] == 10 + BANKS * PW_SHARE + 3 * BANKS && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
           sb.last_parity_way == 2, $sformatf("ERR_LOG %h at the end, the last parity record named way %0d", value,
                                             sb.last_parity_way));
     u_ahb.expect_read(REG_ERR_INJECT, 32'h6, "ERR_INJECT at the end");
@@ -1215,6 +1245,7 @@
     logic [31:0] value;
     int response;
     int handle;
+    int records;
     start_up();
     build_pool(16, 4, 6, 64);
     cores.ack_long_percent = 20;
@@ -1328,6 +1359,12 @@
     end
     wait_cycles(300);
     check(hdl_evt_valid, "no trap record waiting at the port before the reset");
+
+    // The handler takes only the low beat of the first record, so the reset cuts that record
+    // in half. The handler drops the beat, and the next record must start with its low beat.
+    handler.beats_to_take = 1;
+    while (handler.beats_to_take > 0) @(tick_done);
+    check(handler.have_low, "handler holds no low beat before the reset");
     #(0.23);
     dir_rst_n = 0;
     #(fab_period * 8 + 0.41);
@@ -1336,10 +1373,20 @@
     handler.evt_ready_percent = 100;
     line = make_line(3, 60, 23'h0F010);
     for (int core = 0; core < 4; core++) perform_quiet(20 + core, GETS, line);
+    records = handler.seen_records.size();
     handle = cores.issue(24, GETS, line, 1);
     for (int waited = 0; waited < 4000 && !cores.done(handle); waited++) @(tick_done);
     check(cores.done(handle) && cores.operations[handle].reply == GRANT_S,
           "read overflow after a reset with records held at the port was not answered");
+    if (handler.seen_records.size() == records + 1) begin
+      logic [127:0] word;
+      word = handler.seen_records[records].word;
+      check(word[66:64] == TRAP_READ_OVERFLOW && word[74:67] == 8'd24 && word[115:83] == line[37:5] &&
+            word[25:23] == ST_S && word[60:58] == 3'd4 && word[127:124] == 0,
+            $sformatf("first record after a reset that cut a record in half reads %h", word));
+    end else begin
+      fail($sformatf("%0d records for one read overflow after the reset", handler.seen_records.size() - records));
+    end
 
     cores.ack_long_percent = 0;
     random_traffic(300, 40);
@@ -1488,4 +1535,418 @@
     links.stall_percent = 0;
     settle("end of the random run");
     check_registers("after the random run");
+  endtask
+
+  // Trap queue at its full 128 records. Seven O lines a bank, each with six sharers, give
+  // the Puts whose records take no lock index. S lines with four sharers give the read
+  // overflow traps that hold the lock indexes.
+  function automatic line_t queue_o_line(int bank, int index);
+    return make_line(bank, 30 + index, 23'h7A000 + 23'(index));
+  endfunction
+
+  function automatic line_t queue_s_line(int bank, int index);
+    return make_line(bank, 40 + index, 23'h7B000 + 23'(index));
+  endfunction
+
+  function automatic int queue_sharer(int bank, int index, int position);
+    return (42 * bank + 6 * index + position) % CORES;
+  endfunction
+
+  // Records read since mark, of one bank, as kind and src
+  function automatic string record_sequence(int mark, int bank);
+    string text;
+    text = "";
+    for (int i = mark; i < handler.seen_records.size(); i++) begin
+      logic [127:0] word;
+      word = handler.seen_records[i].word;
+      if (int'(word[84:83]) == bank) text = {text, $sformatf(" %0d:%0d", word[66:64], word[74:67])};
+    end
+    return text;
+  endfunction
+
+  // The handler lists that the run expects, keyed by bank and O line
+  int queue_lists[int][$];
+
+  function automatic void unlist(line_t line, int core);
+    int key;
+    key = 7 * line_bank(line) + line_set(line) - 30;
+    foreach (queue_lists[key][i]) if (queue_lists[key][i] == core) begin
+      queue_lists[key].delete(i);
+      return;
+    end
+  endfunction
+
+  task automatic check_queue_lists(input string where);
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < 7; k++)
+        check_software(queue_o_line(b, k), queue_lists[7 * b + k], $sformatf("O line %0d of bank %0d %s", k, b, where));
+  endtask
+
+  // Every bank's share of the queue full while the handler reads nothing, then the drain
+  task automatic test_trap_queue();
+    int handles[$];
+    int waiting[$];
+    int put_handles[$];
+    int probes[BANKS];
+    int refused[$];
+    string expected[BANKS];
+    int mark;
+    int held_locks[BANKS];
+    int extra_bank;
+    start_up();
+    queue_lists.delete();
+
+    // O lines and S lines, with the handler answering
+    for (int position = 0; position < 6; position++) begin
+      handles.delete();
+      for (int b = 0; b < BANKS; b++)
+        for (int k = 0; k < 7; k++) begin
+          handles.push_back(cores.issue(queue_sharer(b, k, position), GETS, queue_o_line(b, k), 1));
+          queue_lists[7 * b + k].push_back(queue_sharer(b, k, position));
+        end
+      expect_replies(handles, GRANT_S, "O lines for the trap queue");
+    end
+    handles.delete();
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < (b == 0 ? LL_SHARE : 1); i++)
+        for (int core = 104; core < 108; core++) handles.push_back(cores.issue(core, GETS, queue_s_line(b, i), 1));
+    expect_replies(handles, GRANT_S, "S lines for the trap queue");
+    settle("lines for the trap queue");
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < 7; k++)
+        check(sb.entry_state(queue_o_line(b, k)) == ST_O, $sformatf("line %0d of bank %0d not in O", k, b));
+    check_queue_lists("before the queue fills");
+
+    // From here the handler takes no event beat
+    handler.evt_ready_percent = 0;
+    mark = handler.seen_records.size();
+
+    // Read overflow traps: one on O line 6 of every bank, and seven more on S lines in bank
+    // 0, which then holds all its lock indexes
+    for (int b = 0; b < BANKS; b++) begin
+      waiting.push_back(cores.issue(100 + b, GETS, queue_o_line(b, 6), 0));
+      expected[b] = $sformatf(" %0d:%0d", TRAP_READ_OVERFLOW, 100 + b);
+      queue_lists[7 * b + 6].push_back(100 + b);
+      held_locks[b] = 1;
+    end
+    for (int i = 0; i < LL_SHARE - 1; i++) begin
+      waiting.push_back(cores.issue(108 + i, GETS, queue_s_line(0, i), 0));
+      expected[0] = {expected[0], $sformatf(" %0d:%0d", TRAP_READ_OVERFLOW, 108 + i)};
+      held_locks[0]++;
+    end
+    wait_cycles(100);
+    foreach (waiting[i])
+      check(!cores.done(waiting[i]), $sformatf("read overflow %0d answered while the handler reads nothing", i));
+    check(hdl_evt_valid, "no trap record offered to the held handler");
+    expect_operation(108 + LL_SHARE - 1, GETS, queue_s_line(0, LL_SHARE - 1), NACK,
+                     "read overflow in bank 0 with every lock index held");
+
+    // A Put to an O line that a trap holds is Nacked, and the core stays listed
+    handles.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      handles.push_back(cores.issue(queue_sharer(b, 6, 0), PUTS, queue_o_line(b, 6), 0));
+      refused.push_back(handles[b]);
+    end
+    expect_replies(handles, NACK, "Put to a locked O line");
+
+    // Puts fill every bank's 32 records. Bank 0 holds no lock index, and its Puts still get
+    // PutAck, since a put-owned record needs only a record credit.
+    for (int n = 0; n < TQ_SHARE - 1; n++)
+      for (int b = 0; b < BANKS; b++) begin
+        int core;
+        if (n >= TQ_SHARE - held_locks[b]) continue;
+        core = queue_sharer(b, n / 6, n % 6);
+        put_handles.push_back(cores.issue(core, PUTS, queue_o_line(b, n / 6), 0));
+        expected[b] = {expected[b], $sformatf(" %0d:%0d", TRAP_PUT_OWNED, core)};
+        unlist(queue_o_line(b, n / 6), core);
+      end
+    expect_replies(put_handles, PUT_ACK, "Put to an O line with record credits left");
+
+    // One more Put a bank. The record waiting in the handler port has left the queue and
+    // returned its credit, so exactly one bank takes this Put: the bank of that record.
+    for (int b = 0; b < BANKS; b++) begin
+      int n;
+      n = TQ_SHARE - held_locks[b];
+      probes[b] = cores.issue(queue_sharer(b, n / 6, n % 6), PUTS, queue_o_line(b, n / 6), 0);
+    end
+    extra_bank = -1;
+    for (int b = 0; b < BANKS; b++) begin
+      while (!cores.done(probes[b])) @(tick_done);
+      if (cores.operations[probes[b]].reply == PUT_ACK) begin
+        check(extra_bank < 0, $sformatf("banks %0d and %0d both took a 33rd record", extra_bank, b));
+        extra_bank = b;
+        expected[b] = {expected[b], $sformatf(" %0d:%0d", TRAP_PUT_OWNED, cores.operations[probes[b]].core)};
+        unlist(cores.operations[probes[b]].line, cores.operations[probes[b]].core);
+      end else begin
+        check(cores.operations[probes[b]].reply == NACK, "33rd Put of a bank neither PutAck nor Nack");
+        refused.push_back(probes[b]);
+      end
+    end
+    check(extra_bank >= 0, "no bank took a record in place of the one in the handler port");
+
+    // Every bank is full now: Puts and overflow traps get Nack and queue nothing
+    handles.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      int n;
+      n = TQ_SHARE - held_locks[b] + 1;
+      handles.push_back(cores.issue(queue_sharer(b, n / 6, n % 6), PUTS, queue_o_line(b, n / 6), 0));
+      refused.push_back(handles[handles.size() - 1]);
+      handles.push_back(cores.issue(117 + b, GETS, queue_o_line(b, 0), 0));
+      if (b > 0) handles.push_back(cores.issue(108, GETS, queue_s_line(b, 0), 0));
+    end
+    expect_replies(handles, NACK, "request with every record credit of its bank held");
+    wait_cycles(200);
+    check(handler.seen_records.size() == mark, "the held handler read a record");
+    foreach (waiting[i]) check(!cores.done(waiting[i]), "read overflow answered before its record was read");
+
+    // The handler drains the queue. Records come in decision order within each bank, and
+    // the first is the one that waited in the port.
+    handler.evt_ready_percent = 100;
+    wait_quiet(40000, "draining the full trap queue");
+    expect_replies(waiting, GRANT_S, "read overflow held in the full queue");
+    check(handler.seen_records.size() - mark == TQ_SHARE * BANKS + 1,
+          $sformatf("%0d records read from the full queue, expected %0d", handler.seen_records.size() - mark,
+                    TQ_SHARE * BANKS + 1));
+    if (handler.seen_records.size() > mark)
+      check(int'(handler.seen_records[mark].word[84:83]) == extra_bank,
+            $sformatf("first record read is of bank %0d, but bank %0d took the 33rd record",
+                      handler.seen_records[mark].word[84:83], extra_bank));
+    for (int b = 0; b < BANKS; b++)
+      check(record_sequence(mark, b) == expected[b],
+            $sformatf("records of bank %0d (kind:src)%s, expected%s", b, record_sequence(mark, b), expected[b]));
+    check_queue_lists("after the drain");
+
+    // The refused Puts again, now with room
+    handles.delete();
+    foreach (refused[i]) begin
+      handles.push_back(cores.issue(cores.operations[refused[i]].core, PUTS, cores.operations[refused[i]].line, 0));
+      unlist(cores.operations[refused[i]].line, cores.operations[refused[i]].core);
+    end
+    expect_replies(handles, PUT_ACK, "Put retried after the drain");
+    settle("Puts retried after the drain");
+    check_queue_lists("after the retries");
+
+    // Every O line written once: the write owned trap must reach every core still listed
+    handles.delete();
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < 7; k++) handles.push_back(cores.issue(119, GETM, queue_o_line(b, k), 1));
+    expect_replies(handles, GRANT_M, "write to an O line after the drain");
+    settle("writes after the drain");
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < 7; k++)
+        check(cores.holders[queue_o_line(b, k)] == 1,
+              $sformatf("O line %0d of bank %0d still shared after the write", k, b));
+
+    check_registers("after the trap queue");
+  endtask
+
+  // A core's PutS and then its GetS to an O line while the handler reads nothing. The report
+  // must reach the handler before the trap, so that the core stays listed once. A handler
+  // that took the trap first would add the core, then drop it with the report.
+  task automatic put_then_get();
+    line_t line;
+    int get;
+    int mark;
+    int sharers[$];
+    line = make_line(2, 77, 23'h7C000);
+    for (int core = 50; core <= 55; core++) begin
+      perform_quiet(core, GETS, line);
+      sharers.push_back(core);
+    end
+    settle("O line for the PutS and GetS");
+    handler.evt_ready_percent = 0;
+    mark = handler.seen_records.size();
+    expect_operation(52, PUTS, line, PUT_ACK, "PutS to an O line with the handler held");
+    get = cores.issue(52, GETS, line, 0);
+    wait_cycles(100);
+    check(!cores.done(get), "GetS after the PutS answered while the handler reads nothing");
+    handler.evt_ready_percent = 100;
+    while (!cores.done(get)) @(tick_done);
+    check(cores.operations[get].reply == GRANT_S, "GetS after the PutS not granted S");
+    settle("PutS and GetS");
+    check(record_sequence(mark, 2) == $sformatf(" %0d:52 %0d:52", TRAP_PUT_OWNED, TRAP_READ_OVERFLOW),
+          $sformatf("records of the PutS and GetS (kind:src)%s", record_sequence(mark, 2)));
+    check_software(line, sharers, "after the PutS and GetS");
+    perform_quiet(56, GETM, line);
+    for (int core = 50; core <= 55; core++)
+      check(cores.hold_of(core, line) == 0, $sformatf("core %0d still holds the line after GrantM", core));
+    perform_quiet(56, PUTM, line);
+  endtask
+
+  // A PutS to an O line, and then a miss that takes the line as its victim, while the handler
+  // reads nothing. The other seven ways hold read overflow traps, so the O line is the only
+  // victim. The report comes first, so the victim owned trap must not invalidate the core
+  // that put the line.
+  task automatic report_before_victim();
+    line_t line;
+    line_t others[7];
+    line_t missed;
+    int waiting[$];
+    int miss;
+    int mark;
+    string expected;
+    line = make_line(1, 150, 23'h7D000);
+    missed = make_line(1, 150, 23'h7D100);
+    for (int core = 60; core <= 65; core++) perform_quiet(core, GETS, line);
+    foreach (others[i]) begin
+      others[i] = make_line(1, 150, 23'h7D001 + 23'(i));
+      for (int core = 66; core < 70; core++) perform_quiet(core, GETS, others[i]);
+    end
+    settle("full set for the victim owned trap");
+    check(sb.entry_state(line) == ST_O, "line for the victim owned trap not in O");
+
+    handler.evt_ready_percent = 0;
+    mark = handler.seen_records.size();
+    foreach (others[i]) waiting.push_back(cores.issue(70 + i, GETS, others[i], 0));
+    wait_cycles(60);
+    expect_operation(62, PUTS, line, PUT_ACK, "PutS to an O line in a locked set");
+    cores.inv_log.delete();
+    cores.log_invs = 1;
+    miss = cores.issue(77, GETS, missed, 0);
+    while (!cores.done(miss)) @(tick_done);
+    check(cores.operations[miss].reply == NACK, "miss in a set with one unlocked way not Nacked");
+    wait_cycles(60);
+    handler.evt_ready_percent = 100;
+    expect_replies(waiting, GRANT_S, "read overflow beside the O victim");
+    settle("victim owned trap behind a report");
+    cores.log_invs = 0;
+
+    expected = "";
+    foreach (others[i]) expected = {expected, $sformatf(" %0d:%0d", TRAP_READ_OVERFLOW, 70 + i)};
+    expected = {expected, $sformatf(" %0d:62 %0d:77", TRAP_PUT_OWNED, TRAP_VICTIM_OWNED)};
+    check(record_sequence(mark, 1) == expected,
+          $sformatf("records of the report and the victim (kind:src)%s, expected%s", record_sequence(mark, 1),
+                    expected));
+    check(cores.inv_log.size() == 5, $sformatf("victim owned trap sent %0d Invs, expected 5", cores.inv_log.size()));
+    foreach (cores.inv_log[i])
+      check(cores.inv_log[i].dst != 62 && cores.inv_log[i].line == line,
+            $sformatf("victim owned trap sent Inv to core %0d for %h", cores.inv_log[i].dst, cores.inv_log[i].line));
+    for (int core = 60; core <= 65; core++)
+      check(cores.hold_of(core, line) == 0, $sformatf("core %0d still holds the victim", core));
+    expect_operation(77, GETS, missed, GRANT_S, "miss retried after the victim owned trap");
+  endtask
+
+  // A parity error on a way that a read overflow trap holds. The engine must keep the parity
+  // record until that trap's unlock: a handler that unlocked the parity trap first would
+  // release the line under the read overflow, and a sharer's upgrade would get M while the
+  // reader still waits for S. The trap's unlock marks the way, so the parity unlock then
+  // leaves the O entry as it is.
+  task automatic parity_behind_trap();
+    line_t line;
+    int reader;
+    int upgrade;
+    int traps;
+    line = make_line(1, 160, 23'h0E500);
+    for (int core = 1; core <= 4; core++) perform_quiet(core, GETS, line);
+    settle("S line for the parity error under a trap");
+
+    // The read overflow's own write-back carries the error
+    handler.park_waiting = 1;
+    arm_injection(1);
+    reader = cores.issue(5, GETS, line, 0);
+    while (handler.parked.size() == 0) @(tick_done);
+    sb.inject_parity(line);
+    wait_injected(1);
+
+    traps = sb.count_traps;
+    expect_operation(6, GETS, make_line(1, 160, 23'h0E501), NACK, "lookup of a set whose locked way fails parity");
+    upgrade = cores.issue(1, GETM, line, 1);
+    wait_cycles(300);
+    check(sb.count_traps == traps, "parity record sent while a read overflow trap holds its way");
+    check(!cores.done(upgrade), "upgrade answered while the line is locked by a read overflow trap");
+
+    handler.park_waiting = 0;
+    handler.release_parked();
+    while (!cores.done(reader)) @(tick_done);
+    check(cores.operations[reader].reply == GRANT_S, "read overflow under the parity error not granted S");
+    while (!cores.done(upgrade)) @(tick_done);
+    check(cores.operations[upgrade].reply == GRANT_M, "upgrade after the parity recovery not granted M");
+    settle("parity error under a read overflow trap");
+    check(sb.count_traps == traps + 2,
+          $sformatf("%0d records after the read overflow, expected a parity and a write owned record",
+                    sb.count_traps - traps));
+    for (int core = 2; core <= 5; core++)
+      check(cores.hold_of(core, line) == 0, $sformatf("core %0d still holds the line after the upgrade", core));
+    perform_quiet(1, PUTM, line);
+  endtask
+
+  // A handler that still answered a put owned report the old way would unlock the report's
+  // lock field with reply 3. When a write owned trap holds that index, the unlock releases
+  // it and its GetM gets Nack, and the retry traps again.
+  task automatic stale_report_unlock();
+    line_t line;
+    int write;
+    logic [127:0] word;
+    int pointers[$];
+    line = make_line(0, 151, 23'h7E000);
+    for (int core = 80; core <= 85; core++) perform_quiet(core, GETS, line);
+    expect_operation(82, PUTS, line, PUT_ACK, "PutS to an O line before the stale unlock");
+    settle("report before the stale unlock");
+
+    handler.hold_records = 1;
+    write = cores.issue(86, GETM, line, 1);
+    while (handler.records.size() == 0) @(tick_done);
+    word = handler.records[0].word;
+    check(word[66:64] == TRAP_WRITE_OWNED, $sformatf("record %h for the GetM to an O line", word));
+    for (int i = 0; i < 4; i++) pointers.push_back(int'(word[26 + 8 * i +: 8]));
+    handler.push_command(handler.make_unlock(int'(word[123:119]), REPLY_RESERVED, ST_O, pointers), cycle);
+    while (cores.operations[write].nacks == 0 && !cores.done(write)) @(tick_done);
+    check(cores.operations[write].nacks == 1, "write owned trap unlocked with reply 3 was not Nacked");
+    void'(handler.records.pop_front());
+    handler.hold_records = 0;
+    while (!cores.done(write)) @(tick_done);
+    check(cores.operations[write].reply == GRANT_M, "GetM retried after the stale unlock not granted M");
+    settle("stale unlock of a write owned trap");
+    for (int core = 80; core <= 85; core++)
+      check(cores.hold_of(core, line) == 0, $sformatf("core %0d still holds the line after GrantM", core));
+    perform_quiet(86, PUTM, line);
+  endtask
+
+  // Parity errors beside traps on the same way of other sets and banks. In every bank, read
+  // overflow traps hold way 0 of seven of the sets 200 to 207 (lock slots 0 to 6), and the
+  // parity error is on way 0 of the eighth, set 200 + bank, which the partner bank (bank
+  // with bit 0 flipped) holds. No trap holds the failing way, so no parity record may wait.
+  task automatic parity_beside_traps();
+    int handles[$];
+    int readers[$];
+    int traps;
+    line_t line;
+    for (int core = 1; core <= 4; core++) begin
+      handles.delete();
+      for (int b = 0; b < BANKS; b++)
+        for (int set = 200; set < 208; set++)
+          if (set != 200 + b) handles.push_back(cores.issue(core, GETS, make_line(b, set, 23'h0E600), 1));
+      expect_replies(handles, GRANT_S, "S lines beside the parity errors");
+    end
+    for (int b = 0; b < BANKS; b++) perform_quiet(1, GETS, make_line(b, 200 + b, 23'h0E601));
+    settle("traps beside parity errors");
+
+    handler.park_waiting = 1;
+    for (int b = 0; b < BANKS; b++)
+      for (int set = 200; set < 208; set++)
+        if (set != 200 + b) readers.push_back(cores.issue(5, GETS, make_line(b, set, 23'h0E600), 0));
+    while (handler.parked.size() < readers.size()) @(tick_done);
+    for (int b = 0; b < BANKS; b++) begin
+      line = make_line(b, 200 + b, 23'h0E601);
+      arm_injection(b);
+      perform_quiet(2, GETS, line);
+      sb.inject_parity(line);
+      wait_injected(b);
+      traps = sb.count_traps;
+      expect_operation(6, GETS, make_line(b, 200 + b, 23'h0E602), NACK, "lookup of a set with a parity error");
+      for (int waited = 0; waited < 300 && sb.count_traps == traps; waited++) @(tick_done);
+      check(sb.count_traps == traps + 1, $sformatf("parity record of bank %0d held for traps on other sets or banks", b));
+    end
+    foreach (readers[i]) check(!cores.done(readers[i]), "parked read overflow answered");
+
+    handler.park_waiting = 0;
+    handler.release_parked();
+    expect_replies(readers, GRANT_S, "read overflow beside a parity error");
+    settle("parity errors beside traps");
+    for (int b = 0; b < BANKS; b++) begin
+      line = make_line(b, 200 + b, 23'h0E601);
+      perform_quiet(7, GETM, line);
+      check(cores.hold_of(1, line) == 0 && cores.hold_of(2, line) == 0, "sharer lost by the parity recovery beside traps");
+      perform_quiet(7, PUTM, line);
+    end
   endtask
