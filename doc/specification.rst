@@ -201,6 +201,39 @@ the unlock's write reaches the SRAM. The record carries the entry as read,
 and the parity unlock then finds the way rewritten by the trap's unlock and
 only releases the set.
 
+Neither the trap writer nor the handler reaches the 57-bit fields of the
+32 lock indexes in the cycle that picks the index. The choice of bank and
+the lowest free index already take most of the trap cycle, and writing
+their result into one of 32 entries did not fit in the remainder. The trap
+therefore sets the index's valid bit and writes its record into the trap
+queue in the trap cycle, as before, but its fields go into one staging
+register and reach the table one cycle later. The handler likewise
+registers the lock index of an invalidate or unlock at the head and copies
+that lock's fields into its snapshot one cycle later, so every invalidate
+and unlock takes one cycle more before it asks for the output. The table
+below lists each reader of a lock and why the staged cycle is safe for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reader in the cycle after the trap
+     - Cover
+   * - Handler snapshot
+     - cannot read the staged index. Its read follows a cycle in which the
+       index was already valid, but the trap took it while it was free.
+       Checked by an assertion.
+   * - Write tag
+     - may name the staged index and then wins over the staged tag, which
+       is the order of a direct write followed by write tag.
+   * - Unlock
+     - cannot name the staged index. Like the snapshot, the grant needs
+       the lock to have been valid in the cycle before. Checked by an
+       assertion.
+   * - Parity hold compare
+     - compares the head's set and way with the staged fields, and leaves
+       out the table's stale fields of the staged index.
+
 Top
 ~~~
 

@@ -100,6 +100,8 @@ module indri_engine
   logic [TRAP_W-1:0]                 trap_record;
   logic [LOCK_W-1:0]                 lock_index;
   logic                              lock_valid;
+  logic [LOCK_W-1:0]                 field_index;
+  logic                              field_read;
   logic [SLICE_W-1:0]                lock_slice;
   logic [TAG_W-1:0]                  lock_tag;
   logic [SET_W-1:0]                  lock_set;
@@ -199,6 +201,8 @@ module indri_engine
     .trap_record    (trap_record),
     .lookup_index   (lock_index),
     .lookup_valid   (lock_valid),
+    .field_index    (field_index),
+    .field_read     (field_read),
     .lookup_slice   (lock_slice),
     .lookup_tag     (lock_tag),
     .lookup_set     (lock_set),
@@ -308,6 +312,8 @@ module indri_engine
     .hcmd_credit       (hcmd_credit),
     .lock_index        (lock_index),
     .lock_valid        (lock_valid),
+    .field_index       (field_index),
+    .field_read        (field_read),
     .lock_slice        (lock_slice),
     .lock_tag          (lock_tag),
     .lock_set          (lock_set),

@@ -1,6 +1,7 @@
 // Handler commands. Two buffered commands behind the port credits, executed
-// in order from the head. Invalidate and unlock first copy their lock's fields
-// from the locked-line table into a snapshot register. Invalidate then waits for a
+// in order from the head. Invalidate and unlock first register their lock
+// index, and a cycle later copy that lock's fields from the locked-line table
+// into a snapshot register. Invalidate then waits for a
 // free handler pending-write entry; unlock waits until every invalidate of its
 // lock has been acked and its record has been read out. These conditions are
 // registered before the command asks for the output, which is safe because
@@ -25,6 +26,8 @@ module indri_engine_handler
   // lock state
   output logic [LOCK_W-1:0]        lock_index,
   input  logic                     lock_valid,
+  output logic [LOCK_W-1:0]        field_index,
+  output logic                     field_read,
   input  logic [SLICE_W-1:0]       lock_slice,
   input  logic [TAG_W-1:0]         lock_tag,
   input  logic [SET_W-1:0]         lock_set,
@@ -84,7 +87,10 @@ module indri_engine_handler
 
   // Snapshot of the lock's fields
   logic                   lookup_read;
+  logic                   row_fetch;
+  logic [LOCK_W-1:0]      row_index;
   logic                   row_valid;
+  logic [SLICE_W-1:0]     row_slice;
   logic [TAG_W-1:0]       row_tag;
   logic [SET_W-1:0]       row_set;
   logic [WAY_W-1:0]       row_way;
@@ -121,19 +127,34 @@ module indri_engine_handler
                    & ((opcode == HDL_INVALIDATE) | (opcode == HDL_UNLOCK));
 
   // Lock fields, copied once per command so that the 32-way select stays off
-  // the paths to the output arbiter
-  assign lookup_read = needs_row & ~row_valid;
+  // the paths to the output arbiter. The select is driven from a registered
+  // index, so the copy is made one cycle after the command reaches the head.
+  // The head cannot pop in either cycle, since its ready bits follow
+  // row_valid, and only its own unlock can free its lock.
+  assign lookup_read = needs_row & ~row_valid & ~row_fetch;
 
   always_ff @(posedge dir_clk) begin
     if (!dir_rst_n) begin
+      row_fetch <= 1'b0;
       row_valid <= 1'b0;
     end else begin
-      row_valid <= (row_valid | lookup_read) & ~pop;
+      row_fetch <= lookup_read & ~pop;
+      row_valid <= (row_valid | row_fetch) & ~pop;
     end
   end
 
   always_ff @(posedge dir_clk) begin
     if (lookup_read) begin
+      row_index <= lock_index;
+    end
+  end
+
+  assign field_index = row_index;
+  assign field_read = row_fetch;
+
+  always_ff @(posedge dir_clk) begin
+    if (row_fetch) begin
+      row_slice <= lock_slice;
       row_tag <= lock_tag;
       row_set <= lock_set;
       row_way <= lock_way;
@@ -144,7 +165,7 @@ module indri_engine_handler
     end
   end
 
-  assign row_line = {row_tag, row_set, lock_index[LOCK_W-1 -: BANK_W], lock_slice};
+  assign row_line = {row_tag, row_set, row_index[LOCK_W-1 -: BANK_W], row_slice};
 
   always_comb begin
     case (reply)
@@ -185,7 +206,7 @@ module indri_engine_handler
   end
 
   assign unlock_valid = unlock_ready;
-  assign unlock_bank = lock_index[LOCK_W-1 -: BANK_W];
+  assign unlock_bank = row_index[LOCK_W-1 -: BANK_W];
   assign unlock_has_reply = row_answers;
   assign unlock_message = build_message(reply_type, row_src, row_txn, row_line, '0);
   assign unlock_command = build_command(row_parity ? CMD_WRITE_SET_UNLOCK : CMD_WRITE,
@@ -213,6 +234,26 @@ module indri_engine_handler
     end
   end
 
-  assign occupied = head_valid | hcmd_credit | row_valid;
+  assign occupied = head_valid | hcmd_credit | row_fetch | row_valid;
+
+`ifndef SYNTHESIS
+  // The checks wait for a reset, since a simulation may start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge dir_clk) begin
+    if (!dir_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge dir_clk) begin
+    if (reset_seen && dir_rst_n && (lookup_read || row_fetch) && pop) begin
+      $error("indri_engine_handler: command left while its lock fields were read");
+    end
+    if (reset_seen && dir_rst_n && (row_fetch || row_valid) && row_index != lock_index) begin
+      $error("indri_engine_handler: lock index changed under its snapshot");
+    end
+  end
+`endif
 
 endmodule

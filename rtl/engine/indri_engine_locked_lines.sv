@@ -6,7 +6,8 @@
 // cycle before the write. A parity record whose way has a running pending
 // write waits until that write has completed, and then carries the entry that
 // the completion wrote. A parity record whose way a lock holds waits for that
-// lock's unlock and carries the entry as read.
+// lock's unlock and carries the entry as read. A lock's fields are staged in
+// one register and reach the table a cycle after the trap takes the index.
 module indri_engine_locked_lines
   import indri_pkg::*;
   import indri_engine_pkg::*;
@@ -32,9 +33,12 @@ module indri_engine_locked_lines
   output logic [LOCK_W-1:0]                 trap_lock,
   output logic [TRAP_W-1:0]                 trap_record,
 
-  // handler access to one lock
+  // handler access to one lock. The fields are read at the handler's own
+  // registered copy of the index.
   input  logic [LOCK_W-1:0]                 lookup_index,
   output logic                              lookup_valid,
+  input  logic [LOCK_W-1:0]                 field_index,
+  input  logic                              field_read,
   output logic [SLICE_W-1:0]                lookup_slice,
   output logic [TAG_W-1:0]                  lookup_tag,
   output logic [SET_W-1:0]                  lookup_set,
@@ -93,6 +97,19 @@ module indri_engine_locked_lines
   logic                  replace_entry;
   logic [LINE_W-LINE_BANK_LO-1:0] address;
 
+  // Fields on their way to the table
+  logic                  stage_valid;
+  logic [LOCK_W-1:0]     stage_index;
+  logic [SLICE_W-1:0]    stage_slice;
+  logic [TAG_W-1:0]      stage_tag;
+  logic [SET_W-1:0]      stage_set;
+  logic [WAY_W-1:0]      stage_way;
+  logic [CORE_W-1:0]     stage_src;
+  logic [TXN_W-1:0]      stage_txn;
+  logic                  stage_parity;
+  logic                  stage_answers;
+  logic [LL_ENTRIES-1:0] stage_hit;
+
   // Lowest free lock index of each bank
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -122,12 +139,18 @@ module indri_engine_locked_lines
 
   // Locks on the way of each bank's head record. Only the bank's own eight
   // indexes can hold that way. The set's parity lock is never among them,
-  // because the bank decides no second parity trap for a locked set.
+  // because the bank decides no second parity trap for a locked set. An index
+  // taken in the previous cycle still has its old fields in the table, so it
+  // is compared on the staged fields instead.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      lock_on_way[bank] = 1'b0;
+      lock_on_way[bank] = stage_valid
+                        && stage_index[LOCK_W-1 -: BANK_W] == BANK_W'(bank)
+                        && stage_set == head_set[bank]
+                        && stage_way == head_way[bank];
       for (int slot = 0; slot < LL_BANK_SHARE; slot++) begin
         if (lock_valid[bank * LL_BANK_SHARE + slot]
+            && !stage_hit[bank * LL_BANK_SHARE + slot]
             && lock_set[bank * LL_BANK_SHARE + slot] == head_set[bank]
             && lock_way[bank * LL_BANK_SHARE + slot] == head_way[bank]) begin
           lock_on_way[bank] = 1'b1;
@@ -235,38 +258,69 @@ module indri_engine_locked_lines
     end
   end
 
-  // Lock fields. The tag comes from the entry as the record carries it, and
-  // write tag replaces it. A trap never takes a valid index and write tag
-  // names only a valid one, so the two never meet on one index.
+  // Staged lock fields. The tag comes from the entry as the record carries it.
+  // The 32-way write takes a cycle of its own, because the bank select and
+  // the index decode left no time for it in the trap cycle.
+  always_ff @(posedge dir_clk) begin
+    if (!dir_rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= trap_locks;
+    end
+  end
+
+  always_ff @(posedge dir_clk) begin
+    if (trap_locks) begin
+      stage_index <= trap_lock;
+      stage_slice <= line[LINE_SLICE_LO +: SLICE_W];
+      stage_tag <= entry[ENT_TAG_LO +: TAG_W];
+      stage_set <= address[LINE_SET_LO - LINE_BANK_LO +: SET_W];
+      stage_way <= record[REC_WAY_LO +: WAY_W];
+      stage_src <= record[REC_SRC_LO +: CORE_W];
+      stage_txn <= record[REC_TXN_LO +: TXN_W];
+      stage_parity <= kind == REC_PARITY;
+      stage_answers <= (kind == REC_READ_OVERFLOW) | (kind == REC_WRITE_OWNED);
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < LL_ENTRIES; index++) begin
+      stage_hit[index] = stage_valid & (stage_index == LOCK_W'(index));
+    end
+  end
+
+  // Lock fields. Write tag replaces the tag. It names only a valid index, so
+  // it can meet a staged write only in the cycle after the trap, and it then
+  // wins, as it would have one cycle after a direct write.
   always_ff @(posedge dir_clk) begin
     for (int index = 0; index < LL_ENTRIES; index++) begin
-      if (trap_locks && trap_lock == LOCK_W'(index)) begin
-        lock_slice[index] <= line[LINE_SLICE_LO +: SLICE_W];
-        lock_set[index] <= address[LINE_SET_LO - LINE_BANK_LO +: SET_W];
-        lock_way[index] <= record[REC_WAY_LO +: WAY_W];
-        lock_src[index] <= record[REC_SRC_LO +: CORE_W];
-        lock_txn[index] <= record[REC_TXN_LO +: TXN_W];
-        lock_parity[index] <= kind == REC_PARITY;
-        lock_answers[index] <= (kind == REC_READ_OVERFLOW) | (kind == REC_WRITE_OWNED);
+      if (stage_hit[index]) begin
+        lock_slice[index] <= stage_slice;
+        lock_set[index] <= stage_set;
+        lock_way[index] <= stage_way;
+        lock_src[index] <= stage_src;
+        lock_txn[index] <= stage_txn;
+        lock_parity[index] <= stage_parity;
+        lock_answers[index] <= stage_answers;
       end
-      if (trap_locks && trap_lock == LOCK_W'(index)) begin
-        lock_tag[index] <= entry[ENT_TAG_LO +: TAG_W];
-      end else if (tag_write && lookup_index == LOCK_W'(index)) begin
+      if (tag_write && lookup_index == LOCK_W'(index)) begin
         lock_tag[index] <= tag_value;
+      end else if (stage_hit[index]) begin
+        lock_tag[index] <= stage_tag;
       end
     end
   end
 
   // Handler lookup
   assign lookup_valid = lock_valid[lookup_index];
-  assign lookup_slice = lock_slice[lookup_index];
-  assign lookup_tag = lock_tag[lookup_index];
-  assign lookup_set = lock_set[lookup_index];
-  assign lookup_way = lock_way[lookup_index];
-  assign lookup_src = lock_src[lookup_index];
-  assign lookup_txn = lock_txn[lookup_index];
-  assign lookup_parity = lock_parity[lookup_index];
-  assign lookup_answers = lock_answers[lookup_index];
+  assign lookup_slice = lock_slice[field_index];
+  assign lookup_tag = lock_tag[field_index];
+  assign lookup_set = lock_set[field_index];
+  assign lookup_way = lock_way[field_index];
+  assign lookup_src = lock_src[field_index];
+  assign lookup_txn = lock_txn[field_index];
+  assign lookup_parity = lock_parity[field_index];
+  assign lookup_answers = lock_answers[field_index];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -274,7 +328,7 @@ module indri_engine_locked_lines
     end
   end
 
-  assign occupied = (|lock_valid) | chosen_valid;
+  assign occupied = (|lock_valid) | chosen_valid | stage_valid;
 
 `ifndef SYNTHESIS
   // The checks wait for a reset, since a simulation may start in any state.
@@ -291,6 +345,12 @@ module indri_engine_locked_lines
       if (reset_seen && dir_rst_n && head_valid[bank] && locking_kind[bank] && !free_valid[bank]) begin
         $error("indri_engine_locked_lines: bank %0d sent a trap with no free lock index", bank);
       end
+    end
+    if (reset_seen && dir_rst_n && stage_valid && field_read && field_index == stage_index) begin
+      $error("indri_engine_locked_lines: lock %0d read while its fields were staged", stage_index);
+    end
+    if (reset_seen && dir_rst_n && stage_valid && unlock && lookup_index == stage_index) begin
+      $error("indri_engine_locked_lines: lock %0d unlocked while its fields were staged", stage_index);
     end
   end
 `endif
