@@ -206,11 +206,13 @@ Neither the trap writer nor the handler reaches the 57-bit fields of the
 the lowest free index already take most of the trap cycle, and writing
 their result into one of 32 entries did not fit in the remainder. The trap
 therefore sets the index's valid bit and writes its record into the trap
-queue in the trap cycle, as before, but its fields go into one staging
+queue in the trap cycle, but its fields go into one staging
 register and reach the table one cycle later. The handler likewise
-registers the lock index of an invalidate or unlock at the head and copies
-that lock's fields into its snapshot one cycle later, so every invalidate
-and unlock takes one cycle more before it asks for the output. The table
+registers the lock index of an invalidate or unlock at the head, both as an
+index and one-hot, and copies that lock's fields into its snapshot one cycle
+later through a select driven by the one-hot copy. Each select bit then
+drives one entry's 57 bits rather than all 1,824, and every invalidate and
+unlock takes one cycle more before it asks for the output. The table
 below lists each reader of a lock and why the staged cycle is safe for it.
 
 .. list-table::
@@ -231,8 +233,10 @@ below lists each reader of a lock and why the staged cycle is safe for it.
        the lock to have been valid in the cycle before. Checked by an
        assertion.
    * - Parity hold compare
-     - compares the head's set and way with the staged fields, and leaves
-       out the table's stale fields of the staged index.
+     - holds a parity record at the head of the staged lock's bank for
+       that cycle without comparing, because the table still has the
+       index's old fields. Such a record leaves one cycle later than it
+       would have.
 
 Top
 ~~~
@@ -379,7 +383,10 @@ The full 128-record trap queue later moved the lock fields back into flops
 against 15,543 cells and 2,818 flops before, or about 3,800 um2 of content
 (estimate, not yet placed). The parity hold for trap locks and the reply bit
 of each lock index took it from 21,878 cells and 4,288 flops to 22,786
-cells and 4,320 flops, or 3,610 um2 of cell area at synthesis.
+cells and 4,320 flops, or 3,610 um2 of cell area at synthesis. Staging the
+lock fields and registering the handler's lock index, also in one-hot form
+for the field select (see Engine), gave 22,463 cells, 4,423 flops and 3,636
+um2.
 
 At 51% the first content needs a 19.8 um spine, and that spine does not route.
 Nearly every engine net runs lengthwise, so the vertical layers carry the
@@ -1011,8 +1018,8 @@ the unlock's reply (the design review, row F1). The engine first kept those
 fields in the trap-queue row of each lock, with 2,742 flops (run P5). A full
 128-record queue frees a row as soon as it has been read, so the fields are
 in flops again, 57 bits for each of the 32 lock indexes. At ``PW_ENTRIES`` =
-16 the engine's synthesis gives 4,320 flops, 720 in each of its six chains,
-which leaves 480 flops of the chains for the drop. The 34 chains
+16 the engine's synthesis gives 4,423 flops, at most 738 in each of its six
+chains, which leaves 377 flops of the chains for the drop. The 34 chains
 stand.
 
 Final drop

@@ -100,7 +100,7 @@ module indri_engine
   logic [TRAP_W-1:0]                 trap_record;
   logic [LOCK_W-1:0]                 lock_index;
   logic                              lock_valid;
-  logic [LOCK_W-1:0]                 field_index;
+  logic [LL_ENTRIES-1:0]             field_select;
   logic                              field_read;
   logic [SLICE_W-1:0]                lock_slice;
   logic [TAG_W-1:0]                  lock_tag;
@@ -201,7 +201,7 @@ module indri_engine
     .trap_record    (trap_record),
     .lookup_index   (lock_index),
     .lookup_valid   (lock_valid),
-    .field_index    (field_index),
+    .field_select   (field_select),
     .field_read     (field_read),
     .lookup_slice   (lock_slice),
     .lookup_tag     (lock_tag),
@@ -312,7 +312,7 @@ module indri_engine
     .hcmd_credit       (hcmd_credit),
     .lock_index        (lock_index),
     .lock_valid        (lock_valid),
-    .field_index       (field_index),
+    .field_select      (field_select),
     .field_read        (field_read),
     .lock_slice        (lock_slice),
     .lock_tag          (lock_tag),

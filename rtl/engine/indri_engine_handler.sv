@@ -26,7 +26,7 @@ module indri_engine_handler
   // lock state
   output logic [LOCK_W-1:0]        lock_index,
   input  logic                     lock_valid,
-  output logic [LOCK_W-1:0]        field_index,
+  output logic [LL_ENTRIES-1:0]    field_select,
   output logic                     field_read,
   input  logic [SLICE_W-1:0]       lock_slice,
   input  logic [TAG_W-1:0]         lock_tag,
@@ -89,6 +89,7 @@ module indri_engine_handler
   logic                   lookup_read;
   logic                   row_fetch;
   logic [LOCK_W-1:0]      row_index;
+  logic [LL_ENTRIES-1:0]  row_select;
   logic                   row_valid;
   logic [SLICE_W-1:0]     row_slice;
   logic [TAG_W-1:0]       row_tag;
@@ -146,10 +147,11 @@ module indri_engine_handler
   always_ff @(posedge dir_clk) begin
     if (lookup_read) begin
       row_index <= lock_index;
+      row_select <= LL_ENTRIES'(1) << lock_index;
     end
   end
 
-  assign field_index = row_index;
+  assign field_select = row_select;
   assign field_read = row_fetch;
 
   always_ff @(posedge dir_clk) begin

@@ -33,11 +33,11 @@ module indri_engine_locked_lines
   output logic [LOCK_W-1:0]                 trap_lock,
   output logic [TRAP_W-1:0]                 trap_record,
 
-  // handler access to one lock. The fields are read at the handler's own
-  // registered copy of the index.
+  // handler access to one lock. The fields are read through the handler's
+  // own registered one-hot copy of the index.
   input  logic [LOCK_W-1:0]                 lookup_index,
   output logic                              lookup_valid,
-  input  logic [LOCK_W-1:0]                 field_index,
+  input  logic [LL_ENTRIES-1:0]             field_select,
   input  logic                              field_read,
   output logic [SLICE_W-1:0]                lookup_slice,
   output logic [TAG_W-1:0]                  lookup_tag,
@@ -139,18 +139,16 @@ module indri_engine_locked_lines
 
   // Locks on the way of each bank's head record. Only the bank's own eight
   // indexes can hold that way. The set's parity lock is never among them,
-  // because the bank decides no second parity trap for a locked set. An index
-  // taken in the previous cycle still has its old fields in the table, so it
-  // is compared on the staged fields instead.
+  // because the bank decides no second parity trap for a locked set. While a
+  // lock of the bank is staged, its table fields are stale, so the bank's
+  // parity record is held for that cycle without a compare. This keeps the
+  // staged fields off the head compare, at the cost of one cycle for a parity
+  // record right behind a locking trap of its own bank.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      lock_on_way[bank] = stage_valid
-                        && stage_index[LOCK_W-1 -: BANK_W] == BANK_W'(bank)
-                        && stage_set == head_set[bank]
-                        && stage_way == head_way[bank];
+      lock_on_way[bank] = stage_valid && stage_index[LOCK_W-1 -: BANK_W] == BANK_W'(bank);
       for (int slot = 0; slot < LL_BANK_SHARE; slot++) begin
         if (lock_valid[bank * LL_BANK_SHARE + slot]
-            && !stage_hit[bank * LL_BANK_SHARE + slot]
             && lock_set[bank * LL_BANK_SHARE + slot] == head_set[bank]
             && lock_way[bank * LL_BANK_SHARE + slot] == head_way[bank]) begin
           lock_on_way[bank] = 1'b1;
@@ -313,14 +311,32 @@ module indri_engine_locked_lines
 
   // Handler lookup
   assign lookup_valid = lock_valid[lookup_index];
-  assign lookup_slice = lock_slice[field_index];
-  assign lookup_tag = lock_tag[field_index];
-  assign lookup_set = lock_set[field_index];
-  assign lookup_way = lock_way[field_index];
-  assign lookup_src = lock_src[field_index];
-  assign lookup_txn = lock_txn[field_index];
-  assign lookup_parity = lock_parity[field_index];
-  assign lookup_answers = lock_answers[field_index];
+
+  // The one-hot select keeps each select bit at one entry's 57 fields. An
+  // encoded index fanned out to all 1,824 inputs of the select through a long
+  // buffer tree.
+  always_comb begin
+    lookup_slice = '0;
+    lookup_tag = '0;
+    lookup_set = '0;
+    lookup_way = '0;
+    lookup_src = '0;
+    lookup_txn = '0;
+    lookup_parity = 1'b0;
+    lookup_answers = 1'b0;
+    for (int index = 0; index < LL_ENTRIES; index++) begin
+      if (field_select[index]) begin
+        lookup_slice = lookup_slice | lock_slice[index];
+        lookup_tag = lookup_tag | lock_tag[index];
+        lookup_set = lookup_set | lock_set[index];
+        lookup_way = lookup_way | lock_way[index];
+        lookup_src = lookup_src | lock_src[index];
+        lookup_txn = lookup_txn | lock_txn[index];
+        lookup_parity = lookup_parity | lock_parity[index];
+        lookup_answers = lookup_answers | lock_answers[index];
+      end
+    end
+  end
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -346,8 +362,11 @@ module indri_engine_locked_lines
         $error("indri_engine_locked_lines: bank %0d sent a trap with no free lock index", bank);
       end
     end
-    if (reset_seen && dir_rst_n && stage_valid && field_read && field_index == stage_index) begin
+    if (reset_seen && dir_rst_n && field_read && (field_select & stage_hit) != '0) begin
       $error("indri_engine_locked_lines: lock %0d read while its fields were staged", stage_index);
+    end
+    if (reset_seen && dir_rst_n && field_read && !$onehot(field_select)) begin
+      $error("indri_engine_locked_lines: lock fields read with a select of %b", field_select);
     end
     if (reset_seen && dir_rst_n && stage_valid && unlock && lookup_index == stage_index) begin
       $error("indri_engine_locked_lines: lock %0d unlocked while its fields were staged", stage_index);
