@@ -1488,6 +1488,23 @@ module indri_engine_tb;
     push_command(unlock_command(last_lock[2], 2, 3'd2, {24'd0, 8'd7}, 3'd1, 1'b0));
     drain("parity record held for a trap lock", 2000);
 
+    // The same with the parity record sent right behind the read overflow, so
+    // that it reaches the head in the cycle after the lock is taken
+    mark_records();
+    entry = make_entry(23'h0d0d1, 3'd1, 32'h04030201, 3'd4, 1'b1, 1'b0);
+    send_trap(1, 0, 8'd11, 8'd46, 23'h0d0d1, 8'd11, 3, entry);
+    send_trap(1, 4, 8'd12, 8'd47, 23'h0c0c1, 8'd11, 3, entry ^ (64'd1 << ENT_PARITY));
+    wait_records(1, 1);
+    lock = last_lock[1];
+    wait_cycles(80);
+    if (records_read[1] != read_mark[1] + 1) begin
+      fail("parity record right behind a read overflow left while the lock held its way");
+    end
+    push_command(unlock_command(lock, 1, 3'd3, 32'h04030201, 3'd4, 1'b0));
+    wait_records(1, 2);
+    push_command(unlock_command(last_lock[1], 0, 3'd1, 32'h04030201, 3'd4, 1'b0));
+    drain("parity record right behind a trap lock", 2000);
+
     // A victim owned lock holds no parity record of another way or another set
     mark_records();
     send_trap(1, 3, 8'd8, 8'd43, 23'h0a0a0, 8'd9, 6, make_entry(23'h0a0a7, 3'd3, 32'h0, 3'd4, 1'b0, 1'b0));
