@@ -899,6 +899,7 @@
     int first;
     int second;
     int parity_traps;
+    int held[$];
     logic [31:0] value;
     start_up();
     handler.think_min = 30;
@@ -930,7 +931,8 @@
     check(cores.hold_of(1, line) == 0 && cores.hold_of(2, line) == 0, "sharers lost by the parity recovery");
     perform_quiet(5, PUTM, line);
 
-    parity_behind_trap();
+    // The trap under the error takes a different lock slot in each bank
+    for (int b = 0; b < BANKS; b++) parity_behind_trap(b, (3 * b) % LL_SHARE);
     parity_beside_traps();
 
     // Error in a pointer: the handler rewrites the pointers from its own list
@@ -972,17 +974,24 @@
     check(cores.hold_of(15, line) == 0 && cores.hold_of(16, line) == 0, "sharer lost by the parity recovery");
     perform_quiet(18, PUTM, line);
 
-    // Write tag moves the entry to another line
-    line = make_line(0, 22, 23'h0CCCC);
-    moved = make_line(0, 22, 23'h0CCCD);
+    // Write tag moves the entry to another line. Seven parked read overflows hold the lower
+    // lock slots of bank 2, so the parity trap takes the bank's last slot, and the write tag
+    // must reach that slot and leave the others as they are.
+    line = make_line(2, 22, 23'h0CCCC);
+    moved = make_line(2, 22, 23'h0CCCD);
     perform_quiet(20, GETS, line);
-    arm_injection(0);
+    arm_injection(2);
     perform_quiet(21, GETS, line);
     sb.inject_parity(line);
-    wait_injected(0);
+    wait_injected(2);
+    park_read_overflows(2, 170, LL_SHARE - 1, held);
     handler.repair_tag_set = 1;
     handler.repair_tag = line_tag(moved);
-    perform_quiet(22, GETS, make_line(0, 22, 23'h0CCCE));
+    expect_operation(22, GETS, make_line(2, 22, 23'h0CCCE), NACK, "lookup of a set with a parity error");
+    wait_cycles(300);
+    handler.park_waiting = 0;
+    handler.release_parked();
+    expect_replies(held, GRANT_S, "read overflow parked beside the tag rewrite");
     settle("tag rewrite");
     handler.repair_tag_set = 0;
     check(sb.entry_state(moved) == ST_S && sb.entry_state(line) == ST_I, "write tag did not move the entry");
@@ -1035,7 +1044,7 @@
     for (int core = 50; core < 55; core++) perform_quiet(core, GETS, make_line(0, 30, 23'h0EEEE));
     settle("trap after the parity traps");
     u_ahb.read_ok(REG_ERR_LOG, value);
-    check(value[31:16] == 10 + BANKS * PW_SHARE + 3 * BANKS && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
+    check(value[31:16] == 5 + 2 * BANKS + BANKS * PW_SHARE + 3 * BANKS && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
           sb.last_parity_way == 2, $sformatf("ERR_LOG %h at the end, the last parity record named way %0d", value,
                                             sb.last_parity_way));
     u_ahb.expect_read(REG_ERR_INJECT, 32'h6, "ERR_INJECT at the end");
@@ -1726,6 +1735,23 @@
     settle("Puts retried after the drain");
     check_queue_lists("after the retries");
 
+    // The drain gave back every record credit. Many of those reports were read with no lock
+    // or write of their bank running, so an engine that returns a credit only when its bank
+    // is awake for other work leaves some owed. With the handler held again, the Puts of
+    // every sharer still listed on O lines 0 to 5 must all fit in their banks' shares.
+    handler.evt_ready_percent = 0;
+    handles.delete();
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < 6; k++) begin
+        foreach (queue_lists[7 * b + k][i])
+          handles.push_back(cores.issue(queue_lists[7 * b + k][i], PUTS, queue_o_line(b, k), 0));
+        queue_lists[7 * b + k].delete();
+      end
+    expect_replies(handles, PUT_ACK, "Put to an O line with the handler held after the drain");
+    handler.evt_ready_percent = 100;
+    settle("second reports after the drain");
+    check_queue_lists("after the second reports");
+
     // Every O line written once: the write owned trap must reach every core still listed
     handles.delete();
     for (int b = 0; b < BANKS; b++)
@@ -1826,39 +1852,55 @@
     expect_operation(77, GETS, missed, GRANT_S, "miss retried after the victim owned trap");
   endtask
 
+  // Read overflows on way 0 of count sets from first_set, parked in the handler, so that they
+  // hold the lowest lock slots of the bank. Nothing may wait for quiet until they are released.
+  task automatic park_read_overflows(input int bank, input int first_set, input int count, output int held[$]);
+    held.delete();
+    for (int i = 0; i < count; i++)
+      for (int core = 1; core <= 4; core++) perform_quiet(core, GETS, make_line(bank, first_set + i, 23'h0E500));
+    settle("S lines for the parked read overflows");
+    handler.park_waiting = 1;
+    for (int i = 0; i < count; i++) held.push_back(cores.issue(5, GETS, make_line(bank, first_set + i, 23'h0E500), 0));
+    while (handler.parked.size() < count) @(tick_done);
+  endtask
+
   // A parity error on a way that a read overflow trap holds. The engine must keep the parity
   // record until that trap's unlock: a handler that unlocked the parity trap first would
   // release the line under the read overflow, and a sharer's upgrade would get M while the
   // reader still waits for S. The trap's unlock marks the way, so the parity unlock then
-  // leaves the O entry as it is.
-  task automatic parity_behind_trap();
+  // leaves the O entry as it is. Read overflows on way 0 of other sets of the bank are parked
+  // first, so the trap on the failing way takes lock slot held_before of the bank.
+  task automatic parity_behind_trap(input int bank, input int held_before);
     line_t line;
     int reader;
     int upgrade;
     int traps;
-    line = make_line(1, 160, 23'h0E500);
+    int held[$];
+    line = make_line(bank, 160, 23'h0E500);
     for (int core = 1; core <= 4; core++) perform_quiet(core, GETS, line);
-    settle("S line for the parity error under a trap");
+    park_read_overflows(bank, 161, held_before, held);
 
     // The read overflow's own write-back carries the error
-    handler.park_waiting = 1;
-    arm_injection(1);
+    arm_injection(bank);
     reader = cores.issue(5, GETS, line, 0);
-    while (handler.parked.size() == 0) @(tick_done);
+    while (handler.parked.size() < held_before + 1) @(tick_done);
     sb.inject_parity(line);
-    wait_injected(1);
+    wait_injected(bank);
 
     traps = sb.count_traps;
-    expect_operation(6, GETS, make_line(1, 160, 23'h0E501), NACK, "lookup of a set whose locked way fails parity");
+    expect_operation(6, GETS, make_line(bank, 160, 23'h0E501), NACK, "lookup of a set whose locked way fails parity");
     upgrade = cores.issue(1, GETM, line, 1);
     wait_cycles(300);
-    check(sb.count_traps == traps, "parity record sent while a read overflow trap holds its way");
+    check(sb.count_traps == traps,
+          $sformatf("parity record of bank %0d sent while a read overflow trap in lock slot %0d holds its way",
+                    bank, held_before));
     check(!cores.done(upgrade), "upgrade answered while the line is locked by a read overflow trap");
 
     handler.park_waiting = 0;
     handler.release_parked();
     while (!cores.done(reader)) @(tick_done);
     check(cores.operations[reader].reply == GRANT_S, "read overflow under the parity error not granted S");
+    expect_replies(held, GRANT_S, "read overflow held beside the parity error");
     while (!cores.done(upgrade)) @(tick_done);
     check(cores.operations[upgrade].reply == GRANT_M, "upgrade after the parity recovery not granted M");
     settle("parity error under a read overflow trap");
