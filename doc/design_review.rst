@@ -289,9 +289,11 @@ of an earlier one, the earlier row says so.
        lock fields that the commands need move from the row to flops of
        the locked-line table, which costs about 6,150 engine cells at
        synthesis (21,695 against 15,543).
-     - ``+test=full``, the engine's unit test with all 128 rows in use, the
-       message model's put owned report and its variant
-       ``messages_reports_out_of_order``
+     - ``+test=trap_queue``, which fills all 128 rows with records of both
+       kinds and checks every bank's record credits and bank 0's lock
+       credits, the engine's
+       unit test with all 128 rows in use, the message model's put owned
+       report and its variant ``messages_reports_out_of_order``
 
 Review of the 128-record trap queue
 -----------------------------------
@@ -316,8 +318,8 @@ of the engine unit test with one added case, which is not kept: a read
 overflow record of bank 1 for set 5, way 2, and then a parity record for the
 same way. The parity record was read out within 80 cycles while the read
 overflow still held its lock index. This review changed no RTL, testbench or
-specification. Rows H2 to H5 have since been fixed as their Fix column
-gives, and H1 is still open.
+specification. Rows H1 to H5 have since been fixed as their Fix column
+gives.
 
 .. list-table::
    :header-rows: 1
@@ -342,14 +344,16 @@ gives, and H1 is still open.
        pass, the coverage given for row G3 is not shown, and the top-level
        put owned path stays unchecked until the testbench is fixed.
      - high
-     - Bring the testbench to the new rule. The scoreboard answers a Put to an
-       unlocked O line with PutAck and expects a report that takes a record
-       credit and no lock. The handler model takes src off its list and sends
-       no command. ``+test=traps`` checks that the entry stays O and adds the
-       case of the protocol models (Counterexamples, put report taken after a
-       later trap): PutS and then GetS from one core while the handler is
-       slow, then a GetM from another core, which must invalidate the first.
-     - all 12 runs of the top-level testbench
+     - Fixed. The testbench follows the new rule. The scoreboard answers a
+       Put to an unlocked O line with PutAck and expects a report that takes
+       a record credit and no lock. The handler model takes src off its list
+       and sends no command. ``+test=traps`` checks that the entry stays O and
+       has the case of the protocol models (Counterexamples, put report taken
+       after a later trap): PutS and then GetS from one core while the
+       handler is held, then a GetM from another core, which must invalidate
+       the first.
+     - all 12 runs of the top-level testbench, which pass at the top, bank
+       and engine configurations
    * - H2
      - A parity record is not held for a trap lock on its way. In bank 0, X
        is S with pointers {1, 2, 3, 4} and ERR_INJECT is armed. Core 5's GetS
@@ -392,12 +396,12 @@ gives, and H1 is still open.
        hold. Both fail on the RTL before the fix ("parity record left while
        lock 8 held its way"). The correct message model holds the record in
        the same way and ``messages_hold_writes_only`` shows its loss. Neither
-       was rerun, since the model is unchanged. A ``+test=parity`` case
-       is to be added to the top-level testbench: ERR_INJECT armed before a
-       read overflow, a parity error on the way that the read overflow
-       holds, the handler unlocking the parity trap first, and then a GetM
-       from a listed core, which must not be granted before the read
-       overflow's unlock.
+       was rerun, since the model is unchanged. ``+test=parity`` arms
+       ERR_INJECT before a read overflow in each bank, with the trap on a
+       different lock slot in each, and checks that the parity record waits
+       300 cycles and that a GetM from a listed core is not granted before
+       the read overflow's unlock. It also checks that parity records beside
+       traps on other sets and banks do not wait.
    * - H3
      - An unlock with reply 3 unlocks a trap that waits for a grant. Cores 20
        to 24 share X, which is O in bank 0. Cores 22 and 23 put X, and each
@@ -429,11 +433,11 @@ gives, and H1 is still open.
        reply 2 to a victim owned and reply 1 to a parity lock) and random
        handler replies of 0 to 3. They fail on the RTL before the fix
        ("message type 4 from the engine", "message type 1 ... with none
-       expected"). A ``+test=traps`` case is to be added to the top-level
-       testbench: a put owned report whose stale answer, an unlock of index
-       0 with reply 3, reaches a write owned trap holding index 0, which
-       must get Nack, and unlocks with replies to a victim owned and a
-       parity lock, after which no message may leave.
+       expected"). ``+test=traps`` sends an unlock of index 0 with reply 3
+       to a write owned trap holding index 0, which must get Nack, and
+       answers a victim owned lock with reply 2. ``+test=parity`` answers
+       every parity lock with reply 1. The scoreboard fails any message that
+       answers no outstanding request.
    * - H4
      - A record cut in half by ``dir_rst_n`` shifts every later record. The
        handler has taken the low beat of a record when ``dir_rst_n`` is
@@ -449,9 +453,9 @@ gives, and H1 is still open.
        the handler treats ``dir_rst_n`` as a reset of its own state. It
        drops a half-taken record, every command not yet accepted and its
        sharer lists, since the clear leaves every entry in I.
-     - a ``+test=reset_dir`` case, to be added to the top-level testbench,
-       with the reset asserted after the handler has taken the low beat of
-       a record and the next records checked field by field
+     - ``+test=reset_dir``, with the reset asserted after the handler has
+       taken the low beat of a record and the next records checked field by
+       field
    * - H5
      - The handler's share of pending writes is given three ways. The
        interface specification (Table shares) gives the handler 4 of the 16
@@ -467,9 +471,9 @@ gives, and H1 is still open.
        with the fifth invalidate waiting for an ack, and the specification
        and the protocol models refer to it.
      - the engine unit test's ``test_tables_full`` (ten invalidates with
-       acks held, of which four leave), and a ``+test=traps`` case, to be
-       added to the top-level testbench, with six invalidates for one trap
-       and the acks held, of which exactly four Invs may leave
+       acks held, of which four leave), and ``+test=full``, with eleven
+       invalidates for one write owned trap and the acks held, of which
+       exactly four Invs may leave
    * - H6
      - Checked: a Put and later requests of the same core. Core 9 is on the
        list {4, 9, 12, 20, 33} of O line X. Its PutS gets PutAck and a
@@ -503,7 +507,7 @@ gives, and H1 is still open.
        rows.
      - none
      - none needed
-     - ``+test=full`` (fails, row H1), the engine unit test
+     - ``+test=trap_queue``, the engine unit test
    * - H9
      - Checked: order, the unlock's wait and write tag. Every record of a
        line comes from the bank that holds it, and the trap writer takes each
@@ -533,5 +537,5 @@ gives, and H1 is still open.
        for an old O line is needed after the reset (row H4).
      - none
      - none needed
-     - ``+test=reset_dir`` (fails, row H1), ``+test=reset_fab``,
+     - ``+test=reset_dir``, ``+test=reset_fab``,
        ``+test=reset_both``

@@ -117,11 +117,20 @@ survivors cannot be seen at the ports: an SRAM address bit inverted on every
 lookup and drain, which the clear of every row hides, two pseudo-LRU bits left
 uncleared in one set, which the eight fills that come before any victim
 choice rewrite, and a term of the admission count that only delays a request
-by a cycle. In the engine's modules it catches 26 of 30 and 18 of 20 (two
-and one more are proved equivalent). Two of the engine's survivors only hold
-its `wake` or `busy` high, which costs power and nothing at the ports, one
-drops a trap-credit term that a held lock always masks, and one needs a ninth
-trap from a bank that has eight lock credits.
+by a cycle. In the engine's modules it catches 28 of 30 and 17 of 20 (two
+and one more are proved equivalent). The engine's two survivors cannot be seen
+at the ports. One makes bank 2 look as if it had a free lock index once its
+indexes 16 to 20 are held, which differs only when all eight are held. A bank
+sends a locking trap only with a lock credit, and that credit comes back after
+the unlock has freed its index, so no locking record ever waits on a full
+bank. The other inverts the write-credit term of bank 0's `wake`. The wake
+then stays high, except in the cycle after a write credit to bank 0 that no
+other term covers, which costs power and holds a transfer to bank 0 back by
+that one cycle. The credit itself still lands, since the wake was up in the
+cycle before it was sent. The fixed grant latency does not involve the
+engine, and the record-credit bound of the interface specification
+(Transactions) leaves room for the extra cycle, so all twelve runs pass with
+this mutant, record-credit checks included.
 Coverage is 100% of lines and branches in the partitions and 99.8% at the
 top. Each level also has a unit testbench in
 `tests/unit/`, and the Murphi models pass with every broken variant failing.
