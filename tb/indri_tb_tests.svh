@@ -894,12 +894,10 @@
   task automatic test_parity();
     line_t line;
     line_t other;
-    line_t moved;
     int handle;
     int first;
     int second;
     int parity_traps;
-    int held[$];
     logic [31:0] value;
     start_up();
     handler.think_min = 30;
@@ -974,36 +972,9 @@
     check(cores.hold_of(15, line) == 0 && cores.hold_of(16, line) == 0, "sharer lost by the parity recovery");
     perform_quiet(18, PUTM, line);
 
-    // Write tag moves the entry to another line. Seven parked read overflows hold the lower
-    // lock slots of bank 2, so the parity trap takes the bank's last slot, and the write tag
-    // must reach that slot and leave the others as they are.
-    line = make_line(2, 22, 23'h0CCCC);
-    moved = make_line(2, 22, 23'h0CCCD);
-    perform_quiet(20, GETS, line);
-    arm_injection(2);
-    perform_quiet(21, GETS, line);
-    sb.inject_parity(line);
-    wait_injected(2);
-    park_read_overflows(2, 170, LL_SHARE - 1, held);
-    handler.repair_tag_set = 1;
-    handler.repair_tag = line_tag(moved);
-    expect_operation(22, GETS, make_line(2, 22, 23'h0CCCE), NACK, "lookup of a set with a parity error");
-    wait_cycles(300);
-    handler.park_waiting = 0;
-    handler.release_parked();
-    expect_replies(held, GRANT_S, "read overflow parked beside the tag rewrite");
-    settle("tag rewrite");
-    handler.repair_tag_set = 0;
-    check(sb.entry_state(moved) == ST_S && sb.entry_state(line) == ST_I, "write tag did not move the entry");
-    expect_operation(20, PUTS, line, PUT_ACK, "stale PutS after the tag moved");
-    expect_operation(21, PUTS, line, PUT_ACK, "stale PutS after the tag moved");
-    cores.inv_log.delete();
-    cores.log_invs = 1;
-    perform_quiet(23, GETM, moved);
-    check(cores.inv_log.size() == 2, $sformatf("write to the moved line sent %0d Invs, expected 2", cores.inv_log.size()));
-    cores.log_invs = 0;
-    perform_quiet(24, GETS, line);
-    perform_quiet(23, PUTM, moved);
+    // Write tag moves the entry to another line, with the parity trap on each bank's last
+    // lock slot
+    for (int b = 0; b < BANKS; b++) tag_move_on_last_slot(b);
 
     // The same behind a write in each slot of each bank's share
     for (int b = 0; b < BANKS; b++)
@@ -1044,7 +1015,7 @@
     for (int core = 50; core < 55; core++) perform_quiet(core, GETS, make_line(0, 30, 23'h0EEEE));
     settle("trap after the parity traps");
     u_ahb.read_ok(REG_ERR_LOG, value);
-    check(value[31:16] == 5 + 2 * BANKS + BANKS * PW_SHARE + 3 * BANKS && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
+    check(value[31:16] == 4 + 3 * BANKS + BANKS * PW_SHARE + 3 * BANKS && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
           sb.last_parity_way == 2, $sformatf("ERR_LOG %h at the end, the last parity record named way %0d", value,
                                             sb.last_parity_way));
     u_ahb.expect_read(REG_ERR_INJECT, 32'h6, "ERR_INJECT at the end");
@@ -1850,6 +1821,42 @@
     for (int core = 60; core <= 65; core++)
       check(cores.hold_of(core, line) == 0, $sformatf("core %0d still holds the victim", core));
     expect_operation(77, GETS, missed, GRANT_S, "miss retried after the victim owned trap");
+  endtask
+
+  // Write tag moves the entry to another line. Seven parked read overflows hold the lower
+  // lock slots of the bank, so the parity trap takes its last slot, and the write tag must
+  // reach that slot and leave the others as they are.
+  task automatic tag_move_on_last_slot(input int bank);
+    line_t line;
+    line_t moved;
+    int held[$];
+    line = make_line(bank, 22, 23'h0CCCC);
+    moved = make_line(bank, 22, 23'h0CCCD);
+    perform_quiet(20, GETS, line);
+    arm_injection(bank);
+    perform_quiet(21, GETS, line);
+    sb.inject_parity(line);
+    wait_injected(bank);
+    park_read_overflows(bank, 170, LL_SHARE - 1, held);
+    handler.repair_tag_set = 1;
+    handler.repair_tag = line_tag(moved);
+    expect_operation(22, GETS, make_line(bank, 22, 23'h0CCCE), NACK, "lookup of a set with a parity error");
+    wait_cycles(300);
+    handler.park_waiting = 0;
+    handler.release_parked();
+    expect_replies(held, GRANT_S, "read overflow parked beside the tag rewrite");
+    settle("tag rewrite");
+    handler.repair_tag_set = 0;
+    check(sb.entry_state(moved) == ST_S && sb.entry_state(line) == ST_I, "write tag did not move the entry");
+    expect_operation(20, PUTS, line, PUT_ACK, "stale PutS after the tag moved");
+    expect_operation(21, PUTS, line, PUT_ACK, "stale PutS after the tag moved");
+    cores.inv_log.delete();
+    cores.log_invs = 1;
+    perform_quiet(23, GETM, moved);
+    check(cores.inv_log.size() == 2, $sformatf("write to the moved line sent %0d Invs, expected 2", cores.inv_log.size()));
+    cores.log_invs = 0;
+    perform_quiet(24, GETS, line);
+    perform_quiet(23, PUTM, moved);
   endtask
 
   // Read overflows on way 0 of count sets from first_set, parked in the handler, so that they
