@@ -117,7 +117,7 @@ survivors cannot be seen at the ports: an SRAM address bit inverted on every
 lookup and drain, which the clear of every row hides, two pseudo-LRU bits left
 uncleared in one set, which the eight fills that come before any victim
 choice rewrite, and a term of the admission count that only delays a request
-by a cycle. In the engine's modules it catches 28 of 30 and 17 of 20 (two
+by a cycle. In the engine's modules it catches 28 of 30 and 18 of 20 (two
 and one more are proved equivalent). The engine's two survivors cannot be seen
 at the ports. One makes bank 2 look as if it had a free lock index once its
 indexes 16 to 20 are held, which differs only when all eight are held. A bank
