@@ -68,6 +68,13 @@ if {[llength [info procs level_clock_trim]]} {
   level_clock_trim
 }
 repair_design -slew_margin 5 -cap_margin 5
+
+# The trim moves clock arrivals, which at the top cost 50 ps of setup on port paths.
+# Setup is repaired again by sizing and flavor only, so no net gets a new driver,
+# and hold repair follows, which keeps setup as it finds it.
+if {[sta::worst_slack -max -corner slow] < 5.0} {
+  repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 
 # A resized cell may now overlap its neighbours, so it moves with the new ones
