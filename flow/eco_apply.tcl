@@ -69,7 +69,7 @@ if {[llength [info procs level_clock_trim]]} {
 }
 repair_design -slew_margin 5 -cap_margin 5
 
-# The trim moves clock arrivals, which at the top cost 50 ps of setup on port paths.
+# The trim and the hold buffers cost the top 50 ps of setup in a trial run.
 # Setup is repaired again by sizing and flavor only, so no net gets a new driver,
 # and hold repair follows, which keeps setup as it finds it.
 if {[sta::worst_slack -max -corner slow] < 5.0} {
