@@ -5,18 +5,18 @@ indri_bank,bench_idle_end_ns,6562.1
 indri_bank,bench_idle_start_ns,4895.6
 indri_bank,bench_requests_per_cycle,1
 indri_bank,bench_workload_start_ns,440.5
-indri_bank,cell_area_um2,3964.7
+indri_bank,cell_area_um2,4024.9
 indri_bank,core_area_um2,18448.5
 indri_bank,die_area_um2,18754.6
 indri_bank,excepted_endpoints,0
 indri_bank,exceptions,1
-indri_bank,hold_slack_ns,0.002414
+indri_bank,hold_slack_ns,0.004493
 indri_bank,period_ns,1.111
-indri_bank,power_mw,39.8129
-indri_bank,setup_slack_ns,0.018099
-indri_bank,synth_cells,26284
+indri_bank,power_mw,39.8185
+indri_bank,setup_slack_ns,0.020061
+indri_bank,synth_cells,26441
 indri_bank,timed_endpoints,22677
-indri_bank,wire_length_um,275202
+indri_bank,wire_length_um,260104
 indri_dir,bench_cycles,6054
 indri_dir,bench_grant_latency_cycles,9
 indri_dir,bench_idle_end_ns,6562.1
