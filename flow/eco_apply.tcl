@@ -69,11 +69,13 @@ if {[llength [info procs level_clock_trim]]} {
 }
 repair_design -slew_margin 5 -cap_margin 5
 
-# The trim and the hold buffers cost the top 50 ps of setup in a trial run.
-# Setup is repaired again by sizing and flavor only, so no net gets a new driver,
-# and hold repair follows, which keeps setup as it finds it.
+# The trim and the hold buffers cost the top 50 ps of setup in a trial run, on a
+# scan input that runs 250 um from the south edge to bank 1 behind one buffer. Setup
+# is repaired again, by sizing, flavor and repeaters but without removing buffers,
+# which would take back hold and slew repairs. Hold repair follows and keeps setup
+# as it finds it.
 if {[sta::worst_slack -max -corner slow] < 5.0} {
-  repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 
