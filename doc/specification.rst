@@ -531,14 +531,14 @@ is every standard cell of the routed level except taps and fill.
      - Placed in the die
    * - ``indri_bank``
      - 20,000
-     - 26,288
-     - 28,405
-     - 4 x 28,405
+     - 26,441
+     - 28,944
+     - 4 x 28,944
    * - ``indri_engine``
      - 19,000
-     - 14,935
-     - 17,658
-     - 17,658
+     - 22,461
+     - 26,435
+     - 26,435
    * - ``indri_dir`` (own)
      - 10,000
      - 8,938
@@ -548,19 +548,22 @@ is every standard cell of the routed level except taps and fill.
      - 109,000
      -
      -
-     - 143,331
+     - 154,264
 
-The figures come from runs P19, P20 and P22. The bank makes the difference.
-Its synthesis has 4,237 flops (3,900 planned) and 22,051 other cells (16,100
-planned). The other cells average 0.10 um2, as planned, so the excess is more
-logic rather than smaller cells: the bypass into R, which selects each of the
-512 data bits from five sources (design review R5), and the update stage's
-compare, match and insert for eight ways, which the estimate did not break
-down. The bank's floorplan content is 9,399 um2 against 8,750 planned, and
-its outline grew from 130 to 142.08 um to keep 51%. Placement, the clock tree
-and repair add about 2,100 cells to a bank. The engine stays under its
-estimate because half of the pending-write entries and every lock field went
-into the register files. The top's tree (its chains, leaf buffers and trim
+The figures come from runs P28, P32 and P22 (the top's from the older
+partitions). The bank makes most of the difference. Its synthesis has 4,237
+flops (3,900 planned) and 22,204 other cells (16,100 planned). The other cells
+average 0.10 um2, as planned, so the excess is more logic rather than smaller
+cells: the bypass into R, which selects each of the 512 data bits from five
+sources (design review R5), and the update stage's compare, match and insert
+for eight ways, which the estimate did not break down. The bank's floorplan
+content is 9,399 um2 against 8,750 planned, and its outline grew from 130 to
+142.08 um to keep 51%. Placement, the clock tree and repair add about 2,500
+cells to a bank, its port buffers among them. The engine holds 16
+pending-write entries instead of 32, but each of its 32 locks keeps 57 bits
+of fields in flops since the trap queue became a first-in first-out queue
+(4,423 flops in all), and placement adds its port buffers and one tie cell
+for each constant load. The top's tree (its chains, leaf buffers and trim
 buffers) and its port buffers add about 3,100 cells to its synthesis.
 
 The ``cells`` settings of the limits are ceilings of twice each level's

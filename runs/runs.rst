@@ -36,6 +36,11 @@ P24    indri_engine  global route  -73.1        -25,624    25 / 1          0    
 P25    indri_engine  global route  -312.1       -116,747   -65 / -77       7,813     --     2,504 um2    55.6%  dae5a03+
 P26    indri_engine  global route  -131.3       -32,561    10 / -18        6,669     --     2,494 um2    55.5%  dae5a03+
 P27    indri_engine  global route  -146.4       -28,645    1 / -28         4,984     --     2,494 um2    55.5%  dae5a03+
+P28    indri_bank    eco           +20.1        0          13 / 4.5        0         0      4,025 um2    52.7%  fd70737+
+P29    indri_engine  global route  --           --         --              908       --     --           46.1%  2c5caf4
+P30    indri_dir     eco           -28.4        -78        22 / 5          0         --     --           --     bb2527e+
+P31    indri_engine  global route  -117.2       -48,584    1 / -30         0         --     --           46.1%  21d91e5
+P32    indri_engine  eco           +6.3         0          -- / 6.0        0         0      3,794 um2    51.0%  530ee3b+
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -54,10 +59,18 @@ Their cell area and utilization are those after the clock tree, and the
 19.8 um runs start at 51.1%. P23 repeats P11 on the current netlist, P24 is
 the committed 30.6 um outline, and P25 to P27 are the attempts at a 51% start.
 
+P28 and P32 are sign-off's figures. P29 stopped at its first global route
+and P31 at the second one, after repair (overflow there not counted in the
+table). P30 is a trial of the top's flow on the engine of f1f6aa0 and P19's
+bank views, with the flow's own extraction before its final route. P28 and
+P32 were run on the flow as it stood at their start, with later changes
+that leave their commands unchanged (the record of the pass lists them).
+
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
 P12) and :doc:`first_full_pass` (P13 to P18) and :doc:`second_full_pass` (P19 to
-P22) and :doc:`engine_utilization` (P23 to P27). :doc:`idle_power` measures idle
+P22) and :doc:`engine_utilization` (P23 to P27) and :doc:`third_full_pass` (P28 to
+P32). :doc:`idle_power` measures idle
 power on the routed netlists of P19, P20 and P22. Runs P7 to P12 used the flow
 of 97b1ec8 on the RTL as it stood while its last fixes (up to d2e5139) were
 being made, so they are not exactly repeatable from one commit.

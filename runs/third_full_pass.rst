@@ -108,9 +108,54 @@ but missed setup by 117 ps (TNS -48.6 ns), on the write of the chosen bank's
 record into 32 entries and the handler's 32:1 read of a lock's fields. The
 RTL now stages the write one cycle (staging register, then the table) and
 reads through a registered one-hot index (README, changes after the freeze).
+P32 then reached -105.4 ps at its first global route (TNS -18.6 ns, from
+-48.6), -66.5 ps after the route stage's repair, -73.9 ps on the ECO's
+extraction, and -0.4 ps after 1,553 cells moved to SLVT. The ECO's new repair
+added 5 slew buffers and 2 hold buffers, and the engine was routed again.
+
+::
+
+    eco: round 1 swapped 1537 cells, worst setup -0.4 ps
+    eco: 7 new cells, 1 resized
+    SIGNOFF FAIL indri_engine (not signed off): 23 passed; failed: rtl, structure, slack, clocks, electrical
+
+=================================  ==============  ==============
+engine sign-off                    P20             P32
+=================================  ==============  ==============
+setup, SS                          +4.5 ps         +6.3 ps
+hold, FF                           -0.17 ps        +6.0 ps
+worst slew against 320 ps          595 ps          met
+clock-pin slew at TT (60 ps)       met             73.1 ps, 20 pins
+placed cells                       17,658          26,435
+utilization, start and final       32.5%, 35.1%    46.5%, 51.0%
+IR drop                            0.26%           0.62%
+mutants, all and control           26/30, 18/20    27/30, 16/20
+=================================  ==============  ==============
+
+Two of the failures only say that the pending rows for the old slew and
+hold misses must go. ``msg_data[2]`` is now constant, because the engine no
+longer sends PutAck, and is listed as such. Two are open: the clock-pin slew
+of the handler's command buffer, whose tree clusters (20 sinks within 40 um)
+are too long along the spine at 4,423 flops, and the ``rtl`` check, which
+finds 111 registers of the lock table and the handler's copies of it that
+differ from the RTL and 55 with no partner. The lock fields are unpacked
+arrays, the pattern that made the check pair registers wrongly in P16.
+
+Flow changes during the runs
+----------------------------
+
+P28 began before the route stage's second slew repair, the engine's strap and
+global-route settings and the ECO's setup repair after the trim were
+committed. Its route stage started after the slew repair was in. The other
+two leave the bank's commands unchanged (no level setting, and the ECO's
+setup repair runs only below 5 ps, where the bank's ECO stood at +27.3 ps),
+so its stamps were brought up to the scripts' content rather than the bank
+being run again. P32's ECO ran with the setup repair after the trim.
 
 Not run in this pass
 --------------------
 
-The top on the final partitions, its sign-off, flat timing, the scan shift
-simulation and the idle power measurement on the final hierarchy.
+The top on the final partitions, its sign-off, flat timing on them, the scan
+shift simulation and the idle power measurement on the final hierarchy. The
+ECO's repeaters after the trim were not tried at the top. No level was built
+by one ``make signoff`` from a clean checkout.

@@ -61,6 +61,11 @@ reason = "a pending-write token is below PW_ENTRIES (16), so the upper four bits
 
 [[allow]]
 what = "constant_output"
+names = ["msg_data[2]"]
+reason = "bit 2 of the message type is set only for PutAck, which the engine never sends: a Put to an O line is answered by its bank, and an unlock's reply 3 is reserved and sent as Nack"
+
+[[allow]]
+what = "constant_output"
 names = ["cmd_data_west[61]", "cmd_data_west[76]", "cmd_data_east[61]", "cmd_data_east[76]"]
 reason = "a bank command writes its entry unlocked (lock bit 61), and the two command kinds leave the upper opcode bit (76) at zero"
 

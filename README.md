@@ -12,33 +12,38 @@ SRAMs, and is implemented by the team's own Yosys and OpenROAD Tcl flow.
 
 The top level after routing and fill (run P22), with the partitions as
 blocks and the top's own cells in the channels shaded by unit. The design is
-**not signed off**. Every level has been routed to a GDS and run through
-`signoff run`, with the results and misses below and in
-[signoff/pending](signoff/pending).
+**not signed off**. The bank is signed off (P28, SIGNOFF PASS). The engine
+(P32) and the top (P22, on older partitions) are routed to a GDS and run
+through `signoff run` with the misses below and in
+[signoff/pending](signoff/pending). The figures are those of the runs named,
+not of one `make signoff` from a clean checkout, which has not been run on
+this RTL.
 
 ## Targets and results
 
 Each figure names its run in [runs/runs.rst](runs/runs.rst). SRAM power and
 every SRAM delay rest on the kit's typical-only views, so the power and the
-slack figures are estimates in that respect.
+slack figures are estimates in that respect. P28 and P32 were built from
+fd70737 and 530ee3b; P22 from 3a3120a with the RTL of that time.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `dir_clk` in each partition | 900 MHz (1,111 ps) at SS, hold at FF | bank +18.1 ps setup, +2.4 ps hold; engine +4.5 ps, -0.17 ps hold on one scan input port (sign-off, extracted) | P19, P20 |
-| `dir_clk` at the top | the same at the top's ports and registers | +3.2 ps setup, +1.4 ps hold in both modes (sign-off) | P22 |
-| `dir_clk` flat | the same through the hierarchy | -213.6 ps setup at SS (the engine's command bus to the western banks runs round the engine's south end), +8.4 ps and +2.4 ps hold at SS and FF; shift +295.8 ps | P22, flat timing |
-| insertion delay, skew | 595 ps, 100 ps through the hierarchy | 552.7 ps (met), 132.7 ps (missed) | P22, flat timing |
+| `dir_clk` in each partition | 900 MHz (1,111 ps) at SS, hold at FF | bank +20.1 ps setup, +4.5 ps hold; engine +6.3 ps, +6.0 ps (sign-off, extracted) | P28, P32 |
+| `dir_clk` at the top | the same at the top's ports and registers | +3.2 ps setup, +1.4 ps hold in both modes (sign-off, on P19 and P20) | P22 |
+| `dir_clk` flat | the same through the hierarchy | -213.6 ps setup at SS, +2.4 ps hold at FF (P22); trial of the new ECO stage: -38.6 ps setup on a scan input, +1.8 ps hold, shift +319.2 ps | P22, P30 (trial), flat timing |
+| insertion delay, skew | 595 ps, 100 ps through the hierarchy | P22: 552.7 ps, 132.7 ps (missed); P30 trial: 586.5 ps, 68.3 ps (met) | P22, P30 (trial), flat timing |
 | grant latency, no invalidation | at most 9 cycles | 9 cycles (`FIGURE grant_latency_cycles`) | bench `+test=workload` |
 | sustained requests spread over banks | one a cycle | 1.00 (`FIGURE requests_per_cycle`) | bench `+test=workload` |
-| placed cells | about 109,000 | bank 28,405 x 4, engine 17,658, top 12,053: about 143,300 | P19, P20, P22 |
-| starting utilization | 51% in both partitions, at most 56% with the drop | bank 51.0% (52.3% final); engine 32.5% (35.1% final), below the start | P19, P20 |
+| placed cells | about 109,000 (an estimate, see the specification's cell counts) | bank 28,944 x 4, engine 26,435, top 12,053 (P22): about 154,300 | P28, P32, P22 |
+| starting utilization | 51% in both partitions, at most 56% with the drop | bank 51.0% (52.7% final); engine 46.5% (51.0% final), below the start | P28, P32 |
 | top channels | at most 12 um | 12.00 um | P22 |
-| SLVT share | at most 35% of cells | bank 1.4%, engine 4.2%, top 3.3%, hierarchy 1.9% | P19, P20, P22 |
+| SLVT share | at most 35% of cells | bank 0.0%, engine 5.9%, top 3.3%, hierarchy 1.3% | P28, P32, P22 |
 | idle standard-cell power | at most 15% of full load | 13.5% at SS (4.99 of 36.89 mW), 10.5% at TT, simulated on the routed netlists with the SRAMs' read data held | P19, P20, P22 |
-| static IR drop | 1% a partition, 2% top, 3% in all | bank 0.28%, engine 0.26%, top 0.94% (VSS; VDD 0.84%) | sign-off of P19, P20, P22 |
-| scan chains | 34 of at most 800 flops, shifted in simulation | bank 6, engine 6, top 3 + 1; all 34 chains (21,594 flops) shift through the top's routed netlists | P19, P20, P22 |
-| DRC, LVS | no error | clean at every level; no router marker | P19, P20, P22 |
-| sign-off verdict | SIGNOFF PASS at every level | bank OPEN, engine OPEN, top OPEN | P19, P20, P22 |
+| static IR drop | 1% a partition, 2% top, 3% in all | bank 0.27%, engine 0.62%, top 0.94% (VSS; VDD 0.84%) | sign-off of P28, P32, P22 |
+| reserves for the drop | 80 ps on the bank's update loop, 220 ps for the region match | update loop 46.4 ps (P28), dispatch path 28.8 ps, ingress write 233.6 ps (P22), flow's extraction | `scripts/check_reserves.tcl` |
+| scan chains | 34 of at most 800 flops, shifted in simulation | bank 6, engine 6 (at most 738 flops), top 3 + 1; all 34 chains shift through the routed netlists of P19, P20, P22 | P19, P20, P22 |
+| DRC, LVS | no error | clean at every level; no router marker | P28, P32, P22 |
+| sign-off verdict | SIGNOFF PASS at every level | bank PASS, engine FAIL (clock-pin slew, the `rtl` check, and the rows that its fixes made stale), top OPEN | P28, P32, P22 |
 
 ## RTL freeze
 
