@@ -58,15 +58,17 @@ module indri_engine_locked_lines
   localparam int SlotWidth = $clog2(LL_BANK_SHARE);
 
   // Lock table
-  logic [LL_ENTRIES-1:0] lock_valid;
-  logic [SLICE_W-1:0]    lock_slice [LL_ENTRIES];
-  logic [TAG_W-1:0]      lock_tag [LL_ENTRIES];
-  logic [SET_W-1:0]      lock_set [LL_ENTRIES];
-  logic [WAY_W-1:0]      lock_way [LL_ENTRIES];
-  logic [CORE_W-1:0]     lock_src [LL_ENTRIES];
-  logic [TXN_W-1:0]      lock_txn [LL_ENTRIES];
-  logic                  lock_parity [LL_ENTRIES];
-  logic                  lock_answers [LL_ENTRIES];
+  // Packed, so that synthesis keeps one register for each field bit of each lock
+  // rather than building words that the check against the RTL cannot pair
+  logic [LL_ENTRIES-1:0]               lock_valid;
+  logic [LL_ENTRIES-1:0][SLICE_W-1:0]  lock_slice;
+  logic [LL_ENTRIES-1:0][TAG_W-1:0]    lock_tag;
+  logic [LL_ENTRIES-1:0][SET_W-1:0]    lock_set;
+  logic [LL_ENTRIES-1:0][WAY_W-1:0]    lock_way;
+  logic [LL_ENTRIES-1:0][CORE_W-1:0]   lock_src;
+  logic [LL_ENTRIES-1:0][TXN_W-1:0]    lock_txn;
+  logic [LL_ENTRIES-1:0]               lock_parity;
+  logic [LL_ENTRIES-1:0]               lock_answers;
 
   // Trap choice
   logic [BANKS-1:0]      free_valid;
