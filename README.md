@@ -66,6 +66,8 @@ Changes after the freeze, each with its reason:
 | 3a3120a | the pending-write tags read through a per-entry wire | the four-state reset check in Icarus rejected a part select after a variable index into the packed arrays |
 | 710adfa | the trap queue is a first-in first-out queue over all 128 rows of its register files; a PutS or PutM to an O line is answered with PutAck at once and reported to the handler without a lock; each lock keeps its fields in the locked-line table's flops | the requirements' 128 records: each record stayed at the row of its lock index, so at most 32 could wait and 96 rows of each register file were never written (design review G3) |
 | 6bc1603 | a parity record waits while a lock holds its way; an unlock answers only a read overflow or write owned trap, and reply 3 is reserved | faults found by the review of the new queue: a parity unlock could release a way that a read overflow trap still held, and reply 3 to lock 0 answered another trap (design review H2, H3) |
+| 530ee3b | the chosen trap's lock fields are staged one cycle before the lock table is written, and a handler command reads them through a registered one-hot index | the lock table's write and read missed setup by about 105 ps at global route (P31) |
+| 6afa4d3 | the lock table's fields declared packed | sign-off's `rtl` check paired 111 of P32's registers with the wrong RTL flops, because synthesis had built the unpacked arrays into words (as in 93685ec) |
 | f1f6aa0 | the engine's command register has a copy for each long edge (`cmd_data_west` to banks 0 and 2, `cmd_data_east` to banks 1 and 3) | flat setup missed by 213.6 ps at SS, because the single east-edge bus reached the western banks only round the engine's south end (P22, flat timing; design review F4) |
 
 The engine under the top (P20) was synthesized from 9fb1207. signoff's `rtl`
