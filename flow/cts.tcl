@@ -79,8 +79,12 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins held off the tr
 if {[llength [info procs level_clock_setup]]} {
   level_clock_setup
 }
+if {![info exists clock_cluster]} {
+  set clock_cluster {20 40}
+}
+lassign $clock_cluster cluster_size cluster_diameter
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets -dont_use_dummy_load
 
 if {[llength [info procs level_clock_finish]]} {

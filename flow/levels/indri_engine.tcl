@@ -27,6 +27,11 @@ set place_density 0.62
 set m5_strap_pitch 10.8
 set route_layer_adjustments {M3 0.15 M5 0.05}
 
+# Leaf clusters of at most 12 sinks within 25 um. With 20 within 40 um, leaves ran
+# along the spine and 20 clock pins of the handler's command buffer read 73 ps of
+# slew at TT against 60 (P32).
+set clock_cluster {12 25}
+
 # The command register's copy for each long edge
 set kept_registers {*command_west_q *command_east_q}
 
