@@ -857,6 +857,54 @@
     check_write_credits(bank, set + 3, where);
   endtask
 
+  // Parity error behind a GetS to an M line, whose write invalidates the owner and completes
+  // with an S entry. The held record carries that entry, which tells the write's kind apart
+  // from a GetM.
+  task automatic parity_behind_read(input int bank, input int set);
+    line_t line;
+    line_t other;
+    int handle;
+    int parity_traps;
+    string where;
+    where = $sformatf("parity error behind a GetS in bank %0d", bank);
+    line = make_line(bank, set, 23'h0D1D0);
+    other = make_line(bank, set, 23'h0D1D1);
+    perform_quiet(30, GETM, line);
+    settle(where);
+    cores.ack_hold[30] = 1;
+    arm_injection(bank);
+    handle = cores.issue(32, GETS, line, 1);
+    wait_injected(bank);
+    sb.inject_parity(line);
+    parity_traps = sb.count_traps;
+    void'(cores.issue(33, GETS, other, 1));
+    wait_cycles(200);
+    check(sb.count_traps == parity_traps, $sformatf("%s: record sent before the write completed", where));
+    cores.release_acks(30, cycle);
+    while (!cores.done(handle)) @(tick_done);
+    settle(where);
+    check(sb.count_traps == parity_traps + 1, $sformatf("%s: %0d records", where, sb.count_traps - parity_traps));
+    check(cores.operations[handle].reply == GRANT_S && sb.entry_state(line) == ST_S && sb.entry_pointers(line) == 32'd32,
+          $sformatf("%s: reader not the only sharer", where));
+    perform_quiet(32, PUTS, line);
+    perform_quiet(33, PUTS, other);
+    settle(where);
+  endtask
+
+  // One parity trap on a fresh line of each set from first_set, banks in turn
+  task automatic parity_fill(input int count, input int first_set);
+    line_t line;
+    for (int i = 0; i < count; i++) begin
+      line = make_line(i % BANKS, first_set + i / BANKS, 23'h0E700 + 23'(i));
+      arm_injection(i % BANKS);
+      perform_quiet(70, GETS, line);
+      sb.inject_parity(line);
+      wait_injected(i % BANKS);
+      perform_quiet(71, GETS, line);
+    end
+    settle("parity traps on fresh lines");
+  endtask
+
   // Parity error still in the write buffer: the next lookup of the set comes three cycles after
   // the write-back, so that R takes the word and its error flag from the buffer. A write-back
   // ahead of it in the bank moves it to the other buffer entry.
@@ -980,11 +1028,17 @@
     for (int b = 0; b < BANKS; b++)
       for (int others = 0; others < PW_SHARE; others++) parity_behind_write(b, 40 + 4 * (b * PW_SHARE + others), others);
 
+    // The same behind a GetS, whose write has another kind
+    for (int b = 0; b < BANKS; b++) parity_behind_read(b, 90 + 2 * b);
+
     // An error read from each entry of each bank's write buffer. The third error has one more
     // write-back ahead of it than the first two, so whatever the count between them, the three
     // land in both entries.
     for (int b = 0; b < BANKS; b++)
       for (int round = 0; round < 3; round++) parity_in_write_buffer(b, 100 + 4 * (3 * b + round), round == 2);
+
+    // Parity traps on fresh lines until ERR_LOG counts 130, so that its bit 23 is read as 1
+    parity_fill(130 - (4 + 3 * BANKS + BANKS * PW_SHARE + 3 * BANKS + BANKS), 210);
 
     // Error on a line with a pending write: the record waits for the write and carries its result
     line = make_line(3, 23, 23'h0DDDD);
@@ -1015,7 +1069,7 @@
     for (int core = 50; core < 55; core++) perform_quiet(core, GETS, make_line(0, 30, 23'h0EEEE));
     settle("trap after the parity traps");
     u_ahb.read_ok(REG_ERR_LOG, value);
-    check(value[31:16] == 4 + 3 * BANKS + BANKS * PW_SHARE + 3 * BANKS && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
+    check(value[31:16] == 130 && value[7:0] == 23 && value[12:11] == 3 && int'(value[10:8]) == sb.last_parity_way &&
           sb.last_parity_way == 2, $sformatf("ERR_LOG %h at the end, the last parity record named way %0d", value,
                                             sb.last_parity_way));
     u_ahb.expect_read(REG_ERR_INJECT, 32'h6, "ERR_INJECT at the end");
