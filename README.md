@@ -110,8 +110,12 @@ and, for `make model` only, Debian's `rumur`.
 
 The top-level testbench (`tb/`) has twelve runs, written from the interface
 specification, which together take about 30 s. All pass on the RTL at every
-level's configuration, and the mutants drawn by `signoff` are caught within
-the bars at the top level (26 of 30 and 16 of 20 in the sign-off of P22, against 85% and 70%). In
+level's configuration. At the top level the mutants drawn by `signoff` were
+caught within the bars in the sign-off of P22 (26 of 30 and 16 of 20, against
+85% and 70%), and the draw on the RTL with the 128-record trap queue caught 25
+of 30 before the parity run's two newer checks, which catch two more of its
+survivors in the sign-off's own mutant runs. The new total has not been read
+out yet. In
 the bank's own modules it catches 26 of 30 and 19 of 20. The bank's four
 survivors cannot be seen at the ports: an SRAM address bit inverted on every
 lookup and drain, which the clear of every row hides, two pseudo-LRU bits left
@@ -131,6 +135,15 @@ cycle before it was sent. The fixed grant latency does not involve the
 engine, and the record-credit bound of the interface specification
 (Transactions) leaves room for the extra cycle, so all twelve runs pass with
 this mutant, record-credit checks included.
+At the top, the parity run holds a parity record behind a GetS whose write
+invalidates the owner, so the record's S entry tells that write from a GetM,
+and it takes 130 parity traps, so that bit 23 of ERR_LOG is read as 1. Of the
+top's three other survivors, two cannot be told apart by the interface
+specification. Bit 97 of bank 1's output-queue entry is bit 6 of the line
+(PA[12]), which is 0 for every line that bank 1 holds. The west merge's
+preference update changes only the order between the replies of a side's two
+banks, which the specification leaves free (Order). The third drops the
+command-credit term of the engine's occupied flag, and no run sees it.
 Coverage is 100% of lines and branches in the partitions and 99.8% at the
 top. Each level also has a unit testbench in
 `tests/unit/`, and the Murphi models pass with every broken variant failing.
