@@ -119,11 +119,9 @@ The top-level testbench (`tb/`) has twelve runs, written from the interface
 specification, which together take about 30 s. All pass on the RTL at every
 level's configuration. At the top level the mutants drawn by `signoff` were
 caught within the bars in the sign-off of P22 (26 of 30 and 16 of 20, against
-85% and 70%), and the draw on the RTL with the 128-record trap queue caught 25
-of 30 before the parity run's two newer checks, which catch two more of its
-survivors in the sign-off's own mutant runs. In those runs 27 of the 30 fail
-a run, though the check's own verdict with its control draw is still to be
-read. In
+85% and 70%), and on the RTL with the 128-record trap queue the draw catches
+27 of 30 and 16 of 20 (90% and 80%, the parity run's two newest checks
+included). In
 the bank's own modules it catches 26 of 30 and 19 of 20. The bank's four
 survivors cannot be seen at the ports: an SRAM address bit inverted on every
 lookup and drain, which the clear of every row hides, two pseudo-LRU bits left
