@@ -41,6 +41,7 @@ P29    indri_engine  global route  --           --         --              908  
 P30    indri_dir     eco           -28.4        -78        22 / 5          0         --     --           --     bb2527e+
 P31    indri_engine  global route  -117.2       -48,584    1 / -30         0         --     --           46.1%  21d91e5
 P32    indri_engine  eco           +6.3         0          -- / 6.0        0         0      3,794 um2    51.0%  530ee3b+
+P33    indri_engine  eco           -63.8        -64        -- / 2.4        0         0      --           51.8%  6fc1dc3
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -64,13 +65,13 @@ and P31 at the second one, after repair (overflow there not counted in the
 table). P30 is a trial of the top's flow on the engine of f1f6aa0 and P19's
 bank views, with the flow's own extraction before its final route. P28 and
 P32 were run on the flow as it stood at their start, with later changes
-that leave their commands unchanged (the record of the pass lists them).
+that leave their commands unchanged (the record of the pass lists them). P33 is sign-off's figures.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
 P12) and :doc:`first_full_pass` (P13 to P18) and :doc:`second_full_pass` (P19 to
 P22) and :doc:`engine_utilization` (P23 to P27) and :doc:`third_full_pass` (P28 to
-P32). :doc:`idle_power` measures idle
+P33). :doc:`idle_power` measures idle
 power on the routed netlists of P19, P20 and P22. Runs P7 to P12 used the flow
 of 97b1ec8 on the RTL as it stood while its last fixes (up to d2e5139) were
 being made, so they are not exactly repeatable from one commit.

@@ -1,7 +1,7 @@
 Third pass: base changes and closure by class
 =============================================
 
-These runs (P28 to P32 of the run table) took the last base changes (the
+These runs (P28 to P33 of the run table) took the last base changes (the
 128-record trap queue, the review's fixes H2 and H3, the engine's command
 register copy for each long edge and the staged lock-table write) and the
 flow's fixes by class through the partitions. P30 is a trial of the top's new
@@ -140,6 +140,24 @@ are too long along the spine at 4,423 flops, and the ``rtl`` check, which
 finds 111 registers of the lock table and the handler's copies of it that
 differ from the RTL and 55 with no partner. The lock fields are unpacked
 arrays, the pattern that made the check pair registers wrongly in P16.
+
+P33 (6fc1dc3) rebuilt the engine with the lock fields declared packed and leaf
+clusters of 12 sinks within 25 um. The ``rtl`` check now passes, and the
+clock-pin slew fell to one pin at 66.0 ps. Setup after the ECO's swaps stood at
+-3.0 ps on its extraction, but sign-off found a new slow net, the reset path
+from ``dir_rst_n``'s input buffer to the local reset register (385 ps of
+slew), which made -63.8 ps of setup to the busy register. It is open.
+
+=================================  ==============  ==============
+engine sign-off                    P32             P33
+=================================  ==============  ==============
+setup, SS                          +6.3 ps         -63.8 ps
+hold, FF                           +6.0 ps         +2.4 ps
+clock-pin slew at TT (60 ps)       73.1 ps, 20     66.0 ps, 1
+``rtl`` check                      111 differ      pass
+worst slew against 320 ps          met             385 ps, 14 pins
+mutants, all and control           27/30, 16/20    27/30, 17/20
+=================================  ==============  ==============
 
 Flow changes during the runs
 ----------------------------

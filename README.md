@@ -13,7 +13,7 @@ SRAMs, and is implemented by the team's own Yosys and OpenROAD Tcl flow.
 The top level after routing and fill (run P22), with the partitions as
 blocks and the top's own cells in the channels shaded by unit. The design is
 **not signed off**. The bank is signed off (P28, SIGNOFF PASS). The engine
-(P32) and the top (P22, on older partitions) are routed to a GDS and run
+(P32, P33) and the top (P22, on older partitions) are routed to a GDS and run
 through `signoff run` with the misses below and in
 [signoff/pending](signoff/pending). The figures are those of the runs named,
 not of one `make signoff` from a clean checkout, which has not been run on
@@ -28,7 +28,7 @@ fd70737 and 530ee3b; P22 from 3a3120a with the RTL of that time.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `dir_clk` in each partition | 900 MHz (1,111 ps) at SS, hold at FF | bank +20.1 ps setup, +4.5 ps hold; engine +6.3 ps, +6.0 ps (sign-off, extracted) | P28, P32 |
+| `dir_clk` in each partition | 900 MHz (1,111 ps) at SS, hold at FF | bank +20.1 ps setup, +4.5 ps hold; engine +6.3 ps, +6.0 ps in P32, and -63.8 ps, +2.4 ps in P33 on a slow reset net (sign-off, extracted) | P28, P32, P33 |
 | `dir_clk` at the top | the same at the top's ports and registers | +3.2 ps setup, +1.4 ps hold in both modes (sign-off, on P19 and P20) | P22 |
 | `dir_clk` flat | the same through the hierarchy | -213.6 ps setup at SS, +2.4 ps hold at FF (P22); trial of the new ECO stage: -38.6 ps setup on a scan input, +1.8 ps hold, shift +319.2 ps | P22, P30 (trial), flat timing |
 | insertion delay, skew | 595 ps, 100 ps through the hierarchy | P22: 552.7 ps, 132.7 ps (missed); P30 trial: 586.5 ps, 68.3 ps (met) | P22, P30 (trial), flat timing |
@@ -43,7 +43,7 @@ fd70737 and 530ee3b; P22 from 3a3120a with the RTL of that time.
 | reserves for the drop | 80 ps on the bank's update loop, 220 ps for the region match | update loop 46.4 ps (P28), dispatch path 28.8 ps, ingress write 233.6 ps (P22), flow's extraction | `scripts/check_reserves.tcl` |
 | scan chains | 34 of at most 800 flops, shifted in simulation | bank 6, engine 6 (at most 738 flops), top 3 + 1; all 34 chains shift through the routed netlists of P19, P20, P22 | P19, P20, P22 |
 | DRC, LVS | no error | clean at every level; no router marker | P28, P32, P22 |
-| sign-off verdict | SIGNOFF PASS at every level | bank PASS, engine FAIL (clock-pin slew, the `rtl` check, and the rows that its fixes made stale), top OPEN | P28, P32, P22 |
+| sign-off verdict | SIGNOFF PASS at every level | bank PASS; engine FAIL in P32 (clock-pin slew, the `rtl` check) and in P33 (setup and slew on the reset net; the `rtl` check passes, one clock pin at 66 ps); top OPEN | P28, P32, P33, P22 |
 
 ## RTL freeze
 
