@@ -147,7 +147,10 @@ foreach {name master} $swaps {
   puts $stream [list $name $master]
 }
 close $stream
-foreach round {1 2} {
+# Rounds of repair until one changes nothing, at most three
+file delete $build/eco_settled
+foreach round {1 2 3} {
   set ::env(ECO_ROUND) $round
   exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $flow_dir/eco_apply.tcl >@ stdout 2>@ stderr
+  if {[file exists $build/eco_settled]} break
 }

@@ -1,7 +1,8 @@
-# The ECO's swaps and repairs on the routed database, round 1 or 2
+# The ECO's swaps and repairs on the routed database, round 1, 2 or 3
 source [file dirname [info script]]/common.tcl
 
-# Round 1 starts from the routed database and its swaps, round 2 from round 1's
+# Round 1 starts from the routed database and its swaps, each later round from the
+# one before it
 set round $::env(ECO_ROUND)
 read_db $build/[expr {$round == 1 ? "route" : "eco"}].odb
 foreach lef [cell_lefs SL] {
@@ -29,7 +30,9 @@ if {$round == 1} {
 # cells move, and the block is rerouted only if something changed. Round 2 repairs
 # what round 1's reroute moved, on a new extraction. Extraction drops the router's
 # patch wires from the session's database, so round 2 writes its database only
-# after a reroute of its own.
+# after a reroute of its own. Round 2's reroute moves nets too (in P38 it left two
+# of its own repeaters' nets at 421 and 341 ps of slew), so round 3 repairs what
+# round 2 moved, the same way, if round 2 changed anything.
 set flavors [concat $flavors SL]
 read_timing_libraries
 set ::clock_tree_built 1
@@ -37,7 +40,7 @@ read_constraints
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-if {$round == 2} {
+if {$round >= 2} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/eco_round.spef
@@ -279,7 +282,9 @@ proc eco_round {round} {
 
 if {![eco_round $round]} {
   puts "eco: round $round changed nothing"
-  if {$round == 2} {
+  if {$round >= 2} {
+    # The database of the round before stands, and no later round is needed
+    close [open $build/eco_settled w]
     exit
   }
 }
