@@ -303,7 +303,11 @@ to *L* (the partition interfaces, Clock gates). The request lands in L at edge
 that wake register at edge 1 from ``req_valid`` and the bank field of
 ``req_data``, beside the ingress entry. A wake taken from the ingress entry
 would rise in cycle 2, and the first request after an idle gap would take 10
-cycles.
+cycles. The term from the link pins has a register of its own, whose only
+inputs are the pins, so that placement keeps it beside them; a second register
+holds the ingress and dispatch terms, and the wake is the OR of the two. In one
+register with the other terms it was placed beside the bank's gate, and the
+path from ``req_data`` carried 250 ps of wire (P38).
 
 The same rule sets the ack path. An ack is known only once the ack port
 register has captured it, so the wake can rise one cycle later at the

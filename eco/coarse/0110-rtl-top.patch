@@ -289,5 +289,5 @@ index b0ae511..7f712b5 100644
 +  assign west_data = dispatch_q[0];
 +  assign east_data = dispatch_q[1];
    assign bank_valid = bank_valid_q;
-   assign wake = wake_q;
+   assign wake = wake_q | wake_link_q;
    assign all_clear = all_clear_q;

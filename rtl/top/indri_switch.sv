@@ -45,6 +45,7 @@ module indri_switch
   logic [BANKS-1:0]                    clear_q;
   logic                                all_clear_q;
   logic [BANKS-1:0]                    wake_q;
+  logic [BANKS-1:0]                    wake_link_q;
 
   // entries of each bank
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -106,13 +107,20 @@ module indri_switch
 
   // Wake covers a request from the cycle that it is on the link pins until
   // the cycle that it lands in the bank, so the bank's gate is open three
-  // cycles around every landing.
+  // cycles around every landing. The term from the link pins has a register of
+  // its own, whose only inputs are the pins, so that it stands beside them: in
+  // one register with the other terms it was placed near the bank's gate, and
+  // the request pins reached it through 250 ps of wire. The two registers load
+  // in the same cycle, so their OR is the one wake.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      wake_link_q <= '0;
       wake_q <= '0;
-    else begin
-      for (int b = 0; b < BANKS; b++)
-        wake_q[b] <= (req_valid && req_bank == BANK_W'(b)) || waiting[b] || bank_valid_q[b];
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        wake_link_q[b] <= req_valid && req_bank == BANK_W'(b);
+        wake_q[b] <= waiting[b] || bank_valid_q[b];
+      end
     end
   end
 
@@ -120,7 +128,7 @@ module indri_switch
   assign west_data = {1'b0, dispatch_q[0]};
   assign east_data = {1'b0, dispatch_q[1]};
   assign bank_valid = bank_valid_q;
-  assign wake = wake_q;
+  assign wake = wake_q | wake_link_q;
   assign all_clear = all_clear_q;
 
 `ifndef SYNTHESIS
