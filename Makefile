@@ -213,17 +213,21 @@ test:
 # Every level rebuilt from a clean build to GDS, then sign-off of each level and the
 # project's own checks. Every step runs, and any failure fails the target. A drop's
 # floorplans are compared with the base's final databases.
+# KEEP_BUILD=1 keeps the levels already built, whose stages the stamps then redo only
+# where an input's content changed. RECORD=1 writes the figures to runs/signoff.csv.
 SIGNOFF ?= signoff
 STA ?= sta
 ORPY = $(OPENROAD) -python -no_init -no_splash -exit
+KEEP_BUILD ?= 0
+RECORD ?= 0
 signoff:
-	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(BUILD)/signoff_run.log
+	$(if $(filter 1,$(KEEP_BUILD)),@echo "keeping the levels already built",rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(BUILD)/signoff_run.log)
 	$(MAKE) bank-finish bank-views engine-finish engine-views
 	$(MAKE) top-finish
 	$(MAKE) bank-pictures engine-pictures top-pictures
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$${level}$(config_suffix).toml$(if $(source_copy), -D base=$(BASE_BUILD)) -j $(THREADS) || status=1; \
+	  $(SIGNOFF) run signoff/$${level}$(config_suffix).toml$(if $(source_copy), -D base=$(BASE_BUILD))$(if $(filter 1,$(RECORD)), --record) -j $(THREADS) || status=1; \
 	done; \
 	for level in $(LEVELS); do \
 	  LEVEL=$$level CHECK_INPUT=$(BUILD)/$$level/final.odb $(if $(source_copy),FROZEN_FLOORPLAN=$(BASE_BUILD)/$$level/final.odb) \
