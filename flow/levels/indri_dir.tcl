@@ -351,8 +351,53 @@ proc trim_clock_groups {prefix parasitics} {
         dict set added $driver $count
       }
     }
+    if {$clock_name eq $partition_clock} {
+      fine_trim_gates $prefix $latest
+    }
   }
   puts "$prefix: $padded delay buffers in the trees"
+}
+
+# Fine trim of the partitions' root gates. A pad or chain buffer ahead of a gate
+# moves from the tree's flavor to RVT, which adds a third of a pad's delay, one at a
+# time and nearest the gate first, while the partition stays earlier than the latest group by more than
+# the tolerance. A swap that passes the latest group by more than the tolerance is
+# taken back. The partitions hold most of the registers, so their spread sets the
+# skew through the hierarchy; whole pads leave them up to one pad's delay apart
+# (P38: the gates' groups from 511.9 to 541.3 ps, flat skew 99.6 ps).
+proc fine_trim_gates {prefix latest} {
+  set tolerance 4.0
+  set swapped 0
+  foreach {gate pin} [partition_root_gates] {
+    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set latency [partition_latency [[[$pin getInst] getMaster] getName]]
+    set pads {}
+    set net [[$gate findITerm CLK] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {![string match *clkpad_* [$inst getName]] && ![string match clkchain_* [$inst getName]]} break
+      lappend pads $inst
+      set net [[$inst findITerm A] getNet]
+    }
+    set mean [expr {[clock_arrival [get_pins $name]] + $latency}]
+    set start $mean
+    foreach inst $pads {
+      if {$latest - $mean <= $tolerance} break
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} continue
+      set cell [get_cells [$inst getName]]
+      replace_cell $cell ${stem}R
+      set now [expr {[clock_arrival [get_pins $name]] + $latency}]
+      if {$now - $latest > $tolerance} {
+        replace_cell $cell $master
+        break
+      }
+      set mean $now
+      incr swapped
+    }
+    puts [format "%s: %s from %.1f to %.1f ps against %.1f ps, %d buffers ahead" $prefix [$gate getName] $start $mean $latest [llength $pads]]
+  }
+  puts "$prefix: $swapped buffers ahead of the partitions' gates moved to RVT"
 }
 
 # The ECO's trim on extracted parasitics, ahead of its hold repair
