@@ -1,5 +1,5 @@
 diff --git a/designs/indri_bank.json b/designs/indri_bank.json
-index f82169e..6871128 100644
+index f82169e..92d404f 100644
 --- a/designs/indri_bank.json
 +++ b/designs/indri_bank.json
 @@ -65,18 +65,18 @@
@@ -28,13 +28,13 @@ index f82169e..6871128 100644
 +      "+revision=coarse +test=random +seed=7",
 +      "+revision=coarse +test=coarse_workload",
 +      "+revision=coarse +test=coarse_put,coarse_gets_new_cluster,coarse_region_toggle,coarse_owned_gets,coarse_same_set",
-+      "+revision=coarse +test=coarse_multicast,coarse_region_rewrite",
++      "+revision=coarse +test=coarse_multicast,coarse_region_rewrite,coarse_every_way,coarse_handler_vector",
 +      "+revision=coarse +test=coarse_reset"
      ],
      "instance": "dut.u_bank0"
    },
 diff --git a/designs/indri_dir.json b/designs/indri_dir.json
-index be32e68..3fc2cb1 100644
+index be32e68..d19c264 100644
 --- a/designs/indri_dir.json
 +++ b/designs/indri_dir.json
 @@ -70,18 +70,18 @@
@@ -63,13 +63,13 @@ index be32e68..3fc2cb1 100644
 +      "+revision=coarse +test=random +seed=7",
 +      "+revision=coarse +test=coarse_workload",
 +      "+revision=coarse +test=coarse_put,coarse_gets_new_cluster,coarse_region_toggle,coarse_owned_gets,coarse_same_set",
-+      "+revision=coarse +test=coarse_multicast,coarse_region_rewrite",
++      "+revision=coarse +test=coarse_multicast,coarse_region_rewrite,coarse_every_way,coarse_handler_vector",
 +      "+revision=coarse +test=coarse_reset"
      ]
    },
    "spec": "doc/interface.rst",
 diff --git a/designs/indri_engine.json b/designs/indri_engine.json
-index ed08717..316d4bf 100644
+index ed08717..517e098 100644
 --- a/designs/indri_engine.json
 +++ b/designs/indri_engine.json
 @@ -65,18 +65,18 @@
@@ -98,7 +98,7 @@ index ed08717..316d4bf 100644
 +      "+revision=coarse +test=random +seed=7",
 +      "+revision=coarse +test=coarse_workload",
 +      "+revision=coarse +test=coarse_put,coarse_gets_new_cluster,coarse_region_toggle,coarse_owned_gets,coarse_same_set",
-+      "+revision=coarse +test=coarse_multicast,coarse_region_rewrite",
++      "+revision=coarse +test=coarse_multicast,coarse_region_rewrite,coarse_every_way,coarse_handler_vector",
 +      "+revision=coarse +test=coarse_reset"
      ],
      "instance": "dut.u_engine"
