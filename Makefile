@@ -64,8 +64,9 @@ stamp = $(call stamp_file,$(BUILD)/$(1)/$(2).stamp,$(3))
 
 # The drop's sources: a copy of what synthesis and the bench read, with the patches
 # under eco/REVISION applied in name order. The copy's stamp hashes the base's files
-# and the patches, and stands for the copy's RTL in the synthesis stamps, because
-# the copy's file lists cannot be read before it is made.
+# and the patches. The synthesis stamps hash the copy's RTL once it is made, since
+# its file lists cannot be read before, so a change to the bench alone leaves the
+# layout as it is.
 ifeq ($(REVISION),base)
 synth_sources = $(call rtl_files,$(1))
 synth_rtl = $(call rtl_files,$(1))
@@ -81,7 +82,7 @@ BASE_BUILD ?= $(BUILD_ROOT)
 drop_sources := $(sort $(shell find rtl tb sim designs model/ref -type f -not -name '*.pyc') tests/cases/directed_tables.hex)
 drop_patches := $(sort $(wildcard eco/$(REVISION)/*.patch))
 src_files = $(addprefix $(SRC)/,$(call json_files,$(1),$(SRC)/))
-synth_sources = $(BUILD)/src.stamp
+synth_sources = $(BUILD)/src_rtl.stamp
 synth_rtl = $$(call src_files,$(1))
 revision_env = FROZEN_FLOORPLAN=$(BASE_BUILD)/$(1)/final.odb
 source_copy = $(SRC)/patched.done
@@ -99,6 +100,11 @@ $(SRC)/patched.done: $(BUILD)/src.stamp
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch --batch -d $(SRC) < $$patch; \
 	done
 	touch $@
+
+# Hash of the copy's RTL, rewritten only when its content changes
+$(BUILD)/src_rtl.stamp: $(SRC)/patched.done
+	@(cd $(SRC) && find rtl sim -type f | LC_ALL=C sort | xargs sha1sum) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Design descriptions of the copy, for the sign-off configurations
 $(BUILD)/designs/%.json: $(SRC)/patched.done scripts/rebase_design.py
