@@ -10,13 +10,13 @@ indri_bank,core_area_um2,18448.5
 indri_bank,die_area_um2,18754.6
 indri_bank,excepted_endpoints,0
 indri_bank,exceptions,1
-indri_bank,hold_slack_ns,0.004493
+indri_bank,hold_slack_ns,0.005248
 indri_bank,period_ns,1.111
-indri_bank,power_mw,39.8185
-indri_bank,setup_slack_ns,0.020061
+indri_bank,power_mw,39.8154
+indri_bank,setup_slack_ns,0.022771
 indri_bank,synth_cells,26441
 indri_bank,timed_endpoints,22677
-indri_bank,wire_length_um,260104
+indri_bank,wire_length_um,260043
 indri_dir,bench_cycles,6054
 indri_dir,bench_grant_latency_cycles,9
 indri_dir,bench_idle_end_ns,6562.1
@@ -42,15 +42,15 @@ indri_engine,bench_idle_end_ns,6562.1
 indri_engine,bench_idle_start_ns,4895.6
 indri_engine,bench_requests_per_cycle,1
 indri_engine,bench_workload_start_ns,440.5
-indri_engine,cell_area_um2,3869.71
+indri_engine,cell_area_um2,3882.19
 indri_engine,core_area_um2,8693.06
 indri_engine,die_area_um2,9062.5
 indri_engine,excepted_endpoints,0
 indri_engine,exceptions,1
-indri_engine,hold_slack_ns,0.00242
+indri_engine,hold_slack_ns,0.001597
 indri_engine,period_ns,1.111
-indri_engine,power_mw,6.52064
-indri_engine,setup_slack_ns,-0.063776
-indri_engine,synth_cells,23131
+indri_engine,power_mw,6.52569
+indri_engine,setup_slack_ns,-0.000162
+indri_engine,synth_cells,23100
 indri_engine,timed_endpoints,23043
-indri_engine,wire_length_um,259043
+indri_engine,wire_length_um,263027
