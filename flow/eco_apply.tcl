@@ -233,10 +233,12 @@ proc eco_round {round} {
   # Setup is repaired again, by sizing, flavor and repeaters but without removing
   # buffers, which would take back hold and slew repairs. A pin swap reroutes a
   # routed net (in P33 it moved the 172 um reset net to M3), so only round 1 swaps
-  # pins, and round 2 repairs what its reroute did.
+  # pins, and round 2 repairs what its reroute did. The 10 ps margin covers the
+  # difference between this extraction and sign-off's, which read the engine's
+  # wake[2] output 5.6 ps slower in P42 (+5.4 ps here, -0.16 ps there).
   set pin_swaps [expr {$round == 1 ? {} : {-skip_pin_swap}}]
-  if {[sta::worst_slack -max -corner slow] < 5.0} {
-    repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal {*}$pin_swaps
+  if {[sta::worst_slack -max -corner slow] < 10.0} {
+    repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_buffer_removal {*}$pin_swaps
   }
   endpoint_hold_buffers 5
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
