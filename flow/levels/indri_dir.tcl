@@ -352,7 +352,7 @@ proc trim_clock_groups {prefix parasitics} {
       }
     }
     if {$clock_name eq $partition_clock} {
-      fine_trim_gates $prefix $latest
+      fine_trim_gates $prefix $parasitics $latest
     }
   }
   puts "$prefix: $padded delay buffers in the trees"
@@ -362,10 +362,12 @@ proc trim_clock_groups {prefix parasitics} {
 # moves from the tree's flavor to RVT, which adds a third of a pad's delay, one at a
 # time and nearest the gate first, while the partition stays earlier than the latest group by more than
 # the tolerance. A swap that passes the latest group by more than the tolerance is
-# taken back. The partitions hold most of the registers, so their spread sets the
+# taken back. A swap drops the placement estimates of the nets on the cell, the
+# shared root net among them, so they are estimated again after each. The
+# partitions hold most of the registers, so their spread sets the
 # skew through the hierarchy; whole pads leave them up to one pad's delay apart
 # (P38: the gates' groups from 511.9 to 541.3 ps, flat skew 99.6 ps).
-proc fine_trim_gates {prefix latest} {
+proc fine_trim_gates {prefix parasitics latest} {
   set tolerance 4.0
   set swapped 0
   foreach {gate pin} [partition_root_gates] {
@@ -387,9 +389,15 @@ proc fine_trim_gates {prefix latest} {
       if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} continue
       set cell [get_cells [$inst getName]]
       replace_cell $cell ${stem}R
+      if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+      }
       set now [expr {[clock_arrival [get_pins $name]] + $latency}]
       if {$now - $latest > $tolerance} {
         replace_cell $cell $master
+        if {$parasitics eq "placement"} {
+          estimate_parasitics -placement
+        }
         break
       }
       set mean $now
@@ -400,7 +408,21 @@ proc fine_trim_gates {prefix latest} {
   puts "$prefix: $swapped buffers ahead of the partitions' gates moved to RVT"
 }
 
-# The ECO's trim on extracted parasitics, ahead of its hold repair
+# The ECO's trim on extracted parasitics, ahead of its hold repair. The ECO's hold
+# round can move clock buffers to RVT (31 in P43, on hold paths through the tree,
+# which put 125 ps on the top's leaves), and the fine trim's RVT pads were set on
+# estimates, so every clock buffer goes back to the tree's flavor first.
 proc level_clock_trim {} {
+  global flavors
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF.*_ASAP7_75t_)R$} $master -> stem]} continue
+    replace_cell [get_cells [$inst getName]] ${stem}[lindex $flavors 0]
+    incr restored
+  }
+  puts "eco_clk: $restored clock buffers back to the tree's flavor"
   trim_clock_groups eco_clk extracted
 }
