@@ -1,0 +1,81 @@
+Fifth pass: every level from clean checkouts
+============================================
+
+These runs (P41 onward in the run table) build the base from clean checkouts
+with empty build folders, through make alone, and sign off each level.
+
+Partitions on one commit
+------------------------
+
+P41 (bank) and P42 (engine) were built by one ``make -j2 THREADS=7
+bank-finish bank-views engine-finish engine-views`` in a clean clone of
+4f6510b, from synthesis. That commit has the engine's single ``occupied`` net
+ahead of ``busy`` (234eb28) and a third ECO round, which repairs what the
+second round's reroute moved and runs only if the second round changed
+something. Each level was then signed off in that clone with ``signoff run
+--record``.
+
+==========================  ==============  ==============
+sign-off figure             bank (P41)      engine (P42)
+==========================  ==============  ==============
+verdict                     PASS            FAIL (setup)
+setup slack at SS           +22.8 ps        -0.16 ps
+hold slack at FF            +5.2 ps         +1.6 ps
+placed cells                28,944          26,834
+utilization                 52.7%           52.0%
+clock skew                  66.9 ps         28.4 ps
+port skew                   47.9 ps         14.5 ps
+clock-pin slew              58.4 ps         26.4 ps
+static IR drop              0.27%           0.62%
+mutants (all, control)      86.7%, 95.0%    90.0%, 85.0%
+==========================  ==============  ==============
+
+The engine's reset path to ``busy`` now meets: with the occupied flags on one
+net, synthesis puts ``dir_rst_n`` into the last gate. The one miss left is the
+output ``wake[2]``, by 0.16 ps. Its register sits in the spine and drives the
+output buffer at the port through 127 ps of wire:
+
+::
+
+    u_out_arbiter.wake[2]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)   0.4498
+    place3541/Y (BUFx6f_ASAP7_75t_SL)                          0.4799
+    output4939/Y (BUFx3_ASAP7_75t_SL)                          0.6068
+    wake[2] (out)                                              0.6085
+    data required time                                         0.6083
+    slack (VIOLATED)                                          -0.0002
+
+The ECO's third round read this path at +5.4 ps on its own extraction, over
+its 5 ps setup margin, so it changed nothing. Sign-off's extraction reads the
+path 5.6 ps slower. The ECO now repairs setup to a 10 ps margin (7f06fe5).
+Since every stage's stamp hashes the stamp before it, that change reruns the
+ECO of both partitions and the top from its floorplan.
+
+The top's clock after the ECO's hold round
+------------------------------------------
+
+P43 was the top on P41 and P42, built in a second clean clone (75984ee to
+0975e9e, with the partitions' build folders copied in, which make took as up to
+date). It was stopped in its ECO. Before the ECO its worst setup slack on
+extraction was +114.5 ps, so the request pins' own wake register (75984ee)
+took the P38 path out of the way. Its clock was not usable:
+
+- The ECO's hold round moves cells on failing hold paths from LVT to RVT.
+  Unlike its setup and slew rounds it did not skip clock-tree cells, and 31
+  of the 39 cells that it moved at the top were clock buffers, from the clock
+  entry down. Which hold paths led it through the tree was not traced. The top's leaves then read 610.9 ps at SS where the routed
+  tree gave 482.7 ps, and the ECO's trim padded every partition up to them
+  (latest group 614.9 ps), which would have put insertion through the
+  hierarchy far over 595 ps.
+- The new fine trim ran at the tree stage on placement estimates. A swap drops
+  the estimates of the nets on the swapped cell, the root net among them, so
+  the trim read bank 0's group 111 ps early after its first swap and kept
+  swapping.
+
+Both are mended in the top's own trim (0876b0b): before the ECO's trim every
+clock buffer goes back to the tree's flavor, and the tree stage estimates
+parasitics again after each swap. On P43's routed database the ECO's trim then
+starts from a latest group of 521.1 ps and ends at 526.8 ps, with the five
+partition gates from 514.8 to 528.8 ps. The hold round itself should skip
+clock cells in the ECO script, as its other rounds do. That change reruns
+every level's ECO, so it is left for the next pass, and no partition's hold
+round moved a clock cell in P41 or P42.

@@ -113,7 +113,7 @@ and, for `make model` only, Debian's `rumur`.
 | `make test` | the landing checks: reference model, bench with coverage and mutants at every level, four-state reset check, scan and target-script self-tests, the bank through global placement with its floorplan and scan checks, early constraint checks of every level |
 | `make model` | builds and runs the Murphi models (outside CI, about 7 minutes) |
 | `make place` | every level through placement |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own checks below |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own checks below; `KEEP_BUILD=1` keeps levels already built for the stamps to judge, `RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make targets` | utilization, top channel widths, SLVT share, IR-drop split and idle power against the specification's targets |
 | `make flat-timing` | setup, hold, insertion delay and skew through the hierarchy, in sta, for each mode at SS and FF |
 | `make scan-sim` | a shift through every scan chain of every level's routed netlist |
