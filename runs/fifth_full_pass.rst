@@ -79,3 +79,35 @@ partition gates from 514.8 to 528.8 ps. The hold round itself should skip
 clock cells in the ECO script, as its other rounds do. That change reruns
 every level's ECO, so it is left for the next pass, and no partition's hold
 round moved a clock cell in P41 or P42.
+
+The partitions with the 10 ps ECO margin
+----------------------------------------
+
+P44 and P45 were built in a third clean clone of 7f06fe5, with P41's and P42's
+build folders copied in. Make reran each partition from its ECO stage, whose
+script had changed, and nothing before it. The clone was moved on to 0876b0b
+and 02f02b0 before the top started and before the engine's sign-off; neither
+commit changes a file that the partitions' stages read. Both partitions pass
+sign-off.
+
+The bank's ECO made the same changes as in P41, and its final database is
+byte for byte P41's. The engine's ECO went three rounds. Round 2 read
+-8.6 ps at ``wake[2]`` and -6.9 ps of hold after round 1's reroute, and
+round 3 added 124 cells and resized 44. The flow's extraction of the result
+reads +3.3 ps, sign-off's +9.2 ps.
+
+=====================  ==============  ==============
+sign-off figure        engine (P42)    engine (P45)
+=====================  ==============  ==============
+verdict                FAIL            PASS
+setup slack at SS      -0.16 ps        +9.2 ps
+hold slack at FF       +1.6 ps         +6.6 ps
+placed cells           26,834          26,960
+utilization            52.0%           52.1%
+clock skew             28.4 ps         29.3 ps
+=====================  ==============  ==============
+
+Each round destroys every signal wire and routes again from the guides, so
+each reroute moves slack by several ps both ways, and a round's own repair
+is never checked on its own extraction. Round 3 is the last, so its result
+stands unchecked until sign-off.

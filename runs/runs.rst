@@ -49,6 +49,11 @@ P37    indri_bank    eco           +22.8        0          15 / 5.2        0    
 P38    indri_dir     eco           -12.8        -13        -- / 4.3        0         --     1,714 um2    --     2a1e2a5
 P39    indri_bank    route         +31.5        0          -- / 0.2        0         --     --           --     c5065a3
 P40    indri_engine  eco           -13.8        -14        -- / 1.8        0         0      3,871 um2    51.9%  c5065a3
+P41    indri_bank    eco           +22.8        0          15 / 5.2        0         0      4,025 um2    52.7%  4f6510b
+P42    indri_engine  eco           -0.2         -0.2       12 / 1.6        0         0      3,882 um2    52.0%  4f6510b
+P43    indri_dir     route         +114.5       0          --              0         --     --           --     0975e9e
+P44    indri_bank    eco           +22.8        0          15 / 5.2        0         0      4,025 um2    52.7%  7f06fe5
+P45    indri_engine  eco           +9.2         0          22 / 6.6        0         0      3,892 um2    52.1%  7f06fe5
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -79,13 +84,16 @@ figures, P38 on the timing and layout groups only, for a trial of the top on
 P34 and P35 run outside make. P39 was stopped in detailed routing when the
 machine ran out of memory, and again in its ECO after a restart from the
 route stage, whose figures the row gives. P40 is sign-off's figures (the flow's extraction
-read -21.1 ps).
+read -21.1 ps). P41, P42, P44 and P45 are sign-off's figures, each level built by make
+from synthesis in a clean clone with an empty build folder (P44 and P45 from P41's and
+P42's routed databases, since only the ECO changed). P43 gives the flow's extraction of
+its routed database before the ECO, where it was stopped.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
 P12) and :doc:`first_full_pass` (P13 to P18) and :doc:`second_full_pass` (P19 to
 P22) and :doc:`engine_utilization` (P23 to P27) and :doc:`third_full_pass` (P28 to
-P33) and :doc:`fourth_full_pass` (P34 to P40). :doc:`coarse_bench` records the final drop's first bench runs.
+P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 onward). :doc:`coarse_bench` records the final drop's first bench runs.
 :doc:`idle_power` measures idle power on the routed netlists of P19, P20 and
 P22. Runs P7 to P12 used the flow
 of 97b1ec8 on the RTL as it stood while its last fixes (up to d2e5139) were
