@@ -216,14 +216,19 @@ proc balance_clock_sinks {prefix} {
   # enable registers, which stand beside their gates, far from the inner buffer that
   # the tree builder gave them: on a leaf of their own driven from there, one read
   # 177 ps of clock slew, and another 230 ps of wire at global route.
+  # Each new leaf hangs on the net that feeds the nearest buffer, never on that
+  # buffer's output. Below a leaf buffer it followed that leaf's trim pads, so
+  # each round of the trim delayed it again (P46: 725.8 to 1004.2 ps).
   set block [ord::get_db_block]
   set drivers {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
     set driver [[$net getFirstOutput] getInst]
-    if {[string match BUF* [[$driver getMaster] getName]]} {
-      lappend drivers $net {*}[$driver getLocation]
-    }
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set feed [[$driver findITerm A] getNet]
+    if {$feed eq "NULL" || [$feed getFirstOutput] eq "NULL"} continue
+    if {![string match BUF* [[[$feed getFirstOutput] getInst] getMaster] getName]]} continue
+    lappend drivers $feed {*}[$driver getLocation]
   }
   set split 0
   foreach net [$block getNets] {
@@ -334,6 +339,14 @@ proc trim_clock_groups {prefix parasitics} {
       puts [format "%s: %s balance round %d, %d groups, latest %.1f ps at %s, spread %.1f ps, %.1f ps a buffer" \
         $prefix $clock_name $round [dict size $means] $latest [$last getName] $spread $step]
       if {$spread <= max(15.0, $step + 1.0) || $round == 5} break
+
+      # Only groups under the latest get pads, so a latest group that moves by half a
+      # pad follows another group's pads, and more rounds would only delay the tree
+      if {$round > 1 && $latest > $previous + $step / 2.0} {
+        error [format "%s: %s group at %s moved from %.1f to %.1f ps with the pads" \
+          $prefix $clock_name [$last getName] $previous $latest]
+      }
+      set previous $latest
       set added {}
       set before $means
       dict for {driver mean} $means {
