@@ -111,3 +111,21 @@ Each round destroys every signal wire and routes again from the guides, so
 each reroute moves slack by several ps both ways, and a round's own repair
 is never checked on its own extraction. Round 3 is the last, so its result
 stands unchecked until sign-off.
+
+A leaf that followed the trim's pads
+------------------------------------
+
+P46 was the top on P44 and P45 (0876b0b). Its tree-stage trim did not
+converge: from round 2 on, the latest group was ``clkleaf_1``, and each round
+moved it by three pads (474.0, 527.7, 604.3, 680.8 and 757.3 ps), while the
+spread stayed near 95 ps. The tree stage gives a register on an inner tree
+net a leaf buffer of its own, driven from the nearest clock buffer. For
+``u_regfile.rdata_q[24]`` that was ``clkbuf_leaf_82``, itself a leaf with
+its own group, so the new leaf hung below that group's pads and every pad
+given to leaf 82 delayed it too. The ECO's trim, which starts from the same
+tree, did the same from 725.8 to 1004.2 ps, and the run was stopped there.
+
+Since 4eb6c73 such a leaf hangs on the net that feeds the nearest buffer,
+which the trim never pads, and the trim stops with an error when its latest
+group moves by more than half a pad between rounds, instead of delaying the
+whole tree. P47 is the top on that commit.

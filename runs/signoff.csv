@@ -42,15 +42,15 @@ indri_engine,bench_idle_end_ns,6562.1
 indri_engine,bench_idle_start_ns,4895.6
 indri_engine,bench_requests_per_cycle,1
 indri_engine,bench_workload_start_ns,440.5
-indri_engine,cell_area_um2,3882.19
+indri_engine,cell_area_um2,3891.68
 indri_engine,core_area_um2,8693.06
 indri_engine,die_area_um2,9062.5
 indri_engine,excepted_endpoints,0
 indri_engine,exceptions,1
-indri_engine,hold_slack_ns,0.001597
+indri_engine,hold_slack_ns,0.006592
 indri_engine,period_ns,1.111
-indri_engine,power_mw,6.52569
-indri_engine,setup_slack_ns,-0.000162
+indri_engine,power_mw,6.52691
+indri_engine,setup_slack_ns,0.009248
 indri_engine,synth_cells,23100
 indri_engine,timed_endpoints,23043
-indri_engine,wire_length_um,263027
+indri_engine,wire_length_um,263168
