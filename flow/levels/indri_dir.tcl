@@ -227,7 +227,7 @@ proc balance_clock_sinks {prefix} {
     if {![string match BUF* [[$driver getMaster] getName]]} continue
     set feed [[$driver findITerm A] getNet]
     if {$feed eq "NULL" || [$feed getFirstOutput] eq "NULL"} continue
-    if {![string match BUF* [[[$feed getFirstOutput] getInst] getMaster] getName]]} continue
+    if {![string match BUF* [[[[$feed getFirstOutput] getInst] getMaster] getName]]} continue
     lappend drivers $feed {*}[$driver getLocation]
   }
   set split 0
