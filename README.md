@@ -12,44 +12,44 @@ SRAMs, and is implemented by the team's own Yosys and OpenROAD Tcl flow.
 
 The top level after routing and fill (run P22), with the partitions as
 blocks and the top's own cells in the channels shaded by unit. The design is
-**not signed off**, and no level has yet been built by one `make signoff`
-from a clean checkout. The bank was signed off in P28 (SIGNOFF PASS). Since
-then the ECO stage repairs on extracted wires in two rounds, and with it the
-bank met every timing, clock, slew, DRC and LVS check (P37), while its
-netlist checks stopped on a duplicate buffer name that is now fixed. The
-engine passed every sign-off check but setup, which misses by 13.8 ps on its
-reset input alone (P40); the RTL now takes that input into the last gate
-before `busy` (234eb28), which has not been laid out yet. The top was
-tried on the new partitions (P38) and not yet rebuilt on the final ones. The
-misses stand in [signoff/pending](signoff/pending). The final drop is
-written, modelled and passes its bench, and has not been implemented.
+**not signed off as a whole**. Both partitions pass sign-off (SIGNOFF PASS):
+the bank in P44 and the engine in P45, each built by make from synthesis in a
+clean clone with an empty build folder, with the ECO of 7f06fe5. The top has
+not been finished on them. In P46 its clock trim ran away on a leaf hung
+below another leaf's pads, which 4eb6c73 mends, and P47, the top on that
+commit, had not reached sign-off when these figures were taken. No single
+`make signoff` has been run from a clean checkout. The misses stand in
+[signoff/pending](signoff/pending). The final drop is written, modelled and
+passes its bench, and its bank has been placed and routed in the frozen
+floorplan as a trial only.
 
 ## Targets and results
 
 Each figure names its run in [runs/runs.rst](runs/runs.rst). SRAM power and
 every SRAM delay rest on the kit's typical-only views, so the power and the
-slack figures are estimates in that respect. P28 and P32 were built from
-fd70737 and 530ee3b, P37 from P28's routed database with the ECO of 2a1e2a5,
-P40 from c5065a3, and P22 from 3a3120a with the RTL of that time.
+slack figures are estimates in that respect. P44 and P45 were built from
+7f06fe5 (through the route stage from 4f6510b, whose stages before the ECO
+are the same), P28 and P32 from fd70737 and 530ee3b, and P22 from 3a3120a
+with the RTL of that time.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `dir_clk` in each partition | 900 MHz (1,111 ps) at SS, hold at FF | bank +20.1 ps setup, +4.5 ps hold (P28), +22.8 ps and +5.2 ps (P37); engine -13.8 ps setup on the reset input to `busy` alone, +1.8 ps hold (P40, sign-off) | P28, P37, P40 |
-| `dir_clk` at the top | the same at the top's ports and registers | +3.2 ps setup, +1.4 ps hold (P22, on P19 and P20); trial on P34 and P35: -12.8 ps setup on `req_data[25]` to the wake logic, +4.3 ps hold | P22, P38 (trial) |
+| `dir_clk` in each partition | 900 MHz (1,111 ps) at SS, hold at FF | bank +22.8 ps setup, +5.2 ps hold (P44); engine +9.2 ps setup, +6.6 ps hold (P45); both from sign-off | P44, P45 |
+| `dir_clk` at the top | the same at the top's ports and registers | +3.2 ps setup, +1.4 ps hold (P22, on P19 and P20); on P41 and P42 before the ECO, +114.5 ps setup on the flow's extraction (P43, stopped); trial P38: -12.8 ps on `req_data[25]` to the wake register, which now has a register of its own beside the pins | P22, P43, P38 |
 | `dir_clk` flat | the same through the hierarchy | -213.6 ps setup at SS, +2.4 ps hold at FF (P22); trial: -48.1 ps setup on the same wake path, +4.3 ps hold, shift met | P22, P38 (trial), flat timing |
 | insertion delay, skew | 595 ps, 100 ps through the hierarchy | P22: 552.7 ps, 132.7 ps (missed); P38 trial: 565.9 ps, 99.6 ps | P22, P38 (trial), flat timing |
 | grant latency, no invalidation | at most 9 cycles | 9 cycles (`FIGURE grant_latency_cycles`) | bench `+test=workload` |
 | sustained requests spread over banks | one a cycle | 1.00 (`FIGURE requests_per_cycle`) | bench `+test=workload` |
-| placed cells | about 109,000 (an estimate, see the specification's cell counts) | bank 28,944 x 4, engine 26,884, top 12,053 (P22): about 154,700 | P28, P40, P22 |
-| starting utilization | 51% in both partitions, at most 56% with the drop | bank 51.0% (52.7% final); engine 46.5% (51.9% final), below the start | P28, P40 |
+| placed cells | about 109,000 (an estimate, see the specification's cell counts) | bank 28,944 x 4, engine 26,960, top 12,053 (P22): about 154,800 | P44, P45, P22 |
+| starting utilization | 51% in both partitions, at most 56% with the drop | bank 51.0% (52.7% final); engine 47.5% (52.1% final), below the start | P44, P45 |
 | top channels | at most 12 um | 12.00 um | P22 |
-| SLVT share | at most 35% of cells | bank 0.0%, engine 5.9%, top 3.3%, hierarchy 1.3% | P28, P32, P22 |
+| SLVT share | at most 35% of cells | bank 0.0%, engine 4.0%, top 3.3% (P22) | P44, P45, P22 |
 | idle standard-cell power | at most 15% of full load | 13.5% at SS (4.99 of 36.89 mW), 10.5% at TT, simulated on the routed netlists with the SRAMs' read data held | P19, P20, P22 |
-| static IR drop | 1% a partition, 2% top, 3% in all | bank 0.27%, engine 0.62%, top 0.94% (VSS; VDD 0.84%) | sign-off of P28, P32, P22 |
-| reserves for the drop | 80 ps on the bank's update loop, 220 ps at the ingress write for the region match | update loop 46.4 ps (P28), ingress write 233.6 ps (P22), flow's extraction | `scripts/check_reserves.tcl` |
+| static IR drop | 1% a partition, 2% top, 3% in all | bank 0.27%, engine 0.62%, top 0.94% (VSS; VDD 0.84%) | sign-off of P44, P45, P22 |
+| reserves for the drop | 80 ps on the bank's update loop, 220 ps at the ingress write for the region match | update loop 47.7 ps (P44), ingress write 233.6 ps (P22), flow's extraction | `scripts/check_reserves.tcl` |
 | scan chains | 34 of at most 800 flops, shifted in simulation | bank 6, engine 6 (at most 738 flops), top 3 + 1; all 34 chains shift through the routed netlists of P19, P20, P22 | P19, P20, P22 |
-| DRC, LVS | no error | clean at every level; no router marker | P28, P32, P22 |
-| sign-off verdict | SIGNOFF PASS at every level | bank PASS (P28); P37 passed every timing and layout check and stopped on a duplicate name; engine FAIL (P40: setup -13.8 ps on one path; every other check passes); top OPEN (P22) | P28, P37, P40, P22 |
+| DRC, LVS | no error | clean at every level; no router marker | P44, P45, P22 |
+| sign-off verdict | SIGNOFF PASS at every level | bank PASS (P44, and P41 before it on the same database), engine PASS (P45); top OPEN (P22), not yet rebuilt on the final partitions | P44, P45, P22 |
 
 ## RTL freeze
 
