@@ -134,23 +134,26 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp | libs $(source_copy)
 	  $(YOSYS) -c flow/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 	@grep -A4 "cells$$$$" $(BUILD)/$(1)/reports/synth_stat.txt | head -1
 
-$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth.v $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/views.done)
-$(BUILD)/$(1)/gpl.odb: $(BUILD)/$(1)/floorplan.odb
-$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/gpl.odb
-$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb
-$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb
+# The stage before only orders a stage: its stamp, which hashes the content of what
+# the stage reads, decides whether it is redone, so an output rewritten with the same
+# content redoes nothing after it.
+$(BUILD)/$(1)/floorplan.odb: | $(BUILD)/$(1)/synth.v $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/views.done)
+$(BUILD)/$(1)/gpl.odb: | $(BUILD)/$(1)/floorplan.odb
+$(BUILD)/$(1)/place.odb: | $(BUILD)/$(1)/gpl.odb
+$(BUILD)/$(1)/cts.odb: | $(BUILD)/$(1)/place.odb
+$(BUILD)/$(1)/route.odb: | $(BUILD)/$(1)/cts.odb
+$(BUILD)/$(1)/eco.odb: | $(BUILD)/$(1)/route.odb
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp | libs
 	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/$$(subst gpl,global_place,$$*).tcl > $(BUILD)/$(1)/$$*.log 2>&1 || { tail -30 $(BUILD)/$(1)/$$*.log; exit 1; }
 
 # Fill, netlist, parasitics and GDS, on the partitions' own GDS at the top
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.stamp $(BUILD)/$(1)/eco.odb $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/final.odb) | libs
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.stamp | libs $(BUILD)/$(1)/eco.odb $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/final.odb)
 	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || { tail -30 $(BUILD)/$(1)/finish.log; exit 1; }
 
-$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/final.odb
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.stamp | $(BUILD)/$(1)/final.odb
 	for corner in slow typical fast; do \
 	  $$($(1)_env) VIEW_CORNER=$$$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	    flow/views.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 || { tail -30 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \

@@ -129,3 +129,35 @@ Since 4eb6c73 such a leaf hangs on the net that feeds the nearest buffer,
 which the trim never pads, and the trim stops with an error when its latest
 group moves by more than half a pad between rounds, instead of delaying the
 whole tree. P47 is the top on that commit.
+
+The drop's bank in the frozen floorplan (trial)
+-----------------------------------------------
+
+P48 placed and routed the drop's bank (``make REVISION=coarse``) in the
+floorplan frozen from P41's final database, at 4 threads beside the base's
+runs. It was stopped three times: twice by hand, when base runs needed the
+memory, and once by the kernel's out-of-memory killer, to which it had been
+offered first. The ECO figures below are from the first attempt, stopped in
+the ECO's first reroute. Its figures are the flow's own and none was
+signed off. The floorplan check against the base was not run.
+
+==================================================  ==========
+flow figure (drop bank, SS)                         setup
+==================================================  ==========
+tree stage, placement estimates                     -3.5 ps
+route stage, global-route estimates after repair    -35.3 ps
+ECO, extraction of the routed block                 -51.2 ps
+ECO, after 309 cells moved to SLVT                  +10.7 ps
+==================================================  ==========
+
+The worst path at the route stage runs from ``u_lookup.s_set_q[6]`` through
+the set compare and a 20-load buffer (135 ps of slew) to
+``u_lookup.r_listed_at_q[28]``. The base keeps 47.7 ps on its update loop
+(P44) against the 80 ps that the specification holds for the drop's mode
+select, so a miss of about this size was expected. The flavor swaps close it
+on the ECO's estimate; whether the rest of the ECO and sign-off agree is not
+known.
+
+A rewritten but identical netlist also reran the drop bank's floorplan
+stage, because each stage's database depended on the one before by date as
+well as on its content stamp. The stage before now only orders a stage.

@@ -16,8 +16,8 @@ blocks and the top's own cells in the channels shaded by unit. The design is
 the bank in P44 and the engine in P45, each built by make from synthesis in a
 clean clone with an empty build folder, with the ECO of 7f06fe5. The top has
 not been finished on them. In P46 its clock trim ran away on a leaf hung
-below another leaf's pads, which 4eb6c73 mends, and P47, the top on that
-commit, had not reached sign-off when these figures were taken. No single
+below another leaf's pads, which 4eb6c73 and a65dca2 mend, and P47, the top
+on a65dca2, had not reached sign-off when these figures were taken. No single
 `make signoff` has been run from a clean checkout. The misses stand in
 [signoff/pending](signoff/pending). The final drop is written, modelled and
 passes its bench, and its bank has been placed and routed in the frozen
@@ -181,30 +181,39 @@ workload ([runs/coarse_bench.rst](runs/coarse_bench.rst)). Synthesis gives
 11.5% more standard-cell area over the slice (bank +14.7% cells, engine
 +3.4%, top +36.9%).
 
-Not yet done for the drop: coverage, mutants and gate-level runs, any layout
-run in the frozen floorplan (the build plumbing, the frozen floorplan from
-the base's databases and the `signoff/*_coarse.toml` configurations with
-their frozen tables are in place), and its sign-off. Before layout, the
-region match at the ingress write keeps only 70.5 ps of setup at SS on the
-synthesized netlist, against the 220 ps estimate.
+The drop's bench now has coverage and mutant runs: the top's and engine's
+mutant checks pass on the drop, and the bank's caught 25 of 30 (83.3%, bar
+85%). Two tests were then added from the specification (`coarse_every_way`,
+`coarse_handler_vector`), which catch bank mutants 18 and 101 and engine
+mutant 14 when each is applied by hand; the mutant check has not been run
+again since. The drop's bank was placed and routed in the floorplan frozen
+from the base as a trial (P48): setup missed by 35.3 ps at the route stage
+and met on the ECO's estimate after flavor swaps (+10.7 ps), with no ECO run
+to its end and no sign-off
+([runs/fifth_full_pass.rst](runs/fifth_full_pass.rst)). Not yet done: the
+drop's engine and top in the frozen floorplan, its gate-level runs, its
+sign-off and its hand-off views.
 
 ## Open items
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure, and
 the runs are recorded in runs/, the latest in
-[runs/fourth_full_pass.rst](runs/fourth_full_pass.rst). The main ones are:
+[runs/fifth_full_pass.rst](runs/fifth_full_pass.rst). The main ones are:
 
-* No level has been built by one `make signoff` from a clean checkout, and the
-  top has not been rebuilt on the final partitions. A trial of the top on the
-  partitions of P34 and P35 (P38) met the top's port skew, clock-pin slew and
-  hold, and missed setup by 12.8 ps on a request input to the wake logic and
-  slew on two ECO repeaters; flat timing of that trial missed setup by 48.1 ps
-  on the same path, with skew at 99.6 ps against 100.
-* The engine's reset input to `busy` misses setup by 13.8 ps (P40). The RTL
-  change that should close it (234eb28) is checked in synthesis only.
-* The engine starts at 46.5%, below the 51% start, because a 51% spine does
+* The top has not been finished on the signed-off partitions. P46's clock
+  trim ran away on a leaf hung below another leaf's pads (mended in
+  4eb6c73 and a65dca2); P47, on a65dca2, was still running when these records were
+  written. The top's sign-off, flat timing, idle power, the scan shift
+  simulation and the hand-off views on the final hierarchy are not done, and
+  their figures in the table are from P22 and the P38 trial.
+* No single `make signoff` has been run from a clean checkout. The
+  partitions were built and signed off by make in clean clones with empty
+  build folders, over three commits whose changes the content stamps showed
+  to leave the partitions' stages alone.
+* The ECO's hold round can move clock buffers to RVT. The top's trim puts
+  them back (0876b0b); the ECO script itself should skip them, which reruns
+  every level's ECO.
+* The engine starts at 47.5%, below the 51% start, because a 51% spine does
   not route (three attempts, runs/engine_utilization.rst).
-* The bank's update loop keeps 46.4 ps against the 80 ps kept for the drop's
-  mode select.
-* Idle power, the scan shift simulation and the hand-off views have not been
-  produced on the final hierarchy.
+* The bank's update loop keeps 47.7 ps against the 80 ps kept for the drop's
+  mode select, and the drop's bank misses setup at its route stage.
