@@ -161,3 +161,7 @@ known.
 A rewritten but identical netlist also reran the drop bank's floorplan
 stage, because each stage's database depended on the one before by date as
 well as on its content stamp. The stage before now only orders a stage.
+
+The pictures ``indri_bank_final.png`` and ``indri_engine_final.png`` in this
+folder are drawn by ``flow/layout_image.py`` from the final databases of P44
+and P45.
