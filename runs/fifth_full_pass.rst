@@ -165,3 +165,40 @@ well as on its content stamp. The stage before now only orders a stage.
 The pictures ``indri_bank_final.png`` and ``indri_engine_final.png`` in this
 folder are drawn by ``flow/layout_image.py`` from the final databases of P44
 and P45.
+
+The top on the signed-off partitions (P47, stopped)
+---------------------------------------------------
+
+P47 is the top on P44 and P45, built by make in the same clone at a65dca2.
+Its tree-stage trim converged (latest group 479.3 ps, spread 25.6 ps, the
+partitions' gates from 467.0 to 480.3 ps), and its register leaf hung on an
+inner net (``clknet_3_2_0``). The route stage ended with no router marker.
+On the ECO's extraction the routed top missed setup by 216.1 ps in the
+switch, from ``u_switch.credit_q[4]`` through the credit test and a
+34 fF net (152 ps of slew, then 191 ps in a wire buffer) to
+``u_switch.dispatch_q[75]``; P43 had read +114.5 ps on the same design with
+the partitions of P41 and P42, so the placement of the switch's select
+logic moved with the new partition views. The ECO's flavor rounds moved 1,304
+cells to SLVT and brought its estimate to +0.6 ps, with hold at FF +3.0 ps.
+Its trim put 22 clock buffers back to the tree's flavor and ended at 513.7 ps
+with the gates from 507.6 to 517.6 ps. Round 1 then added 124 repeaters and
+47 hold buffers (393 cells in all) and rerouted the block.
+
+Round 2 read the rerouted block on its own extraction: setup +2.5 ps at SS
+(``u_ingress.data_q`` and the AHB registers lead the report), hold +0.8 ps at
+FF, and three slew misses, all on round 1's own repeaters (448.3, 333.1 and
+320.8 ps against 320 ps). It added 22 repeaters and 10 hold buffers and was
+rerouting when the run was stopped, so P47 has no final database and no
+sign-off figure. The slew misses on new repeaters are the same kind that
+P38 left; each round's reroute of every wire makes new ones, which is why
+the rounds do not settle on the top.
+
+::
+
+    eco_repeater3832/A                    320.00  448.29 -128.29 (VIOLATED)
+    eco_repeater3785/Y                    320.00  333.10  -13.10 (VIOLATED)
+    eco_repeater3779/A                    320.00  320.81   -0.81 (VIOLATED)
+
+Not run in this pass: the top's sign-off, flat timing, ``make targets`` on the
+final hierarchy (idle power and the IR split need the top), the scan shift
+simulation, ``make handoff``, and one ``make signoff`` from a clean checkout.

@@ -55,6 +55,7 @@ P43    indri_dir     route         +114.5       0          --              0    
 P44    indri_bank    eco           +22.8        0          15 / 5.2        0         0      4,025 um2    52.7%  7f06fe5
 P45    indri_engine  eco           +9.2         0          22 / 6.6        0         0      3,892 um2    52.1%  7f06fe5
 P46    indri_dir     cts           --           --         --              --        --     --           --     0876b0b
+P47    indri_dir     eco           +2.5         0          17 / 0.8        0         --     --           --     a65dca2
 P48    indri_bank    eco           +10.7        --         --              --        --     --           --     drop, 7f06fe5
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
@@ -90,7 +91,8 @@ read -21.1 ps). P41, P42, P44 and P45 are sign-off's figures, each level built b
 from synthesis in a clean clone with an empty build folder (P44 and P45 from P41's and
 P42's routed databases, since only the ECO changed). P43 gives the flow's extraction of
 its routed database before the ECO, where it was stopped. P46 was stopped in its ECO,
-after its clock trim had run away (see the record). P48 is the drop's bank, a trial stopped
+after its clock trim had run away (see the record). P47 gives the ECO's extraction at the
+start of its second round, where it was stopped. P48 is the drop's bank, a trial stopped
 in its ECO, with the ECO's estimate after its flavor swaps.
 
 Records of the runs that decided something are in this folder:

@@ -16,8 +16,10 @@ blocks and the top's own cells in the channels shaded by unit. The design is
 the bank in P44 and the engine in P45, each built by make from synthesis in a
 clean clone with an empty build folder, with the ECO of 7f06fe5. The top has
 not been finished on them. In P46 its clock trim ran away on a leaf hung
-below another leaf's pads, which 4eb6c73 and a65dca2 mend, and P47, the top
-on a65dca2, had not reached sign-off when these figures were taken. No single
+below another leaf's pads, which 4eb6c73 and a65dca2 mend. P47, the top on
+a65dca2, converged in its tree stage and was stopped in its ECO's second
+round (setup +2.5 ps and hold +0.8 ps on the ECO's extraction, three slew
+misses on new repeaters), so it has no sign-off figure. No single
 `make signoff` has been run from a clean checkout. The misses stand in
 [signoff/pending](signoff/pending). The final drop is written, modelled and
 passes its bench, and its bank has been placed and routed in the frozen
@@ -35,7 +37,7 @@ with the RTL of that time.
 | target | specification | measured | run |
 |---|---|---|---|
 | `dir_clk` in each partition | 900 MHz (1,111 ps) at SS, hold at FF | bank +22.8 ps setup, +5.2 ps hold (P44); engine +9.2 ps setup, +6.6 ps hold (P45); both from sign-off | P44, P45 |
-| `dir_clk` at the top | the same at the top's ports and registers | +3.2 ps setup, +1.4 ps hold (P22, on P19 and P20); on P41 and P42 before the ECO, +114.5 ps setup on the flow's extraction (P43, stopped); trial P38: -12.8 ps on `req_data[25]` to the wake register, which now has a register of its own beside the pins | P22, P43, P38 |
+| `dir_clk` at the top | the same at the top's ports and registers | +3.2 ps setup, +1.4 ps hold (P22, on P19 and P20); on P41 and P42 before the ECO, +114.5 ps setup on the flow's extraction (P43, stopped); on P44 and P45, +2.5 ps setup and +0.8 ps hold on the ECO's extraction in its second round (P47, stopped); trial P38: -12.8 ps on `req_data[25]` to the wake register, which now has a register of its own beside the pins | P22, P43, P47, P38 |
 | `dir_clk` flat | the same through the hierarchy | -213.6 ps setup at SS, +2.4 ps hold at FF (P22); trial: -48.1 ps setup on the same wake path, +4.3 ps hold, shift met | P22, P38 (trial), flat timing |
 | insertion delay, skew | 595 ps, 100 ps through the hierarchy | P22: 552.7 ps, 132.7 ps (missed); P38 trial: 565.9 ps, 99.6 ps | P22, P38 (trial), flat timing |
 | grant latency, no invalidation | at most 9 cycles | 9 cycles (`FIGURE grant_latency_cycles`) | bench `+test=workload` |
@@ -202,8 +204,7 @@ the runs are recorded in runs/, the latest in
 
 * The top has not been finished on the signed-off partitions. P46's clock
   trim ran away on a leaf hung below another leaf's pads (mended in
-  4eb6c73 and a65dca2); P47, on a65dca2, was still running when these records were
-  written. The top's sign-off, flat timing, idle power, the scan shift
+  4eb6c73 and a65dca2); P47, on a65dca2, was stopped in its ECO. The top's sign-off, flat timing, idle power, the scan shift
   simulation and the hand-off views on the final hierarchy are not done, and
   their figures in the table are from P22 and the P38 trial.
 * No single `make signoff` has been run from a clean checkout. The
