@@ -114,12 +114,19 @@ sources: $(SRC)/patched.done $(foreach l,$(LEVELS),$(BUILD)/designs/$(l).json)
 .PHONY: sources
 endif
 
+# A revision may change a level's layout settings in flow/levels/REVISION/LEVEL.tcl,
+# which reads the base's settings first. Its stages then read that file, and its
+# stamps hash both; the base's stages, and the checks, read the base's file alone.
+level_settings = $(if $(and $(source_copy),$(wildcard flow/levels/$(REVISION)/$(1).tcl)),$(REVISION)/$(1),$(1))
+level_files = flow/levels/$(1).tcl$(if $(filter-out $(1),$(call level_settings,$(1))), flow/levels/$(call level_settings,$(1)).tcl)
+
 # level LEVEL
 define level
 $(1)_env := $(strip LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=sdc/$(1).func.sdc $(call revision_env,$(1)))
+$(1)_stage_env := $(strip LEVEL=$(call level_settings,$(1)) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=sdc/$(1).func.sdc $(call revision_env,$(1)))
 
-$(call stamp,$(1),synth,$(call synth_sources,$(1)) flow/synth.tcl flow/platform.tcl flow/levels/$(1).tcl)
-$(call stamp,$(1),floorplan,$(BUILD)/$(1)/synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) flow/levels/$(1).tcl sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/views.stamp)$(if $(source_copy), $(BASE_BUILD)/$(1)/final.odb))
+$(call stamp,$(1),synth,$(call synth_sources,$(1)) flow/synth.tcl flow/platform.tcl $(call level_files,$(1)))
+$(call stamp,$(1),floorplan,$(BUILD)/$(1)/synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) $(call level_files,$(1)) sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/views.stamp)$(if $(source_copy), $(BASE_BUILD)/$(1)/final.odb))
 $(call stamp,$(1),gpl,$(BUILD)/$(1)/floorplan.stamp flow/global_place.tcl flow/scan.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),place,$(BUILD)/$(1)/gpl.stamp flow/place.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),views,$(BUILD)/$(1)/finish.stamp flow/views.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
@@ -130,7 +137,7 @@ $(call stamp,$(1),finish,$(BUILD)/$(1)/eco.stamp flow/finish.tcl flow/stream_gds
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp | libs $(source_copy)
 	@mkdir -p $(BUILD)/$(1)/reports
-	$$($(1)_env) RTL_FILES="$(call synth_rtl,$(1))" BLACKBOXES="$(blackboxes_$(1))" \
+	$$($(1)_stage_env) RTL_FILES="$(call synth_rtl,$(1))" BLACKBOXES="$(blackboxes_$(1))" \
 	  $(YOSYS) -c flow/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 	@grep -A4 "cells$$$$" $(BUILD)/$(1)/reports/synth_stat.txt | head -1
 
@@ -145,17 +152,17 @@ $(BUILD)/$(1)/route.odb: | $(BUILD)/$(1)/cts.odb
 $(BUILD)/$(1)/eco.odb: | $(BUILD)/$(1)/route.odb
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp | libs
-	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	$$($(1)_stage_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/$$(subst gpl,global_place,$$*).tcl > $(BUILD)/$(1)/$$*.log 2>&1 || { tail -30 $(BUILD)/$(1)/$$*.log; exit 1; }
 
 # Fill, netlist, parasitics and GDS, on the partitions' own GDS at the top
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.stamp | libs $(BUILD)/$(1)/eco.odb $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/final.odb)
-	$$($(1)_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	$$($(1)_stage_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || { tail -30 $(BUILD)/$(1)/finish.log; exit 1; }
 
 $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.stamp | $(BUILD)/$(1)/final.odb
 	for corner in slow typical fast; do \
-	  $$($(1)_env) VIEW_CORNER=$$$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  $$($(1)_stage_env) VIEW_CORNER=$$$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	    flow/views.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 || { tail -30 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
 	touch $$@

@@ -1,0 +1,12 @@
+# indri_engine settings of the coarse revision: the base's, with less of M3 and M5
+# kept in reserve by the global router.
+source [file dirname [file dirname [file normalize [info script]]]]/indri_engine.tcl
+
+# In the base's floorplan, the drop's engine overflowed global route at the handler
+# entry, where the lengthwise nets pass the upper register file's north end: 133
+# overflows, 44 on M3 and 89 on M5, all between y = 136 and 143 um (M3 demand 206,333
+# against the base's 192,837). The drop adds the multicast walker's cluster vectors
+# and counts beside the handler's record fetch, whose nets cross that band. With 10%
+# of M3 kept, two gcells over the register file's north end overflowed by one track
+# on M5, and the router asked for no M5 reserve there.
+set route_layer_adjustments {M3 0.10 M5 0.0}
