@@ -120,6 +120,22 @@ endif
 level_settings = $(if $(and $(source_copy),$(wildcard flow/levels/$(REVISION)/$(1).tcl)),$(REVISION)/$(1),$(1))
 level_files = flow/levels/$(1).tcl$(if $(filter-out $(1),$(call level_settings,$(1))), flow/levels/$(call level_settings,$(1)).tcl)
 
+# A level with partitions gets a final clock trim by flavor on the ECO's database
+# (flow/clock_trim.tcl). The ECO's own database is kept as eco_untrimmed.odb, copied
+# again whenever the ECO has run since, and the trim writes eco.odb from it.
+define clock_trim_stage
+$(call stamp,$(1),clock_trim,$(BUILD)/$(1)/eco.stamp flow/clock_trim.tcl $(FLOW_COMMON) $(call level_files,$(1)) sdc/$(1).func.sdc)
+$(BUILD)/$(1)/clock_trim.done: $(BUILD)/$(1)/clock_trim.stamp | libs $(BUILD)/$(1)/eco.odb
+	if [ ! -e $(BUILD)/$(1)/eco_untrimmed.odb ] || [ $(BUILD)/$(1)/eco.log -nt $(BUILD)/$(1)/eco_untrimmed.odb ]; then \
+	  cp $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco_untrimmed.odb; fi
+	for step in measure apply; do \
+	  $$($(1)_stage_env) CLOCK_TRIM_STEP=$$$$step $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	    flow/clock_trim.tcl > $(BUILD)/$(1)/clock_trim_$$$$step.log 2>&1 || { tail -30 $(BUILD)/$(1)/clock_trim_$$$$step.log; exit 1; }; \
+	done
+	touch $$@
+$(short_$(1))-clock-trim: $(BUILD)/$(1)/clock_trim.done
+endef
+
 # level LEVEL
 define level
 $(1)_env := $(strip LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=sdc/$(1).func.sdc $(call revision_env,$(1)))
@@ -133,7 +149,7 @@ $(call stamp,$(1),views,$(BUILD)/$(1)/finish.stamp flow/views.tcl $(FLOW_COMMON)
 $(call stamp,$(1),cts,$(BUILD)/$(1)/place.stamp flow/cts.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),route,$(BUILD)/$(1)/cts.stamp flow/route.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),eco,$(BUILD)/$(1)/route.stamp flow/eco.tcl flow/eco_apply.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
-$(call stamp,$(1),finish,$(BUILD)/$(1)/eco.stamp flow/finish.tcl flow/stream_gds.py $(FLOW_COMMON) sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/finish.stamp))
+$(call stamp,$(1),finish,$(BUILD)/$(1)/$(if $(partitions_$(1)),clock_trim,eco).stamp flow/finish.tcl flow/stream_gds.py $(FLOW_COMMON) sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/finish.stamp))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp | libs $(source_copy)
 	@mkdir -p $(BUILD)/$(1)/reports
@@ -156,7 +172,7 @@ $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp | libs
 	  flow/$$(subst gpl,global_place,$$*).tcl > $(BUILD)/$(1)/$$*.log 2>&1 || { tail -30 $(BUILD)/$(1)/$$*.log; exit 1; }
 
 # Fill, netlist, parasitics and GDS, on the partitions' own GDS at the top
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.stamp | libs $(BUILD)/$(1)/eco.odb $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/final.odb)
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.stamp | libs $(BUILD)/$(1)/eco.odb $(if $(partitions_$(1)),$(BUILD)/$(1)/clock_trim.done) $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/final.odb)
 	$$($(1)_stage_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || { tail -30 $(BUILD)/$(1)/finish.log; exit 1; }
 
@@ -191,6 +207,7 @@ clean-$(short_$(1)):
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call level,$(l))))
+$(foreach l,$(LEVELS),$(if $(partitions_$(l)),$(eval $(call clock_trim_stage,$(l)))))
 
 # Everything through placement
 place: bank-place engine-place top-place

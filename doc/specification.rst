@@ -823,6 +823,21 @@ new delay buffers stand beside the drivers they delay, and the top is then
 routed again from its global routes. Flat timing checks the result through
 the partitions' own netlists and parasitics.
 
+Each ECO round after the first reroutes the whole top, its clock nets with it,
+so the balance of the first round drifts again. In P49 five of the top's leaf
+groups ended 17 to 19 ps before the earliest partition register, and flat skew
+read 106.4 ps against 100 ps. A last trim therefore follows the ECO and
+changes only flavors, so no wire moves. The partitions hold both the earliest
+and the latest registers of the hierarchy, since their own trees span about
+70 ps, so the skew through it stays within their spread as long as no top
+register is clocked before the earliest partition register. That floor is the
+earliest early arrival at SS of a partition's clock pin plus its view's early
+internal latency. Each group of top registers under the floor gets its leaf
+buffer, then the pads and buffers that feed that leaf alone, moved from LVT to
+RVT, nearest the registers first, until it reaches the floor within 2 ps. A
+group's swaps are taken back if hold at FF or setup at SS would fall under its
+margin (2 ps and 5 ps, or the slack before the trim where that is lower).
+
 ``fab_clk`` serves only the AHB-Lite side of the handshake in the south
 channel. The two clocks meet only in the handshake's synchronizers, whose data
 stays stable while the toggle crosses. Those paths are held to one
