@@ -57,6 +57,8 @@ P45    indri_engine  eco           +9.2         0          22 / 6.6        0    
 P46    indri_dir     cts           --           --         --              --        --     --           --     0876b0b
 P47    indri_dir     eco           +2.5         0          17 / 0.8        0         --     --           --     a65dca2
 P48    indri_bank    eco           +10.7        --         --              --        --     --           --     drop, 7f06fe5
+P49    indri_dir     eco           +18.2        0          13 / 2.0        0         0      1,703 um2    --     4d31253
+P50    indri_dir     clock trim    +18.2        0          16 / 2.6        0         0      1,703 um2    --     2c554f2
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -93,13 +95,15 @@ P42's routed databases, since only the ECO changed). P43 gives the flow's extrac
 its routed database before the ECO, where it was stopped. P46 was stopped in its ECO,
 after its clock trim had run away (see the record). P47 gives the ECO's extraction at the
 start of its second round, where it was stopped. P48 is the drop's bank, a trial stopped
-in its ECO, with the ECO's estimate after its flavor swaps.
+in its ECO, with the ECO's estimate after its flavor swaps. P49 and P50 are sign-off's
+figures of the top on P44 and P45: P49 resumed P47 from its routed database, and P50 adds
+the last clock trim to P49's ECO database (P50's sign-off run left out the mutant check).
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
 P12) and :doc:`first_full_pass` (P13 to P18) and :doc:`second_full_pass` (P19 to
 P22) and :doc:`engine_utilization` (P23 to P27) and :doc:`third_full_pass` (P28 to
-P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 onward). :doc:`coarse_bench` records the final drop's first bench runs.
+P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 onward). :doc:`coarse_bench` records the final drop's first bench runs.
 :doc:`idle_power` measures idle power on the routed netlists of P19, P20 and
 P22. Runs P7 to P12 used the flow
 of 97b1ec8 on the RTL as it stood while its last fixes (up to d2e5139) were

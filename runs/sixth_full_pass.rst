@@ -1,0 +1,105 @@
+Sixth pass: the top on the signed-off partitions, and the drop in the frozen floorplan
+======================================================================================
+
+These runs (P49 onward in the run table) finish the base's top on the partitions
+of P44 and P45, and start the drop's partitions in the base's frozen floorplan.
+
+The top on P44 and P45 (P49)
+----------------------------
+
+P49 is P47 resumed. P47 had been stopped in its ECO's second round, in the clean
+clone of a65dca2 that holds P44 and P45. The clone was brought to 4d31253, whose
+changes after a65dca2 touch only records and the Makefile's ordering of stages.
+``make THREADS=11 top-finish`` then ran the ECO again from P47's routed database,
+since the stopped ECO had left no database, and the finish stage after it. The
+ECO's rounds read, on the ECO's own extraction at SS and FF:
+
+==========================  ==========  ==========  ============  ========================
+point                       setup (ps)  hold FF     slew misses   new cells
+==========================  ==========  ==========  ============  ========================
+routed, before the ECO      -216.1      -11.2       3             --
+after the flavor swaps      +0.6        +3.0        1             1,304 to SLVT, 33 to RVT
+round 2, before repair      +2.5        +0.8        3 (448 ps)    round 1: 393
+round 3, before repair      +12.2       +3.7        2 (393 ps)    round 2: 32
+final (flow's extraction)   +18.2       +4.3        0             round 3: 12
+==========================  ==========  ==========  ============  ========================
+
+Each round's slew misses are on repeaters that the round before had added, whose
+nets the next reroute moved. Round 3 left none on the flow's extraction.
+
+``signoff run signoff/indri_dir.toml --record`` on P49 passed 25 checks and
+failed three:
+
+- ``slack`` and ``electrical`` passed every item, and failed only because the
+  pending list still had rows for them (``nothing fails under the pending row``).
+  Setup +18.2 ps at SS, hold +2.0 ps at FF, no slew or load miss.
+- ``crossings`` found the engine's ``msg_data[2]`` as an asynchronous source into
+  four bits of ``u_msg_port.engine_buffer_q``. That output is a constant 0 in the
+  engine's netlist (bit 2 of the message type is set only for PutAck, which the
+  engine never sends, and its own configuration lists it as a constant output), so
+  its timing view has no arc from the clock. It is now listed as a static crossing.
+
+Flat timing (``make flat-timing``) of P49 met setup (+15.6 ps at SS) and hold
+(+4.3 ps at FF) in both modes, and insertion (556.3 ps), but missed skew:
+106.4 ps against 100. The top's earliest registers came from five leaves at
+450.0 to 458.2 ps, 19 ps before the earliest partition register (bank 0's, at
+468.9 ps), and the latest sink was bank 1's SRAM at 556.3 ps, bank 1's clock pin
+being 16 ps later than bank 0's.
+
+Cause. The ECO's first round trims the tree on that round's extraction, and
+every round then destroys every signal wire, the clock nets' among them, and
+routes again. The groups move with each reroute: the first round's trim had left
+every group within 25 ps of the latest on that round's extraction, and after the
+third round the top's own registers spread over 40.7 ps in flat timing, with bank
+1 starting 16.4 ps after bank 0. The detailed router moves clock trunks even when they are kept, so the
+repair that holds is one that moves no wire.
+
+The last clock trim (P50)
+-------------------------
+
+2c554f2 adds a stage after the ECO for levels with partitions
+(``flow/clock_trim.tcl``; the Specification, Clocking). It changes only flavors,
+on its own extraction of the ECO's database:
+
+- a partition that starts more than 2 ps after the earliest partition gets the
+  RVT cells that feed its root gate alone moved back to LVT, nearest the gate
+  first;
+- each group of top registers whose earliest early arrival at SS lies under the
+  earliest partition register gets its leaf buffer, then the pads that feed that
+  leaf alone, moved to RVT;
+- each group's swaps are taken back if hold at FF falls under 2 ps or setup at
+  SS under 5 ps.
+
+On P49's ECO database (P50, ``make top-finish``, which ran only the new stage and
+the finish stage):
+
+============================  =================  =================
+point                         before             after
+============================  =================  =================
+partitions' first registers   438.8 to 464.5 ps  438.8 to 450.2 ps
+  bank 1                      455.2 ps           440.3 ps (2 pads to LVT)
+  engine                      464.5 ps           450.2 ps (2 pads to LVT)
+top leaf groups moved         --                 39 of 41 (42 cells to RVT)
+groups taken back             --                 leaf 68 (hold 0.4 ps), leaf 72 (setup -7.6 ps)
+setup at SS (stage)           +18.2 ps           +18.2 ps
+hold at FF (stage)            +2.9 ps            +2.9 ps
+============================  =================  =================
+
+Leaves 68 and 72 stay early: with their swaps, a path into leaf 68's
+registers fell to 0.4 ps of hold at FF, and a path from leaf 72's registers to
+-7.6 ps of setup. Skew is met without them, since bank 1's SRAMs, the latest
+sinks, moved earlier with bank 1's pads.
+
+Flat timing of P50, each mode and corner in its own session:
+
+==========================  ============  ============  ============  ============
+figure                      func SS       shift SS      func FF       shift FF
+==========================  ============  ============  ============  ============
+setup WNS                   +18.2 ps      +353.3 ps     --            --
+hold WNS                    +15.0 ps      +15.0 ps      +4.3 ps       +4.3 ps
+insertion ``dir_clk``       542.7 ps      542.7 ps      --            --
+skew ``dir_clk``            92.7 ps       92.7 ps       79.1 ps       79.1 ps
+verdict                     PASS          PASS          PASS          PASS
+==========================  ============  ============  ============  ============
+
+The limits are 595 ps insertion and 100 ps skew at SS.

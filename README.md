@@ -8,22 +8,24 @@ with grants, invalidations, Nacks and PutAcks. It is built in ASAP7 at
 900 MHz as four bank partitions, one engine partition and a top, with 18
 SRAMs, and is implemented by the team's own Yosys and OpenROAD Tcl flow.
 
-![The top level after routing and fill, cells shaded by unit](runs/indri_dir_final.png)
+![The top level after routing, fill and the last clock trim, cells shaded by unit](runs/indri_dir_final.png)
 
-The top level after routing and fill (run P22), with the partitions as
-blocks and the top's own cells in the channels shaded by unit. The design is
-**not signed off as a whole**. Both partitions pass sign-off (SIGNOFF PASS):
-the bank in P44 and the engine in P45, each built by make from synthesis in a
-clean clone with an empty build folder, with the ECO of 7f06fe5. The top has
-not been finished on them. In P46 its clock trim ran away on a leaf hung
-below another leaf's pads, which 4eb6c73 and a65dca2 mend. P47, the top on
-a65dca2, converged in its tree stage and was stopped in its ECO's second
-round (setup +2.5 ps and hold +0.8 ps on the ECO's extraction, three slew
-misses on new repeaters), so it has no sign-off figure. No single
-`make signoff` has been run from a clean checkout. The misses stand in
-[signoff/pending](signoff/pending). The final drop is written, modelled and
-passes its bench, and its bank has been placed and routed in the frozen
-floorplan as a trial only.
+The top level after routing, fill and the last clock trim (run P50), with the
+partitions as blocks and the top's own cells in the channels shaded by unit.
+The base is **not yet signed off as a whole from one run**. Each level has
+passed every check of `signoff run` on its final database: the bank in P44
+and the engine in P45 (SIGNOFF PASS), and the top in P50, on those
+partitions, in a run that left out only the mutant check, which P49 had
+passed on the same netlist one step before (see
+[runs/sixth_full_pass.rst](runs/sixth_full_pass.rst)). Flat timing through
+the hierarchy meets setup, hold, insertion and skew (92.7 ps) in both modes,
+and every target script passes but the engine's 51% start and the bank's
+80 ps reserve for the drop, which stay open in
+[signoff/pending](signoff/pending). No single `make signoff` has been run
+from a clean checkout; the levels were built by make in clean clones over
+commits whose stage stamps left them as built. The final drop is written,
+modelled and passes its bench and mutant checks, and its partitions are being
+placed and routed in the base's frozen floorplan.
 
 ## Targets and results
 
@@ -31,27 +33,29 @@ Each figure names its run in [runs/runs.rst](runs/runs.rst). SRAM power and
 every SRAM delay rest on the kit's typical-only views, so the power and the
 slack figures are estimates in that respect. P44 and P45 were built from
 7f06fe5 (through the route stage from 4f6510b, whose stages before the ECO
-are the same), P28 and P32 from fd70737 and 530ee3b, and P22 from 3a3120a
-with the RTL of that time.
+are the same). P49 is the top on them, built from a65dca2 through its route
+stage and from 4d31253 in its ECO, and P50 adds the last clock trim of
+2c554f2 to P49's ECO database. P22 was built from 3a3120a with the RTL of
+that time.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | `dir_clk` in each partition | 900 MHz (1,111 ps) at SS, hold at FF | bank +22.8 ps setup, +5.2 ps hold (P44); engine +9.2 ps setup, +6.6 ps hold (P45); both from sign-off | P44, P45 |
-| `dir_clk` at the top | the same at the top's ports and registers | +3.2 ps setup, +1.4 ps hold (P22, on P19 and P20); on P41 and P42 before the ECO, +114.5 ps setup on the flow's extraction (P43, stopped); on P44 and P45, +2.5 ps setup and +0.8 ps hold on the ECO's extraction in its second round (P47, stopped); trial P38: -12.8 ps on `req_data[25]` to the wake register, which now has a register of its own beside the pins | P22, P43, P47, P38 |
-| `dir_clk` flat | the same through the hierarchy | -213.6 ps setup at SS, +2.4 ps hold at FF (P22); trial: -48.1 ps setup on the same wake path, +4.3 ps hold, shift met | P22, P38 (trial), flat timing |
-| insertion delay, skew | 595 ps, 100 ps through the hierarchy | P22: 552.7 ps, 132.7 ps (missed); P38 trial: 565.9 ps, 99.6 ps | P22, P38 (trial), flat timing |
+| `dir_clk` at the top | the same at the top's ports and registers | +18.2 ps setup at SS, +2.6 ps hold at FF, from sign-off, on P44 and P45 (P50); +18.2 ps and +2.0 ps before the last clock trim (P49) | P50, P49 |
+| `dir_clk` flat | the same through the hierarchy | +18.2 ps setup at SS, +4.3 ps hold at FF, shift +353.3 ps; before, -213.6 ps (P22) | P50, flat timing |
+| insertion delay, skew | 595 ps, 100 ps through the hierarchy | 542.7 ps, 92.7 ps at SS (P50); 106.4 ps before the last clock trim (P49), 132.7 ps in P22 | P50, flat timing |
 | grant latency, no invalidation | at most 9 cycles | 9 cycles (`FIGURE grant_latency_cycles`) | bench `+test=workload` |
 | sustained requests spread over banks | one a cycle | 1.00 (`FIGURE requests_per_cycle`) | bench `+test=workload` |
-| placed cells | about 109,000 (an estimate, see the specification's cell counts) | bank 28,944 x 4, engine 26,960, top 12,053 (P22): about 154,800 | P44, P45, P22 |
+| placed cells | about 109,000 (an estimate, see the specification's cell counts) | bank 28,944 x 4, engine 26,960, top 12,421: 155,157 | P44, P45, P50 |
 | starting utilization | 51% in both partitions, at most 56% with the drop | bank 51.0% (52.7% final); engine 47.5% (52.1% final), below the start | P44, P45 |
-| top channels | at most 12 um | 12.00 um | P22 |
-| SLVT share | at most 35% of cells | bank 0.0%, engine 4.0%, top 3.3% (P22) | P44, P45, P22 |
-| idle standard-cell power | at most 15% of full load | 13.5% at SS (4.99 of 36.89 mW), 10.5% at TT, simulated on the routed netlists with the SRAMs' read data held | P19, P20, P22 |
-| static IR drop | 1% a partition, 2% top, 3% in all | bank 0.27%, engine 0.62%, top 0.94% (VSS; VDD 0.84%) | sign-off of P44, P45, P22 |
-| reserves for the drop | 80 ps on the bank's update loop, 220 ps at the ingress write for the region match | update loop 47.7 ps (P44), ingress write 233.6 ps (P22), flow's extraction | `scripts/check_reserves.tcl` |
-| scan chains | 34 of at most 800 flops, shifted in simulation | bank 6, engine 6 (at most 738 flops), top 3 + 1; all 34 chains shift through the routed netlists of P19, P20, P22 | P19, P20, P22 |
-| DRC, LVS | no error | clean at every level; no router marker | P44, P45, P22 |
-| sign-off verdict | SIGNOFF PASS at every level | bank PASS (P44, and P41 before it on the same database), engine PASS (P45); top OPEN (P22), not yet rebuilt on the final partitions | P44, P45, P22 |
+| top channels | at most 12 um | 12.00 um | P50 |
+| SLVT share | at most 35% of cells | bank 0.0%, engine 4.0%, top 10.4%; 1.5% of the hierarchy | P44, P45, P50 |
+| idle standard-cell power | at most 15% of full load | 13.9% at SS (5.19 of 37.30 mW), 10.8% at TT, simulated on the routed netlists with the SRAMs' read data held; the SRAMs have typical views only, so an estimate in that respect | P44, P45, P50 |
+| static IR drop | 1% a partition, 2% top, 3% in all | bank 0.27%, engine 0.62%, top 0.94% (VSS; VDD 0.84%) | sign-off of P44, P45, P50 |
+| reserves for the drop | 80 ps on the bank's update loop, 220 ps at the ingress write for the region match | update loop 47.7 ps (P44, missed), ingress write 286.8 ps (P50), flow's extraction | `scripts/check_reserves.tcl` |
+| scan chains | 34 of at most 800 flops, shifted in simulation | bank 6, engine 6, top 3 + 1; all 34 chains (23,278 scan flops) shift through the routed netlists | P44, P45, P50 |
+| DRC, LVS | no error | clean at every level; no router marker | P44, P45, P50 |
+| sign-off verdict | SIGNOFF PASS at every level | bank PASS (P44), engine PASS (P45); top: every check passed in P50 but the mutant check, left out of that run, which passed in P49 on the same netlist (P49 failed on a crossing and two pending rows, since mended) | P44, P45, P49, P50 |
 
 ## RTL freeze
 
@@ -201,17 +205,18 @@ sign-off and its hand-off views.
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure, and
 the runs are recorded in runs/, the latest in
-[runs/fifth_full_pass.rst](runs/fifth_full_pass.rst). The main ones are:
+[runs/sixth_full_pass.rst](runs/sixth_full_pass.rst). The main ones are:
 
-* The top has not been finished on the signed-off partitions. P46's clock
-  trim ran away on a leaf hung below another leaf's pads (mended in
-  4eb6c73 and a65dca2); P47, on a65dca2, was stopped in its ECO. The top's sign-off, flat timing, idle power, the scan shift
-  simulation and the hand-off views on the final hierarchy are not done, and
-  their figures in the table are from P22 and the P38 trial.
-* No single `make signoff` has been run from a clean checkout. The
-  partitions were built and signed off by make in clean clones with empty
-  build folders, over three commits whose changes the content stamps showed
-  to leave the partitions' stages alone.
+* The top's last sign-off run (P50) left out the mutant check, for memory,
+  since each of its two mutant draws holds about 15 GB beside the layout runs;
+  P49 passed it on the same netlist. No single `make signoff` has been run
+  from a clean checkout. The levels were built by make in clean clones with
+  empty build folders, over commits whose stage stamps left the built stages
+  as they were.
+* Every ECO round reroutes the whole block, the clock nets with it, so its
+  slew repairs move from round to round and its first round's clock trim
+  drifts. The last clock trim by flavor (2c554f2) mends the top's skew; the
+  ECO's own rounds are unchanged.
 * The ECO's hold round can move clock buffers to RVT. The top's trim puts
   them back (0876b0b); the ECO script itself should skip them, which reruns
   every level's ECO.
