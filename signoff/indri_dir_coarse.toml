@@ -114,6 +114,12 @@ to = ["u_regfile.inject_bank_q", "u_regfile.inject_q", "u_regfile.rdata_q", "u_r
 reason = "the slave holds its address, data and direction from before it flips the request toggle until the acknowledge returns, and the register file samples them only on the synchronized toggle"
 
 [[crossing]]
+scheme = "static"
+from = ["u_engine.msg_data[2]"]
+to = ["u_msg_port.engine_buffer_q"]
+reason = "the engine's msg_data[2] is a constant 0 (bit 2 of the message type is set only for PutAck, which the engine never sends), so its timing view gives the pin no clock arc; the message buffer only stores the constant"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regfile.rdata_q"]
 to = ["u_ahb_slave.hrdata_q"]
