@@ -10,9 +10,47 @@ given in the interface specification, and the floorplan and budgets in the
 specification.
 
 Figures below name the run that produced them, as listed in the run records.
-The delivered partitions are those of runs P28 (bank) and P33 (engine), and
-the top is that of run P22, which was built on the earlier partitions of P19
-and P20. The block is not signed off (see `Known limitations`_).
+The delivered base is the bank of run P44, the engine of run P45 and the top
+of run P50, which is built on those two partitions and ends with a last clock
+trim. The bank and the engine pass sign-off. The top passed every check of
+its layout, timing and bench in P50. That run left out the mutant check,
+which P49 passed on a netlist that differs only in cell flavors, and failed
+the record check, so the top
+is not yet signed off (see `Known limitations`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 24 16 16 18
+
+   * - Level
+     - Run
+     - Sign-off
+     - Setup at SS
+     - Hold
+     - ``final.odb`` sha256
+   * - ``indri_bank``
+     - P44
+     - SIGNOFF PASS
+     - +22.8 ps
+     - +5.2 ps at FF
+     - ``41386456eabe``
+   * - ``indri_engine``
+     - P45
+     - SIGNOFF PASS
+     - +9.2 ps
+     - +6.6 ps at FF
+     - ``9212686df9a5``
+   * - ``indri_dir``
+     - P50
+     - 27 checks passed, record failed, mutants not run
+     - +18.2 ps
+     - +2.6 ps (``shift``, SS)
+     - ``a08a8d251c25``
+
+The top's worst hold path starts at ``scan_en``. At FF its hold slack is
++2.8 ps in both modes. The top's sign-off times the partitions through
+their Liberty views. Timing through the whole hierarchy is given under
+`Clocks and resets`_.
 
 Ports
 -----
@@ -128,6 +166,35 @@ carry the measured insertion. The only paths between the clocks pass through
 the AHB-Lite handshake's synchronizers and are held to one ``dir_clk`` period
 as a maximum delay, so the chip needs no exception of its own for them.
 
+Flat timing of P50 (``make flat-timing``, through the whole hierarchy) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Measured
+     - Limit
+   * - setup, ``func`` at SS
+     - +18.2 ps
+     - 0
+   * - setup, ``shift`` at SS
+     - +353.3 ps
+     - 0
+   * - hold at FF, both modes
+     - +4.3 ps
+     - 0
+   * - ``dir_clk`` insertion at SS
+     - 542.7 ps
+     - 595 ps
+   * - ``dir_clk`` skew
+     - 92.7 ps at SS, 79.1 ps at FF
+     - 100 ps
+
+At the top's sign-off (P50) the ``dir_clk`` port registers lie within 16.2 ps
+of their mean arrival at SS in ``func``, against 55.6 ps, and the worst
+clock-pin slew is 42.3 ps at TT, against 60 ps.
+
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer in their own domain. The rules that the chip must keep are:
 
@@ -173,19 +240,25 @@ chip's own grid above M7 comes on top of these figures.
    * - Partition, from its M6 pins
      - 1%
      - 7 mV
-     - bank 0.28% (P19), engine 0.62% (P32)
+     - bank 0.27% (P44), engine 0.62% (P45)
    * - Top, from its M7 pins
      - 2%
      - 14 mV
-     - 0.84% VDD, 0.94% VSS (P22)
+     - 0.94% VSS (6.61 mV at ``u_bank3``), 0.84% VDD (5.91 mV at
+       ``u_bank2``) (P50)
    * - Sum
      - 3%
      - 21 mV
-     -
+     - 1.56%, the engine's and the top's worst added
 
 IR drop counts each ``fakeram_256x128`` as 6 mW and each
 ``fakeregfile_128x64`` as 3 mW, 102 mW for the 18 SRAMs of a slice.
 Standard-cell power comes from the workload run in the run records.
+
+With no requests, the standard cells draw 13.9% of their full-load power at SS
+(5.19 of 37.30 mW) and 10.8% at TT, against a limit of 15%. These figures
+come from simulating the routed netlists of P44, P45 and P50. They are
+estimates, because the SRAMs have typical views only.
 
 Layers
 ------
@@ -201,8 +274,10 @@ Scan
 In ``shift`` both clocks run at 100 MHz on their own ports with ``scan_en``
 at 1, and the root clock gates are held open. In functional use ``scan_en``
 must be 0. There are 34 chains of one clock domain each, at most 800 flops
-long, and each chain inverts at every ``SDFH`` flop. The chains were shifted
-end to end on the hierarchy of P22 by the scan simulation.
+long, and each chain inverts at every ``SDFH`` flop. The scan simulation
+shifted all 34 chains, 23,278 scan flops, end to end through the routed
+netlists of P44, P45 and P50, and every chain passed. At the top the run took
+1,540 shift cycles.
 
 .. list-table::
    :header-rows: 1
@@ -215,27 +290,28 @@ end to end on the hierarchy of P22 by the scan simulation.
    * - 0 to 23
      - banks 0 to 3, six each
      - ``dir_clk``
-     - 702 to 707 flops (P22)
+     - 702 to 707 flops (P44)
    * - 24 to 29
      - engine
      - ``dir_clk``
-     - at most 738 flops (P33 synthesis, 4,423 flops)
+     - 733 to 738 flops (P45)
    * - 30 to 32
      - top
      - ``dir_clk``
-     - 615 to 617 flops (P22)
+     - 617 to 618 flops (P50)
    * - 33
      - top
      - ``fab_clk``
-     - 54 flops (P22)
+     - 54 flops (P50)
 
 ``scan_in[n]`` and ``scan_out[n]`` belong to chain *n*. No chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. Eight ``DFFASRHQNx1`` flops at the top have no
+scan and are on no chain.
 
 Revisions
 ---------
 
-Two revisions are delivered, ``base`` and ``coarse``, in one outline with one
+There are two revisions, ``base`` and ``coarse``, with one outline and one
 pin list, so either can be placed without a change to the chip's floorplan.
 ``coarse`` adds the coarse-vector fallback. In regions marked coarse by a
 16-entry region table, programmed over AHB-Lite from register offset 0x100, a
@@ -243,8 +319,15 @@ read overflow rewrites an entry's pointers as a 32-bit cluster vector instead
 of trapping, and a write to such an entry invalidates every core of each
 marked cluster. It uses the spare bits that ``base`` reserves in the entry and
 on the request bus, and adds 11.5% of standard-cell area at synthesis. The
-grant latency stays at 9 cycles. The drop is still being specified, and its figures will
-be given when it is built.
+grant latency stays at 9 cycles, and the drop passes its bench and its
+mutant checks at every level.
+
+Only ``base`` has been delivered. ``coarse`` is not signed off and has no
+hand-off views yet. Its partitions are being placed and routed in the
+floorplan frozen from the base. A trial of its bank (P48) missed setup by
+35.3 ps at the route stage and met it only on the ECO's estimate after flavor
+swaps (+10.7 ps). That run was stopped in its ECO and was not signed off.
+The drop's layout figures will be given here when its own runs finish.
 
 Hand-off files
 --------------
@@ -316,67 +399,75 @@ The target then reads the three models of each level into OpenSTA and times
 every output launched by ``dir_clk`` with a propagated clock into 10 fF. It
 fails unless the latest and the earliest clock-to-output both fall from slow
 through typical to fast. With the slow and fast models swapped it fails, as
-it should. The figures of the current databases are:
+it should. ``make handoff`` of ``base`` passes on the databases of P44, P45
+and P50 (the sha256 prefixes above are those in its manifest). It printed:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 22 12 12 18 12 24
 
    * - Level (run)
      - Corner
      - Latest (ps)
+     - at
      - Earliest (ps)
-     - Worst output
-   * - ``indri_bank`` (P28)
+     - at
+   * - ``indri_bank`` (P44)
      - slow
-     - 472.9
-     - 346.8
+     - 467.5
      - ``scan_out[0]``
+     - 348.6
+     - ``msg_data[0]``
    * -
      - typical
-     - 346.0
-     - 256.7
-     -
+     - 342.4
+     - ``scan_out[0]``
+     - 258.3
+     - ``msg_data[0]``
    * -
      - fast
-     - 275.1
-     - 202.9
-     -
-   * - ``indri_engine`` (P33)
+     - 272.4
+     - ``scan_out[0]``
+     - 204.1
+     - ``rec_data[123]``
+   * - ``indri_engine`` (P45)
      - slow
-     - 685.3
-     - 411.7
+     - 748.1
      - ``scan_out[5]``
+     - 472.8
+     - ``cmd_data_west[68]``
    * -
      - typical
-     - 520.9
-     - 311.7
-     -
+     - 582.5
+     - ``scan_out[5]``
+     - 366.1
+     - ``cmd_data_west[68]``
    * -
      - fast
-     - 423.8
-     - 253.5
-     -
-   * - ``indri_dir`` (P22, trial)
+     - 482.9
+     - ``scan_out[5]``
+     - 304.5
+     - ``cmd_data_west[68]``
+   * - ``indri_dir`` (P50)
      - slow
-     - 979.6
-     - 595.6
-     - ``scan_out[0]``
+     - 1076.4
+     - ``scan_out[6]``
+     - 630.3
+     - ``msg_data[34]``
    * -
      - typical
-     - 763.9
-     - 441.1
-     -
+     - 822.8
+     - ``scan_out[6]``
+     - 465.0
+     - ``msg_data[40]``
    * -
      - fast
-     - 632.3
-     - 350.4
-     -
+     - 675.3
+     - ``scan_out[6]``
+     - 368.6
+     - ``msg_data[40]``
 
-The figures include each model's own clock insertion. The top's figures come
-from a trial of the same rule on P22's database with the partition views of
-the single command bus that P22 was built on, because the top of P22 does not
-match the current engine (see below). They are not part of a hand-off.
+The figures include each model's own clock insertion.
 
 The SDC files source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``,
 which places the port budgets at the mean clock arrival of the port
@@ -386,13 +477,18 @@ own clock arrival at the block's pins.
 Known limitations
 -----------------
 
-The block is not signed off, and ``make handoff`` of ``base`` does not pass on
-the current databases. The bank and the engine are gathered and checked in
-about 30 s. The top fails, because its database (P22) was built on the engine
-of P20, with one command bus, while the current engine (P33) drives a copy
-from each long edge (``cmd_data_west``, ``cmd_data_east``). OpenROAD stops
-on the mismatch with a crash, and the target reports it. The top must be
-rebuilt on the final partitions before its views can be delivered.
+The top has no SIGNOFF PASS of its own. Its run P50 left out the mutant check,
+which holds about 15 GB for each of its two draws, and P49 passed that check
+before the last clock trim, which only swaps cell flavors. P50 also failed sign-off's record check, because the
+figures that it compares against were recorded from an earlier top (for
+example 17 exceptions where P50 has 16). No single ``make signoff`` has been
+run from a clean checkout. The levels were built by make in clean clones.
+
+At the top, sign-off's DRC deck ran on 212 of the die's 1,056 windows, and
+its markers in 17 rules that the kit's stock blocks also break are not
+judged. The kit has no LVS deck, so LVS traces the layout's metal and vias to
+the cells' pins and extracts no device, and at the top it traces the
+partitions only to their pins.
 
 These misses stand in the sign-off's pending list:
 
@@ -402,31 +498,13 @@ These misses stand in the sign-off's pending list:
 
    * - Check
      - Miss
-   * - engine slack
-     - setup -63.8 ps at SS from ``dir_rst_n`` to the ``busy`` register,
-       and -0.1 ps on ``evt_data[44]`` to its port (P33)
-   * - engine electrical
-     - slew up to 385 ps against 320 ps on 14 pins of the reset path (P33)
-   * - engine clocks
-     - clock-pin slew 66.0 ps at TT against 60 ps on one pin (P33)
-   * - top clocks
-     - port-register skew 65.2 ps against 55.6 ps on 4 of 865 registers
-       (P22)
-   * - top electrical
-     - slew up to 1.71 ns on 31 pins from one tie cell, and 19 output ports
-       without a buffer (P22)
-   * - flat timing
-     - skew 132.7 ps against 100 ps, and setup -213.6 ps on the engine's
-       single command bus through the hierarchy of P22
    * - starting utilization
-     - the engine starts at 46.5% against 51% (P32), because a 51% spine
-       does not route
+     - the engine starts at 47.5% against 51% (P45), because a 51% spine
+       overflows at global route in all three attempts
    * - reserves for the drop
-     - 46.4 ps on the bank update loop (P28) and 28.8 ps on the dispatch
-       path (P22), against 80 ps and 220 ps
-   * - idle power
-     - met at 13.5% of full load (P19, P20, P22), listed until it is
-       measured on the final hierarchy
+     - the bank update loop keeps 47.7 ps (P44) against the 80 ps held for
+       the drop's mode select. The ingress write keeps 286.8 ps (P50),
+       over its 220 ps.
 
 Three rows of the design review are left open:
 
@@ -439,3 +517,7 @@ Three rows of the design review are left open:
 
 The kit's SRAM views are typical only. The SRAM paths are timed with 10% on
 each side, and figures that rest on them are estimates.
+
+The final drop (``coarse``) is not signed off and has no hand-off views. Its
+partitions are still being laid out in the base's frozen floorplan (see
+`Revisions`_).
