@@ -15,8 +15,7 @@ of run P50, which is built on those two partitions and ends with a last clock
 trim. The bank and the engine pass sign-off. The top passed every check of
 its layout, timing and bench in P50. That run left out the mutant check,
 which P49 passed on a netlist that differs only in cell flavors, and failed
-the record check, so the top
-is not yet signed off (see `Known limitations`_).
+the record check, so the top is not yet signed off (see `Known limitations`_).
 
 .. list-table::
    :header-rows: 1
