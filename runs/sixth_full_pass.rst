@@ -103,3 +103,15 @@ verdict                     PASS          PASS          PASS          PASS
 ==========================  ============  ============  ============  ============
 
 The limits are 595 ps insertion and 100 ps skew at SS.
+
+Sign-off of P50 (``signoff run signoff/indri_dir.toml --only`` every check but
+``mutants``) passed 27 checks and failed ``record`` alone: the recorded figures
+in ``runs/signoff.csv`` were still an older top's, and P50 differs from them in
+excepted endpoints (6,081 against 6,069), exceptions (16 against 17) and wire
+length (231,527 against 244,974 um). Setup +18.2 ps at SS, hold +2.8 ps at FF
+(+2.6 ps at SS in shift mode), port skew 16.2 ps against 55.6 ps, clock-pin slew
+42.3 ps at TT, IR drop 0.94%, DRC and LVS clean. The mutant check was left out
+because each of its two draws holds about 15 GB, beside the drop's layout runs;
+P49 passed it on a netlist that differs from P50's only in cell flavors.
+
+Not run on P50: the mutant check, and a sign-off run with ``--record``.

@@ -15,8 +15,9 @@ partitions as blocks and the top's own cells in the channels shaded by unit.
 The base is **not yet signed off as a whole from one run**. Each level has
 passed every check of `signoff run` on its final database: the bank in P44
 and the engine in P45 (SIGNOFF PASS), and the top in P50, on those
-partitions, in a run that left out only the mutant check, which P49 had
-passed on the same netlist one step before (see
+partitions, in a run that left out the mutant check (P49 had passed it on a
+netlist that differs only in cell flavors) and failed only its record check,
+whose recorded figures were an older top's (see
 [runs/sixth_full_pass.rst](runs/sixth_full_pass.rst)). Flat timing through
 the hierarchy meets setup, hold, insertion and skew (92.7 ps) in both modes,
 and every target script passes but the engine's 51% start and the bank's
@@ -41,7 +42,7 @@ that time.
 | target | specification | measured | run |
 |---|---|---|---|
 | `dir_clk` in each partition | 900 MHz (1,111 ps) at SS, hold at FF | bank +22.8 ps setup, +5.2 ps hold (P44); engine +9.2 ps setup, +6.6 ps hold (P45); both from sign-off | P44, P45 |
-| `dir_clk` at the top | the same at the top's ports and registers | +18.2 ps setup at SS, +2.6 ps hold at FF, from sign-off, on P44 and P45 (P50); +18.2 ps and +2.0 ps before the last clock trim (P49) | P50, P49 |
+| `dir_clk` at the top | the same at the top's ports and registers | +18.2 ps setup at SS, +2.8 ps hold at FF (+2.6 ps at SS in shift mode, the worst hold), from sign-off, on P44 and P45 (P50); +18.2 ps and +2.0 ps before the last clock trim (P49) | P50, P49 |
 | `dir_clk` flat | the same through the hierarchy | +18.2 ps setup at SS, +4.3 ps hold at FF, shift +353.3 ps; before, -213.6 ps (P22) | P50, flat timing |
 | insertion delay, skew | 595 ps, 100 ps through the hierarchy | 542.7 ps, 92.7 ps at SS (P50); 106.4 ps before the last clock trim (P49), 132.7 ps in P22 | P50, flat timing |
 | grant latency, no invalidation | at most 9 cycles | 9 cycles (`FIGURE grant_latency_cycles`) | bench `+test=workload` |
@@ -55,7 +56,7 @@ that time.
 | reserves for the drop | 80 ps on the bank's update loop, 220 ps at the ingress write for the region match | update loop 47.7 ps (P44, missed), ingress write 286.8 ps (P50), flow's extraction | `scripts/check_reserves.tcl` |
 | scan chains | 34 of at most 800 flops, shifted in simulation | bank 6, engine 6, top 3 + 1; all 34 chains (23,278 scan flops) shift through the routed netlists | P44, P45, P50 |
 | DRC, LVS | no error | clean at every level; no router marker | P44, P45, P50 |
-| sign-off verdict | SIGNOFF PASS at every level | bank PASS (P44), engine PASS (P45); top: every check passed in P50 but the mutant check, left out of that run, which passed in P49 on the same netlist (P49 failed on a crossing and two pending rows, since mended) | P44, P45, P49, P50 |
+| sign-off verdict | SIGNOFF PASS at every level | bank PASS (P44), engine PASS (P45); top FAIL in P50 on the record check alone, whose recorded figures were an older top's, with the mutant check left out of that run (it passed in P49, on a netlist that differs only in cell flavors; P49 failed on a crossing and two pending rows, since mended) | P44, P45, P49, P50 |
 
 ## RTL freeze
 
