@@ -12,10 +12,8 @@ specification.
 Figures below name the run that produced them, as listed in the run records.
 The delivered base is the bank of run P44, the engine of run P45 and the top
 of run P50, which is built on those two partitions and ends with a last clock
-trim. The bank and the engine pass sign-off. The top passed every check of
-its layout, timing and bench in P50. That run left out the mutant check,
-which P49 passed on a netlist that differs only in cell flavors, and failed
-the record check, so the top is not yet signed off (see `Known limitations`_).
+trim. Each of the three passes sign-off (SIGNOFF PASS) on its own final
+database.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +39,7 @@ the record check, so the top is not yet signed off (see `Known limitations`_).
      - ``9212686df9a5``
    * - ``indri_dir``
      - P50
-     - 27 checks passed, record failed, mutants not run
+     - SIGNOFF PASS
      - +18.2 ps
      - +2.6 ps (``shift``, SS)
      - ``a08a8d251c25``
@@ -476,12 +474,8 @@ own clock arrival at the block's pins.
 Known limitations
 -----------------
 
-The top has no SIGNOFF PASS of its own. Its run P50 left out the mutant check,
-which holds about 15 GB for each of its two draws, and P49 passed that check
-before the last clock trim, which only swaps cell flavors. P50 also failed sign-off's record check, because the
-figures that it compares against were recorded from an earlier top (for
-example 17 exceptions where P50 has 16). No single ``make signoff`` has been
-run from a clean checkout. The levels were built by make in clean clones.
+No single ``make signoff`` has been run from a clean checkout. The levels
+were built by make in clean clones.
 
 At the top, sign-off's DRC deck ran on 212 of the die's 1,056 windows, and
 its markers in 17 rules that the kit's stock blocks also break are not

@@ -97,7 +97,7 @@ after its clock trim had run away (see the record). P47 gives the ECO's extracti
 start of its second round, where it was stopped. P48 is the drop's bank, a trial stopped
 in its ECO, with the ECO's estimate after its flavor swaps. P49 and P50 are sign-off's
 figures of the top on P44 and P45: P49 resumed P47 from its routed database, and P50 adds
-the last clock trim to P49's ECO database (P50's sign-off run left out the mutant check).
+the last clock trim to P49's ECO database.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to

@@ -114,4 +114,40 @@ length (231,527 against 244,974 um). Setup +18.2 ps at SS, hold +2.8 ps at FF
 because each of its two draws holds about 15 GB, beside the drop's layout runs;
 P49 passed it on a netlist that differs from P50's only in cell flavors.
 
-Not run on P50: the mutant check, and a sign-off run with ``--record``.
+A whole ``signoff run signoff/indri_dir.toml --record -j 8`` on P50 then gave
+SIGNOFF PASS: 28 checks passed, with the mutant check at 90% of the all-logic
+draw and 80% of the control draw, and the figures recorded in
+``runs/signoff.csv``. The lock check read N/A in that clone, which has no
+locked limits beside it; the limits copied into ``signoff/`` are the locked
+ones unchanged.
+
+The drop's partitions in the frozen floorplan
+---------------------------------------------
+
+The drop's bank (P51) and engine (P52) were built by ``make REVISION=coarse
+BASE_BUILD=<clean clone>/build THREADS=4 bank-finish engine-finish``, with the
+base's P44 and P45 as the frozen floorplans. The bank reused the synthesis of
+P48 and ran again from its floorplan, since the frozen database it hashes had
+changed from P41's to P44's; its first attempt was stopped by the machine's
+memory limit in detailed routing, while the base top's mutant check ran beside
+it, and it was restarted from its route stage.
+
+The drop's engine overflowed at global route in the base's settings:
+
+==============================  =========  ======  ======  =====================
+global-route reserve            overflow   M3      M5      where
+==============================  =========  ======  ======  =====================
+M3 0.15, M5 0.05 (the base's)   133        44      89      y = 136 to 143 um
+M3 0.10, M5 0.05 (trial)        2          0       2       over the register file's north end
+M3 0.10, M5 0 (P52)             0          0       0       --
+==============================  =========  ======  ======  =====================
+
+Every overflowing gcell lies at the handler entry, where the lengthwise nets
+pass the upper register file's north end. The drop adds the multicast walker's
+cluster vectors and counts beside the handler's record fetch, and M3 demand
+rose from 192,837 to 206,333. With 10% of M3 kept, only two gcells over the
+register file were left, one track over on M5, and the router asked for no M5
+reserve there. The drop's engine therefore keeps less of both layers in reserve
+(``flow/levels/coarse/indri_engine.tcl``, which a revision's stages read in
+place of the base's settings, e26ebe7). The detailed router ran 52 iterations
+or more, against 27 for the base's engine in P45.

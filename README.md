@@ -12,19 +12,16 @@ SRAMs, and is implemented by the team's own Yosys and OpenROAD Tcl flow.
 
 The top level after routing, fill and the last clock trim (run P50), with the
 partitions as blocks and the top's own cells in the channels shaded by unit.
-The base is **not yet signed off as a whole from one run**. Each level has
-passed every check of `signoff run` on its final database: the bank in P44
-and the engine in P45 (SIGNOFF PASS), and the top in P50, on those
-partitions, in a run that left out the mutant check (P49 had passed it on a
-netlist that differs only in cell flavors) and failed only its record check,
-whose recorded figures were an older top's (see
-[runs/sixth_full_pass.rst](runs/sixth_full_pass.rst)). Flat timing through
-the hierarchy meets setup, hold, insertion and skew (92.7 ps) in both modes,
-and every target script passes but the engine's 51% start and the bank's
-80 ps reserve for the drop, which stay open in
+Every level of the base passes sign-off (SIGNOFF PASS) on its final
+database: the bank in P44, the engine in P45 and the top in P50, on those
+partitions, each built by make in a clean clone with an empty build folder
+(see [runs/sixth_full_pass.rst](runs/sixth_full_pass.rst)). Flat timing
+through the hierarchy meets setup, hold, insertion and skew (92.7 ps) in
+both modes, and every target script passes but the engine's 51% start and
+the bank's 80 ps reserve for the drop, which stay open in
 [signoff/pending](signoff/pending). No single `make signoff` has been run
-from a clean checkout; the levels were built by make in clean clones over
-commits whose stage stamps left them as built. The final drop is written,
+from a clean checkout: the levels were built over commits whose stage stamps
+left the built stages as they were. The final drop is written,
 modelled and passes its bench and mutant checks, and its partitions are being
 placed and routed in the base's frozen floorplan.
 
@@ -56,7 +53,7 @@ that time.
 | reserves for the drop | 80 ps on the bank's update loop, 220 ps at the ingress write for the region match | update loop 47.7 ps (P44, missed), ingress write 286.8 ps (P50), flow's extraction | `scripts/check_reserves.tcl` |
 | scan chains | 34 of at most 800 flops, shifted in simulation | bank 6, engine 6, top 3 + 1; all 34 chains (23,278 scan flops) shift through the routed netlists | P44, P45, P50 |
 | DRC, LVS | no error | clean at every level; no router marker | P44, P45, P50 |
-| sign-off verdict | SIGNOFF PASS at every level | bank PASS (P44), engine PASS (P45); top FAIL in P50 on the record check alone, whose recorded figures were an older top's, with the mutant check left out of that run (it passed in P49, on a netlist that differs only in cell flavors; P49 failed on a crossing and two pending rows, since mended) | P44, P45, P49, P50 |
+| sign-off verdict | SIGNOFF PASS at every level | bank PASS (P44), engine PASS (P45), top PASS (P50, mutants 90% and 80%) | P44, P45, P50 |
 
 ## RTL freeze
 
@@ -208,10 +205,7 @@ Every miss stands in [signoff/pending](signoff/pending) with its figure, and
 the runs are recorded in runs/, the latest in
 [runs/sixth_full_pass.rst](runs/sixth_full_pass.rst). The main ones are:
 
-* The top's last sign-off run (P50) left out the mutant check, for memory,
-  since each of its two mutant draws holds about 15 GB beside the layout runs;
-  P49 passed it on the same netlist. No single `make signoff` has been run
-  from a clean checkout. The levels were built by make in clean clones with
+* No single `make signoff` has been run from a clean checkout. The levels were built by make in clean clones with
   empty build folders, over commits whose stage stamps left the built stages
   as they were.
 * Every ECO round reroutes the whole block, the clock nets with it, so its
