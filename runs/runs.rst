@@ -59,6 +59,8 @@ P47    indri_dir     eco           +2.5         0          17 / 0.8        0    
 P48    indri_bank    eco           +10.7        --         --              --        --     --           --     drop, 7f06fe5
 P49    indri_dir     eco           +18.2        0          13 / 2.0        0         0      1,703 um2    --     4d31253
 P50    indri_dir     clock trim    +18.2        0          16 / 2.6        0         0      1,703 um2    --     2c554f2
+P51    indri_bank    eco           +23.6        0          22 / 5.2        0         0      4,529 um2    55.4%  drop, e26ebe7
+P52    indri_engine  route         -21.0        -317       21 / -3.2       0         --     --           --     drop, e26ebe7
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -97,7 +99,9 @@ after its clock trim had run away (see the record). P47 gives the ECO's extracti
 start of its second round, where it was stopped. P48 is the drop's bank, a trial stopped
 in its ECO, with the ECO's estimate after its flavor swaps. P49 and P50 are sign-off's
 figures of the top on P44 and P45: P49 resumed P47 from its routed database, and P50 adds
-the last clock trim to P49's ECO database.
+the last clock trim to P49's ECO database. P51 is the drop's bank in the frozen floorplan of
+P44, from sign-off. P52 is the drop's engine, stopped in detailed routing; its row gives
+the global route's parasitics after repair.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to

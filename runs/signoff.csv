@@ -17,6 +17,24 @@ indri_bank,setup_slack_ns,0.022771
 indri_bank,synth_cells,26441
 indri_bank,timed_endpoints,22677
 indri_bank,wire_length_um,260043
+indri_bank_coarse,bench_cycles,6054
+indri_bank_coarse,bench_grant_latency_cycles,9
+indri_bank_coarse,bench_idle_end_ns,6562.1
+indri_bank_coarse,bench_idle_start_ns,4895.6
+indri_bank_coarse,bench_requests_per_cycle,1
+indri_bank_coarse,bench_workload_start_ns,440.5
+indri_bank_coarse,cell_area_um2,4528.97
+indri_bank_coarse,core_area_um2,18448.5
+indri_bank_coarse,die_area_um2,18754.6
+indri_bank_coarse,excepted_endpoints,0
+indri_bank_coarse,exceptions,1
+indri_bank_coarse,hold_slack_ns,0.005221
+indri_bank_coarse,period_ns,1.111
+indri_bank_coarse,power_mw,40.6883
+indri_bank_coarse,setup_slack_ns,0.023619
+indri_bank_coarse,synth_cells,30326
+indri_bank_coarse,timed_endpoints,22727
+indri_bank_coarse,wire_length_um,322679
 indri_dir,bench_cycles,6054
 indri_dir,bench_grant_latency_cycles,9
 indri_dir,bench_idle_end_ns,6562.1

@@ -151,3 +151,50 @@ reserve there. The drop's engine therefore keeps less of both layers in reserve
 (``flow/levels/coarse/indri_engine.tcl``, which a revision's stages read in
 place of the base's settings, e26ebe7). The detailed router ran 52 iterations
 or more, against 27 for the base's engine in P45.
+
+The drop's bank (P51) went through three ECO rounds. Each reroutes the whole
+bank (about 25 minutes at four threads), even for the one resized cell of
+round 3:
+
+=========================  ==========  ==========  ===================
+point                      setup (ps)  hold FF     change
+=========================  ==========  ==========  ===================
+route stage, estimate      -35.3       -11.2       --
+ECO, before swaps          -51.2       -6.9        --
+after flavor swaps         +10.7       +2.2        311 to SLVT, 11 to RVT
+round 2, before repair     +7.1        +4.7        round 1: 8 new
+round 3, before repair     +9.0        +5.2        round 2: 1 new, 3 resized
+final, flow's extraction   +11.2       +5.2        round 3: 1 resized
+=========================  ==========  ==========  ===================
+
+``signoff run signoff/indri_bank_coarse.toml -D base=<clean clone>/build
+--record`` gave SIGNOFF PASS (29 checks, the frozen pins, pin order and outline
+against P44 among them):
+
+==========================  ==============  ==============
+figure                      base (P44)      drop (P51)
+==========================  ==============  ==============
+setup slack at SS           +22.8 ps        +23.6 ps
+hold slack at FF            +5.2 ps         +5.2 ps
+placed cells                28,944          33,886
+utilization, start / final  51.0% / 52.7%   53.1% / 55.4%
+SLVT share                  0.0%            0.9%
+clock skew                  66.9 ps         105.3 ps
+static IR drop              0.27%           0.23%
+mutants (all, control)      86.7%, 95.0%    86.7%, 95.0%
+==========================  ==============  ==============
+
+The project's floorplan check passes on P51, with no macro or pin moved from
+P44. The drop's update loop, with the mode select in it, keeps +28.2 ps of
+setup on the flow's extraction (``scripts/check_reserves.tcl``, which holds it
+to the base's 80 ps reserve and so prints FAIL). The bank's own clock skew
+rose to 105.3 ps, which sign-off does not limit at a partition. Flat timing of
+the drop has not been run, since its top is not built.
+
+The drop's engine (P52) was stopped in detailed routing, at its 53rd iteration
+with one marker left, to free the machine's memory for the top's sign-off. It
+has no routed database. Its global route (no overflow) and the repair after it
+read -21.0 ps of setup on the global route's parasitics.
+
+Not run: the drop's engine beyond detailed routing, its top, their sign-off
+and flat timing, and the drop's hand-off views.

@@ -22,8 +22,8 @@ the bank's 80 ps reserve for the drop, which stay open in
 [signoff/pending](signoff/pending). No single `make signoff` has been run
 from a clean checkout: the levels were built over commits whose stage stamps
 left the built stages as they were. The final drop is written,
-modelled and passes its bench and mutant checks, and its partitions are being
-placed and routed in the base's frozen floorplan.
+modelled and passes its bench and mutant checks. Its bank signs off in the
+base's frozen floorplan (P51); its engine and top are not yet built.
 
 ## Targets and results
 
@@ -191,13 +191,16 @@ mutant checks pass on the drop. The bank's caught 25 of 30 (83.3%, bar
 `coarse_handler_vector`); with them it catches 26 of 30 (86.7%) and 19 of 20
 in the control draw, and passes. Survivors 21, 22, 23, 31 and 109 stay
 listed as the bench's misses
-([runs/coarse_bench.rst](runs/coarse_bench.rst)). The drop's bank was placed and routed in the floorplan frozen
-from the base as a trial (P48): setup missed by 35.3 ps at the route stage
-and met on the ECO's estimate after flavor swaps (+10.7 ps), with no ECO run
-to its end and no sign-off
-([runs/fifth_full_pass.rst](runs/fifth_full_pass.rst)). Not yet done: the
-drop's engine and top in the frozen floorplan, its gate-level runs, its
-sign-off and its hand-off views.
+([runs/coarse_bench.rst](runs/coarse_bench.rst)). The drop's bank signs off in the base's frozen floorplan
+(P51, SIGNOFF PASS: +23.6 ps setup, +5.2 ps hold, 33,886 cells, 55.4% final
+utilization, pins, pin order and outline unchanged from P44), and its update
+loop, with the mode select in it, meets setup by 28.2 ps. The drop's engine
+needed less of M3 and M5 held in reserve to route globally at the handler
+entry (its own settings in `flow/levels/coarse/`), and was stopped in
+detailed routing (P52); see
+[runs/sixth_full_pass.rst](runs/sixth_full_pass.rst). Not yet done: the
+drop's engine and top, their sign-off, flat timing and the drop's hand-off
+views.
 
 ## Open items
 
@@ -218,4 +221,5 @@ the runs are recorded in runs/, the latest in
 * The engine starts at 47.5%, below the 51% start, because a 51% spine does
   not route (three attempts, runs/engine_utilization.rst).
 * The bank's update loop keeps 47.7 ps against the 80 ps kept for the drop's
-  mode select, and the drop's bank misses setup at its route stage.
+  mode select. With the select in it, the drop's bank meets setup on the
+  loop by 28.2 ps (P51).
