@@ -121,10 +121,10 @@ and, for `make model` only, Debian's `rumur`.
 | `make targets` | utilization, top channel widths, SLVT share, IR-drop split and idle power against the specification's targets |
 | `make flat-timing` | setup, hold, insertion delay and skew through the hierarchy, in sta, for each mode at SS and FF |
 | `make scan-sim` | a shift through every scan chain of every level's routed netlist |
-| `make bank-place`, `engine-eco`, `top-finish`, ... | one stage of one level (synth, floorplan, gpl, place, cts, route, eco, finish, views) |
+| `make bank-place`, `engine-eco`, `top-finish`, ... | one stage of one level (synth, floorplan, gpl, place, cts, route, eco, finish, views; the top also has `top-clock-trim`, a last trim by flavor after its ECO) |
 | `make handoff` | the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) with a manifest, in `build/handoff/base` |
 | `make bench` | the bench and design checks of `signoff` for every level's configuration |
-| `make REVISION=coarse ...` | the same targets for the final drop: sources patched from `eco/coarse/` into `build/coarse/src`, built in `build/coarse` inside the base's frozen floorplan |
+| `make REVISION=coarse ...` | the same targets for the final drop: sources patched from `eco/coarse/` into `build/coarse/src`, built in `build/coarse` inside the base's frozen floorplan, with a level's own drop settings from `flow/levels/coarse/` where there are any |
 
 `build/` holds every result and may be a link to a cache folder.
 
