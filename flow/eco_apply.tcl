@@ -208,12 +208,142 @@ proc endpoint_hold_buffers {margin} {
   puts "eco: $added delay buffers at hold endpoints"
 }
 
+# Reroute of only what a round touched, for levels that set eco_reroute to "touched".
+# By default a round destroys every signal wire and the router starts again from the
+# guides, which on the coarse revision's engine is a full detailed route of two hours
+# or more a round. The touched reroute destroys the wires of the nets of new, resized
+# and moved cells and of nets whose pins changed (a clock sink moved to another leaf,
+# a net split by a buffer), and in round 1 of the nets at the route stage's markers;
+# the router keeps every other wire and routes those nets from their guides.
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+
+# Nets named in a router message: a net's name, or an instance pin as inst/pin
+proc eco_named_nets {message} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach token [split $message " \t\n(),'\""] {
+    set token [string trimright $token ".:;"]
+    if {$token eq ""} continue
+    set net [$block findNet $token]
+    if {$net eq "NULL" && [set slash [string last / $token]] > 0} {
+      set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend names [$net getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc eco_destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  return $count
+}
+
+# Signal nets at the markers that the last detailed route left: the route stage's
+# for round 1, the round before's for a later round
+proc eco_marker_nets {round} {
+  global reports
+  set block [ord::get_db_block]
+  set file [expr {$round == 1 ? "$reports/route_drc.rpt" : "$reports/eco_drc_[expr {$round - 1}].rpt"}]
+  set names {}
+  if {[file exists $file]} {
+    set stream [open $file]
+    foreach {-> name} [regexp -all -inline -line {net:(\S+)} [read $stream]] {
+      if {[set net [$block findNet $name]] ne "NULL" && ![$net isSpecial]} {
+        lappend names $name
+      }
+    }
+    close $stream
+  }
+  return [lsort -unique $names]
+}
+
+proc eco_reroute_touched {round before} {
+  global reports
+  set block [ord::get_db_block]
+  lassign $before insts nets
+  lassign [eco_snapshot] insts_after nets_after
+  set reroute {}
+  dict for {name state} $insts_after {
+    if {[dict exists $insts $name] && [dict get $insts $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
+      dict set reroute $name 1
+    }
+  }
+  set marker_nets [eco_marker_nets $round]
+  foreach name $marker_nets {
+    dict set reroute $name 1
+  }
+  set count [eco_destroy_wires [dict keys $reroute]]
+  puts "eco: round $round reroutes $count nets, [llength $marker_nets] of them at the last route's markers"
+
+  # The router can stop on a pin without an access point, on a net that the round did
+  # not touch (DRT-1231). That net's wire goes too, and the router runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/eco_drc_$round.rpt -verbose 1} message]} break
+    set names [eco_named_nets $message]
+    if {$attempt >= 3 || ![llength $names]} {
+      error "eco: detailed route of round $round stopped: $message"
+    }
+    set count [eco_destroy_wires $names]
+    puts "eco: detailed route of round $round stopped ($message); $count more nets rerouted"
+  }
+}
+
 # One round of repair on the parasitics loaded, then legalization and a reroute
 proc eco_round {round} {
-  global block reports clock_bottom_layer top_routing_layer
+  global block reports clock_bottom_layer top_routing_layer eco_reroute
   global_route -start_incremental
   set old {}
   set locked {}
+  set touched_mode [expr {[info exists eco_reroute] && $eco_reroute eq "touched"}]
+  if {$touched_mode} {
+    set before [eco_snapshot]
+    file delete $reports/eco_drc_$round.rpt
+  }
   foreach inst [$block getInsts] {
     dict set old [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -266,19 +396,24 @@ proc eco_round {round} {
   }
   global_route -end_incremental
 
-  # Every signal wire goes and the router starts again from the guides. Rerouting
-  # only the new cells' nets stopped on DRT-1231, a pin with no access point on a net
-  # that the ECO had not touched.
-  if {!($added || $resized || $moved)} {
+  # By default every signal wire goes and the router starts again from the guides.
+  # Rerouting only the new cells' nets once stopped on DRT-1231, a pin with no access
+  # point on a net that the ECO had not touched; the touched reroute above adds such
+  # nets and runs the router again.
+  if {!($added || $resized || $moved) && !($touched_mode && [llength [eco_marker_nets $round]])} {
     return 0
   }
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
-  detailed_route -output_drc $reports/eco_drc_$round.rpt -verbose 1
+  if {$touched_mode} {
+    eco_reroute_touched $round $before
+  } else {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $reports/eco_drc_$round.rpt -verbose 1
+  }
   return 1
 }
 

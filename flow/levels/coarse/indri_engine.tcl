@@ -10,3 +10,8 @@ source [file dirname [file dirname [file normalize [info script]]]]/indri_engine
 # of M3 kept, two gcells over the register file's north end overflowed by one track
 # on M5, and the router asked for no M5 reserve there.
 set route_layer_adjustments {M3 0.10 M5 0.0}
+
+# The ECO reroutes only the nets that a round touched. With these reserves the first
+# detailed route took over two hours at four threads (P52, stopped at iteration 53
+# with one M2 spacing marker), and by default each ECO round repeats it in full.
+set eco_reroute touched
