@@ -15,3 +15,15 @@ set route_layer_adjustments {M3 0.10 M5 0.0}
 # detailed route took over two hours at four threads (P52, stopped at iteration 53
 # with one M2 spacing marker), and by default each ECO round repeats it in full.
 set eco_reroute touched
+
+# Detailed routing stops after 30 iterations and leaves its last markers to the ECO,
+# whose first round reroutes the nets at them. Two runs of this netlist, at four and
+# at eight threads, went alike iteration by iteration: two M2 spacing markers were
+# left at iteration 30 and one at 52, after about 90 more minutes, which the router
+# never cleared.
+if {![llength [info commands full_detailed_route]]} {
+  rename detailed_route full_detailed_route
+  proc detailed_route {args} {
+    full_detailed_route -droute_end_iter 30 {*}$args
+  }
+}
