@@ -21,7 +21,7 @@ set eco_reroute touched
 # at eight threads, went alike iteration by iteration: two M2 spacing markers were
 # left at iteration 30 and one at 52, after about 90 more minutes, which the router
 # never cleared.
-if {![llength [info commands full_detailed_route]]} {
+if {[llength [info commands detailed_route]] && ![llength [info commands full_detailed_route]]} {
   rename detailed_route full_detailed_route
   proc detailed_route {args} {
     full_detailed_route -droute_end_iter 30 {*}$args
