@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Idle against full-load standard-cell power (at most 15%), measured on the routed netlists.
-# Run as python3 scripts/check_idle_power.py [--build DIR] [--out DIR] after every level is finished.
+# Run as python3 scripts/check_idle_power.py [--build DIR] [--out DIR] [--sources DIR] after every level is finished.
 
 import argparse
 import concurrent.futures
@@ -25,6 +25,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--build", default="build")
 parser.add_argument("--out", default="build/idle_power")
 parser.add_argument("--threads", type=int, default=2)
+parser.add_argument("--sources", default=".", help="root of the bench, package and models, such as a drop's patched copy")
+parser.add_argument("--dry-run", action="store_true", help="print the bench's build and run commands, measure nothing")
 parser.add_argument("--log", help="the bench's log of a gate-level workload run, instead of a new run")
 parser.add_argument("--trace", action="append", default=[], metavar="WINDOW=VCD",
                     help="a trace already dumped for a window, with --log")
@@ -155,13 +157,26 @@ if set(traces) != set(WINDOWS):
             stream.write(new_text)
 
     # Bench on the netlists. The package gives the bench its constants and holds no logic.
-    with open("designs/indri_dir.json") as stream:
+    def source(path):
+        return os.path.normpath(os.path.join(arguments.sources, path))
+
+    if not os.path.exists(source("designs/indri_dir.json")):
+        verdict(False, f"{source('designs/indri_dir.json')} is missing")
+    with open(source("designs/indri_dir.json")) as stream:
         design = json.load(stream)
-    sources = ["rtl/common/indri_pkg.sv", models, "sim/fakeram_256x128.sv", "sim/fakeregfile_128x64.sv"] \
-        + [netlists[level] for level in LEVELS] + design["bench"]["files"] + ["scripts/idle_power_gates.sv"]
-    missing = [path for path in sources if not os.path.exists(path)]
+    design["bench"]["inc"] = [source(folder) for folder in design["bench"]["inc"]]
+    sources = [source("rtl/common/indri_pkg.sv"), models, source("sim/fakeram_256x128.sv"),
+               source("sim/fakeregfile_128x64.sv")] + [netlists[level] for level in LEVELS] \
+        + [source(path) for path in design["bench"]["files"]] + ["scripts/idle_power_gates.sv"]
+    missing = [path for path in sources + design["bench"]["inc"] if not os.path.exists(path)]
     if missing:
         verdict(False, f"{missing[0]} is missing")
+
+    # The workload run as the design lists it, with the revision's own plusargs
+    workload = next((entry.split() for entry in design["bench"].get("plusargs", [])
+                     if "+test=workload" in entry.split()), None)
+    if workload is None:
+        verdict(False, f"{source('designs/indri_dir.json')} lists no +test=workload run")
 
     # Signals named with a leading underscore (most of Yosys's cells) are traced only on request.
     # The SRAM model keeps its last read in a cycle without ce_in, as a real macro's output would.
@@ -179,6 +194,11 @@ if set(traces) != set(WINDOWS):
             digest.update(stream.read())
     stamp = os.path.join(objects, "sources.sha1")
     binary = os.path.join(objects, "bench")
+    if arguments.dry_run:
+        print(" ".join(command))
+        print(" ".join([binary] + workload + [f"+period_ns={PERIOD_NS}"]))
+        print("idle_power: dry run, nothing measured")
+        sys.exit(1)
     if not (os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest()):
         shutil.rmtree(objects, ignore_errors=True)
         with open(os.path.join(arguments.out, "build.log"), "w") as stream:
@@ -191,7 +211,7 @@ if set(traces) != set(WINDOWS):
         log = os.path.join(arguments.out, f"{name}.log")
         with open(log, "w") as stream:
             try:
-                status = subprocess.run([binary, "+test=workload", f"+period_ns={PERIOD_NS}"] + plusargs,
+                status = subprocess.run([binary] + workload + [f"+period_ns={PERIOD_NS}"] + plusargs,
                                         stdout=stream, stderr=subprocess.STDOUT, timeout=1800).returncode
             except subprocess.TimeoutExpired:
                 verdict(False, f"the {name} run timed out, see {log}")
@@ -231,7 +251,7 @@ def measure(level):
                     for instance, owner in INSTANCES.items() if owner == level for window in WINDOWS)
     environment = dict(os.environ, LEVEL=level, POWER_DB=database, POWER_SPEF=spef, POWER_RUNS=runs,
                        POWER_MAX_UNREAD=str(MAX_UNREAD), BUILD_DIR=os.path.join(arguments.build, level),
-                       LIB_DIR=os.path.join(arguments.build, "lib"))
+                       LIB_DIR=os.environ.get("LIB_DIR", os.path.join(arguments.build, "lib")))
     log_path = os.path.join(arguments.out, f"{level}.log")
     with open(log_path, "w") as stream:
         try:

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Static IR drop of each level from its sign-off report, against the split between levels.
-# Run as python3 scripts/check_ir_split.py [--reports DIR] after signoff run at every level.
+# Run as python3 scripts/check_ir_split.py [--reports DIR] [--suffix _REVISION] after signoff run at every level.
 
 import argparse
 import hashlib
@@ -15,6 +15,7 @@ SUM_PCT = 3.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--reports", default="build/signoff")
+parser.add_argument("--suffix", default="", help="suffix of a revision's configurations and report folders, such as _coarse")
 arguments = parser.parse_args()
 
 failed = False
@@ -36,9 +37,9 @@ def digest(path):
 
 # Drop of each rail in percent of the supply, from the ir check's drop/NET items
 def rail_drops(level):
-    path = os.path.join(arguments.reports, level, "report.json")
+    path = os.path.join(arguments.reports, level + arguments.suffix, "report.json")
     if not os.path.exists(path):
-        raise ValueError(f"{path} is missing; run signoff on signoff/{level}.toml")
+        raise ValueError(f"{path} is missing; run signoff on signoff/{level}{arguments.suffix}.toml")
     with open(path) as stream:
         content = json.load(stream)
     check = content.get("checks", {}).get("ir")

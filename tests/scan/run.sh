@@ -19,14 +19,17 @@ for tool in iverilog vvp python3 openroad timeout; do
 done
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 [ -d "$kit" ] || { echo "scan: no cell models in $kit"; exit 2; }
-out=build/scan/$level
+
+# Build folder of the revision: build, or build/coarse for the drop
+build=${SCAN_BUILD:-build}
+out=$build/scan/$level
 rm -rf "$out"
 mkdir -p "$out"
 
 # Newest netlist of a level: final.v, or one written here from its newest database.
 # Prints the file, or nothing when the level has neither.
 netlist_of() {
-  local dir=build/$1
+  local dir=$build/$1
   local newest=""
   for file in $dir/final.v $dir/route.odb $dir/cts.odb $dir/place.odb; do
     if [ -f "$file" ] && { [ -z "$newest" ] || [ "$file" -nt "$newest" ]; }; then
@@ -45,11 +48,11 @@ netlist_of() {
 
   local stage
   stage=$(basename "$newest" .odb)
-  local written=build/scan/netlists/$1_$stage.v
-  mkdir -p build/scan/netlists
+  local written=$build/scan/netlists/$1_$stage.v
+  mkdir -p $build/scan/netlists
   if [ ! -f "$written" ] || [ "$newest" -nt "$written" ]; then
     SCAN_DB=$newest SCAN_NETLIST=$written openroad -no_init -no_splash -exit -threads 1 tests/scan/write_netlist.tcl \
-      > build/scan/netlists/$1_$stage.log 2>&1 || { echo "scan: write_verilog failed on $newest" >&2; rm -f "$written"; return 1; }
+      > $build/scan/netlists/$1_$stage.log 2>&1 || { echo "scan: write_verilog failed on $newest" >&2; rm -f "$written"; return 1; }
   fi
   echo "$written"
 }
@@ -67,8 +70,8 @@ else
   # stand-in fails every chain through that partition.
   if [ "$level" = indri_dir ]; then
     for partition in indri_bank indri_engine; do
-      if [ -f build/$partition/final.v ]; then
-        partition_netlist=build/$partition/final.v
+      if [ -f $build/$partition/final.v ]; then
+        partition_netlist=$build/$partition/final.v
       else
         partition_netlist=$(netlist_of $partition) || exit 2
         [ -n "$partition_netlist" ] && arguments+=(--not-final $partition)
