@@ -300,8 +300,9 @@ targets:
 	done; \
 	exit $$status
 
-# Each target check must reject its bad case
-targets-selftest:
+# Each target check must reject its bad case. The drop's reserve rule gets a small
+# netlist whose update loop cannot meet setup.
+targets-selftest: | libs
 	@mkdir -p $(BUILD)
 	@for check in "$(ORPY) scripts/check_utilization.py --build tests/cases/utilization_low indri_bank" \
 	  "$(ORPY) scripts/check_channels.py --build tests/cases/channels_wide" \
@@ -312,7 +313,18 @@ targets-selftest:
 	  "env LEVEL=indri_bank BUILD_DIR=$(BUILD)/reserves_selftest SDC_FILE=sdc/indri_bank.func.sdc $(OPENROAD) -no_init -no_splash -exit scripts/check_reserves.tcl"; do \
 	  if $$check > $(BUILD)/targets_selftest.log 2>&1; then echo "passed a bad case: $$check"; exit 1; fi; \
 	  grep -q "^FAIL" $(BUILD)/targets_selftest.log || { echo "no FAIL line: $$check"; exit 1; }; \
-	done; echo "every target check rejected its bad case"
+	done
+	@case=tests/cases/reserves_drop_negative; out=$(BUILD)/reserves_drop_selftest; \
+	rm -rf $$out; mkdir -p $$out; cp $$case/final_slow.spef $$out/; \
+	BUILD_DIR=$$out $(OPENROAD) -no_init -no_splash -exit $$case/write_db.tcl > $$out/write_db.log 2>&1 \
+	  || { echo "the drop's reserve case did not load, see $$out/write_db.log"; exit 1; }; \
+	if env LEVEL=indri_bank REVISION=coarse BUILD_DIR=$$out SDC_FILE=$$case/constraints.sdc \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_reserves.tcl > $(BUILD)/targets_selftest.log 2>&1; then \
+	  echo "passed a bad case: the drop's update loop at negative slack"; exit 1; \
+	fi; \
+	grep -q "^FAIL setup_update_loop" $(BUILD)/targets_selftest.log \
+	  || { echo "the drop's update loop at negative slack failed without its FAIL line"; exit 1; }
+	@echo "every target check rejected its bad case"
 
 # Shift through every scan chain of every level, after the selftest on a broken netlist
 scan-sim:

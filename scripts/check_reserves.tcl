@@ -1,5 +1,5 @@
 # Setup slack kept for the final drop, from a level's final database and parasitics at SS.
-# Run in openroad with LEVEL, BUILD_DIR, SDC_FILE and THREADS set as for a flow stage.
+# Run in openroad with LEVEL, BUILD_DIR, SDC_FILE and THREADS set as for a flow stage, and REVISION=coarse for the drop.
 foreach {name value} {FLOW_HOME /opt/orfs/flow LIB_DIR build/lib} {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
@@ -11,9 +11,23 @@ source [file dirname [file dirname [file normalize [info script]]]]/flow/common.
 # match goes at the ingress write (design review D5), and the dispatch path only
 # carries its one bit through the existing select, so that path keeps no reserve and
 # is shown against 0.
-set reserves {
-  indri_bank {update_loop 80.0}
-  indri_dir {dispatch_path 0.0 ingress_write 220.0}
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+if {$revision eq "base"} {
+  set reserves {
+    indri_bank {update_loop 80.0}
+    indri_dir {dispatch_path 0.0 ingress_write 220.0}
+  }
+  set label reserve
+} elseif {$revision eq "coarse"} {
+  # The drop puts the mode select into the update loop and the region match at the ingress write, which spends both reserves, so its paths need only meet setup.
+  set reserves {
+    indri_bank {update_loop 0.0}
+    indri_dir {dispatch_path 0.0 ingress_write 0.0}
+  }
+  set label setup
+} else {
+  puts "FAIL reserves: no reserve is kept for revision $revision"
+  exit 1
 }
 if {![dict exists $reserves $::env(LEVEL)]} {
   puts "FAIL reserves: no reserve is kept on $::env(LEVEL)"
@@ -65,7 +79,8 @@ foreach {name ends} $groups {
   if {$verdict eq "FAIL"} {
     incr failures
   }
-  set line [format "%s reserve_%-16s %8.1f ps  (reserve >= %.0f)" $verdict $name $slack $reserve]
+  set line [format "%s %s_%-16s %8.1f ps  (%s >= %.0f)" $verdict $label $name $slack \
+    [expr {$label eq "setup" ? "slack" : "reserve"}] $reserve]
   puts $line
   puts $stream $line
   report_checks -from $from -to $to -path_delay max -corner slow -format full -fields {fanout} -digits 1 \
