@@ -266,13 +266,9 @@ signoff:
 	  LEVEL=$$level CHECK_INPUT=$(BUILD)/$$level/final.odb $(if $(source_copy),FROZEN_FLOORPLAN=$(BASE_BUILD)/$$level/final.odb) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	done; \
-	if [ $(REVISION) = base ]; then \
-	  $(MAKE) targets || status=1; \
-	  $(MAKE) flat-timing || status=1; \
-	  $(MAKE) scan-sim || status=1; \
-	else \
-	  echo "FAIL targets, flat-timing and scan-sim: not run, since they read only the base's build"; status=1; \
-	fi; \
+	$(MAKE) targets || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) scan-sim || status=1; \
 	exit $$status
 
 # The bench of every level's configuration on the revision's sources, as in the landing
@@ -286,16 +282,25 @@ bench: $(source_copy) $(if $(source_copy),$(foreach l,$(LEVELS),$(BUILD)/designs
 	done; \
 	exit $$status
 
+# A drop's checks read its own build, sign-off reports and sources. These options are
+# empty for the base, whose commands stay as they were.
+drop_build = $(if $(source_copy), --build $(BUILD))
+drop_reports = $(if $(source_copy), --reports $(BUILD_ROOT)/signoff --suffix $(config_suffix))
+drop_idle_power = $(if $(source_copy), --build $(BUILD) --out $(BUILD)/idle_power --sources $(SRC))
+drop_reserves = $(if $(source_copy), REVISION=$(REVISION))
+drop_flat = $(if $(source_copy), FLAT_BUILD=$(BUILD) FLAT_REPORTS=$(BUILD)/flat)
+drop_scan = $(if $(source_copy),SCAN_BUILD=$(BUILD) )
+
 # Targets that signoff does not measure. ir_split reads the sign-off reports.
-targets:
+targets: $(source_copy)
 	status=0; \
-	$(ORPY) scripts/check_utilization.py || status=1; \
-	$(ORPY) scripts/check_channels.py || status=1; \
-	$(ORPY) scripts/check_slvt.py || status=1; \
-	$(PYTHON) scripts/check_ir_split.py || status=1; \
-	$(PYTHON) scripts/check_idle_power.py --threads $(THREADS) || status=1; \
+	$(ORPY) scripts/check_utilization.py$(drop_build) || status=1; \
+	$(ORPY) scripts/check_channels.py$(drop_build) || status=1; \
+	$(ORPY) scripts/check_slvt.py$(drop_build) || status=1; \
+	$(PYTHON) scripts/check_ir_split.py$(drop_reports) || status=1; \
+	$(PYTHON) scripts/check_idle_power.py --threads $(THREADS)$(drop_idle_power) || status=1; \
 	for level in indri_bank indri_dir; do \
-	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level SDC_FILE=sdc/$$level.func.sdc \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level SDC_FILE=sdc/$$level.func.sdc$(drop_reserves) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_reserves.tcl || status=1; \
 	done; \
 	exit $$status
@@ -328,8 +333,8 @@ targets-selftest: | libs
 
 # Shift through every scan chain of every level, after the selftest on a broken netlist
 scan-sim:
-	bash tests/scan/run.sh selftest
-	status=0; for level in bank engine top; do bash tests/scan/run.sh $$level || status=1; done; exit $$status
+	$(drop_scan)bash tests/scan/run.sh selftest
+	status=0; for level in bank engine top; do $(drop_scan)bash tests/scan/run.sh $$level || status=1; done; exit $$status
 
 # Flat timing through every partition, one sta session for each mode and corner
 flat-timing: $(BUILD)/indri_dir/final.odb | libs
@@ -337,7 +342,7 @@ flat-timing: $(BUILD)/indri_dir/final.odb | libs
 	status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner$(drop_flat) $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl \
 	      > $(BUILD)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
 	    echo "$$mode $$corner: $$(tail -n 1 $(BUILD)/flat/$${mode}_$$corner.log)"; \
 	  done; \

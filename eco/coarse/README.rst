@@ -28,6 +28,12 @@ this checkout's ``build``:
    make REVISION=coarse bench
    make REVISION=coarse signoff
 
+The project's own checks (``targets``, ``flat-timing`` and ``scan-sim``) read the
+drop's build, its sign-off reports in ``build/signoff/<level>_coarse`` and, for idle
+power, the bench and models of the patched copy. The reserves check holds the update
+loop and the ingress write to a slack of 0, since the mode select and the region match
+now sit on those paths.
+
 ``make REVISION=coarse sources`` makes the patched copy and the design descriptions
 that the sign-off configurations ``signoff/<level>_coarse.toml`` name. Their frozen
 table starts from ``build/<level>/final.odb``, and ``-D base=FOLDER`` points it at

@@ -124,7 +124,7 @@ and, for `make model` only, Debian's `rumur`.
 | `make bank-place`, `engine-eco`, `top-finish`, ... | one stage of one level (synth, floorplan, gpl, place, cts, route, eco, finish, views; the top also has `top-clock-trim`, a last trim by flavor after its ECO) |
 | `make handoff` | the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) with a manifest, in `build/handoff/base` |
 | `make bench` | the bench and design checks of `signoff` for every level's configuration |
-| `make REVISION=coarse ...` | the same targets for the final drop: sources patched from `eco/coarse/` into `build/coarse/src`, built in `build/coarse` inside the base's frozen floorplan, with a level's own drop settings from `flow/levels/coarse/` where there are any |
+| `make REVISION=coarse ...` | the same targets for the final drop: sources patched from `eco/coarse/` into `build/coarse/src`, built in `build/coarse` inside the base's frozen floorplan, with a level's own drop settings from `flow/levels/coarse/` where there are any; `targets`, `flat-timing` and `scan-sim` then read `build/coarse`, the drop's sign-off reports in `build/signoff/<level>_coarse` and its patched bench, and hold the update loop and the ingress write to setup alone, since the drop spends their reserves |
 
 `build/` holds every result and may be a link to a cache folder.
 
