@@ -294,7 +294,7 @@ drop_scan = $(if $(source_copy),SCAN_BUILD=$(BUILD) )
 # Targets that signoff does not measure. ir_split reads the sign-off reports.
 targets: $(source_copy)
 	status=0; \
-	$(ORPY) scripts/check_utilization.py$(drop_build) || status=1; \
+	$(ORPY) scripts/check_utilization.py$(drop_build)$(if $(source_copy), --drop) || status=1; \
 	$(ORPY) scripts/check_channels.py$(drop_build) || status=1; \
 	$(ORPY) scripts/check_slvt.py$(drop_build) || status=1; \
 	$(PYTHON) scripts/check_ir_split.py$(drop_reports) || status=1; \
@@ -310,6 +310,7 @@ targets: $(source_copy)
 targets-selftest: | libs
 	@mkdir -p $(BUILD)
 	@for check in "$(ORPY) scripts/check_utilization.py --build tests/cases/utilization_low indri_bank" \
+	  "$(ORPY) scripts/check_utilization.py --build tests/cases/utilization_high --drop indri_bank" \
 	  "$(ORPY) scripts/check_channels.py --build tests/cases/channels_wide" \
 	  "$(ORPY) scripts/check_slvt.py --build tests/cases/slvt_heavy indri_bank" \
 	  "$(PYTHON) scripts/check_ir_split.py --reports tests/cases/ir_split_over" \

@@ -1,5 +1,7 @@
 # Partition utilization at the floorplan (51%) and at the last stage built (at most 56%).
-# Run as openroad -python -no_init -no_splash -exit scripts/check_utilization.py [--build DIR] [LEVEL ...]
+# The drop starts in the base's frozen floorplan with more logic, so with --drop its
+# floorplan is held to the 56% ceiling as well.
+# Run as openroad -python -no_init -no_splash -exit scripts/check_utilization.py [--build DIR] [--drop] [LEVEL ...]
 
 import argparse
 import os
@@ -13,6 +15,7 @@ MAX_PCT = 56.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--build", default="build")
+parser.add_argument("--drop", action="store_true")
 parser.add_argument("levels", nargs="*", default=["indri_bank", "indri_engine"])
 arguments = parser.parse_args()
 
@@ -37,10 +40,14 @@ for level in arguments.levels:
     except levels.Missing as error:
         failed |= not levels.report(False, f"utilization_start {level}", str(error))
     else:
-        # 51% is stated to the whole percent, so a figure that rounds to it meets it
-        ok = abs(start - START_PCT) < 0.5
-        failed |= not levels.report(ok, f"utilization_start {level}",
-                                    f"{start:.2f}% at the floorplan (target {START_PCT:.0f}%)")
+        if arguments.drop:
+            failed |= not levels.report(start <= MAX_PCT, f"utilization_start {level}",
+                                        f"{start:.2f}% at the floorplan (at most {MAX_PCT:.0f}%)")
+        else:
+            # 51% is stated to the whole percent, so a figure that rounds to it meets it
+            ok = abs(start - START_PCT) < 0.5
+            failed |= not levels.report(ok, f"utilization_start {level}",
+                                        f"{start:.2f}% at the floorplan (target {START_PCT:.0f}%)")
 
     try:
         stage, path = levels.newest(arguments.build, level)
