@@ -56,6 +56,9 @@ step xprop bash tests/xprop/run.sh
 # The scan shift simulation must reject a broken netlist
 step scan_selftest bash tests/scan/run.sh selftest
 
+# Every target script must reject its bad case
+step targets_selftest make targets-selftest
+
 # Flow through global placement of the bank, with its floorplan and scan checks
 step flow_bank_gpl make ci-flow
 
