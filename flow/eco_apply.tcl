@@ -40,10 +40,20 @@ read_constraints
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-if {$round >= 2} {
+# The touched reroute keeps the other wires, which extraction would leave without
+# their patches, and the router then stops on broken nets (P57's round 2 crashed on
+# 1,573). Such a round extracts in a session of its own.
+set touched_reroute [expr {[info exists eco_reroute] && $eco_reroute eq "touched"}]
+if {$round >= 2 && $touched_reroute && ![info exists ::env(ECO_EXTRACT_ONLY)]} {
+  exec env ECO_EXTRACT_ONLY=1 openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    [info script] >@ stdout 2>@ stderr
+} elseif {$round >= 2} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/eco_round.spef
+  if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
+    exit
+  }
 }
 foreach corner {slow fast} {
   read_spef -corner $corner $build/[expr {$round == 1 ? "eco" : "eco_round"}].spef
