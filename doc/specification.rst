@@ -838,6 +838,11 @@ RVT, nearest the registers first, until it reaches the floor within 2 ps. A
 group's swaps are taken back if hold at FF or setup at SS would fall under its
 margin (2 ps and 5 ps, or the slack before the trim where that is lower).
 
+The drop's top reroutes only the nets that an ECO round touched, so the clock
+wires stay where the route stage put them, and the last trim then has less
+to mend. The base keeps the full reroute, so that its signed-off top stays as
+built.
+
 ``fab_clk`` serves only the AHB-Lite side of the handshake in the south
 channel. The two clocks meet only in the handshake's synchronizers, whose data
 stays stable while the toggle crosses. Those paths are held to one

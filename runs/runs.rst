@@ -61,6 +61,11 @@ P49    indri_dir     eco           +18.2        0          13 / 2.0        0    
 P50    indri_dir     clock trim    +18.2        0          16 / 2.6        0         0      1,703 um2    --     2c554f2
 P51    indri_bank    eco           +23.6        0          22 / 5.2        0         0      4,529 um2    55.4%  drop, e26ebe7
 P52    indri_engine  route         -21.0        -317       21 / -3.2       0         --     --           --     drop, e26ebe7
+P53    indri_bank    eco           +11.7        0          23 / 5.5        0         0      --           --     drop, 3829b8b
+P54    indri_bank    eco           +22.8        0          15 / 5.2        0         0      4,025 um2    52.7%  ee2ff8e
+P55    indri_bank    eco           +23.6        0          22 / 5.2        0         0      4,529 um2    55.4%  drop, 3829b8b
+P56    indri_engine  route         --           --         --              0         --     --           --     drop, 3829b8b
+P57    indri_engine  eco           +10.3        0          25 / 5.4        0         1      --           --     drop, 7e1b1e4
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -101,13 +106,19 @@ in its ECO, with the ECO's estimate after its flavor swaps. P49 and P50 are sign
 figures of the top on P44 and P45: P49 resumed P47 from its routed database, and P50 adds
 the last clock trim to P49's ECO database. P51 is the drop's bank in the frozen floorplan of
 P44, from sign-off. P52 is the drop's engine, stopped in detailed routing; its row gives
-the global route's parasitics after repair.
+the global route's parasitics after repair. P53 is a trial of the touched ECO reroute on
+P51's routed database, outside make, with the ECO's extraction before its second round.
+P54 (the base's bank from a clean clone) and P55 (the drop's bank from its routed
+database) rebuilt P44 and P51 exactly, so their rows repeat those sign-off figures. P56
+is the drop's engine again, stopped by the machine's memory limit in detailed routing.
+P57 is the drop's engine with its detailed route stopped after 30 iterations, with the
+ECO's extraction before its second round.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
 P12) and :doc:`first_full_pass` (P13 to P18) and :doc:`second_full_pass` (P19 to
 P22) and :doc:`engine_utilization` (P23 to P27) and :doc:`third_full_pass` (P28 to
-P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 onward). :doc:`coarse_bench` records the final drop's first bench runs.
+P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 to P52) and :doc:`seventh_pass` (P53 onward). :doc:`coarse_bench` records the final drop's first bench runs.
 :doc:`idle_power` measures idle power on the routed netlists of P19, P20 and
 P22. Runs P7 to P12 used the flow
 of 97b1ec8 on the RTL as it stood while its last fixes (up to d2e5139) were

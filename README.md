@@ -23,7 +23,8 @@ the bank's 80 ps reserve for the drop, which stay open in
 from a clean checkout: the levels were built over commits whose stage stamps
 left the built stages as they were. The final drop is written,
 modelled and passes its bench and mutant checks. Its bank signs off in the
-base's frozen floorplan (P51); its engine and top are not yet built.
+base's frozen floorplan (P51); its engine is routed with one marker left
+(P57) and its top is not yet built.
 
 ## Targets and results
 
@@ -124,7 +125,7 @@ and, for `make model` only, Debian's `rumur`.
 | `make bank-place`, `engine-eco`, `top-finish`, ... | one stage of one level (synth, floorplan, gpl, place, cts, route, eco, finish, views; the top also has `top-clock-trim`, a last trim by flavor after its ECO) |
 | `make handoff` | the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) with a manifest, in `build/handoff/base` |
 | `make bench` | the bench and design checks of `signoff` for every level's configuration |
-| `make REVISION=coarse ...` | the same targets for the final drop: sources patched from `eco/coarse/` into `build/coarse/src`, built in `build/coarse` inside the base's frozen floorplan, with a level's own drop settings from `flow/levels/coarse/` where there are any; `targets`, `flat-timing` and `scan-sim` then read `build/coarse`, the drop's sign-off reports in `build/signoff/<level>_coarse` and its patched bench, and hold the update loop and the ingress write to setup alone, since the drop spends their reserves |
+| `make REVISION=coarse ...` | the same targets for the final drop: sources patched from `eco/coarse/` into `build/coarse/src`, built in `build/coarse` inside the base's frozen floorplan, with a level's own drop settings from `flow/levels/coarse/` where there are any; `targets`, `flat-timing` and `scan-sim` then read `build/coarse`, the drop's sign-off reports in `build/signoff/<level>_coarse` and its patched bench, and hold the update loop and the ingress write to setup alone, since the drop spends their reserves, and the floorplan to the 56% ceiling |
 
 `build/` holds every result and may be a link to a cache folder.
 
@@ -198,23 +199,39 @@ loop, with the mode select in it, meets setup by 28.2 ps. The drop's engine
 needed less of M3 and M5 held in reserve to route globally at the handler
 entry (its own settings in `flow/levels/coarse/`), and was stopped in
 detailed routing (P52); see
-[runs/sixth_full_pass.rst](runs/sixth_full_pass.rst). Not yet done: the
-drop's engine and top, their sign-off, flat timing and the drop's hand-off
-views.
+[runs/sixth_full_pass.rst](runs/sixth_full_pass.rst).
+
+The drop's engine and top reroute only the nets that an ECO round touched
+(`eco_reroute touched` in their drop settings). On P51's routed database a
+touched round took 15 minutes against 45 for the full reroute, and settled
+a round earlier (P53). The base's levels and the drop's bank keep the full
+reroute: rebuilt under the new ECO scripts, the base's bank from a clean
+clone (P54) and the drop's bank from its routed database (P55) came out
+identical to P44 and P51. The drop's engine stops detailed routing after 30
+iterations and leaves its last markers to the ECO (P57). Its ECO met setup
+(+10.3 ps) and hold (+5.4 ps at FF) on its own extraction after round 1, but
+one M2 spacing marker between a cell pin and the clock root net stays at the
+handler entry, and round 2 crashed until a fault of the touched reroute was
+mended (7f6094f, P58); see
+[runs/seventh_pass.rst](runs/seventh_pass.rst). Its drop bank's scan chains
+(6 chains, 4,247 flops) shift through P51's netlist. Not yet done: the
+drop's top, the engine's and top's sign-off, flat timing and the drop's
+hand-off views.
 
 ## Open items
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure, and
 the runs are recorded in runs/, the latest in
-[runs/sixth_full_pass.rst](runs/sixth_full_pass.rst). The main ones are:
+[runs/seventh_pass.rst](runs/seventh_pass.rst). The main ones are:
 
 * No single `make signoff` has been run from a clean checkout. The levels were built by make in clean clones with
   empty build folders, over commits whose stage stamps left the built stages
   as they were.
-* Every ECO round reroutes the whole block, the clock nets with it, so its
-  slew repairs move from round to round and its first round's clock trim
-  drifts. The last clock trim by flavor (2c554f2) mends the top's skew; the
-  ECO's own rounds are unchanged.
+* In the base, every ECO round reroutes the whole block, the clock nets with
+  it, so its slew repairs move from round to round and its first round's
+  clock trim drifts. The last clock trim by flavor (2c554f2) mends the top's
+  skew. The touched reroute (3829b8b) is used only by the drop's engine and
+  top, so that the base's signed-off databases stay as built.
 * The ECO's hold round can move clock buffers to RVT. The top's trim puts
   them back (0876b0b); the ECO script itself should skip them, which reruns
   every level's ECO.
