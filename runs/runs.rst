@@ -66,6 +66,7 @@ P54    indri_bank    eco           +22.8        0          15 / 5.2        0    
 P55    indri_bank    eco           +23.6        0          22 / 5.2        0         0      4,529 um2    55.4%  drop, 3829b8b
 P56    indri_engine  route         --           --         --              0         --     --           --     drop, 3829b8b
 P57    indri_engine  eco           +10.3        0          25 / 5.4        0         1      --           --     drop, 7e1b1e4
+P58    indri_engine  eco           +10.3        0          25 / 5.4        0         1      --           --     drop, 7f6094f
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -112,7 +113,8 @@ P54 (the base's bank from a clean clone) and P55 (the drop's bank from its route
 database) rebuilt P44 and P51 exactly, so their rows repeat those sign-off figures. P56
 is the drop's engine again, stopped by the machine's memory limit in detailed routing.
 P57 is the drop's engine with its detailed route stopped after 30 iterations, with the
-ECO's extraction before its second round.
+ECO's extraction before its second round, where it crashed. P58 reran that ECO with the
+fix of 7f6094f and was stopped in round 2's detailed route with the same M2 marker.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to

@@ -113,3 +113,15 @@ entry on M2 beside the pin of ``_26465_``. Rerouting both nets from the same
 guides gives the same wires, so a later round cannot clear it by itself.
 Moving the clock root off M2 there, or the cell by a site, is the likely
 cure. It has not been tried.
+
+P58 repeated P57's ECO up to round 2 exactly (1,889 swaps, +10.3 ps setup
+and +5.4 ps hold at FF before round 2's repair). Round 2 then extracted in
+its own session, and its router read the kept wires with no broken net and
+rerouted the two marker nets. At its 18th iteration the same M2 marker
+remained, and P58 was stopped there, so that no run would be going at the
+end of the working session. The drop's engine therefore has a routed
+database (P57) but no ECO database, final database, views or sign-off yet.
+
+Not run: the drop's engine beyond its ECO, its top, their sign-off, flat
+timing and hand-off views, and the base's engine and top from a clean
+checkout.

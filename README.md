@@ -212,7 +212,8 @@ iterations and leaves its last markers to the ECO (P57). Its ECO met setup
 (+10.3 ps) and hold (+5.4 ps at FF) on its own extraction after round 1, but
 one M2 spacing marker between a cell pin and the clock root net stays at the
 handler entry, and round 2 crashed until a fault of the touched reroute was
-mended (7f6094f, P58); see
+mended (7f6094f). P58 ran round 2 with the fix and was stopped with that
+marker left, so the engine has no final database yet; see
 [runs/seventh_pass.rst](runs/seventh_pass.rst). Its drop bank's scan chains
 (6 chains, 4,247 flops) shift through P51's netlist. Not yet done: the
 drop's top, the engine's and top's sign-off, flat timing and the drop's
