@@ -118,8 +118,7 @@ P58 repeated P57's ECO up to round 2 exactly (1,889 swaps, +10.3 ps setup
 and +5.4 ps hold at FF before round 2's repair). Round 2 then extracted in
 its own session, and its router read the kept wires with no broken net and
 rerouted the two marker nets. At its 18th iteration the same M2 marker
-remained, and P58 was stopped there, so that no run would be going at the
-end of the working session. The drop's engine therefore has a routed
+remained, and P58 was stopped there. The drop's engine therefore has a routed
 database (P57) but no ECO database, final database, views or sign-off yet.
 
 Not run: the drop's engine beyond its ECO, its top, their sign-off, flat
