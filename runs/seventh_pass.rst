@@ -102,7 +102,7 @@ minutes. The M3 marker went, and the M2 marker between ``_11881_`` (the pin
 of the AO21x1 ``_26465_``) and the clock root net ``dir_clk_tree`` stayed
 through 30 iterations. Round 2 repaired nothing and rerouted those two nets,
 but the router first reported 1,573 broken nets ("checkConnectivity break")
-and then crashed. Round 2 had extracted parasitics in its own session before
+and then crashed. Round 2 had extracted parasitics in the same session, before
 the reroute, and extraction drops the router's patch wires from the session's
 database: harmless when every wire is rerouted, fatal when the other wires are
 kept. A touched round after the first now extracts in a session of its own
