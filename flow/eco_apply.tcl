@@ -303,6 +303,115 @@ proc eco_marker_nets {round} {
   return [lsort -unique $names]
 }
 
+# A marker that a reroute of its nets from the same guides leaves again comes from the
+# pin's access geometry, not from the wires: P58's round 2 rerouted _11881_ and the
+# clock root beside it, and the router left the same M2 spacing marker at its 18th
+# iteration. From round 2 on, the cell whose pin on a marker's signal net lies under
+# the marker is mirrored about its vertical axis in its own place (R0 and MY, MX and
+# R180, where the cell's SYMMETRY allows it), so that its pins and the router's access
+# points move while its footprint stays; a cell that cannot be mirrored moves by one
+# to four free sites, nearest first and east before west. Its nets are then rerouted
+# as a moved cell's. Cells on clock nets and sequential cells stay as they are.
+# Detailed placement sets every cell it places to its row's orientation, so a mirror
+# is applied after it (eco_marker_mirror), and the check_placement after the round
+# checks it. Returns the cells to mirror; moves are made at once.
+proc eco_marker_nudge {round} {
+  global reports
+  set block [ord::get_db_block]
+  set file $reports/eco_drc_[expr {$round - 1}].rpt
+  set mirror {}
+  if {$round < 2 || ![file exists $file]} {
+    return $mirror
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  foreach record [split [regsub -all {violation type:} $text "\x01"] "\x01"] {
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $record -> x1 y1 x2 y2]} {
+      continue
+    }
+    set mx [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
+    set my [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
+    set cells {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $record] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} continue
+        set clocked 0
+        foreach other [$inst getITerms] {
+          set onet [$other getNet]
+          if {$onet ne "NULL" && [$onet getSigType] eq "CLOCK"} {
+            set clocked 1
+          }
+        }
+        set box [$inst getBBox]
+        if {$clocked || $mx < [$box xMin] || $mx > [$box xMax] || $my < [$box yMin] || $my > [$box yMax]} continue
+        lappend cells [$inst getName]
+      }
+    }
+    set where "([format %.3f [expr {$mx / double($dbu)}]], [format %.3f [expr {$my / double($dbu)}]])"
+    foreach name [lsort -unique $cells] {
+      set inst [$block findInst $name]
+      if {[[$inst getMaster] getSymmetryY]} {
+        puts "eco: round $round mirrors $name at the marker $where"
+        lappend mirror $name
+        continue
+      }
+      set box [$inst getBBox]
+      set w [expr {[$box xMax] - [$box xMin]}]
+      set near {}
+      foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} continue
+        if {[$obox xMax] < [$box xMin] - 5 * $site || [$obox xMin] > [$box xMax] + 5 * $site} continue
+        lappend near [list [$obox xMin] [$obox xMax]]
+      }
+      lassign [$inst getLocation] x y
+      set done 0
+      foreach step {1 -1 2 -2 3 -3 4 -4} {
+        set nx [expr {$x + $step * $site}]
+        set free 1
+        foreach span $near {
+          lassign $span a b
+          if {$nx < $b && $nx + $w > $a} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        $inst setPlacementStatus PLACED
+        $inst setLocation $nx $y
+        puts "eco: round $round moves $name by $step sites at the marker $where"
+        set done 1
+        break
+      }
+      if {!$done} {
+        puts "eco: round $round finds no mirror or free site for $name at the marker $where"
+      }
+    }
+  }
+  return $mirror
+}
+
+# Mirrors of eco_marker_nudge, after detailed placement: the lower left corner stays
+proc eco_marker_mirror {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set orient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $y
+  }
+  return [llength $names]
+}
+
 proc eco_reroute_touched {round before} {
   global reports
   set block [ord::get_db_block]
@@ -365,6 +474,10 @@ proc eco_round {round} {
     level_clock_trim
   }
   set moved [clock_sink_moves]
+  set mirror {}
+  if {$touched_mode} {
+    set mirror [eco_marker_nudge $round]
+  }
   slew_repeaters 295
   repair_design -slew_margin 5 -cap_margin 5
 
@@ -399,6 +512,7 @@ proc eco_round {round} {
   }
   puts "eco: round $round, $added new cells, $resized resized"
   detailed_placement
+  incr moved [eco_marker_mirror $mirror]
   foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
