@@ -306,15 +306,41 @@ proc eco_marker_nets {round} {
 # A marker that a reroute of its nets from the same guides leaves again comes from the
 # pin's access geometry, not from the wires: P58's round 2 rerouted _11881_ and the
 # clock root beside it, and the router left the same M2 spacing marker at its 18th
-# iteration. From round 2 on, the cell whose pin on a marker's signal net lies under
-# the marker is mirrored about its vertical axis in its own place (R0 and MY, MX and
-# R180, where the cell's SYMMETRY allows it), so that its pins and the router's access
-# points move while its footprint stays; a cell that cannot be mirrored moves by one
-# to four free sites, nearest first and east before west. Its nets are then rerouted
-# as a moved cell's. Cells on clock nets and sequential cells stay as they are.
-# Detailed placement sets every cell it places to its row's orientation, so a mirror
-# is applied after it (eco_marker_mirror), and the check_placement after the round
-# checks it. Returns the cells to mirror; moves are made at once.
+# iteration, where the root's wide M2 wire runs along the row over the cell's pin.
+# From round 2 on, the cell whose pin on a marker's signal net lies under the marker
+# moves, so that its pins and the router's access points move with it:
+#   1. by one to four free sites in its own row, nearest first and east before west;
+#   2. else to the nearest free place in the two rows above or below (up to 40 sites
+#      east or west; at each distance the nearer row first, above before below), in
+#      that row's orientation, which takes the pin off a wire that runs along the row;
+#   3. else, where the cell's SYMMETRY allows, it is mirrored about its vertical axis
+#      in its own place (R0 and MY, MX and R180). In P59 a mirror alone moved the pin
+#      along the same wire and the router left a short in its place.
+# Its nets are then rerouted as a moved cell's. Cells on clock nets and sequential
+# cells stay as they are. Detailed placement sets every cell it places to its row's
+# orientation, so a mirror is applied after it (eco_marker_mirror), and the
+# check_placement after the round checks every move. Returns the cells to mirror;
+# moves are made at once.
+# Whether a w by h place at (nx, ny) is clear of the boxes in near (xMin yMin xMax yMax)
+proc eco_free_at {near nx ny w h} {
+  foreach box $near {
+    lassign $box a b c d
+    if {$d <= $ny || $b >= $ny + $h || $c <= $nx || $a >= $nx + $w} continue
+    return 0
+  }
+  return 1
+}
+
+proc eco_row_at {x y w} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x + $w <= [$box xMax]} {
+      return $row
+    }
+  }
+  return NULL
+}
+
 proc eco_marker_nudge {round} {
   global reports
   set block [ord::get_db_block]
@@ -356,42 +382,56 @@ proc eco_marker_nudge {round} {
     set where "([format %.3f [expr {$mx / double($dbu)}]], [format %.3f [expr {$my / double($dbu)}]])"
     foreach name [lsort -unique $cells] {
       set inst [$block findInst $name]
-      if {[[$inst getMaster] getSymmetryY]} {
-        puts "eco: round $round mirrors $name at the marker $where"
-        lappend mirror $name
-        continue
-      }
       set box [$inst getBBox]
       set w [expr {[$box xMax] - [$box xMin]}]
+      set h [expr {[$box yMax] - [$box yMin]}]
+      lassign [$inst getLocation] x y
       set near {}
       foreach other [$block getInsts] {
         if {$other eq $inst} continue
         set obox [$other getBBox]
-        if {[$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} continue
-        if {[$obox xMax] < [$box xMin] - 5 * $site || [$obox xMin] > [$box xMax] + 5 * $site} continue
-        lappend near [list [$obox xMin] [$obox xMax]]
+        if {[$obox yMax] <= $y - 2 * $h || [$obox yMin] >= $y + 3 * $h} continue
+        if {[$obox xMax] <= $x - 41 * $site || [$obox xMin] >= $x + $w + 41 * $site} continue
+        lappend near [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
       }
-      lassign [$inst getLocation] x y
       set done 0
       foreach step {1 -1 2 -2 3 -3 4 -4} {
         set nx [expr {$x + $step * $site}]
-        set free 1
-        foreach span $near {
-          lassign $span a b
-          if {$nx < $b && $nx + $w > $a} {
-            set free 0
-            break
-          }
-        }
-        if {!$free} continue
+        if {[eco_row_at $nx $y $w] eq "NULL" || ![eco_free_at $near $nx $y $w $h]} continue
         $inst setPlacementStatus PLACED
         $inst setLocation $nx $y
         puts "eco: round $round moves $name by $step sites at the marker $where"
         set done 1
         break
       }
+      for {set step 0} {!$done && $step <= 40} {incr step} {
+        foreach rows {1 2} {
+          foreach dx [lsort -unique -integer [list $step [expr {-$step}]]] {
+            foreach dy [list [expr {$rows * $h}] [expr {-$rows * $h}]] {
+              set nx [expr {$x + $dx * $site}]
+              set ny [expr {$y + $dy}]
+              if {![eco_free_at $near $nx $ny $w $h]} continue
+              set row [eco_row_at $nx $ny $w]
+              if {$row eq "NULL"} continue
+              $inst setPlacementStatus PLACED
+              $inst setOrient [$row getOrient]
+              $inst setLocation $nx $ny
+              puts "eco: round $round moves $name by $rows rows [expr {$dy > 0 ? "up" : "down"}] and $dx sites at the marker $where"
+              set done 1
+              break
+            }
+            if {$done} break
+          }
+          if {$done} break
+        }
+      }
+      if {!$done && [[$inst getMaster] getSymmetryY]} {
+        puts "eco: round $round mirrors $name at the marker $where"
+        lappend mirror $name
+        set done 1
+      }
       if {!$done} {
-        puts "eco: round $round finds no mirror or free site for $name at the marker $where"
+        puts "eco: round $round finds no free place or mirror for $name at the marker $where"
       }
     }
   }
