@@ -67,6 +67,8 @@ P55    indri_bank    eco           +23.6        0          22 / 5.2        0    
 P56    indri_engine  route         --           --         --              0         --     --           --     drop, 3829b8b
 P57    indri_engine  eco           +10.3        0          25 / 5.4        0         1      --           --     drop, 7e1b1e4
 P58    indri_engine  eco           +10.3        0          25 / 5.4        0         1      --           --     drop, 7f6094f
+P59    indri_engine  eco           +10.3        0          25 / 5.4        0         1      --           --     drop, 92d45e6
+P60    indri_engine  eco           +9.6         0          25 / 5.0        0         0      3,987 um2    53.2%  drop, 9b8a9c7
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -114,13 +116,16 @@ database) rebuilt P44 and P51 exactly, so their rows repeat those sign-off figur
 is the drop's engine again, stopped by the machine's memory limit in detailed routing.
 P57 is the drop's engine with its detailed route stopped after 30 iterations, with the
 ECO's extraction before its second round, where it crashed. P58 reran that ECO with the
-fix of 7f6094f and was stopped in round 2's detailed route with the same M2 marker.
+fix of 7f6094f and was stopped in round 2's detailed route with the same M2 marker. P59
+is that ECO with a mirror of the cell under the marker, stopped in round 3 with a short in
+its place; its row gives the ECO's extraction before round 2. P60 is the drop's engine
+with the marker cell moved to the row below, from sign-off (SIGNOFF PASS).
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
 P12) and :doc:`first_full_pass` (P13 to P18) and :doc:`second_full_pass` (P19 to
 P22) and :doc:`engine_utilization` (P23 to P27) and :doc:`third_full_pass` (P28 to
-P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 to P52) and :doc:`seventh_pass` (P53 onward). :doc:`coarse_bench` records the final drop's first bench runs.
+P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 to P52) and :doc:`seventh_pass` (P53 to P58) and :doc:`eighth_pass` (P59 onward). :doc:`coarse_bench` records the final drop's first bench runs.
 :doc:`idle_power` measures idle power on the routed netlists of P19, P20 and
 P22. Runs P7 to P12 used the flow
 of 97b1ec8 on the RTL as it stood while its last fixes (up to d2e5139) were

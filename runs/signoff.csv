@@ -72,3 +72,21 @@ indri_engine,setup_slack_ns,0.009248
 indri_engine,synth_cells,23100
 indri_engine,timed_endpoints,23043
 indri_engine,wire_length_um,263168
+indri_engine_coarse,bench_cycles,6054
+indri_engine_coarse,bench_grant_latency_cycles,9
+indri_engine_coarse,bench_idle_end_ns,6562.1
+indri_engine_coarse,bench_idle_start_ns,4895.6
+indri_engine_coarse,bench_requests_per_cycle,1
+indri_engine_coarse,bench_workload_start_ns,440.5
+indri_engine_coarse,cell_area_um2,3987.22
+indri_engine_coarse,core_area_um2,8693.06
+indri_engine_coarse,die_area_um2,9062.5
+indri_engine_coarse,excepted_endpoints,0
+indri_engine_coarse,exceptions,1
+indri_engine_coarse,hold_slack_ns,0.005005
+indri_engine_coarse,period_ns,1.111
+indri_engine_coarse,power_mw,6.5537
+indri_engine_coarse,setup_slack_ns,0.00961
+indri_engine_coarse,synth_cells,23549
+indri_engine_coarse,timed_endpoints,23408
+indri_engine_coarse,wire_length_um,264221

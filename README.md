@@ -23,8 +23,8 @@ the bank's 80 ps reserve for the drop, which stay open in
 from a clean checkout: the levels were built over commits whose stage stamps
 left the built stages as they were. The final drop is written,
 modelled and passes its bench and mutant checks. Its bank signs off in the
-base's frozen floorplan (P51); its engine is routed with one marker left
-(P57) and its top is not yet built.
+base's frozen floorplan (P51), and so does its engine (P60); its top is not
+yet built.
 
 ## Targets and results
 
@@ -208,22 +208,25 @@ a round earlier (P53). The base's levels and the drop's bank keep the full
 reroute: rebuilt under the new ECO scripts, the base's bank from a clean
 clone (P54) and the drop's bank from its routed database (P55) came out
 identical to P44 and P51. The drop's engine stops detailed routing after 30
-iterations and leaves its last markers to the ECO (P57). Its ECO met setup
-(+10.3 ps) and hold (+5.4 ps at FF) on its own extraction after round 1, but
-one M2 spacing marker between a cell pin and the clock root net stays at the
-handler entry, and round 2 crashed until a fault of the touched reroute was
-mended (7f6094f). P58 ran round 2 with the fix and was stopped with that
-marker left, so the engine has no final database yet; see
-[runs/seventh_pass.rst](runs/seventh_pass.rst). Its drop bank's scan chains
+iterations and leaves its last markers to the ECO (P57). One M2 spacing
+marker stayed there through two touched rounds (P58): the clock root's wide
+M2 wire runs along the row over the pin of the cell at the marker. From
+round 2 on, a touched round now moves the cell under a marker that the round
+before left, to a free place in its own row or a neighbouring one, or
+mirrors it (92d45e6, 9b8a9c7). In P60 the cell moved one row down and 12
+sites east, and round 2 routed with no marker. The drop's engine signs off
+in the base's frozen floorplan (P60, SIGNOFF PASS: +9.6 ps setup, +5.0 ps
+hold at FF, 23,549 synthesized cells, 53.2% final utilization, pins, pin
+order and outline unchanged from P45); see
+[runs/eighth_pass.rst](runs/eighth_pass.rst). Its drop bank's scan chains
 (6 chains, 4,247 flops) shift through P51's netlist. Not yet done: the
-drop's top, the engine's and top's sign-off, flat timing and the drop's
-hand-off views.
+drop's top and its sign-off, flat timing and the drop's hand-off views.
 
 ## Open items
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure, and
 the runs are recorded in runs/, the latest in
-[runs/seventh_pass.rst](runs/seventh_pass.rst). The main ones are:
+[runs/eighth_pass.rst](runs/eighth_pass.rst). The main ones are:
 
 * No single `make signoff` has been run from a clean checkout. The levels were built by make in clean clones with
   empty build folders, over commits whose stage stamps left the built stages
