@@ -93,6 +93,9 @@ estimates. The mutant check passed its bars with five survivors in the
 out-arbiter's wake, the locked-lines table and the handler's row fetch,
 listed in sign-off's report.
 
+``SCAN_BUILD=build/coarse bash tests/scan/run.sh engine`` shifts through the
+6 chains of P60's final netlist (4,496 scan flops) with no failure.
+
 Running script files are read as they run (P59's bank)
 ------------------------------------------------------
 
@@ -101,7 +104,20 @@ The ECO script changed on disk at 9b8a9c7 while round 2 of P59's bank ECO
 detailed route. OpenROAD reads a script file as it executes it, so after the
 42-minute route that round read the new file from its old offset and stopped
 on ``invalid command name "rlap"``. That run gave no result; the bank's ECO
-was run again as P60 below. Flow scripts are not changed while a run reads
+was run again as P61 below. Flow scripts are not changed while a run reads
 them.
 
-.. The drop's bank (P60) and top sections follow as they finish.
+The drop's bank again (P61)
+---------------------------
+
+The ECO scripts changed (92d45e6, 9b8a9c7), so make ran the ECO stage of the
+drop's bank again from its routed database: ``make REVISION=coarse
+BASE_BUILD=<base build> THREADS=8 bank-views``, at eight threads where P51 and
+P55 ran at four. The nudge acts only in a touched round, and the bank keeps
+the full reroute. Its three rounds repeated P51's (8 new cells; 1 new and 3
+resized; 1 resized, each with 0 markers), and its final DEF is identical to
+P51's (SHA-1 af54b730), so P51's sign-off stands for it. The detailed
+router gave the same result at eight threads as at four, as it did on the
+engine in P56.
+
+.. The drop's top section follows when its run finishes.

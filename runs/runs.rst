@@ -69,6 +69,7 @@ P57    indri_engine  eco           +10.3        0          25 / 5.4        0    
 P58    indri_engine  eco           +10.3        0          25 / 5.4        0         1      --           --     drop, 7f6094f
 P59    indri_engine  eco           +10.3        0          25 / 5.4        0         1      --           --     drop, 92d45e6
 P60    indri_engine  eco           +9.6         0          25 / 5.0        0         0      3,987 um2    53.2%  drop, 9b8a9c7
+P61    indri_bank    eco           +23.6        0          22 / 5.2        0         0      4,529 um2    55.4%  drop, 9b8a9c7
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -119,7 +120,9 @@ ECO's extraction before its second round, where it crashed. P58 reran that ECO w
 fix of 7f6094f and was stopped in round 2's detailed route with the same M2 marker. P59
 is that ECO with a mirror of the cell under the marker, stopped in round 3 with a short in
 its place; its row gives the ECO's extraction before round 2. P60 is the drop's engine
-with the marker cell moved to the row below, from sign-off (SIGNOFF PASS).
+with the marker cell moved to the row below, from sign-off (SIGNOFF PASS). P61 is the
+drop's bank rerun under the new ECO scripts at eight threads, identical to P51, so its row
+repeats P51's sign-off figures.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
