@@ -636,6 +636,11 @@ its implementation, and the figures of ``base`` are those of
        each entry keeps one coarse bit, which travels on request bus bit 57.
        A request keeps the bit that it took, whatever is written to the
        table later.
+       Laid out (P62), the match with the tag's fan-out to the 16
+       comparators takes about 600 ps from the pin, not 220 ps, and the
+       drop's top misses setup there by 160 ps after the ECO's flavor
+       swaps. Open: the match is to move to a registered copy of the
+       written tag in the cycle after the write.
      - the ingress write and dispatch path groups of
        ``scripts/check_reserves.tcl`` and the top's sign-off timing report,
        for ``base`` (233.6 ps and 28.8 ps, P22) and for the drop,

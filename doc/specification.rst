@@ -695,6 +695,12 @@ at SS (estimate). The routed base keeps 233.6 ps on the ingress write and
 fits only at the ingress write, and the dispatch path carries one more bit
 through its existing select.
 
+The estimate did not hold in layout. In the drop's routed top (P62) the
+match, with the tag bits' fan-out to the 16 comparators, takes about 600 ps
+from the pin, and the ingress write misses setup by 160 ps after the ECO's
+flavor swaps. This section is to change with the drop's RTL: the match moves
+to a registered copy of the written tag, in the cycle after the write.
+
 Port budgets
 ~~~~~~~~~~~~
 

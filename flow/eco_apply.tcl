@@ -480,9 +480,17 @@ proc eco_reroute_touched {round before} {
   puts "eco: round $round reroutes $count nets, [llength $marker_nets] of them at the last route's markers"
 
   # The router can stop on a pin without an access point, on a net that the round did
-  # not touch (DRT-1231). That net's wire goes too, and the router runs again.
+  # not touch (DRT-1231). That net's wire goes too, and the router runs again. The
+  # error that detailed_route raises holds only the message's number, and the pin is
+  # named in its log line, so the router's log is read back as well (P62 stopped on
+  # "DRT-1231" with no name to reroute).
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/eco_drc_$round.rpt -verbose 1} message]} break
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc_$round.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set errors [regexp -all -inline -line {^\[ERROR DRT-[0-9]+\].*$} $log]
+    set message [join [concat [list $message] $errors] "; "]
     set names [eco_named_nets $message]
     if {$attempt >= 3 || ![llength $names]} {
       error "eco: detailed route of round $round stopped: $message"

@@ -1,8 +1,10 @@
-Eighth pass: the drop's engine signed off, and the drop's bank and top
+Eighth pass: the drop's engine signed off, and its top's ingress write
 ======================================================================
 
 These runs (P59 onward in the run table) clear the last marker of the drop's
 engine (P58), sign the engine off, and build the drop's bank and top on it.
+The drop's top routes without a marker but misses setup by 160 ps at the
+ingress write, where the region match sits.
 
 The persistent marker (P57, P58)
 --------------------------------
@@ -120,4 +122,73 @@ P51's (SHA-1 af54b730), so P51's sign-off stands for it. The detailed
 router gave the same result at eight threads as at four, as it did on the
 engine in P56.
 
-.. The drop's top section follows when its run finishes.
+The project's floorplan check (``scripts/check_floorplan.tcl`` with
+``FROZEN_FLOORPLAN`` set to the base's final database) passes on both
+partitions of the drop: outline, die and core unchanged, 0 of 4 (bank) and 0
+of 2 (engine) macros moved, 0 of 354 and 0 of 922 pins changed, and every
+chain stitched (bank 6 chains, longest 708 flops; engine 6 chains, longest
+750).
+
+The drop's top (P62): the region match misses at the ingress write
+---------------------------------------------------------------------
+
+``make REVISION=coarse BASE_BUILD=<base build> THREADS=11 top-finish`` on
+P60's engine and P61's bank (9b8a9c7), from floorplan to ECO:
+
+========================================  ===================  ===================
+point                                     base top (P49)       drop top (P62)
+========================================  ===================  ===================
+synthesized cells                         --                   12,262
+after the clock tree (setup WNS)          -10.3 ps             -261.2 ps
+global route, after repair (setup WNS)    -219.4 ps            -179.6 ps
+global route overflow                     0                    0
+detailed route markers                    0                    0
+ECO's extraction, before swaps            -216.1 ps            -213.8 ps
+after the ECO's flavor swaps              -37.4 ps, then       -160.3 ps, after six
+                                          +13.9 ps             rounds (1,262 SLVT)
+========================================  ===================  ===================
+
+Setup is at SS. Every path that misses is the ingress write: ``req_data``
+(the request's tag bits) into the coarse bit of an ingress entry
+(``u_ingress.data_q[57 + 58 i]``); the next group, the register file's read
+data, meets by +32.4 ps. The worst path after the swaps (-159.2 ps, the ECO's
+first round):
+
+===============================================  ==========
+segment                                          delay
+===============================================  ==========
+input budget (external delay from the tree)      445.0 ps
+pin to the 16 comparators (three buffers,        178.0 ps
+fan-out 12 at the last)
+XNOR of tag and base                             99.4 ps
+masked compare and 16-way OR (six gates)         237.0 ps
+buffer, AND4 and NAND3 into the write select     82.4 ps
+fan-out to the eight entries and their D mux     106.5 ps
+===============================================  ==========
+
+The specification gave the match about 220 ps at SS (estimate) against the
+base's 233.6 ps (P22) and 286.8 ps (P50) on the ingress write. Laid out, the
+match with its fan-out takes about 600 ps from the pin, since the tag bits now
+drive 16 comparators besides the eight entries, and the region table's
+registers sit away from the request pins. The base's top closes the same
+group with the SLVT swaps alone; the drop's misses by 160 ps after them, more
+than sizing and repeaters recover. The cure is in the drop's RTL, not in the
+flow: match on a registered copy of the written tag in the cycle after the
+write (one request is written a cycle), keep the result in a per-entry
+coarse flop, and hand an entry that is selected in that cycle the match
+directly. The match then starts at the clock edge instead of after the input
+budget, and enters the dispatch path as data beside the oldest-entry select,
+so the grant keeps its 9 cycles. A request then takes the region table as it
+stands one cycle after its write. That change needs the specification,
+reference model, bench runs and mutant bars of the drop again, and was not
+made in this pass.
+
+The ECO stopped in its first round's detailed route with ``DRT-1231`` (pin
+``u_ingress.data_q[176]$_DFFE_PP_/SE`` without an access point): the error
+that ``detailed_route`` raises holds only the message number, so the retry
+found no net to reroute. The ECO now reads the router's log lines back
+(``utl::teeStringBegin``) and takes the pin's net from the ERROR line. A test
+script that raises the same error finds ``net2959``, the pin's net, and an
+error line with no name still stops the round; the change has not yet run
+in a detailed route. Since it changes the ECO script, make runs the ECO of
+every level again on the next build.

@@ -70,6 +70,7 @@ P58    indri_engine  eco           +10.3        0          25 / 5.4        0    
 P59    indri_engine  eco           +10.3        0          25 / 5.4        0         1      --           --     drop, 92d45e6
 P60    indri_engine  eco           +9.6         0          25 / 5.0        0         0      3,987 um2    53.2%  drop, 9b8a9c7
 P61    indri_bank    eco           +23.6        0          22 / 5.2        0         0      4,529 um2    55.4%  drop, 9b8a9c7
+P62    indri_dir     eco           -159.2       -1,269     -1.7 / -5.4     0         0      --           --     drop, 9b8a9c7
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -122,7 +123,8 @@ is that ECO with a mirror of the cell under the marker, stopped in round 3 with 
 its place; its row gives the ECO's extraction before round 2. P60 is the drop's engine
 with the marker cell moved to the row below, from sign-off (SIGNOFF PASS). P61 is the
 drop's bank rerun under the new ECO scripts at eight threads, identical to P51, so its row
-repeats P51's sign-off figures.
+repeats P51's sign-off figures. P62 is the drop's top, with the ECO's extraction after its
+flavor swaps, before the repair of round 1, where its detailed route stopped on DRT-1231.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to

@@ -23,8 +23,8 @@ the bank's 80 ps reserve for the drop, which stay open in
 from a clean checkout: the levels were built over commits whose stage stamps
 left the built stages as they were. The final drop is written,
 modelled and passes its bench and mutant checks. Its bank signs off in the
-base's frozen floorplan (P51), and so does its engine (P60); its top is not
-yet built.
+base's frozen floorplan (P51), and so does its engine (P60); its top misses
+setup by 160 ps at the ingress write, where the region match sits (P62).
 
 ## Targets and results
 
@@ -219,8 +219,16 @@ in the base's frozen floorplan (P60, SIGNOFF PASS: +9.6 ps setup, +5.0 ps
 hold at FF, 23,549 synthesized cells, 53.2% final utilization, pins, pin
 order and outline unchanged from P45); see
 [runs/eighth_pass.rst](runs/eighth_pass.rst). Its drop bank's scan chains
-(6 chains, 4,247 flops) shift through P51's netlist. Not yet done: the
-drop's top and its sign-off, flat timing and the drop's hand-off views.
+(6 chains, 4,247 flops) shift through P51's netlist, and the engine's (6
+chains, 4,496 flops) through P60's. The drop's top routes with no overflow
+and no marker (P62), but misses setup by 160 ps after the ECO's flavor swaps
+on one group of paths: the request's tag bits into the ingress entries'
+coarse bit, through the region match. Laid out, the match with the tag's
+fan-out to the 16 comparators takes about 600 ps from the pin, against the
+220 ps that the specification estimated for it. The cure is in the drop's
+RTL (the match on a registered copy of the written tag, a cycle after the
+write; see [runs/eighth_pass.rst](runs/eighth_pass.rst)). Not yet done: that
+change, the drop's top sign-off, flat timing and the drop's hand-off views.
 
 ## Open items
 
@@ -241,6 +249,9 @@ the runs are recorded in runs/, the latest in
   every level's ECO.
 * The engine starts at 47.5%, below the 51% start, because a 51% spine does
   not route (three attempts, runs/engine_utilization.rst).
+* The drop's top misses setup by 160 ps at the ingress write (P62): the
+  region match needs about 600 ps there, not the 220 ps estimated. Its RTL
+  is to match a registered copy of the written tag a cycle later.
 * The bank's update loop keeps 47.7 ps against the 80 ps kept for the drop's
   mode select. With the select in it, the drop's bank meets setup on the
   loop by 28.2 ps (P51).
