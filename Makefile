@@ -64,9 +64,10 @@ stamp = $(call stamp_file,$(BUILD)/$(1)/$(2).stamp,$(3))
 
 # The drop's sources: a copy of what synthesis and the bench read, with the patches
 # under eco/REVISION applied in name order. The copy's stamp hashes the base's files
-# and the patches. The synthesis stamps hash the copy's RTL once it is made, since
-# its file lists cannot be read before, so a change to the bench alone leaves the
-# layout as it is.
+# and the patches. Each level's synthesis stamp hashes the copy's files that its
+# design file list names, with the list itself, once the copy is made, since the lists
+# cannot be read before. A change to the bench alone leaves the layout as it is, and
+# a change to the top's RTL leaves the partitions' layout as it is.
 ifeq ($(REVISION),base)
 synth_sources = $(call rtl_files,$(1))
 synth_rtl = $(call rtl_files,$(1))
@@ -82,7 +83,7 @@ BASE_BUILD ?= $(BUILD_ROOT)
 drop_sources := $(sort $(shell find rtl tb sim designs model/ref -type f -not -name '*.pyc') tests/cases/directed_tables.hex)
 drop_patches := $(sort $(wildcard eco/$(REVISION)/*.patch))
 src_files = $(addprefix $(SRC)/,$(call json_files,$(1),$(SRC)/))
-synth_sources = $(BUILD)/src_rtl.stamp
+synth_sources = $(BUILD)/src_rtl_$(1).stamp
 synth_rtl = $$(call src_files,$(1))
 revision_env = FROZEN_FLOORPLAN=$(BASE_BUILD)/$(1)/final.odb
 source_copy = $(SRC)/patched.done
@@ -101,9 +102,11 @@ $(SRC)/patched.done: $(BUILD)/src.stamp
 	done
 	touch $@
 
-# Hash of the copy's RTL, rewritten only when its content changes
-$(BUILD)/src_rtl.stamp: $(SRC)/patched.done
-	@(cd $(SRC) && find rtl sim -type f | LC_ALL=C sort | xargs sha1sum) > $@.new
+# Hash of the copy's files that one level's synthesis reads, rewritten only when
+# their content changes
+$(BUILD)/src_rtl_%.stamp: $(SRC)/patched.done
+	@files=$$(cd $(SRC) && $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$*.json) \
+	  && test -n "$$files" && (cd $(SRC) && sha1sum designs/$*.json $$files) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Design descriptions of the copy, for the sign-off configurations

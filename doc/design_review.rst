@@ -636,14 +636,16 @@ its implementation, and the figures of ``base`` are those of
        each entry keeps one coarse bit, which travels on request bus bit 57.
        A request keeps the bit that it took, whatever is written to the
        table later.
-       Laid out (P62), the match with the tag's fan-out to the 16
-       comparators takes about 600 ps from the pin, not 220 ps, and the
-       drop's top misses setup there by 160 ps after the ECO's flavor
-       swaps. Open: the match is to move to a registered copy of the
-       written tag in the cycle after the write.
+       Laid out (P62), that match with the tag's fan-out to the 16
+       comparators took about 600 ps from the pin, not 220 ps, and the
+       drop's top missed setup there by 160 ps after the ECO's flavor
+       swaps. The match now runs in the cycle after the write, on a
+       registered copy of the written tag; the entry keeps its result, and
+       gives the match itself if selected in that cycle. Not yet laid out.
      - the ingress write and dispatch path groups of
        ``scripts/check_reserves.tcl`` and the top's sign-off timing report,
        for ``base`` (233.6 ps and 28.8 ps, P22) and for the drop,
        ``+test=coarse_region_rewrite`` (a GetS in a coarse region granted in
-       exactly 9 cycles) and ``+test=coarse_reset`` (both pass), ``FIGURE
+       exactly 9 cycles), ``+test=coarse_every_region`` (all 16 registers
+       in use, a tag inside each converts and one beside each traps) and ``+test=coarse_reset`` (both pass), ``FIGURE
        grant_latency_cycles`` = 9 of ``+test=coarse_workload``

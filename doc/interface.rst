@@ -640,8 +640,8 @@ For example, REGION[3] = 0x8200_0040 marks 32 MiB from PA 0x0_0800_0000 as
 coarse (base 0x40, size 4). A read returns the base, size and coarse bit as
 written, so a write of 0xFFFF_FFFF reads back as 0x8FFF_FFFF.
 
-A request takes its region bit once, when it is written into the ingress
-buffer, and keeps it until it is decided, so a request that is retried after
+A request takes its region bit once, in the cycle after it is written into
+the ingress buffer, and keeps it until it is decided, so a request that is retried after
 a Nack is matched again. A region register write is performed in the
 ``dir_clk`` domain before the AHB-Lite data phase ends. Every request that is
 on ``req_data`` after that data phase has ended uses the new value, and a

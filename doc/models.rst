@@ -626,8 +626,8 @@ The drop's models needed these rules, which the interface specification
 3. A GetS to an O line traps in every region.
 4. A core answers every Inv with an ack, also in I, IS and IM, since a
    multicast reaches every core of a marked cluster.
-5. A request keeps the region bit that it took at the ingress write, and
-   either value of that bit gives a correct outcome.
+5. A request keeps the region bit that it took at the ingress (in the cycle
+   after its write), and either value of that bit gives a correct outcome.
 6. The handler may end a read overflow in coarse format only with a vector
    that covers its list and the requester.
 7. U computes the format bit for the request behind it, and that bit

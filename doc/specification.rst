@@ -687,19 +687,27 @@ for a typical-only view, so we count 240 ps (estimate).
 Dispatch path
 ~~~~~~~~~~~~~
 
-The drop matches each request against the 16 regions as ``req_data`` is
-written into its ingress entry, not between the ingress buffer and the
-dispatch register. A masked 23-bit compare and a 16-input OR take about 220 ps
-at SS (estimate). The routed base keeps 233.6 ps on the ingress write and
-28.8 ps on the dispatch path (P22, from the flow's extraction), so the match
-fits only at the ingress write, and the dispatch path carries one more bit
-through its existing select.
+The drop matches each request against the 16 regions in the cycle after the
+request is written into its ingress entry, from a register that holds the
+tag written last (one request is written a cycle), not between the ingress
+buffer and the dispatch register. The routed base keeps 28.8 ps on the
+dispatch path (P22, from the flow's extraction), so the match has no room
+there, and the dispatch path carries one more bit through its existing
+select.
 
-The estimate did not hold in layout. In the drop's routed top (P62) the
-match, with the tag bits' fan-out to the 16 comparators, takes about 600 ps
-from the pin, and the ingress write misses setup by 160 ps after the ECO's
-flavor swaps. This section is to change with the drop's RTL: the match moves
-to a registered copy of the written tag, in the cycle after the write.
+A first version matched as ``req_data`` was written, in the ingress write's
+slack: a masked 23-bit compare and a 16-input OR were estimated at about 220
+ps at SS against the base's 233.6 ps (P22) and 286.8 ps (P50) on that path.
+The estimate did not hold in layout. In the drop's routed top (P62) the match,
+with the tag bits' fan-out to the 16 comparators, took about 600 ps from the
+pin, and the ingress write missed setup by 160 ps after the ECO's flavor
+swaps. Matched on the registered tag, it starts at the clock edge instead of
+after the request's 445 ps input budget. Its result is kept in the entry's
+coarse flop at the end of that cycle, and an entry that the oldest-entry
+select takes in that same cycle gives the match directly, as data beside the
+select, so the grant keeps its 9 cycles. Whether the data term stays off the
+dispatch path's critical select in layout is to be shown by the drop's next
+top run; it has not been laid out yet.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1090,10 +1098,12 @@ scripts stay buildable as they are, and both revisions are delivered.
 Operation
 ~~~~~~~~~
 
-A request takes its region bit in the top. As ``req_data`` is written into
-an ingress entry, its tag (PA[43:21]) is compared with the 16 region
-registers, and the OR of the matches of the registers with their coarse bit
-set is written into that entry's coarse bit. The bit travels with the
+A request takes its region bit in the top. In the cycle after ``req_data``
+is written into an ingress entry, its tag (PA[43:21]), held in a register,
+is compared with the 16 region registers, and the OR of the matches of the
+registers with their coarse bit set is written into that entry's coarse bit.
+A request therefore takes the region table as it stands one cycle after its
+write. The bit travels with the
 request on bit 57 of the side's request bus, which ``base`` ties low, and
 through the bank's L and R registers to U. The ingress entry, not the region
 table, is the source of the bit, so a region write never changes a request
@@ -1136,8 +1146,9 @@ pointer 5.
      - What the drop adds
    * - Top
      - 16 region registers in the ``dir_clk`` register file (base, size
-       and coarse bit, 29 flops each), the match at the ingress write,
-       one coarse bit in each of the 8 ingress entries, request bus bit 57
+       and coarse bit, 29 flops each), a 23-bit register of the tag
+       written last and the match on it, one coarse bit and one written
+       flag in each of the 8 ingress entries, request bus bit 57
    * - Bank
      - conversion and the coarse rules in U, and for the mode select a
        registered format bit and cluster bit for each way in R and for the
@@ -1167,9 +1178,9 @@ The pipeline model checks this path. With the format bit taken from R while
 U's result is fed back, a GetS one cycle behind a conversion of its set
 reads the new vector as pointers (variant ``pipeline_coarse_format_from_r``).
 
-The region match sits at the ingress write, which has room for it
-(`Dispatch path`_). The dispatch path only carries the one coarse bit through
-its oldest-entry select, so the grant keeps its 9 cycles.
+The region match runs in the cycle after the ingress write, on a registered
+copy of the tag (`Dispatch path`_). The dispatch path only carries the one
+coarse bit through its oldest-entry select, so the grant keeps its 9 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1186,7 +1197,8 @@ its oldest-entry select, so the grant keeps its 9 cycles.
    * - 80 ps on the bank update loop
      - the select's data term, with its control from flops
    * - About 220 ps at the ingress write
-     - region match
+     - none since the match moved to the cycle after the write; the first
+       version's match needed about 600 ps there (P62)
    * - Utilization from 51% to 56%
      - 11.5% more standard-cell area over the slice at synthesis (cells:
        bank +14.7%, engine +3.4%, top +36.9%)

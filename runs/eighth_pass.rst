@@ -192,3 +192,53 @@ script that raises the same error finds ``net2959``, the pin's net, and an
 error line with no name still stops the round; the change has not yet run
 in a detailed route. Since it changes the ECO script, make runs the ECO of
 every level again on the next build.
+
+The match a cycle after the write (0111)
+----------------------------------------
+
+``eco/coarse/0111-rtl-ingress-match-after-write.patch`` moves the match off
+the ingress write. A 23-bit register takes the tag of the request written
+each cycle (one request is written a cycle), and the 16 comparators match
+that register in the next cycle. A written flag for each entry marks that
+cycle: at its end the entry's coarse flop takes the match, and in it the
+entry gives the match itself to the oldest-entry select, so that an entry
+selected in the cycle after its write carries the right bit and the grant
+keeps its 9 cycles. A request therefore takes the region table as it stands
+one cycle after its write; the scoreboard already accepts either bit for a
+request sent while a region write lands, which covers the earlier side, and
+the message model allows either value.
+
+Run on the patched copy of the drop's top, outside layout:
+
+* ``signoff run signoff/indri_dir_coarse.toml --only design,bench``: 16 of
+  16 bench runs pass, ``FIGURE grant_latency_cycles`` 9 and
+  ``FIGURE requests_per_cycle`` 1.
+* ``--only design,coverage,mutants``: coverage passes (5 of 5), and the
+  mutant check passes its bars with 26 of 30 drawn mutants caught (86.7%,
+  bar 85%) and 16 of 20 in the control draw (80%, bar 70%). One survivor
+  was in the new logic's neighbourhood: survivor 8 makes the compare of
+  one region register always true, so that a register with its coarse bit
+  set matches every tag, and no run had a tag outside a coarse register
+  while that register was in use beside others. ``+test=coarse_every_region``
+  (``eco/coarse/0203-bench-every-region.patch``) writes all 16 registers
+  as small coarse regions, converts a line inside each and traps a fifth
+  GetS to a tag beside each. With it the bench passes (16 of 16 runs) and
+  the mutant check catches survivor 8: 27 of 30 (90%) and 16 of 20 (80%).
+  Survivors 15, 22 and 24 (all) and 93, 95, 104 and 107 (control) stay, in
+  the bank's output queue and set state, the engine's out-arbiter and the
+  top's merge and message port, none in the ingress.
+
+The layout of the drop's top with this RTL has not been run, so whether the
+match stays off the dispatch path's critical select is not yet shown.
+
+Synthesis stamps of the drop by level
+-------------------------------------
+
+The drop's synthesis stamps hashed one stamp of the whole patched RTL, so the
+change to the top's ingress would have made make synthesize and lay out the
+drop's bank and engine again. Each level's stamp now hashes the files of its
+own design file list (with the list), so a change to the top's RTL leaves the
+partitions as they are. The new stamps differ from the old ones in name, so
+the next build synthesizes the bank and engine once more; their netlists
+come out identical, and the stages after synthesis, whose stamps hash the
+netlist's content, stay.

@@ -23,8 +23,9 @@ the bank's 80 ps reserve for the drop, which stay open in
 from a clean checkout: the levels were built over commits whose stage stamps
 left the built stages as they were. The final drop is written,
 modelled and passes its bench and mutant checks. Its bank signs off in the
-base's frozen floorplan (P51), and so does its engine (P60); its top misses
-setup by 160 ps at the ingress write, where the region match sits (P62).
+base's frozen floorplan (P51), and so does its engine (P60); its top missed
+setup by 160 ps at the ingress write, where the region match sat (P62), and
+the drop's RTL now matches a cycle after the write, not yet laid out.
 
 ## Targets and results
 
@@ -225,10 +226,15 @@ and no marker (P62), but misses setup by 160 ps after the ECO's flavor swaps
 on one group of paths: the request's tag bits into the ingress entries'
 coarse bit, through the region match. Laid out, the match with the tag's
 fan-out to the 16 comparators takes about 600 ps from the pin, against the
-220 ps that the specification estimated for it. The cure is in the drop's
-RTL (the match on a registered copy of the written tag, a cycle after the
-write; see [runs/eighth_pass.rst](runs/eighth_pass.rst)). Not yet done: that
-change, the drop's top sign-off, flat timing and the drop's hand-off views.
+220 ps that the specification estimated for it. The drop's RTL now matches
+a registered copy of the written tag in the cycle after the write
+(`eco/coarse/0111-rtl-ingress-match-after-write.patch`), and an entry that
+is selected in that cycle gives the match directly, so the grant keeps its
+9 cycles. The drop's top bench passes on it (grant 9 cycles, 1 request a
+cycle), with a new run that uses all 16 region registers at once
+(`coarse_every_region`); see [runs/eighth_pass.rst](runs/eighth_pass.rst).
+Not yet done: the drop's top laid out with that RTL, its sign-off, flat
+timing and the drop's hand-off views.
 
 ## Open items
 
@@ -249,9 +255,10 @@ the runs are recorded in runs/, the latest in
   every level's ECO.
 * The engine starts at 47.5%, below the 51% start, because a 51% spine does
   not route (three attempts, runs/engine_utilization.rst).
-* The drop's top misses setup by 160 ps at the ingress write (P62): the
-  region match needs about 600 ps there, not the 220 ps estimated. Its RTL
-  is to match a registered copy of the written tag a cycle later.
+* The drop's top missed setup by 160 ps at the ingress write (P62): the
+  region match needed about 600 ps there, not the 220 ps estimated. The
+  drop's RTL now matches a registered copy of the written tag a cycle later;
+  its top has not been laid out with it.
 * The bank's update loop keeps 47.7 ps against the 80 ps kept for the drop's
   mode select. With the select in it, the drop's bank meets setup on the
   loop by 28.2 ps (P51).
