@@ -19,10 +19,15 @@ if {$revision eq "base"} {
   }
   set label reserve
 } elseif {$revision eq "coarse"} {
-  # The drop puts the mode select into the update loop and the region match at the ingress write, which spends both reserves, so its paths need only meet setup.
+  # The drop puts the mode select into the update loop, which spends the bank's
+  # reserve. Its region match runs in the cycle after the ingress write, from a
+  # registered copy of the written tag into each entry's coarse bit (Dispatch path), so
+  # the write no longer carries it; an entry selected in that cycle takes the match
+  # straight into the dispatch register (match_to_dispatch). Each of these paths needs
+  # only to meet setup.
   set reserves {
     indri_bank {update_loop 0.0}
-    indri_dir {dispatch_path 0.0 ingress_write 0.0}
+    indri_dir {dispatch_path 0.0 ingress_write 0.0 region_match 0.0 match_to_dispatch 0.0}
   }
   set label setup
 } else {
@@ -58,6 +63,11 @@ if {$::env(LEVEL) eq "indri_bank"} {
   set ingress [get_cells -filter "ref_name =~ SDF*" u_ingress.data_q*]
   set groups [list dispatch_path [list [all_registers] $dispatch] \
     ingress_write [list [get_ports {req_data[*]}] $ingress]]
+  if {$revision eq "coarse"} {
+    set tag [get_cells -filter "ref_name =~ SDF*" u_ingress.request_tag*]
+    set coarse [get_cells -filter "ref_name =~ SDF*" u_ingress.coarse_q*]
+    lappend groups region_match [list $tag $coarse] match_to_dispatch [list $tag $dispatch]
+  }
 }
 
 set failures 0

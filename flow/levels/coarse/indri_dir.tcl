@@ -1,11 +1,133 @@
-# indri_dir settings of the coarse revision: the base's, with an ECO that reroutes
-# only the nets that a round touched.
+# indri_dir settings of the coarse revision: the base's, with the register tree of
+# dir_clk split at its entry into a west and an east half.
 source [file dirname [file dirname [file normalize [info script]]]]/indri_dir.tcl
 
-# By default each ECO round destroys every signal wire and routes the top again from
-# its guides, clock nets included. In P49 three such rounds moved the clock wires that
-# the first round's trim had balanced, and flat skew rose to 106.4 ps against 100
-# until the clock-trim stage of P50 took it back to 92.7 ps. Rerouting only the
-# touched nets leaves the balanced clock wires where the route stage put them, and
-# takes a fraction of a full detailed route.
-set eco_reroute touched
+# The ECO reroutes the whole top in each round, as the base's does, and the clock-trim
+# stage balances the rerouted clock wires afterwards (P50). Rerouting only the nets that
+# a round touched (set eco_reroute touched) left 5,370 markers after round 1 of P65:
+# that round added 1,383 cells in the 12 um channels, 756 of them trim delays, and the
+# 2,101 rerouted nets could not get past the wires that stayed (shorts, 2,968, most on
+# M3 in the channels beside the engine).
+
+# The partitions block M1 to M6, and the top routes up to M7, which runs north and
+# south, so no wire crosses the engine from one vertical channel to the other except
+# through the south or north channel. In P65 the tree builder, which places its
+# buffers by the sinks' geometry alone, put the inner buffers of the whole tree in the
+# west channel; three level-4 nets fed sinks in the east channel from there, and one
+# of them, at y = 120 um, routed about 200 um round the engine's south end, with 155 ps
+# of wire delay at FF and 50 fF of load. The skew trim then padded every other group
+# to that net's latency (649.8 ps at SS, against 595) with 756 delay buffers.
+# Here the tree is split at the clock entry in the south channel: the entry drives one
+# buffer for each half, each half takes the sinks on its side of the engine's center
+# line, and the tree builder builds each half as a tree of its own. In a trial on P63's
+# placement no tree net then crossed the engine (three did before).
+if {![llength [info procs base_level_clock_setup]]} {
+  rename level_clock_setup base_level_clock_setup
+}
+proc level_clock_setup {} {
+  global tree_nets clock_root_buffer
+  base_level_clock_setup
+  set block [ord::get_db_block]
+  set tree [$block findNet dir_clk_tree]
+  if {$tree eq "NULL"} {
+    error "cts: no dir_clk_tree net to split"
+  }
+  lassign [[[$tree getFirstOutput] getInst] getLocation] entry_x entry_y
+  set engine [[$block findInst u_engine] getBBox]
+  set middle [expr {([$engine xMin] + [$engine xMax]) / 2}]
+  set offset 6000
+  set west [clock_cell $clock_root_buffer dir_clk_west $tree [expr {[$engine xMin] - $offset}] $entry_y]
+  set east [clock_cell $clock_root_buffer dir_clk_east $tree [expr {[$engine xMax] + $offset / 2}] $entry_y]
+  set counts {0 0}
+  foreach iterm [$tree getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst getName] in {dir_clk_west dir_clk_east}} continue
+    lassign [$inst getLocation] x y
+    set side [expr {$x + [[$inst getMaster] getWidth] / 2 < $middle ? $west : $east}]
+    $iterm disconnect
+    $iterm connect $side
+    lset counts [expr {$side eq $west ? 0 : 1}] [expr {[lindex $counts [expr {$side eq $west ? 0 : 1}]] + 1}]
+  }
+  set index [lsearch -exact $tree_nets [$tree getName]]
+  set tree_nets [lreplace $tree_nets $index $index [$west getName] [$east getName]]
+  puts "cts: dir_clk split at the entry, [lindex $counts 0] sinks west and [lindex $counts 1] east of the engine"
+}
+
+# The tree builder legalizes a buffer whose tree point falls on the engine into the
+# nearest free site, which can lie on the far side of the engine from its half of the
+# tree (an east branch buffer went to x = 130.5 um in a trial of the split tree).
+# Every buffer of each half that stands on the other side of the engine moves beside
+# its sinks, to their center held just outside the engine on its own half's side,
+# before the chains and the skew trim; detailed placement legalizes it there.
+proc clock_half_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach half {west east} {
+    set nets [list [[[$block findInst dir_clk_$half] findITerm Y] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend found $inst $half
+        lappend nets $output
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_side_fix {} {
+  set block [ord::get_db_block]
+  set engine [[$block findInst u_engine] getBBox]
+  set x0 [$engine xMin]
+  set x1 [$engine xMax]
+  set moved 0
+  set wrong 0
+  foreach {inst half} [clock_half_buffers] {
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x y
+    set center [expr {$x + $width / 2}]
+    if {!($half eq "east" && $center < $x0) && !($half eq "west" && $center > $x1)} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      incr sum_x $sink_x
+      incr sum_y $sink_y
+      incr count
+    }
+    set new_x [expr {$count ? $sum_x / $count : $x}]
+    set new_y [expr {$count ? $sum_y / $count : $y}]
+    set new_x [expr {$half eq "west" ? min($new_x, $x0 - $width - 1000) : max($new_x, $x1 + 1000)}]
+    $inst setLocation $new_x $new_y
+    $inst setPlacementStatus PLACED
+    puts [format "cts: %s of the %s half moved from (%.1f, %.1f) to (%.1f, %.1f), beside its %d sinks" \
+      [$inst getName] $half [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$new_x / 1000.0}] \
+      [expr {$new_y / 1000.0}] $count]
+    incr moved
+  }
+  if {$moved} {
+    detailed_placement
+  }
+  return $moved
+}
+
+if {![llength [info procs base_level_clock_finish]]} {
+  rename level_clock_finish base_level_clock_finish
+}
+proc level_clock_finish {} {
+  for {set pass 1} {[clock_side_fix]} {incr pass} {
+    if {$pass == 4} {
+      error "cts: clock buffers still on the other side of the engine from their half of the tree after 4 passes"
+    }
+  }
+  base_level_clock_finish
+}
