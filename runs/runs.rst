@@ -71,6 +71,10 @@ P59    indri_engine  eco           +10.3        0          25 / 5.4        0    
 P60    indri_engine  eco           +9.6         0          25 / 5.0        0         0      3,987 um2    53.2%  drop, 9b8a9c7
 P61    indri_bank    eco           +23.6        0          22 / 5.2        0         0      4,529 um2    55.4%  drop, 9b8a9c7
 P62    indri_dir     eco           -159.2       -1,269     -1.7 / -5.4     0         0      --           --     drop, 9b8a9c7
+P63    indri_dir     cts           -11.3        -91        25 / 7.7        --        --     --           --     drop, b72ed32
+P64    indri_bank    eco           +23.6        0          22 / 5.2        0         0      4,529 um2    55.4%  drop, b72ed32
+P64    indri_engine  eco           +9.6         0          25 / 5.0        0         0      3,987 um2    53.2%  drop, b72ed32
+P65    indri_dir     eco           +21.4        0          -136 / -128     0         5,370  --           --     drop, b72ed32
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -124,13 +128,19 @@ its place; its row gives the ECO's extraction before round 2. P60 is the drop's 
 with the marker cell moved to the row below, from sign-off (SIGNOFF PASS). P61 is the
 drop's bank rerun under the new ECO scripts at eight threads, identical to P51, so its row
 repeats P51's sign-off figures. P62 is the drop's top, with the ECO's extraction after its
-flavor swaps, before the repair of round 1, where its detailed route stopped on DRT-1231.
+flavor swaps, before the repair of round 1, where its detailed route stopped on DRT-1231. P63 is the drop's top
+with the RTL of 0111 through its clock-tree stage, outside make at one thread, with the
+stage's placement estimates. P64 reran the ECO of the drop's bank and engine under the
+ECO script of 29593a1; their final DEFs and views are identical to P61's and P60's, so
+their rows repeat those sign-off figures. P65 is the drop's top on them, with the ECO's
+extraction after its flavor swaps and before its hold repair; its first touched round
+left 5,370 markers and the run was stopped in round 2.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
 P12) and :doc:`first_full_pass` (P13 to P18) and :doc:`second_full_pass` (P19 to
 P22) and :doc:`engine_utilization` (P23 to P27) and :doc:`third_full_pass` (P28 to
-P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 to P52) and :doc:`seventh_pass` (P53 to P58) and :doc:`eighth_pass` (P59 onward). :doc:`coarse_bench` records the final drop's first bench runs.
+P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 to P52) and :doc:`seventh_pass` (P53 to P58) and :doc:`eighth_pass` (P59 to P62) and :doc:`ninth_pass` (P63 onward). :doc:`coarse_bench` records the final drop's first bench runs.
 :doc:`idle_power` measures idle power on the routed netlists of P19, P20 and
 P22. Runs P7 to P12 used the flow
 of 97b1ec8 on the RTL as it stood while its last fixes (up to d2e5139) were

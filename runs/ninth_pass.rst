@@ -1,0 +1,143 @@
+Ninth pass: the drop's top with the match a cycle after the write
+=================================================================
+
+These runs (P63 onward in the run table) lay out the drop's top with the
+region match of ``eco/coarse/0111-rtl-ingress-match-after-write.patch``, on
+the drop's bank and engine rebuilt under the ECO script of 29593a1.
+
+A first look at the clock tree (P63)
+------------------------------------
+
+Before make could start the top, it had to run the partitions' ECO stages
+again (next section). In the meantime the top's floorplan, global
+placement, placement and clock-tree scripts of b72ed32 ran on the new top
+netlist (12,298 synthesized cells) at one thread, outside make, in a folder
+of their own, with P61's bank views and P60's engine views. Figures at SS on
+placement estimates, after the clock-tree stage's repair:
+
+========================================  ===================  ===================
+point                                     drop top, old RTL    drop top, 0111
+                                          (P62)                (P63)
+========================================  ===================  ===================
+setup WNS after the clock tree            -261.2 ps            -11.3 ps
+setup TNS after the clock tree            --                   -90.9 ps
+hold WNS, SS / FF                         15.4 / 8.0 ps        25.2 / 7.7 ps
+region match (``request_tag`` into        --                   +388.3 ps
+``coarse_q``)
+ingress write (``req_data`` into          --                   +404.1 ps
+``data_q``)
+match into the dispatch register          --                   +317.0 ps
+(``request_tag`` into ``dispatch_q``)
+any path into ``dispatch_q``              --                   +272.4 ps
+========================================  ===================  ===================
+
+The ingress paths left the worst group: the ten worst endpoints after the
+tree run from bank 3's ``msg_valid`` into the message port's order count and
+the east merge's buffer, as in the base before its route-stage repair. The
+match's data term reaches the dispatch register with 317 ps to spare; the
+worst path there starts at the switch's credit registers, so the match does
+not sit on the dispatch path's critical select at this stage. The last four
+rows come from a short script of report_checks on P63's clock-tree database
+with placement estimates, not from a flow stage; P63 is not a build of make
+and only guided the next step.
+
+The drop's bank and engine under the new ECO script (P64)
+---------------------------------------------------------
+
+29593a1 changed the ECO script, so make ran the ECO, finish and views stages
+of the drop's bank and engine again from their routed databases:
+``make REVISION=coarse BASE_BUILD=<base build> THREADS=8 bank-views`` and
+``THREADS=6 engine-views``, side by side, in about 74 minutes each. Each ECO
+took the same rounds as before (the engine's round 2 moved ``_26465_`` one
+row down and 12 sites east again). The final DEFs and the nine Liberty views
+are identical to those of P61 (bank, SHA-1 af54b730) and P60 (engine,
+5c42bb10), so those runs' sign-off figures stand for them; no retry of
+DRT-1231 was needed, so the new log reading did not run.
+
+The drop's top (P65): the tree crosses the engine
+-------------------------------------------------
+
+``make REVISION=coarse BASE_BUILD=<base build> THREADS=11 top-finish`` on
+b72ed32, after P64, from floorplan to the ECO. Its clock-tree stage repeated
+P63 exactly (-11.3 ps setup, the same figures at one thread and at eleven).
+
+========================================  ===================  ===================
+point                                     base top (P49)       drop top (P65)
+========================================  ===================  ===================
+after the clock tree (setup WNS)          -10.3 ps             -11.3 ps
+global route, before repair (setup WNS,   -461.5 ps,           -690.9 ps,
+hold WNS at FF)                           -3.0 ps              -112.4 ps
+global route, after repair (setup WNS,    -219.4 ps,           -220.1 ps,
+hold WNS at FF)                           -11.2 ps             -140.1 ps
+global route overflow                     0                    0
+detailed route markers                    0                    0
+ECO's extraction, before swaps            -216.1 ps            -207.0 ps
+after the ECO's flavor swaps              +13.9 ps             +21.4 ps (542 SLVT)
+latest clock group in the ECO's trim      507.6 ps             649.8 ps
+(spread before the trim)                  (89.7 ps)            (180.7 ps)
+delay buffers of the ECO's trim           222                  756
+new cells in ECO round 1                  393                  1,383
+markers after ECO round 1                 0                    5,370
+========================================  ===================  ===================
+
+The region match no longer limits setup: the ECO's swaps left +21.4 ps at
+SS. The clock did. The worst hold path after routing (-108.7 ps at FF) ends
+at a region register whose leaf clock net, ``clknet_leaf_102``, has sinks on
+both sides of the engine: from the leaf buffer at x = 176.7 um in the east
+channel, the net runs down the east channel to y = 10.8 um, west along the
+south channel and up the west channel to y = 86 um, on M2 and M3, with
+302 ps of slew at the register's clock pin. The latest group is fed the same
+way at level 4: ``clkbuf_4_1_0`` stands at x = 141.0 um in the west channel
+while its seven sinks are in the east channel (x = 177.5 to 182.1 um), and
+its net has 50.2 fF and 154.7 ps of wire delay at FF. Three tree nets of P65
+cross the engine in this way, against two in the base's top.
+
+The cause lies in the floorplan's layers: the partitions block M1 to M6 and
+the top routes up to M7, which runs north and south, so a wire gets from one
+vertical channel to the other only through the south or north channel. The
+tree builder places its buffers by the sinks' geometry alone: the sinks'
+center lies on the engine, so legalization put every inner buffer of the tree
+in the west channel (x = 134 to 141 um), and the east channel's leaves hang
+from there. The ECO's trim then padded every other group to the latest one
+with 756 delay buffers, past the 595 ps insertion limit.
+
+With those cells, the touched reroute of the drop's top failed: round 1
+added 1,383 cells in the 12 um channels and rerouted 2,101 nets around the
+wires that stayed, and its detailed route ended after 64 iterations with
+5,370 markers (2,968 shorts, 1,364 end-of-line keep-outs, most on M3 in the
+two vertical channels). Round 2 began with 8,640 and was stopped.
+
+Split tree (38bc18d)
+--------------------
+
+The drop's top settings now split the tree of ``dir_clk`` at its entry buffer
+in the south channel: the entry drives one buffer for each half, each half
+takes the sinks on its side of the engine's center line (1,708 west, 654
+east), and the tree builder builds each half as a tree of its own. A half's
+buffer that legalization puts on the other side of the engine moves beside
+its sinks, held just outside the engine, before the root-gate chains and the
+skew trim, and detailed placement legalizes it there; a buffer left across
+after four passes stops the stage. The drop's top also goes back to the
+base's full reroute in each ECO round, with the clock-trim stage after it.
+
+Trials of the clock-tree stage on P63's placement, at four threads, outside
+make, judged by the tree nets that cross the engine (from the database's
+placement) and by the stage's own figures:
+
+====================================  ========  ===============  ============
+tree                                  crossing  setup WNS / TNS  hold SS / FF
+====================================  ========  ===============  ============
+as built (P63)                        3         -11.3 / -90.9    25.2 / 7.7
+clusters of at most 24 um, not 40     3         -10.5 / -84.1    21.6 / 7.9
+the same with ``-obstruction_aware``  3         -10.5 / -84.1    21.6 / 7.9
+split at the entry                    1         -9.7 / -120.6    2.5 / 0.8
+split, with the buffers moved back    0         -4.8 / -15.0     17.7 / 7.1
+====================================  ========  ===============  ============
+
+Smaller clusters only moved the crossing from the leaves to level 4, and the
+tree builder's obstruction option changed nothing, so neither is kept. In the
+split tree without the move, one east buffer was legalized to x = 130.5 um;
+the move took five buffers of the east half back (two of them in a second
+pass). The split tree's latency at the partitions' clock pins is 282.5 ps
+plus their 310.4 ps inside (592.9 ps) at this stage, against 268.1 ps plus
+310.4 ps in P63.
