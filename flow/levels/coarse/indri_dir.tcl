@@ -20,7 +20,8 @@ source [file dirname [file dirname [file normalize [info script]]]]/indri_dir.tc
 # Here the tree is split at the clock entry in the south channel: the entry drives one
 # buffer for each half, each half takes the sinks on its side of the engine's center
 # line, and the tree builder builds each half as a tree of its own. In a trial on P63's
-# placement no tree net then crossed the engine (three did before).
+# placement no tree net then crossed the engine (three did before); the entry's net runs
+# along the south channel only.
 if {![llength [info procs base_level_clock_setup]]} {
   rename level_clock_setup base_level_clock_setup
 }
@@ -123,7 +124,49 @@ proc clock_side_fix {} {
 if {![llength [info procs base_level_clock_finish]]} {
   rename level_clock_finish base_level_clock_finish
 }
+# The tree builder moves each half's buffer to its half's center and buffers the
+# entry's net, whose repeater then fed the east half from the west channel (251 ps at
+# FF at global route in a trial). The two buffers go back into the south channel,
+# beside the vertical channels, and the entry's net loses its repeaters.
+proc clock_taps_south {} {
+  set block [ord::get_db_block]
+  set engine [[$block findInst u_engine] getBBox]
+  set tree [$block findNet dir_clk_tree]
+  set taps [list [$block findInst dir_clk_west] [$block findInst dir_clk_east]]
+  set removed 0
+  while 1 {
+    set repeaters {}
+    foreach iterm [$tree getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {$inst in $taps || ![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend repeaters $inst
+    }
+    if {![llength $repeaters]} break
+    foreach inst $repeaters {
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $tree
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  lassign [[[$tree getFirstOutput] getInst] getLocation] entry_x entry_y
+  [lindex $taps 0] setLocation [expr {[$engine xMin] - 6000}] $entry_y
+  [lindex $taps 1] setLocation [expr {[$engine xMax] + 3000}] $entry_y
+  foreach tap $taps {
+    $tap setPlacementStatus PLACED
+  }
+  detailed_placement
+  puts "cts: the halves' buffers back in the south channel, $removed repeaters off the entry's net"
+}
+
 proc level_clock_finish {} {
+  clock_taps_south
   for {set pass 1} {[clock_side_fix]} {incr pass} {
     if {$pass == 4} {
       error "cts: clock buffers still on the other side of the engine from their half of the tree after 4 passes"
