@@ -132,6 +132,7 @@ clusters of at most 24 um, not 40     3         -10.5 / -84.1    21.6 / 7.9
 the same with ``-obstruction_aware``  3         -10.5 / -84.1    21.6 / 7.9
 split at the entry                    1         -9.7 / -120.6    2.5 / 0.8
 split, with the buffers moved back    0         -4.8 / -15.0     17.7 / 7.1
+the same, the halves' buffers south   0         +0.5 / 0.0       13.2 / 6.9
 ====================================  ========  ===============  ============
 
 Smaller clusters only moved the crossing from the leaves to level 4, and the
@@ -141,3 +142,56 @@ the move took five buffers of the east half back (two of them in a second
 pass). The split tree's latency at the partitions' clock pins is 282.5 ps
 plus their 310.4 ps inside (592.9 ps) at this stage, against 268.1 ps plus
 310.4 ps in P63.
+
+The split tree at global route (P66)
+------------------------------------
+
+``make ... THREADS=11 top-finish`` on 38bc18d repeated the trial's clock-tree
+stage (-4.8 ps, hold +7.1 ps at FF), but global route read -747.2 ps of
+setup and -180.2 ps of hold at FF before repair, and the run was stopped
+there. The trial had counted only the tree's inner nets. The tree builder
+had moved each half's buffer to the center of its half (the east one to
+x = 196.0, y = 160.4 um) and buffered the entry's net with a repeater in the
+west channel (x = 140.2, y = 85.3 um), which then drove the east half's buffer
+round the engine: 251.4 ps of wire at FF on that one net, ahead of every
+east register.
+
+d8127c6 puts the two buffers back in the south channel after the tree
+builder, at 6 um west and 3 um east of the engine, takes the repeater off
+the entry's net, and legalizes them; the entry's net then reaches only the
+two buffers and the root gates' chains, all within 31 um of the south edge.
+The clock-tree stage on P63's placement gives +0.5 ps of setup, no negative
+slack, and +13.2 / +6.9 ps of hold (SS / FF), with no tree net across the
+engine (last row of the table above).
+
+Release runs of the base
+------------------------
+
+``signoff run signoff/<level>.toml --release -j 2`` in a clone at b72ed32
+(bank, engine) and 38bc18d (top), whose sign-off configurations and
+``runs/signoff.csv`` are the same, with its build folder on the base's final databases (the bank of
+P44, the engine of P45 and the top of P50), one level at a time beside the
+drop's runs:
+
+==============  ============================================  ==============
+level           verdict                                       not applicable
+==============  ============================================  ==============
+indri_bank      SIGNOFF PASS, 28 checks passed                lock, frozen,
+                                                              antenna,
+                                                              rebuilt,
+                                                              levels, faults
+indri_engine    SIGNOFF PASS, 28 checks passed                the same
+indri_dir       SIGNOFF PASS, 30 checks passed                frozen,
+                                                              antenna,
+                                                              rebuilt, faults
+==============  ============================================  ==============
+
+The record check compared every figure with ``runs/signoff.csv`` (20, 20 and
+21 items). The bank's and engine's runs found no copy of the specification's
+locked limits beside the clone, so their lock check did not run;
+``signoff lock`` in the project's own checkout passed (2 of 2 items), and the
+top's release run, given the locked limits, passed its lock check.
+
+The drop's bank and engine release runs were started beside the drop's top
+route; the bank's was ended by the machine's memory limit (its sign-off
+process held 18 GB) and the engine's was stopped, so neither gave a result.

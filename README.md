@@ -23,9 +23,14 @@ the bank's 80 ps reserve for the drop, which stay open in
 from a clean checkout: the levels were built over commits whose stage stamps
 left the built stages as they were. The final drop is written,
 modelled and passes its bench and mutant checks. Its bank signs off in the
-base's frozen floorplan (P51), and so does its engine (P60); its top missed
-setup by 160 ps at the ingress write, where the region match sat (P62), and
-the drop's RTL now matches a cycle after the write, not yet laid out.
+base's frozen floorplan (P51), and so does its engine (P60). Its top, with
+the region match a cycle after the ingress write, meets setup at the ingress
+(P65); its clock tree now builds a west and an east half so that no tree net
+crosses the engine (P67, see
+[runs/ninth_pass.rst](runs/ninth_pass.rst)), and it is not yet signed off.
+`signoff run --release` passes at all three levels of the base on P44, P45
+and P50. Release 1.0 is not yet declared: the drop's top, its hand-off views
+and one `make signoff` from a clean checkout remain.
 
 ## Targets and results
 
@@ -233,8 +238,26 @@ is selected in that cycle gives the match directly, so the grant keeps its
 9 cycles. The drop's top bench passes on it (grant 9 cycles, 1 request a
 cycle), with a new run that uses all 16 region registers at once
 (`coarse_every_region`); see [runs/eighth_pass.rst](runs/eighth_pass.rst).
-Not yet done: the drop's top laid out with that RTL, its sign-off, flat
-timing and the drop's hand-off views.
+
+Laid out with that RTL (P65), the drop's top met setup after the ECO's
+flavor swaps (+21.4 ps), and the ingress paths left the worst group: the
+match has 388 ps to spare and its path into the dispatch register 317 ps at
+the clock tree (P63), so the match stays off the dispatch path's critical
+select. The clock tree did not: the partitions block M1 to M6 and the top's
+only layer above them runs north and south, so a wire crosses the engine only
+through the south or north channel, and the tree builder, which places
+buffers by the sinks' geometry alone, fed east-channel sinks from buffers in
+the west channel (one net routed about 200 um round the engine). Its trim
+then padded the tree to 649.8 ps with 756 delay buffers, and the touched ECO
+reroute could not route the 1,383 new cells (5,370 markers). The drop's top
+now splits its register tree at the clock entry into a west and an east
+half, moves any buffer of a half that legalization put across the engine
+back beside its sinks, keeps both halves' buffers in the south channel, and
+reroutes fully in each ECO round as the base does (38bc18d, d8127c6).
+`scripts/check_reserves.tcl` reports the drop's region match and its path
+into the dispatch register. See [runs/ninth_pass.rst](runs/ninth_pass.rst).
+Not yet done: the drop's top signed off, its flat timing and scan shift, and
+the drop's hand-off views.
 
 ## Open items
 
@@ -255,10 +278,9 @@ the runs are recorded in runs/, the latest in
   every level's ECO.
 * The engine starts at 47.5%, below the 51% start, because a 51% spine does
   not route (three attempts, runs/engine_utilization.rst).
-* The drop's top missed setup by 160 ps at the ingress write (P62): the
-  region match needed about 600 ps there, not the 220 ps estimated. The
-  drop's RTL now matches a registered copy of the written tag a cycle later;
-  its top has not been laid out with it.
+* The drop's top is not signed off. With the region match a cycle after the
+  ingress write it meets setup at the ingress (P65); the split clock tree of
+  d8127c6 is in layout (P67).
 * The bank's update loop keeps 47.7 ps against the 80 ps kept for the drop's
   mode select. With the select in it, the drop's bank meets setup on the
   loop by 28.2 ps (P51).
