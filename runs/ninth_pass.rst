@@ -195,3 +195,42 @@ top's release run, given the locked limits, passed its lock check.
 The drop's bank and engine release runs were started beside the drop's top
 route; the bank's was ended by the machine's memory limit (its sign-off
 process held 18 GB) and the engine's was stopped, so neither gave a result.
+
+The drop's top with the split tree (P67)
+----------------------------------------
+
+``make REVISION=coarse BASE_BUILD=<base build> THREADS=11 top-finish`` on
+d8127c6, from synthesis (its netlist came out identical) to the final
+database, in 1 hour 42 minutes. Figures at SS (hold also at FF), from the
+flow's own reports:
+
+========================================  ===========  ===========  ===========
+point                                     base top     drop top     drop top
+                                          (P49, P50)   (P65)        (P67)
+========================================  ===========  ===========  ===========
+after the clock tree, setup WNS           -10.3 ps     -11.3 ps     +0.5 ps
+global route before repair, hold at FF    -3.0 ps      -112.4 ps    -2.8 ps
+global route after repair, setup WNS      -219.4 ps    -220.1 ps    -184.7 ps
+detailed route markers                    0            0            0
+ECO's extraction, before swaps            -216.1 ps    -207.0 ps    -240.7 ps
+after the ECO's flavor swaps              +13.9 ps     +21.4 ps     +32.7 ps
+latest clock group in the ECO's trim      507.6 ps     649.8 ps     519.8 ps
+delay buffers of the ECO's trim           222          756          213
+new cells in ECO rounds 1, 2, 3           393, 32, 12  1,383, --    392, 76, 11
+markers after each ECO round              0            5,370        0, 0, 0
+final, setup WNS / TNS                    +18.2 ps     --           +29.1 / 0 ps
+final, hold WNS at SS / FF                +16 / 2.6    --           +19.1 / +5.4
+========================================  ===========  ===========  ===========
+
+The ECO rounds took 16, 15 and 16 minutes of detailed routing each (full
+reroute, eleven threads). After round 1 the ECO's extraction read +29.6 ps of
+setup and -26.0 ps of hold at FF, which round 2's 48 hold buffers repaired;
+before round 3 it read +28.4 ps and -0.8 ps. The clock-trim stage measured the
+partitions' root gates within 428.7 to 458.9 ps, moved 4 cells of their
+chains back to the tree's flavor and left every group as it was. The worst
+setup group after global route was bank 2's message register into the west
+merge's buffer, as in the base. The base's column gives P49 for the ECO and
+P50 for the final figures, from sign-off.
+
+The picture (``runs/indri_dir_coarse_final.png``) shows the drop's top after
+finish, with the top's cells in the channels shaded by unit.

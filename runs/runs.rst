@@ -75,6 +75,8 @@ P63    indri_dir     cts           -11.3        -91        25 / 7.7        --   
 P64    indri_bank    eco           +23.6        0          22 / 5.2        0         0      4,529 um2    55.4%  drop, b72ed32
 P64    indri_engine  eco           +9.6         0          25 / 5.0        0         0      3,987 um2    53.2%  drop, b72ed32
 P65    indri_dir     eco           +21.4        0          -136 / -128     0         5,370  --           --     drop, b72ed32
+P66    indri_dir     groute        -747.2       -88,473    -198 / -180     --        --     --           --     drop, 38bc18d
+P67    indri_dir     finish        +29.1        0          19 / 5.4        0         0      --           --     drop, d8127c6
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -134,7 +136,10 @@ stage's placement estimates. P64 reran the ECO of the drop's bank and engine und
 ECO script of 29593a1; their final DEFs and views are identical to P61's and P60's, so
 their rows repeat those sign-off figures. P65 is the drop's top on them, with the ECO's
 extraction after its flavor swaps and before its hold repair; its first touched round
-left 5,370 markers and the run was stopped in round 2.
+left 5,370 markers and the run was stopped in round 2. P66 is the drop's top with the split
+clock tree, stopped at global route, with the global route's figures before repair. P67
+is the drop's top with the split tree's buffers in the south channel, with the flow's
+figures of its final database.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
