@@ -234,3 +234,42 @@ P50 for the final figures, from sign-off.
 
 The picture (``runs/indri_dir_coarse_final.png``) shows the drop's top after
 finish, with the top's cells in the channels shaded by unit.
+
+Sign-off of P67, in part, and flat timing
+-----------------------------------------
+
+``signoff run signoff/indri_dir_coarse.toml -D base=<base build> --only
+frozen,placement,routing,parasitics,slack,clocks,electrical,corners`` on
+P67's final database (SIGNOFF FAIL, 6 of 8 checks passed):
+
+* slack passes: setup +12.5 ps at SS, hold +5.4 ps (sign-off's figures); frozen, placement,
+  routing, parasitics and corners pass.
+* clocks fails on slew at TT: 26 of 2,446 clock pins over 60 ps, the worst
+  70.3 ps at ``u_dir_reset_sync.meta_n``.
+* electrical fails on one pin: ``eco_repeater6705/A`` at 0.397 ns against
+  0.32 ns (SS), in both modes and at every corner.
+
+``make REVISION=coarse BASE_BUILD=<base build> flat-timing`` through the
+drop's partitions (P60, P61) and P67:
+
+=======================  ============  ============  ===========================
+mode, corner             setup         hold          clock
+=======================  ============  ============  ===========================
+func, SS                 +10.4 ps      +19.1 ps      insertion 569.3 ps (at most
+                                                     595), skew 113.0 ps (at
+                                                     most 100): fails
+func, FF                 --            -2.7 ps:      --
+                                       fails
+shift, SS                +30.7 ps      +12.7 ps      as at func, SS: fails
+shift, FF                --            -2.7 ps:      --
+                                       fails
+=======================  ============  ============  ===========================
+
+The flat skew is the drop's bank's own: bank 2's registers alone spread from
+464.1 to 569.3 ps, and the top's registers lie within 463.8 to 537.4 ps. The
+worst flat hold path at FF in function mode runs from the top's
+``scan_in[24]`` port into the engine's ``u_locked_lines.lock_tag[700]``,
+2.7 ps short, where the engine alone kept +5.0 ps (P60); the shift mode's
+worst path was not read. The rest of the top's sign-off (bench,
+mutants, gate simulation, equivalence, DRC, LVS, IR and the rest) was not
+run on P67.

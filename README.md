@@ -26,8 +26,12 @@ modelled and passes its bench and mutant checks. Its bank signs off in the
 base's frozen floorplan (P51), and so does its engine (P60). Its top, with
 the region match a cycle after the ingress write, meets setup at the ingress
 (P65); its clock tree now builds a west and an east half so that no tree net
-crosses the engine (P67, see
-[runs/ninth_pass.rst](runs/ninth_pass.rst)), and it is not yet signed off.
+crosses the engine, and it routes clean and meets setup (+12.5 ps) and hold
+(+5.4 ps) in sign-off's slack check (P67, see
+[runs/ninth_pass.rst](runs/ninth_pass.rst)). It is not yet signed off: 26
+clock pins exceed the 60 ps clock slew at TT, one repeater input its slew
+limit, and flat timing reads 113.0 ps of skew (bank 2 alone spreads 105 ps)
+and -2.7 ps of hold at FF.
 `signoff run --release` passes at all three levels of the base on P44, P45
 and P50. Release 1.0 is not yet declared: the drop's top, its hand-off views
 and one `make signoff` from a clean checkout remain.
@@ -256,8 +260,10 @@ back beside its sinks, keeps both halves' buffers in the south channel, and
 reroutes fully in each ECO round as the base does (38bc18d, d8127c6).
 `scripts/check_reserves.tcl` reports the drop's region match and its path
 into the dispatch register. See [runs/ninth_pass.rst](runs/ninth_pass.rst).
-Not yet done: the drop's top signed off, its flat timing and scan shift, and
-the drop's hand-off views.
+P67 routes clean and passes sign-off's slack check (+12.5 ps setup, +5.4 ps
+hold); the clock slew at TT, one repeater's slew and flat skew and hold are
+open (see Open items). Not yet done: the drop's top signed off, its scan
+shift, and the drop's hand-off views.
 
 ## Open items
 
@@ -278,9 +284,12 @@ the runs are recorded in runs/, the latest in
   every level's ECO.
 * The engine starts at 47.5%, below the 51% start, because a 51% spine does
   not route (three attempts, runs/engine_utilization.rst).
-* The drop's top is not signed off. With the region match a cycle after the
-  ingress write it meets setup at the ingress (P65); the split clock tree of
-  d8127c6 is in layout (P67).
+* The drop's top is not signed off. With the split clock tree of d8127c6 it
+  routes clean and passes sign-off's slack check (P67), but misses the clock
+  slew at TT on 26 pins (70.3 ps against 60), one repeater's input slew, and,
+  in flat timing, skew (113.0 ps against 100, from the drop's bank) and hold
+  at FF (-2.7 ps into the engine). Its bench, mutants, DRC, LVS and the other
+  checks have not run on P67.
 * The bank's update loop keeps 47.7 ps against the 80 ps kept for the drop's
   mode select. With the select in it, the drop's bank meets setup on the
   loop by 28.2 ps (P51).
