@@ -245,7 +245,10 @@ P67's final database (SIGNOFF FAIL, 6 of 8 checks passed):
 * slack passes: setup +12.5 ps at SS, hold +5.4 ps (sign-off's figures); frozen, placement,
   routing, parasitics and corners pass.
 * clocks fails on slew at TT: 26 of 2,446 clock pins over 60 ps, the worst
-  70.3 ps at ``u_dir_reset_sync.meta_n``.
+  70.3 ps at ``u_dir_reset_sync.meta_n``. That register's leaf net
+  (``clknet_leaf_30_dir_clk_east_net``, from a buffer at y = 50.2 um in the
+  east channel) reaches registers from y = 1.9 um in the south channel to
+  y = 109.6 um, about 110 um of channel; the other 25 pins were not read.
 * electrical fails on one pin: ``eco_repeater6705/A`` at 0.397 ns against
   0.32 ns (SS), in both modes and at every corner.
 
