@@ -123,6 +123,12 @@ endif
 level_settings = $(if $(and $(source_copy),$(wildcard flow/levels/$(REVISION)/$(1).tcl)),$(REVISION)/$(1),$(1))
 level_files = flow/levels/$(1).tcl$(if $(filter-out $(1),$(call level_settings,$(1))), flow/levels/$(call level_settings,$(1)).tcl)
 
+# A revision may also change a level's ECO alone, in flow/levels/REVISION/LEVEL_eco.tcl,
+# which reads the level's settings first. The stages from the ECO on read that file
+# in their place, and the ECO's stamp hashes it, so the stages before it stand.
+eco_settings = $(if $(and $(source_copy),$(wildcard flow/levels/$(REVISION)/$(1)_eco.tcl)),$(REVISION)/$(1)_eco,$(call level_settings,$(1)))
+eco_files = $(if $(filter-out $(call level_settings,$(1)),$(call eco_settings,$(1))),flow/levels/$(call eco_settings,$(1)).tcl)
+
 # A level with partitions gets a final clock trim by flavor on the ECO's database
 # (flow/clock_trim.tcl). The ECO's own database is kept as eco_untrimmed.odb, copied
 # again whenever the ECO has run since, and the trim writes eco.odb from it.
@@ -132,7 +138,7 @@ $(BUILD)/$(1)/clock_trim.done: $(BUILD)/$(1)/clock_trim.stamp | libs $(BUILD)/$(
 	if [ ! -e $(BUILD)/$(1)/eco_untrimmed.odb ] || [ $(BUILD)/$(1)/eco.log -nt $(BUILD)/$(1)/eco_untrimmed.odb ]; then \
 	  cp $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco_untrimmed.odb; fi
 	for step in measure apply; do \
-	  $$($(1)_stage_env) CLOCK_TRIM_STEP=$$$$step $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  $$($(1)_eco_env) CLOCK_TRIM_STEP=$$$$step $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	    flow/clock_trim.tcl > $(BUILD)/$(1)/clock_trim_$$$$step.log 2>&1 || { tail -30 $(BUILD)/$(1)/clock_trim_$$$$step.log; exit 1; }; \
 	done
 	touch $$@
@@ -143,6 +149,7 @@ endef
 define level
 $(1)_env := $(strip LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=sdc/$(1).func.sdc $(call revision_env,$(1)))
 $(1)_stage_env := $(strip LEVEL=$(call level_settings,$(1)) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=sdc/$(1).func.sdc $(call revision_env,$(1)))
+$(1)_eco_env := $(strip LEVEL=$(call eco_settings,$(1)) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=sdc/$(1).func.sdc $(call revision_env,$(1)))
 
 $(call stamp,$(1),synth,$(call synth_sources,$(1)) flow/synth.tcl flow/platform.tcl $(call level_files,$(1)))
 $(call stamp,$(1),floorplan,$(BUILD)/$(1)/synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) $(call level_files,$(1)) sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/views.stamp)$(if $(source_copy), $(BASE_BUILD)/$(1)/final.odb))
@@ -151,7 +158,7 @@ $(call stamp,$(1),place,$(BUILD)/$(1)/gpl.stamp flow/place.tcl $(FLOW_COMMON) sd
 $(call stamp,$(1),views,$(BUILD)/$(1)/finish.stamp flow/views.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),cts,$(BUILD)/$(1)/place.stamp flow/cts.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),route,$(BUILD)/$(1)/cts.stamp flow/route.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
-$(call stamp,$(1),eco,$(BUILD)/$(1)/route.stamp flow/eco.tcl flow/eco_apply.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
+$(call stamp,$(1),eco,$(BUILD)/$(1)/route.stamp flow/eco.tcl flow/eco_apply.tcl $(FLOW_COMMON) sdc/$(1).func.sdc $(call eco_files,$(1)))
 $(call stamp,$(1),finish,$(BUILD)/$(1)/$(if $(partitions_$(1)),clock_trim,eco).stamp flow/finish.tcl flow/stream_gds.py $(FLOW_COMMON) sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/finish.stamp))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp | libs $(source_copy)
@@ -171,17 +178,17 @@ $(BUILD)/$(1)/route.odb: | $(BUILD)/$(1)/cts.odb
 $(BUILD)/$(1)/eco.odb: | $(BUILD)/$(1)/route.odb
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp | libs
-	$$($(1)_stage_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	$$(if $$(filter eco,$$*),$$($(1)_eco_env),$$($(1)_stage_env)) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/$$(subst gpl,global_place,$$*).tcl > $(BUILD)/$(1)/$$*.log 2>&1 || { tail -30 $(BUILD)/$(1)/$$*.log; exit 1; }
 
 # Fill, netlist, parasitics and GDS, on the partitions' own GDS at the top
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.stamp | libs $(BUILD)/$(1)/eco.odb $(if $(partitions_$(1)),$(BUILD)/$(1)/clock_trim.done) $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/final.odb)
-	$$($(1)_stage_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	$$($(1)_eco_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || { tail -30 $(BUILD)/$(1)/finish.log; exit 1; }
 
 $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.stamp | $(BUILD)/$(1)/final.odb
 	for corner in slow typical fast; do \
-	  $$($(1)_stage_env) VIEW_CORNER=$$$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  $$($(1)_eco_env) VIEW_CORNER=$$$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	    flow/views.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 || { tail -30 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
 	touch $$@

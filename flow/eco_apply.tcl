@@ -86,7 +86,7 @@ if {$ceiling ne $top_routing_layer} {
 # 385 ps. A buffer halfway between the driver and the slow loads drives those loads.
 # The limit is 8% under the library's 320 ps, since the reroute moves wires too.
 proc slew_repeaters {limit} {
-  global reports flavors
+  global reports flavors repeaters_round_blocks
   set block [ord::get_db_block]
   set_max_transition $limit [current_design]
   set file $reports/eco_slew_pins.txt
@@ -135,11 +135,54 @@ proc slew_repeaters {limit} {
     set n [llength $iterms]
     set x [expr {($x0 + $sx / $n) / 2000.0}]
     set y [expr {($y0 + $sy / $n) / 2000.0}]
+    if {[info exists repeaters_round_blocks] && $repeaters_round_blocks} {
+      lassign [repeater_round_blocks $x0 $y0 [expr {$sx / $n}] [expr {$sy / $n}]] x y
+    }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_[lindex $flavors 0] -net $name \
       -load_pins [get_pins $pins] -location [list $x $y] -buffer_name eco_repeater -net_name eco_repeater_net
     incr count
   }
   puts "eco: $count repeaters on slow nets"
+}
+
+# A level whose partitions block its lower layers routes a net between the channels
+# on either side of a partition round one of its ends, so a repeater halfway along the
+# straight line lands on the partition and is legalized beside it, on one side or the
+# other. In P67 round 3 put one on the east side of the engine, and the net from the
+# west channel to it read 397 ps of slew. With repeaters_round_blocks set, such a
+# repeater goes halfway along the way round the nearer end, outside the partition.
+proc repeater_round_blocks {x0 y0 x1 y1} {
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set clearance 3000
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set left [expr {min($x0, $x1)}]
+    set right [expr {max($x0, $x1)}]
+    if {$left > [$box xMin] || $right < [$box xMax]} continue
+    if {max($y0, $y1) < [$box yMin] || min($y0, $y1) > [$box yMax]} continue
+    set south [expr {[$box yMin] - $clearance}]
+    set north [expr {[$box yMax] + $clearance}]
+    set end [expr {abs($y0 - $south) + abs($y1 - $south) <= abs($y0 - $north) + abs($y1 - $north) ? $south : $north}]
+
+    # Halfway along the path down (or up) from the driver, across and back
+    set legs [list [expr {abs($y0 - $end)}] [expr {abs($x1 - $x0)}] [expr {abs($y1 - $end)}]]
+    set half [expr {([lindex $legs 0] + [lindex $legs 1] + [lindex $legs 2]) / 2.0}]
+    if {$half <= [lindex $legs 0]} {
+      set x $x0
+      set y [expr {$y0 + ($end > $y0 ? 1 : -1) * $half}]
+    } elseif {$half <= [lindex $legs 0] + [lindex $legs 1]} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($half - [lindex $legs 0])}]
+      set y $end
+    } else {
+      set x $x1
+      set y [expr {$end + ($y1 > $end ? 1 : -1) * ($half - [lindex $legs 0] - [lindex $legs 1])}]
+    }
+    puts [format "eco: repeater round %s at (%.1f, %.1f)" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    break
+  }
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
 # Clock sinks far from their leaf buffer move to the nearest leaf. Detailed placement
@@ -194,7 +237,7 @@ proc clock_sink_moves {} {
 # Hold misses at a register's pin get a delay buffer on that pin's own branch. In
 # P34, repair_timing -hold buffered the start of the reset input, which the reset
 # register shares with the setup path to busy, and took 90 ps of setup from it.
-proc endpoint_hold_buffers {margin} {
+proc endpoint_hold_buffers {margin {block_inputs 0}} {
   set added 0
   for {set pass 1} {$pass <= 4} {incr pass} {
     set pins {}
@@ -202,6 +245,12 @@ proc endpoint_hold_buffers {margin} {
                         -group_path_count 200 -endpoint_path_count 1] {
       set pin [get_property $path_end endpoint]
       if {[$pin is_top_level_port]} continue
+      if {$block_inputs} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $setup] || $setup < 40.0} continue
+      }
       lappend pins [get_full_name $pin]
     }
     if {![llength $pins]} break
@@ -502,7 +551,7 @@ proc eco_reroute_touched {round before} {
 
 # One round of repair on the parasitics loaded, then legalization and a reroute
 proc eco_round {round} {
-  global block reports clock_bottom_layer top_routing_layer eco_reroute
+  global block reports clock_bottom_layer top_routing_layer eco_reroute partition_input_hold_margin
   global_route -start_incremental
   set old {}
   set locked {}
@@ -543,6 +592,14 @@ proc eco_round {round} {
   }
   endpoint_hold_buffers 5
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+
+  # Hold into a partition read worse in flat timing than at this level on the
+  # partition's view: in P67 a scan input into the engine kept +5.4 ps here and
+  # missed by 2.7 ps flat. A level may keep a wider margin on its partitions' inputs
+  # where setup allows.
+  if {[info exists partition_input_hold_margin]} {
+    endpoint_hold_buffers $partition_input_hold_margin 1
+  }
 
   # A resized cell may now overlap its neighbours, so it moves with the new ones
   set added 0

@@ -9,6 +9,12 @@ source [file dirname [file dirname [file normalize [info script]]]]/indri_dir.tc
 # 2,101 rerouted nets could not get past the wires that stayed (shorts, 2,968, most on
 # M3 in the channels beside the engine).
 
+# ECO repeaters on nets between the vertical channels go round the engine's nearer
+# end, and partition inputs keep 12 ps of hold at FF (P67: a scan input into the
+# engine kept +5.4 ps here and missed by 2.7 ps in flat timing).
+set repeaters_round_blocks 1
+set partition_input_hold_margin 12
+
 # The partitions block M1 to M6, and the top routes up to M7, which runs north and
 # south, so no wire crosses the engine from one vertical channel to the other except
 # through the south or north channel. In P65 the tree builder, which places its
@@ -165,8 +171,105 @@ proc clock_taps_south {} {
   puts "cts: the halves' buffers back in the south channel, $removed repeaters off the entry's net"
 }
 
+# The tree builder's clusters follow the sinks' spread, which in a 12 um channel runs
+# lengthwise: in P67 one leaf net of the east half reached 20 registers from y = 2 to
+# 110 um, and 26 clock pins on it and on one other leaf read 61 to 70 ps of slew at TT
+# against 60. A leaf whose registers span more than the limit is cut, along its longer
+# side, into parts of equal count that each span less; the part nearest the leaf
+# buffer stays on it, and each other part gets a buffer of the same cell, driven from
+# the leaf buffer's input and placed at its registers' center, so that every part
+# keeps the tree's depth. The skew trim after it balances the new leaves.
+proc clock_leaf_split {limit} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        set sinks {}
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height > $limit} {
+      lappend leaves $net $sinks [expr {$height > $width ? 2 : 1}] [expr {$width + $height}]
+    }
+  }
+
+  set added 0
+  foreach {net sinks axis span} $leaves {
+    set buffer [[$net getFirstOutput] getInst]
+    set input [[$buffer findITerm A] getNet]
+    set sorted [lsort -integer -index $axis $sinks]
+    set parts [expr {int(ceil(double($span) / $limit)) + 1}]
+    set size [expr {int(ceil(double([llength $sorted]) / $parts))}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set groups {}
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+      lappend groups [lrange $sorted $first [expr {$first + $size - 1}]]
+    }
+
+    # The part whose center lies nearest the buffer keeps it
+    set centers {}
+    set nearest 0
+    set best 1e12
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set center [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      set distance [expr {abs([lindex $center 0] - $buffer_x) + abs([lindex $center 1] - $buffer_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest [llength $centers]
+      }
+      lappend centers $center
+    }
+    set index 0
+    foreach group $groups center $centers {
+      if {$index != $nearest} {
+        set name [$buffer getName]_part$index
+        set part [odb::dbInst_create $block [$buffer getMaster] $name]
+        set part_net [odb::dbNet_create $block ${name}_net]
+        $part_net setSigType CLOCK
+        [$part findITerm A] connect $input
+        [$part findITerm Y] connect $part_net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $part_net
+        }
+        $part setLocation [expr {[lindex $center 0] - [[$buffer getMaster] getWidth] / 2}] [lindex $center 1]
+        $part setPlacementStatus PLACED
+        incr added
+      }
+      incr index
+    }
+    puts [format "cts: leaf %s, %d registers over %.1f um, cut into %d parts" [$net getName] \
+      [llength $sinks] [expr {$span / 1000.0}] [llength $groups]]
+  }
+  if {$added} {
+    detailed_placement
+  }
+  puts "cts: $added leaf buffers added for long leaves"
+}
+
 proc level_clock_finish {} {
   clock_taps_south
+  clock_leaf_split 60000
   for {set pass 1} {[clock_side_fix]} {incr pass} {
     if {$pass == 4} {
       error "cts: clock buffers still on the other side of the engine from their half of the tree after 4 passes"
