@@ -50,8 +50,8 @@ proc level_clock_trim {} {
 
   foreach {driver center_x center_y} $moves {
     lassign [$driver getLocation] x y
-    $driver setLocation [expr {$center_x - [[$driver getMaster] getWidth] / 2}] $center_y
     $driver setPlacementStatus PLACED
+    $driver setLocation [expr {$center_x - [[$driver getMaster] getWidth] / 2}] $center_y
     puts [format "eco: %s moved from (%.1f, %.1f) to its leaves' center (%.1f, %.1f)" [$driver getName] \
       [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}]]
   }
