@@ -23,15 +23,16 @@ the bank's 80 ps reserve for the drop, which stay open in
 from a clean checkout: the levels were built over commits whose stage stamps
 left the built stages as they were. The final drop is written,
 modelled and passes its bench and mutant checks. Its bank signs off in the
-base's frozen floorplan (P51), and so does its engine (P60). Its top, with
-the region match a cycle after the ingress write, meets setup at the ingress
-(P65); its clock tree now builds a west and an east half so that no tree net
-crosses the engine, and it routes clean and meets setup (+12.5 ps) and hold
-(+5.4 ps) in sign-off's slack check (P67, see
-[runs/ninth_pass.rst](runs/ninth_pass.rst)). It is not yet signed off: 26
-clock pins exceed the 60 ps clock slew at TT, one repeater input its slew
-limit, and flat timing reads 113.0 ps of skew (bank 2 alone spreads 105 ps)
-and -2.7 ps of hold at FF.
+base's frozen floorplan (P68, with three clock buffers of its tree moved to
+their leaves in its ECO), and so does its engine (P60). Its top, with the
+region match a cycle after the ingress write, meets setup at the ingress
+(P65); its clock tree builds a west and an east half so that no tree net
+crosses the engine, and cuts its long leaves in the channels. On that bank
+it routes clean and passes sign-off's slack and electrical checks (+23.6 ps
+setup, +4.2 ps hold; P70, see [runs/tenth_pass.rst](runs/tenth_pass.rst)).
+It is not yet signed off: 2 clock pins are 1.2 ps over the 60 ps clock slew
+at TT, the port registers' skew is 73.1 ps against 55.6 ps, and flat timing
+reads 608.6 ps of insertion, 107.3 ps of skew and -8.9 ps of hold at FF.
 `signoff run --release` passes at all three levels of the base on P44, P45
 and P50. Release 1.0 is not yet declared: the drop's top, its hand-off views
 and one `make signoff` from a clean checkout remain.
@@ -135,7 +136,7 @@ and, for `make model` only, Debian's `rumur`.
 | `make bank-place`, `engine-eco`, `top-finish`, ... | one stage of one level (synth, floorplan, gpl, place, cts, route, eco, finish, views; the top also has `top-clock-trim`, a last trim by flavor after its ECO) |
 | `make handoff` | the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) with a manifest, in `build/handoff/base` |
 | `make bench` | the bench and design checks of `signoff` for every level's configuration |
-| `make REVISION=coarse ...` | the same targets for the final drop: sources patched from `eco/coarse/` into `build/coarse/src`, built in `build/coarse` inside the base's frozen floorplan, with a level's own drop settings from `flow/levels/coarse/` where there are any; `targets`, `flat-timing` and `scan-sim` then read `build/coarse`, the drop's sign-off reports in `build/signoff/<level>_coarse` and its patched bench, and hold the update loop and the ingress write to setup alone, since the drop spends their reserves, and the floorplan to the 56% ceiling |
+| `make REVISION=coarse ...` | the same targets for the final drop: sources patched from `eco/coarse/` into `build/coarse/src`, built in `build/coarse` inside the base's frozen floorplan, with a level's own drop settings from `flow/levels/coarse/` where there are any (`LEVEL.tcl` for every stage, `LEVEL_eco.tcl` for the ECO and the stages after it, so that the stages before stand); `targets`, `flat-timing` and `scan-sim` then read `build/coarse`, the drop's sign-off reports in `build/signoff/<level>_coarse` and its patched bench, and hold the update loop and the ingress write to setup alone, since the drop spends their reserves, and the floorplan to the 56% ceiling |
 
 `build/` holds every result and may be a link to a cache folder.
 
@@ -261,15 +262,25 @@ reroutes fully in each ECO round as the base does (38bc18d, d8127c6).
 `scripts/check_reserves.tcl` reports the drop's region match and its path
 into the dispatch register. See [runs/ninth_pass.rst](runs/ninth_pass.rst).
 P67 routes clean and passes sign-off's slack check (+12.5 ps setup, +5.4 ps
-hold); the clock slew at TT, one repeater's slew and flat skew and hold are
-open (see Open items). Not yet done: the drop's top signed off, its scan
-shift, and the drop's hand-off views.
+hold), but 26 clock pins exceeded the TT clock slew, one ECO repeater its
+slew limit, and flat skew (113.0 ps) came mostly from the drop's bank, three
+of whose level-4 clock buffers stood across two SRAMs from their leaves. The
+drop's bank now moves those buffers to their leaves in its own ECO settings
+(`flow/levels/coarse/indri_bank_eco.tcl`), which brought its registers
+within 223.7 to 318.4 ps and signs off (P68). The drop's top cuts leaf nets
+over 60 um into parts, places ECO repeaters of nets between the vertical
+channels round the engine's nearer end, and keeps 12 ps of hold at FF on
+partition inputs. P70 clears the repeater's slew and all but two slew pins,
+but its tree came out about 50 ps later at the banks' pins, with the port
+registers' skew, flat insertion and flat hold failing (see Open items and
+[runs/tenth_pass.rst](runs/tenth_pass.rst)). Not yet done: the drop's top
+signed off, its scan shift, and the drop's hand-off views.
 
 ## Open items
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure, and
 the runs are recorded in runs/, the latest in
-[runs/eighth_pass.rst](runs/eighth_pass.rst). The main ones are:
+[runs/tenth_pass.rst](runs/tenth_pass.rst). The main ones are:
 
 * No single `make signoff` has been run from a clean checkout. The levels were built by make in clean clones with
   empty build folders, over commits whose stage stamps left the built stages
@@ -277,19 +288,26 @@ the runs are recorded in runs/, the latest in
 * In the base, every ECO round reroutes the whole block, the clock nets with
   it, so its slew repairs move from round to round and its first round's
   clock trim drifts. The last clock trim by flavor (2c554f2) mends the top's
-  skew. The touched reroute (3829b8b) is used only by the drop's engine and
-  top, so that the base's signed-off databases stay as built.
+  skew. The touched reroute (3829b8b) is used only by the drop's engine, so
+  that the base's signed-off databases stay as built.
 * The ECO's hold round can move clock buffers to RVT. The top's trim puts
   them back (0876b0b); the ECO script itself should skip them, which reruns
   every level's ECO.
 * The engine starts at 47.5%, below the 51% start, because a 51% spine does
   not route (three attempts, runs/engine_utilization.rst).
-* The drop's top is not signed off. With the split clock tree of d8127c6 it
-  routes clean and passes sign-off's slack check (P67), but misses the clock
-  slew at TT on 26 pins (70.3 ps against 60), one repeater's input slew, and,
-  in flat timing, skew (113.0 ps against 100, from the drop's bank) and hold
-  at FF (-2.7 ps into the engine). Its bench, mutants, DRC, LVS and the other
-  checks have not run on P67.
+* The drop's top is not signed off. P70 passes sign-off's slack and
+  electrical checks, but misses the clock slew at TT on 2 pins (61.2 ps
+  against 60), the port registers' skew (73.1 ps against 55.6 ps), and, in
+  flat timing, insertion (608.6 ps against 595), skew (107.3 ps against 100)
+  and hold at FF (-8.9 ps into the engine, -8.2 ps at the handler port). Its
+  tree reaches the banks' clock pins about 50 ps later than in P67, for a
+  cause not yet found. Its bench, mutants, DRC, LVS and the other checks
+  have not run on P70.
+* The drop's bank keeps 89.9 ps of clock spread inside it in flat timing
+  (P70), which leaves the rest of the hierarchy about 10 ps of the 100 ps
+  skew. Its ECO settings now also move the
+  moved buffers' parents (226.5 to 276.0 ps in a trial at global route);
+  that ECO has not run.
 * The bank's update loop keeps 47.7 ps against the 80 ps kept for the drop's
   mode select. With the select in it, the drop's bank meets setup on the
   loop by 28.2 ps (P51).
