@@ -216,6 +216,19 @@ only to the halves' nets, not to the entry's net that feeds the chains. The
 latest register is now the top's own (``u_msg_port.engine_credit_q``), and
 the port registers' spread follows the trim's padding.
 
+Traced at SS on P70's final database (the flow's extraction), the latest
+register sits behind the west half's slowest branch: the half's buffer in
+the south channel drives the half's first inner buffer, which the tree
+builder put at the half's center (98.9, 160.1 um), through about 200 um of
+wire (79.8 to 195.2 ps), and a repeater of the tree's net repair in the
+north channel (``wire2509``, 21 loads) adds 77 ps near the end. Bank 0's
+clock pin arrives at 320.0 ps, of which two trim pads ahead of its root gate
+give 57 ps, and ``u_ingress.data_q[277]``, the port register furthest over,
+has six ECO trim pads (about 160 ps). P67's database was replaced by P70's in
+the same build folder, so the two trees were not compared branch by branch;
+P70 was also placed again on P68's views, so its placement differs from
+P67's.
+
 The flat hold miss at FF grew to -8.9 ps on the same path into the engine,
 where the top's view-based timing kept at least 12 ps at the engine's
 ``scan_in[0]`` pin in every ECO round, so the view-based margin does not
