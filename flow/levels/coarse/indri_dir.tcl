@@ -10,10 +10,13 @@ source [file dirname [file dirname [file normalize [info script]]]]/indri_dir.tc
 # M3 in the channels beside the engine).
 
 # ECO repeaters on nets between the vertical channels go round the engine's nearer
-# end, and partition inputs keep 12 ps of hold at FF (P67: a scan input into the
-# engine kept +5.4 ps here and missed by 2.7 ps in flat timing).
+# end, and partition inputs keep 25 ps of hold at FF where setup allows. In P67 a scan
+# input into the engine kept +5.4 ps here and missed by 2.7 ps in flat timing; in P70
+# it kept at least 12 ps here and missed by 8.9 ps flat. An input port's paths start
+# at the mean clock arrival of the level that is timed, and P70's flat mean at FF
+# (311.2 ps, a bank register) came 37 ps before this level's (348.0 ps).
 set repeaters_round_blocks 1
-set partition_input_hold_margin 12
+set partition_input_hold_margin 25
 
 # The partitions block M1 to M6, and the top routes up to M7, which runs north and
 # south, so no wire crosses the engine from one vertical channel to the other except
@@ -125,6 +128,161 @@ proc clock_side_fix {} {
     detailed_placement
   }
   return $moved
+}
+
+# The skew trim of the base, with one change for the ECO's trim on extracted parasitics.
+# A group's first pad takes the group driver's place on its feed net, whose extracted
+# network keeps the driver's old pin only as an inner node: the new pad's input then
+# reads the feed net's driver arrival with no wire delay. On P70's database a pad put
+# on a leaf's place on the 21-load net of wire2509 read 376.0 ps at its input, where
+# the leaf's input had read 424.5 ps. The trim's next round saw each padded group early
+# by its feed wire and padded it again: in P70, round 2's spread rose from 93.6 to
+# 110.5 ps, and the leaves on that net ended 60 to 70 ps after the trim's latest group
+# (up to 647.2 ps at SS), which failed the port-register skew. Here the feed wire's
+# delay at the driver's input, read just before its first pad goes in, is added back
+# to that group's arrivals in the rounds after. The placement-estimate trim of the
+# clock-tree stage estimates every net again each round and is unchanged.
+proc feed_wire_delay {driver input net} {
+  set source [$net getFirstOutput]
+  if {$source eq "NULL"} {
+    return 0.0
+  }
+  set escape {[ \\[ ] \\]}
+  set at_input [clock_arrival [get_pins [string map $escape [$driver getName]]/$input]]
+  set at_source [clock_arrival [get_pins [string map $escape [[$source getInst] getName]]/[[$source getMTerm] getName]]]
+  return [expr {$at_input - $at_source}]
+}
+
+proc trim_clock_groups {prefix parasitics} {
+  global flavors partition_clock
+  set pad BUFx4_ASAP7_75t_[lindex $flavors 0]
+  set padded 0
+  set gates [partition_root_gates]
+  set lost {}
+
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set step 30.0
+    set added {}
+    set before {}
+    for {set round 1} {$round <= 5} {incr round} {
+      if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+      }
+      set groups {}
+      foreach clock_pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        set driver [[$iterm getNet] getFirstOutput]
+        dict lappend groups [$driver getInst] [clock_arrival $clock_pin]
+      }
+      foreach {gate pin} $gates {
+        if {$clock_name ne $partition_clock} continue
+        set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+        set latency [partition_latency [[[$pin getInst] getMaster] getName]]
+        dict set groups $gate [list [expr {[clock_arrival [get_pins $name]] + $latency}]]
+      }
+      set means {}
+      dict for {driver arrivals} $groups {
+        set wire [expr {[dict exists $lost $driver] ? [dict get $lost $driver] : 0.0}]
+        dict set means $driver [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $wire}]
+      }
+
+      # One buffer's delay, from the groups padded in the round before
+      set steps {}
+      dict for {driver count} $added {
+        lappend steps [expr {([dict get $means $driver] - [dict get $before $driver]) / $count}]
+      }
+      if {[llength $steps]} {
+        set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+      }
+
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+      set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]
+      set last [lindex [lsort -real -stride 2 -index 1 $means] end-1]
+      puts [format "%s: %s balance round %d, %d groups, latest %.1f ps at %s, spread %.1f ps, %.1f ps a buffer" \
+        $prefix $clock_name $round [dict size $means] $latest [$last getName] $spread $step]
+      if {$spread <= max(15.0, $step + 1.0) || $round == 5} break
+
+      # Only groups under the latest get pads, so a latest group that moves by half a
+      # pad follows another group's pads, and more rounds would only delay the tree
+      if {$round > 1 && $latest > $previous + $step / 2.0} {
+        error [format "%s: %s group at %s moved from %.1f to %.1f ps with the pads" \
+          $prefix $clock_name [$last getName] $previous $latest]
+      }
+      set previous $latest
+      set added {}
+      set before $means
+      dict for {driver mean} $means {
+        set count [expr {int(($latest - $mean) / $step + ($round == 1 ? 0.0 : 0.25))}]
+        if {$count < 1} continue
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set iterm [$driver findITerm $input]
+        set net [$iterm getNet]
+        if {$parasitics ne "placement" && ![dict exists $lost $driver]} {
+          dict set lost $driver [feed_wire_delay $driver $input $net]
+        }
+        $iterm disconnect
+        lassign [$driver getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+          set net [clock_cell $pad ${prefix}pad_[incr padded] $net $x $y]
+        }
+        $iterm connect $net
+        dict set added $driver $count
+      }
+    }
+    if {$clock_name eq $partition_clock} {
+      fine_trim_gates_fed $prefix $parasitics $latest $lost
+    }
+  }
+  if {[dict size $lost]} {
+    puts [format "%s: %d padded groups counted with their feed wires' extracted delay, at most %.1f ps" \
+      $prefix [dict size $lost] [tcl::mathfunc::max {*}[dict values $lost]]]
+  }
+  puts "$prefix: $padded delay buffers in the trees"
+}
+
+# The base's fine trim of the partitions' root gates, with the feed wires of the gates
+# that the rounds above padded added back in the same way.
+proc fine_trim_gates_fed {prefix parasitics latest lost} {
+  set tolerance 4.0
+  set swapped 0
+  foreach {gate pin} [partition_root_gates] {
+    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set latency [partition_latency [[[$pin getInst] getMaster] getName]]
+    set pads {}
+    set net [[$gate findITerm CLK] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {![string match *clkpad_* [$inst getName]] && ![string match clkchain_* [$inst getName]]} break
+      lappend pads $inst
+      set net [[$inst findITerm A] getNet]
+    }
+    set wire [expr {[dict exists $lost $gate] ? [dict get $lost $gate] : 0.0}]
+    set mean [expr {[clock_arrival [get_pins $name]] + $latency + $wire}]
+    set start $mean
+    foreach inst $pads {
+      if {$latest - $mean <= $tolerance} break
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} continue
+      set cell [get_cells [$inst getName]]
+      replace_cell $cell ${stem}R
+      if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+      }
+      set now [expr {[clock_arrival [get_pins $name]] + $latency + $wire}]
+      if {$now - $latest > $tolerance} {
+        replace_cell $cell $master
+        if {$parasitics eq "placement"} {
+          estimate_parasitics -placement
+        }
+        break
+      }
+      set mean $now
+      incr swapped
+    }
+    puts [format "%s: %s from %.1f to %.1f ps against %.1f ps, %d buffers ahead" $prefix [$gate getName] $start $mean $latest [llength $pads]]
+  }
+  puts "$prefix: $swapped buffers ahead of the partitions' gates moved to RVT"
 }
 
 if {![llength [info procs base_level_clock_finish]]} {
@@ -242,6 +400,9 @@ proc clock_leaf_split {limit} {
     foreach group $groups center $centers {
       if {$index != $nearest} {
         set name [$buffer getName]_part$index
+        while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+          append name _next
+        }
         set part [odb::dbInst_create $block [$buffer getMaster] $name]
         set part_net [odb::dbNet_create $block ${name}_net]
         $part_net setSigType CLOCK
@@ -265,11 +426,21 @@ proc clock_leaf_split {limit} {
     detailed_placement
   }
   puts "cts: $added leaf buffers added for long leaves"
+  return $added
 }
 
 proc level_clock_finish {} {
   clock_taps_south
-  clock_leaf_split 60000
+  # Parts of equal count can still span more than the limit where a leaf's registers
+  # stand in clusters: in P70 leaf 26 of the east half had 5 registers at y = 236 to
+  # 246 um and 15 at y = 310 to 314 um, and its first part took the 5 and 2 of the 15
+  # (95.1 um; 61.2 ps of clock slew at TT). The cut runs again on the parts until none
+  # spans more; on P70's clock-tree database a second cut found 5 such leaves.
+  for {set pass 1} {[clock_leaf_split 60000]} {incr pass} {
+    if {$pass == 4} {
+      error "cts: leaves still longer than 60 um after 4 cuts"
+    }
+  }
   for {set pass 1} {[clock_side_fix]} {incr pass} {
     if {$pass == 4} {
       error "cts: clock buffers still on the other side of the engine from their half of the tree after 4 passes"
