@@ -263,7 +263,9 @@ STA ?= sta
 ORPY = $(OPENROAD) -python -no_init -no_splash -exit
 KEEP_BUILD ?= 0
 RECORD ?= 0
-signoff:
+# A drop's sign-off configurations read its design descriptions, which name the
+# bench's runs, so they are made again from the patched copy first.
+signoff: $(if $(source_copy),$(foreach l,$(LEVELS),$(BUILD)/designs/$(l).json))
 	$(if $(filter 1,$(KEEP_BUILD)),@echo "keeping the levels already built",rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(BUILD)/signoff_run.log)
 	$(MAKE) bank-finish bank-views engine-finish engine-views
 	$(MAKE) top-finish

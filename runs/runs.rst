@@ -81,6 +81,8 @@ P68    indri_bank    eco           +13.5        0          15 / 4.8        0    
 P68    indri_engine  eco           +9.6         0          25 / 5.0        0         0      3,987 um2    53.2%  drop, f925ad0
 P69    indri_dir     eco           +18.4        0          -1.4 / 1.9      0         0      --           --     drop, 1bfc384
 P70    indri_dir     finish        +13.3        0          18.9 / 5.2      0         0      --           --     drop, f925ad0
+P71    indri_bank    eco           +13.6        0          17 / 5.1        0         0      4,535 um2    55.4%  drop, 19370b1
+P72    indri_dir     finish        +14.2        0          6.7 / 4.8       0         0      --           --     drop, 3751844
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -149,13 +151,15 @@ ECO again in the same run, identical to P60, so its row repeats P60's figures. P
 drop's top with split leaves and ECO repeaters round the engine, outside make from P67's
 placement on P61's and P60's views, stopped in its ECO's round 2; its row gives the ECO's
 extraction after its flavor swaps. P70 is the drop's top on P68 and P60, with the flow's
-figures of its final database.
+figures of its final database. P71 is the drop's bank with the moved buffers' parent moved too, from
+sign-off (SIGNOFF PASS). P72 is the drop's top on P71 and P60, with the ECO trim counting
+its pads' feed wires, with the flow's figures of its final database.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
 P12) and :doc:`first_full_pass` (P13 to P18) and :doc:`second_full_pass` (P19 to
 P22) and :doc:`engine_utilization` (P23 to P27) and :doc:`third_full_pass` (P28 to
-P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 to P52) and :doc:`seventh_pass` (P53 to P58) and :doc:`eighth_pass` (P59 to P62) and :doc:`ninth_pass` (P63 to P67) and :doc:`tenth_pass` (P68 onward). :doc:`coarse_bench` records the final drop's first bench runs.
+P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 to P52) and :doc:`seventh_pass` (P53 to P58) and :doc:`eighth_pass` (P59 to P62) and :doc:`ninth_pass` (P63 to P67) and :doc:`tenth_pass` (P68 to P70) and :doc:`eleventh_pass` (P71 onward). :doc:`coarse_bench` records the final drop's first bench runs.
 :doc:`idle_power` measures idle power on the routed netlists of P19, P20 and
 P22. Runs P7 to P12 used the flow
 of 97b1ec8 on the RTL as it stood while its last fixes (up to d2e5139) were

@@ -1,7 +1,7 @@
 Tenth pass: the drop's clock trees in the bank and in the top's channels
 ========================================================================
 
-These runs (P68 onward in the run table) take on what kept the drop's top of
+These runs (P68 to P70 in the run table) take on what kept the drop's top of
 P67 from sign-off: 26 clock pins over the 60 ps clock slew at TT, one ECO
 repeater over its slew limit, 113.0 ps of skew through the hierarchy (most of
 it inside the drop's bank) and -2.7 ps of flat hold at FF into the engine.

@@ -23,16 +23,20 @@ the bank's 80 ps reserve for the drop, which stay open in
 from a clean checkout: the levels were built over commits whose stage stamps
 left the built stages as they were. The final drop is written,
 modelled and passes its bench and mutant checks. Its bank signs off in the
-base's frozen floorplan (P68, with three clock buffers of its tree moved to
+base's frozen floorplan (P71, with four clock buffers of its tree moved to
 their leaves in its ECO), and so does its engine (P60). Its top, with the
 region match a cycle after the ingress write, meets setup at the ingress
 (P65); its clock tree builds a west and an east half so that no tree net
-crosses the engine, and cuts its long leaves in the channels. On that bank
-it routes clean and passes sign-off's slack and electrical checks (+23.6 ps
-setup, +4.2 ps hold; P70, see [runs/tenth_pass.rst](runs/tenth_pass.rst)).
-It is not yet signed off: 2 clock pins are 1.2 ps over the 60 ps clock slew
-at TT, the port registers' skew is 73.1 ps against 55.6 ps, and flat timing
-reads 608.6 ps of insertion, 107.3 ps of skew and -8.9 ps of hold at FF.
+crosses the engine, and cuts its long leaves in the channels. On P71 and P60
+it routes clean (P72, see [runs/eleventh_pass.rst](runs/eleventh_pass.rst)),
+and sign-off passes 28 checks, the clocks among them. One ECO repeater on the
+reset net misses its slew limit (356.6 ps against 320 ps), and the engine's
+GDS, written again by its unchanged ECO, awaits a sign-off run of its own.
+Flat timing
+through the drop meets setup, insertion (576.2 ps) and skew (96.7 ps), but
+misses hold by 12.4 ps at FF (0.1 ps at SS) on the handler port's command
+buffer, whose input paths start at the flat mean clock arrival, 42 ps before
+those registers' clock.
 `signoff run --release` passes at all three levels of the base on P44, P45
 and P50. Release 1.0 is not yet declared: the drop's top, its hand-off views
 and one `make signoff` from a clean checkout remain.
@@ -271,16 +275,25 @@ within 223.7 to 318.4 ps and signs off (P68). The drop's top cuts leaf nets
 over 60 um into parts, places ECO repeaters of nets between the vertical
 channels round the engine's nearer end, and keeps 12 ps of hold at FF on
 partition inputs. P70 clears the repeater's slew and all but two slew pins,
-but its tree came out about 50 ps later at the banks' pins, with the port
-registers' skew, flat insertion and flat hold failing (see Open items and
-[runs/tenth_pass.rst](runs/tenth_pass.rst)). Not yet done: the drop's top
-signed off, its scan shift, and the drop's hand-off views.
+but its top registers came out up to 70 ps after the rest, with the port
+registers' skew, flat insertion and flat hold failing
+([runs/tenth_pass.rst](runs/tenth_pass.rst)). The cause was the ECO's skew
+trim on extracted parasitics: a group's first pad takes the group driver's
+place on an extracted net, where the pad's input reads no wire delay, so the
+trim's next round padded such groups again. The drop's top file now counts
+that feed wire, cuts leaves again until no part spans over 60 um, and keeps
+25 ps of hold on partition inputs (3751844); the drop's bank also moves the
+moved buffers' parent (P71: 224.7 to 310.7 ps, SIGNOFF PASS). P72, the top on
+them, passes the clock checks and flat insertion and skew; an ECO repeater
+on the reset net and flat hold at the handler port remain (see Open items
+and [runs/eleventh_pass.rst](runs/eleventh_pass.rst)).
 
 ## Open items
 
-Every miss stands in [signoff/pending](signoff/pending) with its figure, and
-the runs are recorded in runs/, the latest in
-[runs/tenth_pass.rst](runs/tenth_pass.rst). The main ones are:
+The base's misses that stay open stand in [signoff/pending](signoff/pending)
+with their figures; the drop's top, still being closed, has its misses here
+and in its run records, the latest
+[runs/eleventh_pass.rst](runs/eleventh_pass.rst). The main ones are:
 
 * No single `make signoff` has been run from a clean checkout. The levels were built by make in clean clones with
   empty build folders, over commits whose stage stamps left the built stages
@@ -295,19 +308,24 @@ the runs are recorded in runs/, the latest in
   every level's ECO.
 * The engine starts at 47.5%, below the 51% start, because a 51% spine does
   not route (three attempts, runs/engine_utilization.rst).
-* The drop's top is not signed off. P70 passes sign-off's slack and
-  electrical checks, but misses the clock slew at TT on 2 pins (61.2 ps
-  against 60), the port registers' skew (73.1 ps against 55.6 ps), and, in
-  flat timing, insertion (608.6 ps against 595), skew (107.3 ps against 100)
-  and hold at FF (-8.9 ps into the engine, -8.2 ps at the handler port). Its
-  tree reaches the banks' clock pins about 50 ps later than in P67, for a
-  cause not yet found. Its bench, mutants, DRC, LVS and the other checks
-  have not run on P70.
-* The drop's bank keeps 89.9 ps of clock spread inside it in flat timing
-  (P70), which leaves the rest of the hierarchy about 10 ps of the 100 ps
-  skew. Its ECO settings now also move the
-  moved buffers' parents (226.5 to 276.0 ps in a trial at global route);
-  that ECO has not run.
+* The drop's top is not signed off. In P72 one ECO repeater
+  (`eco_repeater7705`, added in the ECO's last round on the reset net
+  `dir_rst_n`, which reaches the engine and banks 0, 1 and 3 from the west
+  channel) has 356.6 ps of slew at SS against 320 ps, since the round's
+  reroute took its net round the engine and no round follows. The reset net
+  wants a repeater for each side of the engine, or another ECO round.
+* Flat hold misses by 12.4 ps at FF and 0.1 ps at SS on the handler port's
+  command buffer (P72). An input port's paths start at the mean clock
+  arrival of the level that is timed: flat, that is a bank register 42 ps
+  ahead of those registers' clock at FF, while the top, timed on its
+  partitions' views, starts them at its own mean, where they pass. The top's
+  ECO needs a hold margin on paths from its input ports, as it keeps one on
+  partition inputs.
+* The drop's bank keeps 81.6 ps of clock spread inside it (P71), which
+  leaves the rest of the hierarchy about 18 ps of the 100 ps flat skew (96.7
+  ps in P72). Its `clkbuf_3_0_0` now stands beside its loads, so its input
+  wire crosses the SRAMs instead, and the ECO's first flavor pass had put it,
+  `clkbuf_4_1__f` and seven leaf buffers on RVT for hold.
 * The bank's update loop keeps 47.7 ps against the 80 ps kept for the drop's
   mode select. With the select in it, the drop's bank meets setup on the
   loop by 28.2 ps (P51).
