@@ -136,7 +136,7 @@ P72: SIGNOFF FAIL, 28 checks passed, in 24 minutes. The checks that failed:
   engine and of banks 0, 1 and 3; the round's reroute took the net round the
   engine to banks 1 and 3, and no round follows to repair it. At TT and FF
   every pin is within the limit (worst 266.1 ps).
-* levels: the engine's GDS has no sign-off run of its own. The engine's ECO
+* levels: the engine's GDS had no sign-off run of its own. The engine's ECO
   and finish ran again in P68 (their DEF, netlist and views came out
   identical to P60's), which wrote its GDS again, and sign-off compares the
   GDS itself.
@@ -151,7 +151,18 @@ design description made before the run list gained ``coarse_every_region``
 descriptions again), so they ran 16 runs without that test, and mutant 8,
 which that test was written to catch, survived (26 of 30 and 16 of 20, both
 within the bars). The ``signoff`` target now makes a drop's design
-descriptions first. BENCH_RERUN
+descriptions first. Run again with the description made anew (``--only
+design,bench,coverage,mutants``, SIGNOFF PARTIAL, all 4 pass), the bench ran
+its 16 runs with ``coarse_every_region`` and the mutant check caught 27 of 30
+(90%) and 16 of 20 (80%), with the survivors 15, 22 and 24 (all) and 93, 95,
+104 and 107 (control) of P58.
+
+``signoff run signoff/indri_engine_coarse.toml -D base=<base build> -j 6``
+on the engine's database of P68 (the same design as P60): SIGNOFF PASS, 30
+checks passed (not applicable: antenna, rebuilt, levels, faults), setup
++9.6 ps, hold +5.0 ps, mutants 90% (27 of 30) and 90% (18 of 20). The top's
+levels check then passes (``--only levels``: both partitions judged by a
+run of their own on their GDS).
 
 The top's scan shift passes (``tests/scan/run.sh top``: 34 chains, 23,922
 scan flops through all three levels, 878 s).
@@ -189,3 +200,19 @@ buffer's registers are clocked at 343.1 ps; the path's 42.8 ps of data delay
 then misses by 12.4 ps. At the top, timed on the partitions' views, the
 reference is the top's own mean and the same paths pass. The engine's scan
 input, which missed by 8.9 ps in P70, is no longer among the misses.
+
+``make REVISION=coarse BASE_BUILD=<base build> THREADS=8 targets`` on P71,
+P60 and P72: utilization (bank 53.15% at the floorplan and 55.43% final,
+engine 48.47% and 53.20%, against the 56% ceiling), channel width (12.00
+um), SLVT share (0.9%, 6.9% and 9.6%; 2.7% over the hierarchy), the IR-drop
+split (sums 1.466% VDD and 1.583% VSS) and the setup-only holds on the update
+loop (+22.0 ps), the dispatch path (+20.2 ps), the ingress write (+46.1 ps),
+the region match (+157.5 ps) and the match into dispatch (+84.6 ps) pass.
+Idle power fails: 17.5% of full load at SS (7.13 of 40.83 mW) and 14.0% at
+TT, against 15%; the base's top reads 13.9% at SS (P50). The top alone
+takes 5.67 of its 7.87 mW at SS while idle, since its registers' tree is not
+gated. The drop's top carries 519 delay buffers from the clock-tree stage's
+trim and 333 from the ECO's, one chain ahead of each leaf, which toggle with
+every clock edge; a delay shared ahead of a branch would need far fewer. The
+SRAMs have typical views only, so these figures are estimates in that
+respect.

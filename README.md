@@ -30,16 +30,17 @@ region match a cycle after the ingress write, meets setup at the ingress
 crosses the engine, and cuts its long leaves in the channels. On P71 and P60
 it routes clean (P72, see [runs/eleventh_pass.rst](runs/eleventh_pass.rst)),
 and sign-off passes 28 checks, the clocks among them. One ECO repeater on the
-reset net misses its slew limit (356.6 ps against 320 ps), and the engine's
-GDS, written again by its unchanged ECO, awaits a sign-off run of its own.
-Flat timing
+reset net misses its slew limit (356.6 ps against 320 ps), and the top has
+no recorded row in `runs/signoff.csv` yet. The engine's GDS, written again
+by its unchanged ECO, signs off again on its own (SIGNOFF PASS). Flat timing
 through the drop meets setup, insertion (576.2 ps) and skew (96.7 ps), but
 misses hold by 12.4 ps at FF (0.1 ps at SS) on the handler port's command
 buffer, whose input paths start at the flat mean clock arrival, 42 ps before
 those registers' clock.
 `signoff run --release` passes at all three levels of the base on P44, P45
 and P50. Release 1.0 is not yet declared: the drop's top, its hand-off views
-and one `make signoff` from a clean checkout remain.
+from a signed-off top (`make REVISION=coarse handoff` ran on P72, whose top
+is not signed off) and one `make signoff` from a clean checkout remain.
 
 ## Targets and results
 
@@ -321,6 +322,12 @@ and in its run records, the latest
   partitions' views, starts them at its own mean, where they pass. The top's
   ECO needs a hold margin on paths from its input ports, as it keeps one on
   partition inputs.
+* The drop's idle power is 17.5% of full load at SS (7.13 of 40.83 mW,
+  P71, P60 and P72), against 15%; the base's is 13.9%. The drop's top keeps
+  5.67 mW of its 7.87 mW while idle: its registers' tree is not gated, and
+  its skew trims put 852 delay buffers on it, a chain ahead of each leaf.
+  A delay shared ahead of each branch would take far fewer. This rests on
+  the typical-only SRAM views, so it is an estimate in that respect.
 * The drop's bank keeps 81.6 ps of clock spread inside it (P71), which
   leaves the rest of the hierarchy about 18 ps of the 100 ps flat skew (96.7
   ps in P72). Its `clkbuf_3_0_0` now stands beside its loads, so its input
