@@ -209,10 +209,10 @@ split (sums 1.466% VDD and 1.583% VSS) and the setup-only holds on the update
 loop (+22.0 ps), the dispatch path (+20.2 ps), the ingress write (+46.1 ps),
 the region match (+157.5 ps) and the match into dispatch (+84.6 ps) pass.
 Idle power fails: 17.5% of full load at SS (7.13 of 40.83 mW) and 14.0% at
-TT, against 15%; the base's top reads 13.9% at SS (P50). The top alone
+TT, against 15%; the base reads 13.9% at SS (P44, P45 and P50). The top alone
 takes 5.67 of its 7.87 mW at SS while idle, since its registers' tree is not
 gated. The drop's top carries 519 delay buffers from the clock-tree stage's
-trim and 333 from the ECO's, one chain ahead of each leaf, which toggle with
-every clock edge; a delay shared ahead of a branch would need far fewer. The
-SRAMs have typical views only, so these figures are estimates in that
-respect.
+trim and 333 from the ECO's (852 in its final database), in a chain ahead
+of each padded group, and they toggle with every clock edge; a delay shared
+ahead of a branch would need far fewer. The SRAMs have typical views only,
+so these figures are estimates in that respect.

@@ -325,7 +325,8 @@ and in its run records, the latest
 * The drop's idle power is 17.5% of full load at SS (7.13 of 40.83 mW,
   P71, P60 and P72), against 15%; the base's is 13.9%. The drop's top keeps
   5.67 mW of its 7.87 mW while idle: its registers' tree is not gated, and
-  its skew trims put 852 delay buffers on it, a chain ahead of each leaf.
+  its skew trims put 852 delay buffers on it, a chain ahead of each padded
+  group.
   A delay shared ahead of each branch would take far fewer. This rests on
   the typical-only SRAM views, so it is an estimate in that respect.
 * The drop's bank keeps 81.6 ps of clock spread inside it (P71), which
