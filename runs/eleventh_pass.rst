@@ -205,7 +205,7 @@ input, which missed by 8.9 ps in P70, is no longer among the misses.
 P60 and P72: utilization (bank 53.15% at the floorplan and 55.43% final,
 engine 48.47% and 53.20%, against the 56% ceiling), channel width (12.00
 um), SLVT share (0.9%, 6.9% and 9.6%; 2.7% over the hierarchy), the IR-drop
-split (sums 1.466% VDD and 1.583% VSS) and the setup-only holds on the update
+split (sums 1.466% VDD and 1.583% VSS) and the setup checks, without the reserves, on the update
 loop (+22.0 ps), the dispatch path (+20.2 ps), the ingress write (+46.1 ps),
 the region match (+157.5 ps) and the match into dispatch (+84.6 ps) pass.
 Idle power fails: 17.5% of full load at SS (7.13 of 40.83 mW) and 14.0% at
