@@ -18,6 +18,21 @@ source [file dirname [file dirname [file normalize [info script]]]]/indri_dir.tc
 set repeaters_round_blocks 1
 set partition_input_hold_margin 25
 
+# Input ports' paths keep 40 ps of hold at FF on the tree's placement estimates. An
+# input port's budget starts at the mean clock arrival of the level that is timed:
+# this level's registers alone here, every register of the hierarchy in flat timing,
+# where the partitions' registers bring the mean earlier at FF. In P72 the handler
+# port's command buffer kept +4.8 ps here on hdl_cmd_data and missed by 12.4 ps in flat
+# timing, a gap of 17.2 ps. The ECO keeps 5 ps of its own on top of what is added here.
+set port_input_hold_margin 40
+
+# One reset register for each partition. They are equal, so synthesis had merged them
+# into one: in P72 bank_rst_n_q[2] drove the dir_rst_n pins of the engine and of all
+# four banks from the west channel at y = 122 um, and the ECO's third round put a
+# repeater on that net whose reroute went round the engine (356.6 ps of slew at SS,
+# against 320). Kept apart, each register is placed by its own partition's pin.
+set kept_registers {*bank_rst_n_q *engine_rst_n_q}
+
 # The partitions block M1 to M6, and the top routes up to M7, which runs north and
 # south, so no wire crosses the engine from one vertical channel to the other except
 # through the south or north channel. In P65 the tree builder, which places its
@@ -153,39 +168,104 @@ proc feed_wire_delay {driver input net} {
   return [expr {$at_input - $at_source}]
 }
 
+# Pads shared by siblings. The base's trim pads each group on its own, so that in P72
+# 852 pads stood in the top's tree, 672 of them repeated on sibling chains: the 9
+# leaves fed by wire2511, for one, each had 4 or more pads of their own. The pads
+# toggle in every cycle, idle or not, and took 1.60 of the top's 5.67 mW at idle
+# (P72, the idle window of the targets' power run, SS). Here each round's counts are
+# shared where they can be: when every load of a clock net leads, through pads only,
+# to a group or a shared point that gets pads in the round, the least of their counts
+# goes ahead of that net's driver instead, and the loads keep the rest. This repeats
+# up the tree. The pads are BUFx2 of the tree's flavor: in a chain on P72's routed
+# database they gave 19.7 ps each at SS for 1.07 uW at idle, where BUFx4 gave 26.1 ps
+# for 1.87 uW.
+proc trim_pad {inst} {
+  return [expr {[regexp {pad_[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+proc clock_input_name {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+# The net at the head of a cell's chain of pads
+proc pad_chain_head {inst} {
+  set net [[$inst findITerm [clock_input_name $inst]] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [trim_pad [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Counts of one round, {cell count}, shared up the tree; returns {cell count} for the
+# groups and the shared points, and {shared point {groups below}}
+proc share_pad_counts {counts} {
+  set nodes $counts
+  set below {}
+  dict for {node count} $counts {
+    dict set below $node [list $node]
+  }
+  set shared {}
+  while 1 {
+    set heads {}
+    dict for {node count} $nodes {
+      if {$count < 1} continue
+      dict lappend heads [pad_chain_head $node] $node
+    }
+    set changed 0
+    dict for {net members} $heads {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength $members] < 2} continue
+      set point [$driver getInst]
+      if {![string match BUF* [[$point getMaster] getName]] || [trim_pad $point]} continue
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads != [llength $members]} continue
+      set least [tcl::mathfunc::min {*}[lmap member $members {dict get $nodes $member}]]
+      set groups {}
+      foreach member $members {
+        dict set nodes $member [expr {[dict get $nodes $member] - $least}]
+        lappend groups {*}[dict get $below $member]
+      }
+      dict set nodes $point [expr {([dict exists $nodes $point] ? [dict get $nodes $point] : 0) + $least}]
+      if {[dict exists $below $point]} {
+        lappend groups {*}[dict get $below $point]
+      }
+      dict set below $point $groups
+      dict set shared $point $groups
+      set changed 1
+    }
+    if {!$changed} break
+  }
+  return [list $nodes $shared]
+}
+
 proc trim_clock_groups {prefix parasitics} {
   global flavors partition_clock
-  set pad BUFx4_ASAP7_75t_[lindex $flavors 0]
+  set pad BUFx2_ASAP7_75t_[lindex $flavors 0]
   set padded 0
+  set hoisted 0
   set gates [partition_root_gates]
+  # Feed-wire delay that extraction no longer sees, by the cell whose first pad took
+  # its place, and the shared points above each group
   set lost {}
+  set above {}
+  # Pads that this trim put ahead of each cell
+  set own {}
 
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
-    set step 30.0
+    set step 20.0
     set added {}
     set before {}
     for {set round 1} {$round <= 5} {incr round} {
       if {$parasitics eq "placement"} {
         estimate_parasitics -placement
       }
-      set groups {}
-      foreach clock_pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
-        set iterm [sta::sta_to_db_pin $clock_pin]
-        set driver [[$iterm getNet] getFirstOutput]
-        dict lappend groups [$driver getInst] [clock_arrival $clock_pin]
-      }
-      foreach {gate pin} $gates {
-        if {$clock_name ne $partition_clock} continue
-        set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
-        set latency [partition_latency [[[$pin getInst] getMaster] getName]]
-        dict set groups $gate [list [expr {[clock_arrival [get_pins $name]] + $latency}]]
-      }
-      set means {}
-      dict for {driver arrivals} $groups {
-        set wire [expr {[dict exists $lost $driver] ? [dict get $lost $driver] : 0.0}]
-        dict set means $driver [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $wire}]
-      }
+      set means [group_means $clock_name $gates $lost $above]
 
       # One buffer's delay, from the groups padded in the round before
       set steps {}
@@ -201,7 +281,12 @@ proc trim_clock_groups {prefix parasitics} {
       set last [lindex [lsort -real -stride 2 -index 1 $means] end-1]
       puts [format "%s: %s balance round %d, %d groups, latest %.1f ps at %s, spread %.1f ps, %.1f ps a buffer" \
         $prefix $clock_name $round [dict size $means] $latest [$last getName] $spread $step]
-      if {$spread <= max(15.0, $step + 1.0) || $round == 5} break
+      # On placement estimates the rounds stop within one and a half pads: the ECO
+      # trims again on extracted parasitics, which read 101.5 ps of spread on P72's
+      # routed tree after 25.6 ps here. In a trial on P72's placement, rounds 3 to 5
+      # added 85 pads and took the spread from 25.1 to 20.6 ps.
+      set enough [expr {$parasitics eq "placement" ? max(15.0, 1.5 * $step) : max(15.0, $step + 1.0)}]
+      if {$spread <= $enough || $round == 5} break
 
       # Only groups under the latest get pads, so a latest group that moves by half a
       # pad follows another group's pads, and more rounds would only delay the tree
@@ -212,33 +297,235 @@ proc trim_clock_groups {prefix parasitics} {
       set previous $latest
       set added {}
       set before $means
+
+      # The target is the lowest level that every group can reach by giving up the
+      # pads directly ahead of it; groups above it lose pads, the nearest first, and
+      # groups under it get pads
+      set target [tcl::mathfunc::max {*}[lmap {driver mean} $means {
+        expr {$mean - [llength [tail_pads $driver]] * $step}
+      }]]
+      if {$target > $latest - $step / 2.0} {
+        set target $latest
+      }
+      set removed 0
       dict for {driver mean} $means {
-        set count [expr {int(($latest - $mean) / $step + ($round == 1 ? 0.0 : 0.25))}]
-        if {$count < 1} continue
-        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        set iterm [$driver findITerm $input]
-        set net [$iterm getNet]
-        if {$parasitics ne "placement" && ![dict exists $lost $driver]} {
-          dict set lost $driver [feed_wire_delay $driver $input $net]
+        if {$mean - $target < $step / 2.0} continue
+        set count [expr {min(int(($mean - $target) / $step + 0.5), [llength [tail_pads $driver]])}]
+        incr removed [remove_tail_pads $prefix $parasitics $driver $count own lost]
+      }
+      if {$removed} {
+        puts [format "%s: %s round %d takes %d pads off groups above %.1f ps" $prefix $clock_name $round $removed $target]
+      }
+      dict for {driver mean} $means {
+        set count [expr {int(($target - $mean) / $step + ($round == 1 ? 0.0 : 0.25))}]
+        if {$count >= 1} {
+          dict set added $driver $count
         }
+      }
+      lassign [share_pad_counts $added] counts shared
+      dict for {point groups} $shared {
+        foreach group $groups {
+          dict lappend above $group $point
+        }
+      }
+
+      # Feed wires are read before any pad goes in
+      set places {}
+      dict for {cell count} $counts {
+        if {$count < 1} continue
+        set input [clock_input_name $cell]
+        if {$parasitics ne "placement" && ![dict exists $lost $cell]} {
+          dict set lost $cell [feed_wire_delay $cell $input [[$cell findITerm $input] getNet]]
+        }
+        lappend places $cell $input $count
+      }
+      foreach {cell input count} $places {
+        dict incr own $cell $count
+        set iterm [$cell findITerm $input]
+        set net [$iterm getNet]
         $iterm disconnect
-        lassign [$driver getLocation] x y
+        lassign [$cell getLocation] x y
         for {set index 0} {$index < $count} {incr index} {
           set net [clock_cell $pad ${prefix}pad_[incr padded] $net $x $y]
         }
         $iterm connect $net
-        dict set added $driver $count
+        if {[dict exists $shared $cell]} {
+          incr hoisted $count
+        }
       }
+      set total [tcl::mathop::+ 0 {*}[dict values $added]]
+      puts [format "%s: %s round %d pads %d groups with %d pads in all, %d of them shared ahead of %d points" \
+        $prefix $clock_name $round [dict size $added] [tcl::mathop::+ 0 {*}[dict values $counts]] \
+        [tcl::mathop::+ 0 {*}[lmap point [dict keys $shared] {dict get $counts $point}]] [dict size $shared]]
+    }
+    if {[share_own_pads $prefix $parasitics padded own lost above]} {
+      if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+      }
+      set means [group_means $clock_name $gates $lost $above]
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+      puts [format "%s: %s after sharing, latest %.1f ps, spread %.1f ps" $prefix $clock_name $latest \
+        [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]]
     }
     if {$clock_name eq $partition_clock} {
-      fine_trim_gates_fed $prefix $parasitics $latest $lost
+      set compensation {}
+      foreach {gate pin} $gates {
+        dict set compensation $gate [lost_wire $lost $above $gate]
+      }
+      fine_trim_gates_fed $prefix $parasitics $latest $compensation
     }
   }
   if {[dict size $lost]} {
-    puts [format "%s: %d padded groups counted with their feed wires' extracted delay, at most %.1f ps" \
+    puts [format "%s: %d padded cells counted with their feed wires' extracted delay, at most %.1f ps" \
       $prefix [dict size $lost] [tcl::mathfunc::max {*}[dict values $lost]]]
   }
-  puts "$prefix: $padded delay buffers in the trees"
+  set pads 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}pad_\[0-9\]+\$" [$inst getName]]} {
+      incr pads
+    }
+  }
+  puts "$prefix: $pads delay buffers in the trees, $hoisted of them placed ahead of shared points within the rounds"
+}
+
+# Mean clock arrival of each group of one clock: a leaf's registers by the cell that
+# drives them, or a partition behind its root gate at its registers' middle latency,
+# with the feed wires that extraction no longer sees
+proc group_means {clock_name gates lost above} {
+  global partition_clock
+  set groups {}
+  foreach clock_pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    dict lappend groups [$driver getInst] [clock_arrival $clock_pin]
+  }
+  foreach {gate pin} $gates {
+    if {$clock_name ne $partition_clock} continue
+    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set latency [partition_latency [[[$pin getInst] getMaster] getName]]
+    dict set groups $gate [list [expr {[clock_arrival [get_pins $name]] + $latency}]]
+  }
+  set means {}
+  dict for {driver arrivals} $groups {
+    dict set means $driver [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [lost_wire $lost $above $driver]}]
+  }
+  return $means
+}
+
+# The pads directly ahead of a cell, nearest it first
+proc tail_pads {cell} {
+  set pads {}
+  set net [[$cell findITerm [clock_input_name $cell]] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [trim_pad [$driver getInst]]} {
+    lappend pads [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $pads
+}
+
+# Takes the nearest pads off a cell. A cell that comes back onto an extracted net
+# reads no wire on it, so when the first pad of its chain was extracted, that pad's
+# feed wire is read before it goes and counts as the cell's lost feed wire. The short
+# nets between pads that stand together are left out.
+proc remove_tail_pads {prefix parasitics cell count own_name lost_name} {
+  upvar $own_name own $lost_name lost
+  set input [$cell findITerm [clock_input_name $cell]]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$input getNet]
+    set last [[$net getFirstOutput] getInst]
+    if {![trim_pad $last]} {
+      error "$prefix: no pad ahead of [$cell getName] to take off"
+    }
+    set feed [[$last findITerm A] getNet]
+    set source [$feed getFirstOutput]
+    set mine [regexp "^${prefix}pad_\[0-9\]+\$" [$last getName]]
+    if {$parasitics ne "placement" && !$mine && ($source eq "NULL" || ![trim_pad [$source getInst]])} {
+      dict set lost $cell [feed_wire_delay $last A $feed]
+    }
+    $input disconnect
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $net
+    $input connect $feed
+    if {$mine} {
+      dict incr own $cell -1
+    }
+  }
+  return $count
+}
+
+# Once the rounds are done, the pads that this trim put ahead of each cell are shared
+# again in the same way, over all rounds: in a trial on P72's placement, 284 pads stood
+# after the rounds, 120 of them repeated on nets whose every load had some. Pads come
+# off the end of each chain nearest its cell, and the shared point's pads go ahead of
+# its driver. A cell taken off an extracted net reads no wire on it when it comes back
+# (on P72's extraction, a buffer fed over 29.9 ps of wire read none after a pad came
+# off), so its lost feed wire still counts; a new shared point's is read first.
+# Returns the number of pads that the sharing saved.
+proc share_own_pads {prefix parasitics counter own_name lost_name above_name} {
+  upvar $counter padded $own_name own $lost_name lost $above_name above
+  global flavors
+  set pad BUFx2_ASAP7_75t_[lindex $flavors 0]
+  set block [ord::get_db_block]
+  set before [tcl::mathop::+ 0 {*}[dict values $own]]
+  lassign [share_pad_counts [dict filter $own value {[1-9]*}]] counts shared
+  if {![dict size $shared]} {
+    puts "$prefix: no pads to share after the rounds"
+    return 0
+  }
+  dict for {cell count} $counts {
+    set old [expr {[dict exists $own $cell] ? [dict get $own $cell] : 0}]
+    if {$count > $old && $parasitics ne "placement" && ![dict exists $lost $cell]} {
+      dict set lost $cell [feed_wire_delay $cell A [[$cell findITerm A] getNet]]
+    }
+  }
+  dict for {point groups} $shared {
+    foreach group $groups {
+      dict lappend above $group $point
+    }
+  }
+  dict for {cell count} $counts {
+    set old [expr {[dict exists $own $cell] ? [dict get $own $cell] : 0}]
+    set input [$cell findITerm [clock_input_name $cell]]
+    for {set index $count} {$index < $old} {incr index} {
+      set net [$input getNet]
+      set last [[$net getFirstOutput] getInst]
+      if {![regexp "^${prefix}pad_\[0-9\]+\$" [$last getName]]} {
+        error "$prefix: [$last getName] ahead of [$cell getName] is not one of this trim's pads"
+      }
+      set feed [[$last findITerm A] getNet]
+      $input disconnect
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $net
+      $input connect $feed
+    }
+    if {$count > $old} {
+      set net [$input getNet]
+      $input disconnect
+      lassign [$cell getLocation] x y
+      for {set index $old} {$index < $count} {incr index} {
+        set net [clock_cell $pad ${prefix}pad_[incr padded] $net $x $y]
+      }
+      $input connect $net
+    }
+    dict set own $cell $count
+  }
+  set after [tcl::mathop::+ 0 {*}[dict values $own]]
+  puts "$prefix: [expr {$before - $after}] fewer pads after sharing ahead of [dict size $shared] points"
+  return [expr {$before - $after}]
+}
+
+# A group's lost feed wires: its own, once its first pad is in, and those of the
+# shared points above it that have pads
+proc lost_wire {lost above group} {
+  set wire [expr {[dict exists $lost $group] ? [dict get $lost $group] : 0.0}]
+  if {[dict exists $above $group]} {
+    foreach point [lsort -unique [dict get $above $group]] {
+      if {[dict exists $lost $point]} {
+        set wire [expr {$wire + [dict get $lost $point]}]
+      }
+    }
+  }
+  return $wire
 }
 
 # The base's fine trim of the partitions' root gates, with the feed wires of the gates
@@ -447,4 +734,85 @@ proc level_clock_finish {} {
     }
   }
   base_level_clock_finish
+  port_input_hold_delays $::port_input_hold_margin
+}
+
+# Delay buffers after the input buffer of each input port whose hold paths on the
+# partition clock at FF keep less than the margin, driving all of the port's loads, as long as the port's worst
+# setup path at SS keeps 100 ps after them. Reset and scan-enable ports are left out:
+# their paths are timed by set_max_delay and case analysis.
+proc port_input_hold_delays {margin} {
+  global partition_clock
+  set block [ord::get_db_block]
+  set delay_cell BUFx2_ASAP7_75t_R
+  set added 0
+  set ports 0
+  set refused {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set worst {}
+    foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -corner fast -slack_max $margin \
+                        -group_path_count 5000 -endpoint_path_count 1] {
+      set port [get_full_name [get_property $path_end startpoint]]
+      if {[string match *rst_n $port] || $port eq "scan_en"} continue
+      if {[get_name [get_property $path_end endpoint_clock]] ne $partition_clock} continue
+      set slack [get_property $path_end slack]
+      if {![dict exists $worst $port] || $slack < [dict get $worst $port]} {
+        dict set worst $port $slack
+      }
+    }
+    if {![dict size $worst]} break
+    set step [expr {$pass == 1 ? 12.0 : 8.0}]
+    set changed 0
+    dict for {port slack} $worst {
+      if {$port in $refused} continue
+      set count [expr {int(ceil(($margin - $slack) / $step))}]
+      set setup [sta::worst_slack -max -corner slow]
+      set paths [find_timing_paths -from [get_ports $port] -path_delay max -corner slow -group_path_count 1]
+      if {[llength $paths]} {
+        set setup [get_property [lindex $paths 0] slack]
+      }
+      if {$setup < 100.0 + 25.0 * $count} {
+        puts [format "cts: input port %s keeps %.1f ps of hold at FF, its setup (%.1f ps) takes no delay" $port $slack $setup]
+        lappend refused $port
+        continue
+      }
+      set bterm [$block findBTerm $port]
+      set net [$bterm getNet]
+      set first ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          set first [$iterm getInst]
+          break
+        }
+      }
+      if {$first eq "" || [llength [$net getITerms]] != 1 || ![string match BUF* [[$first getMaster] getName]]} {
+        error "cts: input port $port has no single input buffer"
+      }
+      set net [[$first findITerm Y] getNet]
+      lassign [$first getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set name port_hold_[incr added]
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          $iterm disconnect
+          $iterm connect $output
+        }
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $output
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set net $output
+      }
+      incr ports
+      set changed 1
+    }
+    puts [format "cts: port hold pass %d, %d ports under %.1f ps of hold at FF, worst %.1f ps" \
+      $pass [dict size $worst] $margin [tcl::mathfunc::min {*}[dict values $worst]]]
+    if {!$changed} break
+  }
+  estimate_parasitics -placement
+  puts "cts: $added delay buffers after input ports, in $ports additions"
 }
