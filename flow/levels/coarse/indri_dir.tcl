@@ -18,13 +18,21 @@ source [file dirname [file dirname [file normalize [info script]]]]/indri_dir.tc
 set repeaters_round_blocks 1
 set partition_input_hold_margin 25
 
-# Input ports' paths keep 40 ps of hold at FF on the tree's placement estimates. An
+# Input ports' paths keep 30 ps of hold at FF on the tree's placement estimates. An
 # input port's budget starts at the mean clock arrival of the level that is timed:
 # this level's registers alone here, every register of the hierarchy in flat timing,
 # where the partitions' registers bring the mean earlier at FF. In P72 the handler
 # port's command buffer kept +4.8 ps here on hdl_cmd_data and missed by 12.4 ps in flat
 # timing, a gap of 17.2 ps. The ECO keeps 5 ps of its own on top of what is added here.
-set port_input_hold_margin 40
+set port_input_hold_margin 30
+
+# Global routing keeps 5% of M5 and 10% of M7 in reserve (10% and 25% before). With
+# the reset registers kept apart the top was placed anew, and 248 of its nets, 40 of
+# them the register file's, joined cells on both sides of the engine (181 in P72), each
+# routed round the engine's ends: the global router then left 1,697 of overflow on
+# M5 and M7 after its 50 iterations. With this reserve, a trial on the same clock-tree
+# database routed with none after 37 (P72 needed 36 with the old reserve).
+set route_layer_adjustments {M5 0.05 M7 0.10}
 
 # One reset register for each partition. They are equal, so synthesis had merged them
 # into one: in P72 bank_rst_n_q[2] drove the dir_rst_n pins of the engine and of all
@@ -737,10 +745,12 @@ proc level_clock_finish {} {
   port_input_hold_delays $::port_input_hold_margin
 }
 
-# Delay buffers after the input buffer of each input port whose hold paths on the
-# partition clock at FF keep less than the margin, driving all of the port's loads, as long as the port's worst
-# setup path at SS keeps 100 ps after them. Reset and scan-enable ports are left out:
-# their paths are timed by set_max_delay and case analysis.
+# Delay buffers after the input buffer of each input port whose hold paths to this
+# level's registers on the partition clock keep less than the margin at FF, driving
+# all of the port's loads, as long as the port's worst setup path at SS keeps 100 ps
+# after them. Paths into the partitions keep the ECO's margin on partition inputs.
+# Reset and scan-enable ports are left out: their paths are timed by set_max_delay
+# and case analysis.
 proc port_input_hold_delays {margin} {
   global partition_clock
   set block [ord::get_db_block]
@@ -756,6 +766,8 @@ proc port_input_hold_delays {margin} {
       set port [get_full_name [get_property $path_end startpoint]]
       if {[string match *rst_n $port] || $port eq "scan_en"} continue
       if {[get_name [get_property $path_end endpoint_clock]] ne $partition_clock} continue
+      set iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
+      if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} continue
       set slack [get_property $path_end slack]
       if {![dict exists $worst $port] || $slack < [dict get $worst $port]} {
         dict set worst $port $slack
