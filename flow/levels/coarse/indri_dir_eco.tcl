@@ -1,0 +1,32 @@
+# indri_dir ECO settings of the coarse revision: the revision's top settings, with the
+# ECO's skew trim padding with BUFx4.
+source [file dirname [file normalize [info script]]]/indri_dir.tcl
+
+# The trim's new pads have no parasitics until the ECO reroutes, so on the extracted
+# database each reads only its cell delay. A BUFx2 pad, whose delay follows its load
+# more than a BUFx4's does, then read 13.6 ps in the ECO's second round of P74,
+# against 17.6 to 18.4 ps at the clock-tree stage and 19.7 ps on P72's routed wires;
+# the trim padded 159 groups with 170 pads on that step, and a group came 12.9 ps
+# past the latest, which stopped the run. With BUFx4 the ECO's trim read 25.2 ps a pad
+# in P72, against 24.5 to 25.5 ps at its clock-tree stage. The ECO's trim and its
+# sharing therefore pad with BUFx4 and start from a 30 ps step, as the base's trim
+# does; the clock-tree stage keeps BUFx2.
+foreach name {trim_clock_groups share_own_pads} {
+  set body [info body $name]
+  set changed [string map {
+    {set pad BUFx2_ASAP7_75t_} {set pad BUFx4_ASAP7_75t_}
+    {set step 20.0} {set step 30.0}
+  } $body]
+  if {$changed eq $body || [string first BUFx4 $changed] < 0} {
+    error "eco settings: no pad cell to change in $name"
+  }
+  set arguments {}
+  foreach argument [info args $name] {
+    if {[info default $name $argument default]} {
+      lappend arguments [list $argument $default]
+    } else {
+      lappend arguments $argument
+    }
+  }
+  proc $name $arguments $changed
+}
