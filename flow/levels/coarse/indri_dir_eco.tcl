@@ -1,5 +1,5 @@
 # indri_dir ECO settings of the coarse revision: the revision's top settings, with the
-# ECO's skew trim padding with BUFx4.
+# ECO's skew trim padding with BUFx4 on a step of at least 25 ps, and taking no pad off.
 source [file dirname [file normalize [info script]]]/indri_dir.tcl
 
 # The trim's new pads have no parasitics until the ECO reroutes, so on the extracted
@@ -16,6 +16,8 @@ foreach name {trim_clock_groups share_own_pads} {
   set changed [string map {
     {set pad BUFx2_ASAP7_75t_} {set pad BUFx4_ASAP7_75t_}
     {set step 20.0} {set step 30.0}
+    {set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]}
+    {set step [expr {max(25.0, [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]])}]}
   } $body]
   if {$changed eq $body || [string first BUFx4 $changed] < 0} {
     error "eco settings: no pad cell to change in $name"
@@ -29,4 +31,19 @@ foreach name {trim_clock_groups share_own_pads} {
     }
   }
   proc $name $arguments $changed
+}
+
+# With BUFx4 the trim still did not settle on P74's extracted database (its second
+# ECO run): the spread went 60.6, 37.3, 34.7 and 35.9 ps in rounds 1 to 4, on a pad
+# delay read as 30.0, 22.5, 19.5 and 25.3 ps, and a group passed the latest by 15.4 ps.
+# A group whose first pad goes on a long feed wire, as after the clock-tree stage's
+# sharing most do, gets a sharp input edge in place of the wire's, and its driver
+# speeds up, so the step read from the padded groups runs under a later pad's delay.
+# The step is therefore taken as at least 25 ps, BUFx4's delay in P72. The ECO's trim
+# also takes no pad off, whose accounting of lost feed wires was tried on P72's
+# database alone. Trials on P74's database, outside make: with each group padded on its own,
+# 322 pads and 24.6 ps of spread after three rounds; with the sharing, 94 pads and
+# 28.3 ps after sharing, its latest group at 534.0 ps.
+proc tail_pads {cell} {
+  return {}
 }
