@@ -47,3 +47,53 @@ foreach name {trim_clock_groups share_own_pads} {
 proc tail_pads {cell} {
   return {}
 }
+
+# The ECO's hold buffers at partition inputs read each input's setup slack while they
+# walk the list of hold paths. In the third ECO run of P74 that read, on a pin whose
+# timing the buffers of the same round had changed, renewed the search under the list,
+# and the next path's property stopped openroad (an assertion in sta::TableBlock,
+# SIGABRT). This level's copy lists the pins first and reads their setup slack after.
+# eco_apply.tcl defines its own after reading these settings, so the copy replaces it
+# as soon as that definition is made.
+proc endpoint_hold_buffers_listed_first {margin {block_inputs 0}} {
+  set added 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+                        -group_path_count 200 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      if {[$pin is_top_level_port]} continue
+      lappend found [get_full_name $pin]
+    }
+    set pins {}
+    foreach name $found {
+      set pin [get_pins $name]
+      if {$block_inputs} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $setup] || $setup < 40.0} continue
+      }
+      lappend pins $name
+    }
+    if {![llength $pins]} break
+    foreach name $pins {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found_xy x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] -load_pins $pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_hold -net_name eco_hold_net
+      incr added
+    }
+  }
+  puts "eco: $added delay buffers at hold endpoints"
+}
+proc eco_settings_replace_hold_buffers {command code result op} {
+  if {[lindex $command 1] eq "endpoint_hold_buffers" && [llength [info procs endpoint_hold_buffers_listed_first]]} {
+    rename endpoint_hold_buffers {}
+    rename endpoint_hold_buffers_listed_first endpoint_hold_buffers
+    puts "eco: endpoint_hold_buffers replaced by the level's copy, which lists the pins first"
+  }
+}
+trace add execution proc leave eco_settings_replace_hold_buffers
