@@ -852,10 +852,24 @@ RVT, nearest the registers first, until it reaches the floor within 2 ps. A
 group's swaps are taken back if hold at FF or setup at SS would fall under its
 margin (2 ps and 5 ps, or the slack before the trim where that is lower).
 
-The drop's top reroutes only the nets that an ECO round touched, so the clock
-wires stay where the route stage put them, and the last trim then has less
-to mend. The base keeps the full reroute, so that its signed-off top stays as
-built.
+The drop's top splits its register tree at the clock entry into a west and an
+east half, one on each side of the engine, and reroutes fully in each ECO round
+as the base does. Its trims pad with BUFx2 instead of BUFx4, which gives about
+a quarter less power for the same delay, and share pads between siblings:
+where every load of a clock net leads, through pads only, to a group or a
+shared point that gets pads, the least of their counts goes ahead of that
+net's driver instead, and this repeats up the tree. In each round, groups
+above the lowest level that every group can reach by giving up the pads
+directly ahead of it lose pads, so that the tree's latency comes down where
+the routed wires allow. The top's tree toggles in every cycle, idle or not,
+so the number of pads enters the idle power directly.
+
+A port's budget starts at the mean clock arrival of the level that is timed:
+the top's own registers when the top is timed on its partitions' views, and
+every register of the hierarchy in flat timing, where the partitions bring
+the mean earlier at FF (17.2 ps in P72). The drop's top therefore keeps 30 ps
+of hold at FF, on placement estimates, on the paths from its input ports to
+its own registers, by delay buffers after each such port's input buffer.
 
 ``fab_clk`` serves only the AHB-Lite side of the handshake in the south
 channel. The two clocks meet only in the handshake's synchronizers, whose data

@@ -1,7 +1,7 @@
 Eleventh pass: the drop's bank with its tree's parent moved, and the top's trim on extracted wires
 ====================================================================================================
 
-These runs (P71 onward in the run table) take on what kept the drop's top of
+These runs (P71 and P72 in the run table) take on what kept the drop's top of
 P70 from sign-off: 2 clock pins over the 60 ps clock slew at TT, 73.1 ps of
 port-register skew against 55.6 ps, and in flat timing 608.6 ps of insertion,
 107.3 ps of skew and -8.9 ps of hold at FF.

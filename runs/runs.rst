@@ -83,6 +83,8 @@ P69    indri_dir     eco           +18.4        0          -1.4 / 1.9      0    
 P70    indri_dir     finish        +13.3        0          18.9 / 5.2      0         0      --           --     drop, f925ad0
 P71    indri_bank    eco           +13.6        0          17 / 5.1        0         0      4,535 um2    55.4%  drop, 19370b1
 P72    indri_dir     finish        +14.2        0          6.7 / 4.8       0         0      --           --     drop, 3751844
+P73    indri_dir     global route  --           --         --              1,830     --     --           --     drop, 3a5214b
+P74    indri_dir     finish        +26.2        0          16.4 / 4.8      0         0      --           --     drop, 86009b5
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -153,13 +155,17 @@ placement on P61's and P60's views, stopped in its ECO's round 2; its row gives 
 extraction after its flavor swaps. P70 is the drop's top on P68 and P60, with the flow's
 figures of its final database. P71 is the drop's bank with the moved buffers' parent moved too, from
 sign-off (SIGNOFF PASS). P72 is the drop's top on P71 and P60, with the ECO trim counting
-its pads' feed wires, with the flow's figures of its final database.
+its pads' feed wires, with the flow's figures of its final database. P73 is the drop's top
+with its reset registers kept apart, port hold delays and shared trim pads, stopped when
+global routing overflowed. P74 is the same top with more global-routing room on M5 and M7,
+from synthesis on 449ff44 through its route stage and on 86009b5 in its ECO, with the
+flow's figures of its final database.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
 P12) and :doc:`first_full_pass` (P13 to P18) and :doc:`second_full_pass` (P19 to
 P22) and :doc:`engine_utilization` (P23 to P27) and :doc:`third_full_pass` (P28 to
-P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 to P52) and :doc:`seventh_pass` (P53 to P58) and :doc:`eighth_pass` (P59 to P62) and :doc:`ninth_pass` (P63 to P67) and :doc:`tenth_pass` (P68 to P70) and :doc:`eleventh_pass` (P71 onward). :doc:`coarse_bench` records the final drop's first bench runs.
+P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 to P52) and :doc:`seventh_pass` (P53 to P58) and :doc:`eighth_pass` (P59 to P62) and :doc:`ninth_pass` (P63 to P67) and :doc:`tenth_pass` (P68 to P70) and :doc:`eleventh_pass` (P71 and P72) and :doc:`twelfth_pass` (P73 onward). :doc:`coarse_bench` records the final drop's first bench runs.
 :doc:`idle_power` measures idle power on the routed netlists of P19, P20 and
 P22. Runs P7 to P12 used the flow
 of 97b1ec8 on the RTL as it stood while its last fixes (up to d2e5139) were

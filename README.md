@@ -24,19 +24,16 @@ from a clean checkout: the levels were built over commits whose stage stamps
 left the built stages as they were. The final drop is written,
 modelled and passes its bench and mutant checks. Its bank signs off in the
 base's frozen floorplan (P71, with four clock buffers of its tree moved to
-their leaves in its ECO), and so does its engine (P60). Its top, with the
-region match a cycle after the ingress write, meets setup at the ingress
-(P65); its clock tree builds a west and an east half so that no tree net
-crosses the engine, and cuts its long leaves in the channels. On P71 and P60
-it routes clean (P72, see [runs/eleventh_pass.rst](runs/eleventh_pass.rst)),
-and sign-off passes 28 checks, the clocks among them. One ECO repeater on the
-reset net misses its slew limit (356.6 ps against 320 ps), and the top has
-no recorded row in `runs/signoff.csv` yet. The engine's GDS, written again
-by its unchanged ECO, signs off again on its own (SIGNOFF PASS). Flat timing
-through the drop meets setup, insertion (576.2 ps) and skew (96.7 ps), but
-misses hold by 12.4 ps at FF (0.1 ps at SS) on the handler port's command
-buffer, whose input paths start at the flat mean clock arrival, 42 ps before
-those registers' clock.
+their leaves in its ECO), and so does its engine (P60). Its top, on them,
+signs off too (P74, SIGNOFF PASS, see
+[runs/twelfth_pass.rst](runs/twelfth_pass.rst)): its five partition reset
+registers are kept apart, its clock-tree stage keeps 30 ps of hold on input
+ports toward its own registers, and its skew trims share pads between
+sibling groups (236 pads, against 852 in P72). Flat timing through the drop
+meets setup, hold (+4.8 ps at FF) and insertion (565.6 ps), but misses skew
+(119.3 ps against 100 ps): after the ECO's reroutes, some east-half leaves of
+the top's tree came up to 35 ps before the partitions' earliest registers,
+more than the last trim's flavor swaps can lift.
 `signoff run --release` passes at all three levels of the base on P44, P45
 and P50. Release 1.0 is not yet declared: the drop's top, its hand-off views
 from a signed-off top (`make REVISION=coarse handoff` ran on P72, whose top
@@ -286,8 +283,18 @@ that feed wire, cuts leaves again until no part spans over 60 um, and keeps
 25 ps of hold on partition inputs (3751844); the drop's bank also moves the
 moved buffers' parent (P71: 224.7 to 310.7 ps, SIGNOFF PASS). P72, the top on
 them, passes the clock checks and flat insertion and skew; an ECO repeater
-on the reset net and flat hold at the handler port remain (see Open items
-and [runs/eleventh_pass.rst](runs/eleventh_pass.rst)).
+on the reset net and flat hold at the handler port remained
+([runs/eleventh_pass.rst](runs/eleventh_pass.rst)). Synthesis had merged the
+five equal partition reset registers into one, which drove reset pins on
+both sides of the engine; they are now kept apart. The top's clock-tree
+stage adds delays after input ports whose paths to its own registers keep
+under 30 ps of hold at FF, since flat timing starts those paths 17.2 ps
+earlier (P72). Its trims pad with BUFx2 at the clock-tree stage and share
+pads that siblings would each get ahead of their common driver, which took
+the P72 tree's 852 pads, 1.60 of the top's 5.67 mW at idle, to a few
+hundred. The new placement needed more global-routing room on M5 and M7
+(P73), and the ECO's trim pads with BUFx4 on a step of at least 25 ps (P74;
+[runs/twelfth_pass.rst](runs/twelfth_pass.rst)).
 
 ## Open items
 
