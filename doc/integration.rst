@@ -319,12 +319,13 @@ on the request bus, and adds 11.5% of standard-cell area at synthesis. The
 grant latency stays at 9 cycles, and the drop passes its bench and its
 mutant checks at every level.
 
-Only ``base`` has been delivered. ``coarse`` is not signed off and has no
-hand-off views yet. Its partitions are being placed and routed in the
-floorplan frozen from the base. A trial of its bank (P48) missed setup by
-35.3 ps at the route stage and met it only on the ECO's estimate after flavor
-swaps (+10.7 ps). That run was stopped in its ECO and was not signed off.
-The drop's layout figures will be given here when its own runs finish.
+Both revisions are signed off at every level (``signoff run``, SIGNOFF
+PASS): ``base`` on P44, P45 and P50, ``coarse`` on P71 (bank), P60 (engine)
+and P74 (top), each of ``coarse``'s levels in the floorplan, pins and pin order
+frozen from ``base``. ``make handoff REVISION=coarse`` builds ``coarse``'s
+views from those databases. Flat timing through ``coarse`` meets setup, hold
+and insertion, but its skew is 119.3 ps against the 100 ps of the clocking
+budget (see `Known limitations`_).
 
 Hand-off files
 --------------
@@ -511,6 +512,9 @@ Three rows of the design review are left open:
 The kit's SRAM views are typical only. The SRAM paths are timed with 10% on
 each side, and figures that rest on them are estimates.
 
-The final drop (``coarse``) is not signed off and has no hand-off views. Its
-partitions are still being laid out in the base's frozen floorplan (see
-`Revisions`_).
+For ``coarse``: flat skew through the hierarchy is 119.3 ps at SS against
+100 ps (P71, P60 and P74), since some of the top's east-half registers are
+clocked up to 24.7 ps before the earliest partition register. A chip flow
+that times ``coarse`` flat sees that skew; each level's own timing, and the
+top on its partitions' views, meet setup and hold. The drop's idle power is
+in the run record of P74 (the twelfth pass).

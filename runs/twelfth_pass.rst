@@ -236,3 +236,21 @@ with its new pads read without wires, its three full reroutes then moved the
 clock wires again, and the pads that its sharing put ahead of shared points
 are out of reach of a last trim that swaps only the cells feeding one leaf
 alone.
+
+``make REVISION=coarse BASE_BUILD=<base build> THREADS=4 targets`` on P71,
+P60 and P74: every target passes. Utilization (bank 53.15% at the floorplan
+and 55.43% final, engine 48.47% and 53.20%, against the 56% ceiling),
+channel width (12.00 um), SLVT share (0.9%, 6.9% and 5.4%; 2.3% over the
+hierarchy), the IR-drop split (sums 1.466% VDD and 1.583% VSS), the setup
+checks on the update loop (+22.0 ps), the dispatch path (+26.2 ps), the
+ingress write (+76.8 ps), the region match (+107.5 ps) and the match into
+dispatch (+33.3 ps), and idle power: 14.8% of full load at SS (5.84 of
+39.44 mW) and 11.3% at TT, against 15% (17.5% and 14.0% in P72). The top
+takes 4.38 mW at SS while idle (5.67 mW in P72) and 6.48 mW under full load
+(7.87 mW). The SRAMs have typical views only, so these figures are estimates
+in that respect.
+
+``make REVISION=coarse BASE_BUILD=<base build> handoff`` then built the
+drop's hand-off views of every level from P71, P60 and P74 (GDS, LEF,
+Liberty and SPEF at three corners, netlist and both modes' SDC, with a
+manifest of their hashes).

@@ -33,11 +33,14 @@ sibling groups (236 pads, against 852 in P72). Flat timing through the drop
 meets setup, hold (+4.8 ps at FF) and insertion (565.6 ps), but misses skew
 (119.3 ps against 100 ps): after the ECO's reroutes, some east-half leaves of
 the top's tree came up to 35 ps before the partitions' earliest registers,
-more than the last trim's flavor swaps can lift.
+more than the last trim's flavor swaps can lift. Every target script passes
+on the drop, idle power among them (14.8% of full load at SS, against 17.5%
+in P72), and its scan chains shift through all three levels.
 `signoff run --release` passes at all three levels of the base on P44, P45
-and P50. Release 1.0 is not yet declared: the drop's top, its hand-off views
-from a signed-off top (`make REVISION=coarse handoff` ran on P72, whose top
-is not signed off) and one `make signoff` from a clean checkout remain.
+and P50, and at the drop's bank and engine on P71 and P60.
+`make REVISION=coarse handoff` builds the drop's views from P71, P60 and P74.
+Release 1.0 is not yet declared: the drop's flat skew and one `make signoff`
+of each revision from a clean checkout remain.
 
 ## Targets and results
 
@@ -299,9 +302,8 @@ hundred. The new placement needed more global-routing room on M5 and M7
 ## Open items
 
 The base's misses that stay open stand in [signoff/pending](signoff/pending)
-with their figures; the drop's top, still being closed, has its misses here
-and in its run records, the latest
-[runs/eleventh_pass.rst](runs/eleventh_pass.rst). The main ones are:
+with their figures; the drop's misses are here and in its run records, the
+latest [runs/twelfth_pass.rst](runs/twelfth_pass.rst). The main ones are:
 
 * No single `make signoff` has been run from a clean checkout. The levels were built by make in clean clones with
   empty build folders, over commits whose stage stamps left the built stages
@@ -316,26 +318,22 @@ and in its run records, the latest
   every level's ECO.
 * The engine starts at 47.5%, below the 51% start, because a 51% spine does
   not route (three attempts, runs/engine_utilization.rst).
-* The drop's top is not signed off. In P72 one ECO repeater
-  (`eco_repeater7705`, added in the ECO's last round on the reset net
-  `dir_rst_n`, which reaches the engine and banks 0, 1 and 3 from the west
-  channel) has 356.6 ps of slew at SS against 320 ps, since the round's
-  reroute took its net round the engine and no round follows. The reset net
-  wants a repeater for each side of the engine, or another ECO round.
-* Flat hold misses by 12.4 ps at FF and 0.1 ps at SS on the handler port's
-  command buffer (P72). An input port's paths start at the mean clock
-  arrival of the level that is timed: flat, that is a bank register 42 ps
-  ahead of those registers' clock at FF, while the top, timed on its
-  partitions' views, starts them at its own mean, where they pass. The top's
-  ECO needs a hold margin on paths from its input ports, as it keeps one on
-  partition inputs.
-* The drop's idle power is 17.5% of full load at SS (7.13 of 40.83 mW,
-  P71, P60 and P72), against 15%; the base's is 13.9%. The drop's top keeps
-  5.67 mW of its 7.87 mW while idle: its registers' tree is not gated, and
-  its skew trims put 852 delay buffers on it, a chain ahead of each padded
-  group.
-  A delay shared ahead of each branch would take far fewer. This rests on
-  the typical-only SRAM views, so it is an estimate in that respect.
+* Flat skew through the drop misses: 119.3 ps against 100 ps (P71, P60 and
+  P74). The top's earliest registers, on east-half leaves, come 24.7 ps
+  before the earliest partition register; the last clock trim swaps flavors
+  only on the cells that feed one leaf alone, which lifts such a leaf by
+  about 10 ps a cell, and pads that the trims' sharing put ahead of a shared
+  point are out of its reach. The ECO's trim reads its new pads without
+  wires, and its reroutes move the clock wires again after it; which of
+  these made the gap was not measured.
+* The drop's idle power passes, but narrowly: 14.8% of full load at SS
+  (5.84 of 39.44 mW, P71, P60 and P74) against 15%, since the top's register
+  tree is not gated and still carries 236 trim pads. It rests on the
+  typical-only SRAM views, so it is an estimate in that respect.
+* The ECO's hold pass at partition inputs can stop openroad (P74): it reads a
+  pin's setup slack while walking a list of hold paths. The drop's top holds
+  a copy that lists the pins first; the shared ECO script keeps the old
+  pass, since changing it runs every level's ECO again.
 * The drop's bank keeps 81.6 ps of clock spread inside it (P71), which
   leaves the rest of the hierarchy about 18 ps of the 100 ps flat skew (96.7
   ps in P72). Its `clkbuf_3_0_0` now stands beside its loads, so its input
