@@ -82,8 +82,9 @@ ps, 142 trim pads and 579 port hold delays; global routing stopped with
 1,830 of overflow on M5 and M7 after its 50 iterations (P72 had needed 36 to
 clear). A trial with the port margin at 30 ps and only the top's own
 registers counted still overflowed (1,697): 242 of the 449 delays stand at
-the north end of the engine, beside the ``req_data`` and ``ack_data`` ports,
-where P72's hold repair had put 189 buffers too. On P72's placement with the
+the north end of the engine (in the 579 of the first run, those there served
+``req_data``, ``ack_data``, ``ack_valid`` and ``msg_credit``), where P72's
+clock-tree stage had put 189 hold buffers too. On P72's placement with the
 same clock-tree stage, global routing had no overflow.
 
 The top level file now leaves global routing 5% of M5 and 10% of M7 in
@@ -100,13 +101,11 @@ pads and 449 port hold delays (135 ports under 30 ps at first, worst -45.7
 ps; ``ack_valid`` took one pass of delays and then kept -7.0 ps on the
 estimates, since its setup of 209.2 ps could not carry the rest; after the
 stage's own repair its worst hold path, into ``u_ack_port.wake_q``, kept 34.5
-ps on the estimates). Global routing had no
-overflow after 37 iterations, and detailed routing ended with no marker
-after 20 minutes.
+ps on the estimates). Global routing had no overflow after 37 iterations,
+and detailed routing ended with no marker after 20 minutes.
 
 The ECO's trim stopped the ECO in its first round, at the trim's third
-round: the new BUFx2 pads,
-which have no parasitics until the ECO reroutes, read 13.6 ps each on the
+round: the new BUFx2 pads, which have no parasitics until the ECO reroutes, read 13.6 ps each on the
 extracted database (17.6 to 18.4 ps at the clock-tree stage, 19.7 ps on
 P72's routed wires), so its round 2 put 170 pads on 159 groups and one group
 came out 12.9 ps past the latest, which the trim treats as an error. BUFx4
@@ -119,22 +118,23 @@ and the stages after it run again; the clock-tree stage keeps BUFx2.
 The second ECO run stopped the same way: the trim's spread went 60.6, 37.3,
 34.7 and 35.9 ps in its rounds 1 to 4, on a pad delay read as 30.0, 22.5,
 19.5 and 25.3 ps, and a group passed the latest by 15.4 ps. After the
-clock-tree stage's sharing, most groups' first ECO pad goes on a long feed
+clock-tree stage's sharing, many groups' first ECO pad goes on a long feed
 wire; the group's driver then gets a sharp input edge in place of the
 wire's and speeds up, so the step read from the padded groups runs under a
 later pad's delay. The trim on P74's routed database and ECO swaps, outside
 make (one STA session, about 20 s each):
 
-==========================================  ===========  ===========
+==========================================  ===========  ============
 trial                                       pads         spread
-==========================================  ===========  ===========
-each group its own pads, step read         stopped:     --
+==========================================  ===========  ============
+each group its own pads, step as read       stopped in   --
                                             round 3
 each group its own pads, step at least      322          24.6 ps
 25 ps
 shared pads, step at least 25 ps            94           28.3 ps,
                                                          latest 534.0
-==========================================  ===========  ===========
+                                                         ps
+==========================================  ===========  ============
 
 The ECO's trim now takes its step as at least 25 ps and takes no pad off,
 whose accounting of lost feed wires had been tried on P72's database alone
@@ -153,36 +153,32 @@ P74's final database: figures at SS (hold also at FF) from the flow's own
 reports, and the top's registers' arrivals (late, SS) read in one STA
 session on the final database with the flow's extraction:
 
-========================================  ===========  ===========
-point                                     P72          P74
-========================================  ===========  ===========
-after the clock tree, setup WNS           -45.5 ps     -0.9 ps
-global route after repair, setup WNS      -266.1 ps    -92.8 ps
-detailed route markers                    0            0
-after the ECO's flavor swaps              +12.2 ps     +16.9 ps
-spread in the ECO trim's rounds           101.5, 62.6, 60.6, 37.3,
-                                          25.0 ps      34.5, 34.2;
-                                                       28.3 ps after
-                                                       sharing
-latest clock group in the ECO's trim      548.4 ps     534.0 ps
-trim pads, clock-tree stage and ECO       519 + 333    142 + 94
-                                          (BUFx4)      (BUFx2, BUFx4)
-port hold delays                          --           449
-new cells in ECO rounds 1, 2, 3           554, 27, 9   355, 64, 7
-markers after each ECO round              0, 0, 0      0, 0, 0
-last clock trim, cells to RVT             4            29
-final, setup WNS / TNS                    +14.2 / 0    +26.2 / 0
-final, hold WNS at SS / FF                +6.7 / 4.8   +16.4 / 4.8
-top registers' arrivals                   522.7 to     475.6 to
-                                          568.2 ps     552.2 ps
-========================================  ===========  ===========
+========================================  ====================  ==========================
+point                                     P72                   P74
+========================================  ====================  ==========================
+after the clock tree, setup WNS           -45.5 ps              -0.9 ps
+global route after repair, setup WNS      -266.1 ps             -92.8 ps
+detailed route markers                    0                     0
+after the ECO's flavor swaps              +12.2 ps              +16.9 ps
+spread in the ECO trim's rounds           101.5, 62.6, 25.0 ps  60.6, 37.3, 34.5, 34.2 ps;
+                                                                28.3 ps after sharing
+latest clock group in the ECO's trim      548.4 ps              534.0 ps
+trim pads, clock-tree stage and ECO       519 + 333 (BUFx4)     142 (BUFx2) + 94 (BUFx4)
+port hold delays                          --                    449
+new cells in ECO rounds 1, 2, 3           554, 27, 9            355, 64, 7
+markers after each ECO round              0, 0, 0               0, 0, 0
+last clock trim, cells to RVT             4                     29
+final, setup WNS / TNS                    +14.2 / 0             +26.2 / 0
+final, hold WNS at SS / FF                +6.7 / 4.8            +16.4 / 4.8
+top registers' arrivals                   522.7 to 568.2 ps     475.6 to 552.2 ps
+========================================  ====================  ==========================
 
 The third ECO run took 39 minutes (the route stage 30, synthesis to the
-clock tree 4). The ECO's full reroutes moved the east half's leaves: the
-last clock trim found its floor (the earliest partition register, 441.8 ps
-early at SS) above 14 groups, the earliest of them 34.7 ps under it
-(``clkbuf_leaf_6_dir_clk_east_net`` at 407.1 ps), and its flavor swaps lift
-a group only through the cells that feed that group alone, about 10 ps each;
+clock tree 4). After the ECO's full reroutes, the last clock trim found its
+floor (the earliest partition register, 441.8 ps early at SS) above groups
+of the east half, the earliest ``clkbuf_leaf_6_dir_clk_east_net`` at 407.1
+ps, 34.7 ps under it. It moved 14 groups, but its flavor swaps lift a group
+only through the cells that feed that group alone, about 10 ps each, and
 it ended with the earliest group at 417.0 ps.
 
 .. figure:: indri_dir_coarse_p74.png
@@ -205,7 +201,10 @@ mutants 27 of 30 (90%) and 16 of 20 (80%), with the survivors 15, 22 and 24
 The release runs (``--release``, each with an ``--out`` of its own, on the
 same databases): the drop's engine (P60, ``-j 2``) and bank (P71, ``-j 3``)
 each gave SIGNOFF PASS, 30 checks passed (not applicable: antenna, rebuilt,
-levels, faults), beside the top's runs.
+levels, faults), beside the top's runs, and the top (P74, ``-j 8``, after
+the recorded run) SIGNOFF PASS, 31 checks passed (not applicable: antenna,
+rebuilt, faults), its record check comparing its figures with the row just
+written.
 
 The top's scan shift passes (``tests/scan/run.sh top``: 34 chains, 23,926
 scan flops through all three levels, 535 s).

@@ -37,7 +37,7 @@ more than the last trim's flavor swaps can lift. Every target script passes
 on the drop, idle power among them (14.8% of full load at SS, against 17.5%
 in P72), and its scan chains shift through all three levels.
 `signoff run --release` passes at all three levels of the base on P44, P45
-and P50, and at the drop's bank and engine on P71 and P60.
+and P50, and of the drop on P71, P60 and P74.
 `make REVISION=coarse handoff` builds the drop's views from P71, P60 and P74.
 Release 1.0 is not yet declared: the drop's flat skew and one `make signoff`
 of each revision from a clean checkout remain.
@@ -294,10 +294,11 @@ stage adds delays after input ports whose paths to its own registers keep
 under 30 ps of hold at FF, since flat timing starts those paths 17.2 ps
 earlier (P72). Its trims pad with BUFx2 at the clock-tree stage and share
 pads that siblings would each get ahead of their common driver, which took
-the P72 tree's 852 pads, 1.60 of the top's 5.67 mW at idle, to a few
-hundred. The new placement needed more global-routing room on M5 and M7
-(P73), and the ECO's trim pads with BUFx4 on a step of at least 25 ps (P74;
-[runs/twelfth_pass.rst](runs/twelfth_pass.rst)).
+the P72 tree's 852 pads, 1.60 of the top's 5.67 mW at idle, to 236. The new
+placement needed more global-routing room on M5 and M7 (P73), and the ECO's
+trim pads with BUFx4 on a step of at least 25 ps (P74). P74 signs off
+(SIGNOFF PASS), with flat skew its one miss
+([runs/twelfth_pass.rst](runs/twelfth_pass.rst)).
 
 ## Open items
 
