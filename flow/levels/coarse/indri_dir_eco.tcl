@@ -88,6 +88,11 @@ proc endpoint_hold_buffers_listed_first {margin {block_inputs 0}} {
     }
   }
   puts "eco: $added delay buffers at hold endpoints"
+  # The partition inputs' pass is a round's last repair, so the touch-up of early
+  # groups comes after it (below).
+  if {$block_inputs} {
+    early_group_touch_up
+  }
 }
 proc eco_settings_replace_hold_buffers {command code result op} {
   if {[lindex $command 1] eq "endpoint_hold_buffers" && [llength [info procs endpoint_hold_buffers_listed_first]]} {
@@ -97,3 +102,141 @@ proc eco_settings_replace_hold_buffers {command code result op} {
   }
 }
 trace add execution proc leave eco_settings_replace_hold_buffers
+
+# Touch-up of early groups, in the ECO's round 2, on the extraction of round 1's
+# routed wires. The ECO's trim balances the groups' mean late arrivals to within about
+# a pad (28.3 ps of spread after sharing in P74), and the clock-trim stage after the
+# ECO can only swap flavors, about 10 ps a cell on the cells that feed one group
+# alone. In P74 the leaves clkbuf_leaf_6, 7, 21 and 22 of the east half then stayed 21
+# to 25 ps under the partitions' earliest register after that stage (from 407.1 to
+# 409.8 ps before it, against 441.8 ps, early at SS), and flat skew read 119.3 ps
+# against 100. Here round 2 measures, as the clock-trim stage does, each top group's
+# earliest register against the earliest partition register (a partition's clock pin
+# plus its view's early internal latency at SS), and a group more than 10 ps under it
+# gets pads ahead of its driver: BUFx4 (about 25 ps on routed wires in P72) while more
+# than 21.5 ps are missing, then one BUFx2 (17.6 to 19.7 ps) for what is over 10 ps.
+# The rest is left to the clock-trim stage. The pads go in after the round's repairs,
+# so that no repair reads them without wires, and the round's reroute wires them.
+# Round 3 then repairs on their routed wires what they moved: a later register clock
+# takes hold from the paths that it captures (on P74's ECO database, 109 of the 420
+# data and scan inputs of the 13 groups under the floor kept under 30 ps of hold at
+# FF). Round 3 is the ECO's last, so it adds no pads; the clock-trim stage swaps
+# flavors for what is left. Arrivals are early ones at SS, as the clock-trim stage
+# reads them.
+proc partition_early_latency_ss {master} {
+  set stream [open [macro_view $master slow liberty]]
+  set text [read $stream]
+  close $stream
+  if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "eco: no min_clock_tree_path in the view of $master"
+  }
+  return $value
+}
+
+# Early arrivals at SS of the clock pins that capture a timed path: each setup check at
+# the slow corner reads its capture clock at its early arrival there. (Both corners
+# are loaded in an ECO round, so a pin's own arrival property would give the fast
+# corner's early arrival, and its late one is 5% derated upward: on P74's ECO database
+# the leaf clkbuf_leaf_6 read 464.0 ps late against 407.1 ps early.)
+proc early_clock_arrivals_ss {} {
+  set arrivals {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30] {
+    set path [$path_end target_clk_path]
+    if {$path eq "NULL" || $path eq ""} continue
+    set name [get_full_name [$path pin]]
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {![dict exists $arrivals $name] || $arrival < [dict get $arrivals $name]} {
+      dict set arrivals $name $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc early_group_deficits {margin} {
+  global partition_clock
+  set arrivals [early_clock_arrivals_ss]
+  set floor {}
+  foreach {gate pin} [partition_root_gates] {
+    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    if {![dict exists $arrivals $name]} {
+      error "eco: no early arrival at the partition clock pin $name"
+    }
+    set start [expr {[dict get $arrivals $name] + [partition_early_latency_ss [[[$pin getInst] getMaster] getName]]}]
+    if {$floor eq "" || $start < $floor} {
+      set floor $start
+    }
+  }
+  if {$floor eq ""} {
+    error "eco: no partition clock pin found for the touch-up"
+  }
+  set groups {}
+  set untimed 0
+  foreach clock_pin [all_registers -clock $partition_clock -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: no driver on the clock net of [get_full_name $clock_pin]"
+    }
+    set pin_name [get_full_name $clock_pin]
+    if {![dict exists $arrivals $pin_name]} {
+      incr untimed
+      continue
+    }
+    set name [[$driver getInst] getName]
+    set arrival [dict get $arrivals $pin_name]
+    if {![dict exists $groups $name] || $arrival < [dict get $groups $name]} {
+      dict set groups $name $arrival
+    }
+  }
+  set deficits {}
+  dict for {name arrival} $groups {
+    if {$floor - $arrival > $margin} {
+      dict set deficits $name [expr {$floor - $arrival}]
+    }
+  }
+  return [list $floor [dict size $groups] $deficits $untimed]
+}
+
+# Pads for a deficit, in ps: BUFx4 while more than 21.5 ps are missing, then one BUFx2
+# while more than 10 ps are
+proc early_group_pads {deficit} {
+  global flavors
+  set pads {}
+  while {$deficit > 10.0} {
+    if {$deficit > 21.5} {
+      lappend pads BUFx4_ASAP7_75t_[lindex $flavors 0]
+      set deficit [expr {$deficit - 25.0}]
+    } else {
+      lappend pads BUFx2_ASAP7_75t_[lindex $flavors 0]
+      set deficit [expr {$deficit - 18.0}]
+    }
+  }
+  return $pads
+}
+
+proc early_group_touch_up {} {
+  set round $::env(ECO_ROUND)
+  if {$round != 2} return
+  lassign [early_group_deficits 10.0] floor count deficits untimed
+  set block [ord::get_db_block]
+  set padded 0
+  dict for {name deficit} $deficits {
+    set cell [$block findInst $name]
+    set pads [early_group_pads $deficit]
+    set input [$cell findITerm [clock_input_name $cell]]
+    set net [$input getNet]
+    $input disconnect
+    lassign [$cell getLocation] x y
+    foreach master $pads {
+      set net [clock_cell $master eco_clk_r${round}_pad_[incr padded] $net $x $y]
+    }
+    $input connect $net
+    puts [format "eco_clk: round %d, %s %.1f ps under the partitions' earliest register, %s" $round $name $deficit \
+      [join [lmap master $pads {lindex [split $master _] 0}] " and "]]
+  }
+  puts [format "eco_clk: round %d touch-up, %d of %d groups padded with %d pads, partitions' earliest register at %.1f ps; %d register clock pins capture no timed path and are not counted" \
+    $round [dict size $deficits] $count $padded $floor $untimed]
+}
