@@ -321,11 +321,10 @@ mutant checks at every level.
 
 Both revisions are signed off at every level (``signoff run``, SIGNOFF
 PASS): ``base`` on P44, P45 and P50, ``coarse`` on P71 (bank), P60 (engine)
-and P74 (top), each of ``coarse``'s levels in the floorplan, pins and pin order
+and P75 (top), each of ``coarse``'s levels in the floorplan, pins and pin order
 frozen from ``base``. ``make handoff REVISION=coarse`` builds ``coarse``'s
-views from those databases. Flat timing through ``coarse`` meets setup, hold
-and insertion, but its skew is 119.3 ps against the 100 ps of the clocking
-budget (see `Known limitations`_).
+views from those databases. Flat timing through ``coarse`` meets setup, hold,
+insertion and skew (95.8 ps against the 100 ps of the clocking budget).
 
 Hand-off files
 --------------
@@ -512,9 +511,8 @@ Three rows of the design review are left open:
 The kit's SRAM views are typical only. The SRAM paths are timed with 10% on
 each side, and figures that rest on them are estimates.
 
-For ``coarse``: flat skew through the hierarchy is 119.3 ps at SS against
-100 ps (P71, P60 and P74), since some of the top's east-half registers are
-clocked up to 24.7 ps before the earliest partition register. A chip flow
-that times ``coarse`` flat sees that skew; each level's own timing, and the
-top on its partitions' views, meet setup and hold. The drop's idle power is
-in the run record of P74 (the twelfth pass).
+For ``coarse``: flat skew through the hierarchy is 95.8 ps at SS against
+100 ps (P71, P60 and P75), and the drop's bank alone spreads its registers'
+clock arrivals over 81.6 ps (P71), so a chip flow that moves the
+partitions' clock pins apart has little room left. The
+drop's idle power is in the run record of P75 (the thirteenth pass).

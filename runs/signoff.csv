@@ -60,19 +60,19 @@ indri_dir_coarse,bench_idle_end_ns,6562.1
 indri_dir_coarse,bench_idle_start_ns,4895.6
 indri_dir_coarse,bench_requests_per_cycle,1
 indri_dir_coarse,bench_workload_start_ns,440.5
-indri_dir_coarse,cell_area_um2,2325.85
+indri_dir_coarse,cell_area_um2,2327.38
 indri_dir_coarse,core_area_um2,101592
 indri_dir_coarse,die_area_um2,102003
 indri_dir_coarse,excepted_endpoints,9542
 indri_dir_coarse,exceptions,16
-indri_dir_coarse,hold_slack_ns,0.004813
+indri_dir_coarse,hold_slack_ns,0.005054
 indri_dir_coarse,max_delays_ns,15.111
 indri_dir_coarse,period_ns,1.111
-indri_dir_coarse,power_mw,176.223
-indri_dir_coarse,setup_slack_ns,0.026179
+indri_dir_coarse,power_mw,176.263
+indri_dir_coarse,setup_slack_ns,0.032815
 indri_dir_coarse,synth_cells,12292
 indri_dir_coarse,timed_endpoints,14968
-indri_dir_coarse,wire_length_um,292312
+indri_dir_coarse,wire_length_um,292353
 indri_engine,bench_cycles,6054
 indri_engine,bench_grant_latency_cycles,9
 indri_engine,bench_idle_end_ns,6562.1

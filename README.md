@@ -25,22 +25,22 @@ left the built stages as they were. The final drop is written,
 modelled and passes its bench and mutant checks. Its bank signs off in the
 base's frozen floorplan (P71, with four clock buffers of its tree moved to
 their leaves in its ECO), and so does its engine (P60). Its top, on them,
-signs off too (P74, SIGNOFF PASS, see
+signs off too (P75, SIGNOFF PASS, see
+[runs/thirteenth_pass.rst](runs/thirteenth_pass.rst) and
 [runs/twelfth_pass.rst](runs/twelfth_pass.rst)): its five partition reset
 registers are kept apart, its clock-tree stage keeps 30 ps of hold on input
-ports toward its own registers, and its skew trims share pads between
-sibling groups (236 pads, against 852 in P72). Flat timing through the drop
-meets setup, hold (+4.8 ps at FF) and insertion (565.6 ps), but misses skew
-(119.3 ps against 100 ps): after the ECO's reroutes, some east-half leaves of
-the top's tree came up to 35 ps before the partitions' earliest registers,
-more than the last trim's flavor swaps can lift. Every target script passes
-on the drop, idle power among them (14.8% of full load at SS, against 17.5%
-in P72), and its scan chains shift through all three levels.
+ports toward its own registers, its skew trims share pads between sibling
+groups, and its ECO's second round pads the clock groups that lie under the
+partitions' earliest register on the first round's routed wires. Flat timing
+through the drop meets setup, hold (+5.1 ps at FF), insertion (566.7 ps) and
+skew (95.8 ps against 100 ps; 119.3 ps in P74). Every target script passes
+on the drop, idle power among them (14.9% of full load at SS, against 15%),
+and its scan chains shift through all three levels.
 `signoff run --release` passes at all three levels of the base on P44, P45
-and P50, and of the drop on P71, P60 and P74.
-`make REVISION=coarse handoff` builds the drop's views from P71, P60 and P74.
-Release 1.0 is not yet declared: the drop's flat skew and one `make signoff`
-of each revision from a clean checkout remain.
+and P50, and of the drop on P71, P60 and P75.
+`make REVISION=coarse handoff` builds the drop's views from P71, P60 and P75.
+Release 1.0 is not yet declared: one `make signoff` of each revision from a
+clean checkout remains.
 
 ## Targets and results
 
@@ -298,13 +298,18 @@ the P72 tree's 852 pads, 1.60 of the top's 5.67 mW at idle, to 236. The new
 placement needed more global-routing room on M5 and M7 (P73), and the ECO's
 trim pads with BUFx4 on a step of at least 25 ps (P74). P74 signs off
 (SIGNOFF PASS), with flat skew its one miss
-([runs/twelfth_pass.rst](runs/twelfth_pass.rst)).
+([runs/twelfth_pass.rst](runs/twelfth_pass.rst)): its ECO's trim had left
+some east-half leaves up to 34.7 ps under the partitions' earliest register,
+more than the last clock trim's flavor swaps can lift. The ECO's second
+round now pads such groups on the first round's routed wires (3037601), and
+P75 signs off with flat skew at 95.8 ps
+([runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)).
 
 ## Open items
 
 The base's misses that stay open stand in [signoff/pending](signoff/pending)
 with their figures; the drop's misses are here and in its run records, the
-latest [runs/twelfth_pass.rst](runs/twelfth_pass.rst). The main ones are:
+latest [runs/thirteenth_pass.rst](runs/thirteenth_pass.rst). The main ones are:
 
 * No single `make signoff` has been run from a clean checkout. The levels were built by make in clean clones with
   empty build folders, over commits whose stage stamps left the built stages
@@ -319,17 +324,14 @@ latest [runs/twelfth_pass.rst](runs/twelfth_pass.rst). The main ones are:
   every level's ECO.
 * The engine starts at 47.5%, below the 51% start, because a 51% spine does
   not route (three attempts, runs/engine_utilization.rst).
-* Flat skew through the drop misses: 119.3 ps against 100 ps (P71, P60 and
-  P74). The top's earliest registers, on east-half leaves, come 24.7 ps
-  before the earliest partition register; the last clock trim swaps flavors
-  only on the cells that feed one leaf alone, which lifts such a leaf by
-  about 10 ps a cell, and pads that the trims' sharing put ahead of a shared
-  point are out of its reach. The ECO's trim reads its new pads without
-  wires, and its reroutes move the clock wires again after it; which of
-  these made the gap was not measured.
-* The drop's idle power passes, but narrowly: 14.8% of full load at SS
-  (5.84 of 39.44 mW, P71, P60 and P74) against 15%, since the top's register
-  tree is not gated and still carries 236 trim pads. It rests on the
+* Flat skew through the drop passes with 4.2 ps to spare (95.8 ps against
+  100 ps, P71, P60 and P75): the drop's bank keeps 81.6 ps of spread inside
+  it (below), and after the ECO's touch-up the clock-trim stage found the
+  top's earliest group 0.6 ps under the partitions' earliest register, by
+  its own measure.
+* The drop's idle power passes, but narrowly: 14.9% of full load at SS
+  (5.88 of 39.47 mW, P71, P60 and P75) against 15%, since the top's register
+  tree is not gated and still carries its trim pads (253 in P75). It rests on the
   typical-only SRAM views, so it is an estimate in that respect.
 * The ECO's hold pass at partition inputs can stop openroad (P74): it reads a
   pin's setup slack while walking a list of hold paths. The drop's top holds
