@@ -474,8 +474,11 @@ own clock arrival at the block's pins.
 Known limitations
 -----------------
 
-No single ``make signoff`` has been run from a clean checkout. The levels
-were built by make in clean clones.
+``base`` was rebuilt by make in a fresh clone of 1d0e020 with an empty
+build folder (P76: its partitions first, then ``make signoff KEEP_BUILD=1``
+in the same clone), and every level came out identical to P44, P45 and P50.
+``coarse`` has not yet been rebuilt from a clean checkout; its levels were
+built by make in clones whose stage stamps kept the stages already built.
 
 At the top, sign-off's DRC deck ran on 212 of the die's 1,056 windows, and
 its markers in 17 rules that the kit's stock blocks also break are not

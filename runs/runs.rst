@@ -86,6 +86,9 @@ P72    indri_dir     finish        +14.2        0          6.7 / 4.8       0    
 P73    indri_dir     global route  --           --         --              1,830     --     --           --     drop, 3a5214b
 P74    indri_dir     finish        +26.2        0          16.4 / 4.8      0         0      --           --     drop, 86009b5
 P75    indri_dir     finish        +32.8        0          15.4 / 1.2      0         0      --           --     drop, 3037601
+P76    indri_bank    eco           +22.8        0          15 / 5.2        0         0      4,025 um2    52.7%  1d0e020
+P76    indri_engine  eco           +9.2         0          22 / 6.6        0         0      3,892 um2    52.1%  1d0e020
+P76    indri_dir     clock trim    +18.2        0          16 / 2.6        0         0      1,703 um2    --     1d0e020
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -162,13 +165,15 @@ global routing overflowed. P74 is the same top with more global-routing room on 
 from synthesis on 449ff44 through its route stage and on 86009b5 in its ECO, with the
 flow's figures of its final database. P75 is P74's route stage with the ECO's round 2 padding
 the top's clock groups that lie under the partitions' earliest register, on 3037601 from
-its ECO, with the flow's figures of its final database (sign-off reads hold +5.1 ps at FF).
+its ECO, with the flow's figures of its final database (sign-off reads hold +5.1 ps at FF). P76
+is the base rebuilt by make in a clean clone of 1d0e020 with an empty build folder, from
+sign-off; its databases are identical to P44's, P45's and P50's, so its rows repeat theirs.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
 P12) and :doc:`first_full_pass` (P13 to P18) and :doc:`second_full_pass` (P19 to
 P22) and :doc:`engine_utilization` (P23 to P27) and :doc:`third_full_pass` (P28 to
-P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 to P52) and :doc:`seventh_pass` (P53 to P58) and :doc:`eighth_pass` (P59 to P62) and :doc:`ninth_pass` (P63 to P67) and :doc:`tenth_pass` (P68 to P70) and :doc:`eleventh_pass` (P71 and P72) and :doc:`twelfth_pass` (P73 and P74) and :doc:`thirteenth_pass` (P75). :doc:`coarse_bench` records the final drop's first bench runs.
+P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 to P52) and :doc:`seventh_pass` (P53 to P58) and :doc:`eighth_pass` (P59 to P62) and :doc:`ninth_pass` (P63 to P67) and :doc:`tenth_pass` (P68 to P70) and :doc:`eleventh_pass` (P71 and P72) and :doc:`twelfth_pass` (P73 and P74) and :doc:`thirteenth_pass` (P75 and P76). :doc:`coarse_bench` records the final drop's first bench runs.
 :doc:`idle_power` measures idle power on the routed netlists of P19, P20 and
 P22. Runs P7 to P12 used the flow
 of 97b1ec8 on the RTL as it stood while its last fixes (up to d2e5139) were

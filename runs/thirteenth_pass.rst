@@ -141,3 +141,58 @@ views only, so these figures are estimates in that respect.
 
 ``make REVISION=coarse BASE_BUILD=<base build> handoff`` then built the
 drop's hand-off views again, from P71, P60 and P75.
+
+The base from a clean checkout (P76)
+------------------------------------
+
+The base was built again in a fresh clone of 1d0e020 with an empty build
+folder, by make alone:
+
+* ``make THREADS=4 bank-finish bank-views`` and ``make THREADS=6
+  engine-finish engine-views``, side by side (about two hours each), the
+  same targets that ``make signoff`` makes first;
+* then ``make THREADS=10 KEEP_BUILD=1 RECORD=1 signoff`` in the same clone,
+  whose stamps found both partitions current and which built the top (about
+  75 minutes), ran ``signoff run --record`` on each level and then the
+  project's own checks.
+
+The partitions were built ahead of ``make signoff`` so that the two could
+run side by side, beside the drop's runs of this pass; a single ``make
+signoff`` from the empty folder takes the levels one at a time, about six to
+seven hours here (an estimate from these stage times).
+
+Every level came out identical to the databases signed off before: the
+final ``.odb`` of the bank, the engine and the top, the partitions' netlists,
+DEF and slow views hash the same as P44's, P45's and P50's, and the ECO
+rounds of the top added the same cells (393, 32 and 12), at 4, 6 and 10
+threads where those runs had used other counts. ``runs/signoff.csv`` came
+out unchanged.
+
+==============================  ================================================
+check                           P76 (clean clone of 1d0e020)
+==============================  ================================================
+``signoff run``, bank           SIGNOFF PASS, 27 checks; setup +22.8 ps, hold
+                                +5.2 ps; mutants 86.7% and 95.0%
+``signoff run``, engine         SIGNOFF PASS, 27 checks; setup +9.2 ps, hold
+                                +6.6 ps; mutants 90.0% and 85.0%
+``signoff run``, top            SIGNOFF PASS, 28 checks; setup +18.2 ps, hold
+                                +2.6 ps; mutants 90.0% and 80.0%
+floorplan check, each level     passes
+flat timing, func and shift     passes: setup +18.2 ps (func, SS), hold +4.3 ps
+                                (FF), insertion 542.7 ps, skew 92.7 ps
+targets                         fails on two rows, as in P44 to P50: the
+                                engine's start (47.49% against 51%) and the
+                                update loop's reserve (47.7 ps against 80 ps);
+                                every other row passes
+scan shift                      passes: bank 6 chains, engine 6, top 34 chains
+                                through all three levels (23,278 scan flops)
+==============================  ================================================
+
+The top's mutant proof of survivors was stopped by the kernel for want of
+memory (Yosys exited with -9), with the drop's partitions building beside
+it; the percentages count every survivor as a miss. ``make signoff`` ended
+with status 1, from the two target rows alone. Both target misses stand
+in ``signoff/pending``; the engine's start has three recorded attempts
+(:doc:`engine_utilization`), and the update loop's reserve none beyond the
+RTL change of the first placement runs, so the base's closure is not
+complete on that row.

@@ -19,9 +19,11 @@ partitions, each built by make in a clean clone with an empty build folder
 through the hierarchy meets setup, hold, insertion and skew (92.7 ps) in
 both modes, and every target script passes but the engine's 51% start and
 the bank's 80 ps reserve for the drop, which stay open in
-[signoff/pending](signoff/pending). No single `make signoff` has been run
-from a clean checkout: the levels were built over commits whose stage stamps
-left the built stages as they were. The final drop is written,
+[signoff/pending](signoff/pending). Rebuilt by make in a fresh clone of
+1d0e020 with an empty build folder (P76: the partitions first, then `make
+signoff KEEP_BUILD=1` in the same clone), every level came out identical to
+P44, P45 and P50 and passes sign-off again, with the same two target misses
+(see [runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)). The final drop is written,
 modelled and passes its bench and mutant checks. Its bank signs off in the
 base's frozen floorplan (P71, with four clock buffers of its tree moved to
 their leaves in its ECO), and so does its engine (P60). Its top, on them,
@@ -39,8 +41,8 @@ and its scan chains shift through all three levels.
 `signoff run --release` passes at all three levels of the base on P44, P45
 and P50, and of the drop on P71, P60 and P75.
 `make REVISION=coarse handoff` builds the drop's views from P71, P60 and P75.
-Release 1.0 is not yet declared: one `make signoff` of each revision from a
-clean checkout remains.
+Release 1.0 is not yet declared: the drop has not yet been rebuilt from a
+clean checkout, and the base's update-loop reserve stays open.
 
 ## Targets and results
 
@@ -50,8 +52,9 @@ slack figures are estimates in that respect. P44 and P45 were built from
 7f06fe5 (through the route stage from 4f6510b, whose stages before the ECO
 are the same). P49 is the top on them, built from a65dca2 through its route
 stage and from 4d31253 in its ECO, and P50 adds the last clock trim of
-2c554f2 to P49's ECO database. P22 was built from 3a3120a with the RTL of
-that time.
+2c554f2 to P49's ECO database. P76 rebuilt all three from 1d0e020 in a
+clean clone, identical to P44, P45 and P50. P22 was built from 3a3120a with
+the RTL of that time.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -311,9 +314,11 @@ The base's misses that stay open stand in [signoff/pending](signoff/pending)
 with their figures; the drop's misses are here and in its run records, the
 latest [runs/thirteenth_pass.rst](runs/thirteenth_pass.rst). The main ones are:
 
-* No single `make signoff` has been run from a clean checkout. The levels were built by make in clean clones with
-  empty build folders, over commits whose stage stamps left the built stages
-  as they were.
+* The base was rebuilt from a clean checkout (P76) in two make runs in one
+  clone, the partitions side by side first and then `make signoff
+  KEEP_BUILD=1`, not in one `make signoff` from the empty folder, which takes
+  the levels one at a time (about six to seven hours, estimated from P76's
+  stage times). The drop has not yet been rebuilt from a clean checkout.
 * In the base, every ECO round reroutes the whole block, the clock nets with
   it, so its slew repairs move from round to round and its first round's
   clock trim drifts. The last clock trim by flavor (2c554f2) mends the top's
