@@ -80,6 +80,11 @@ set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports dir_rst_n]
 # Same reason, on fab_clk.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports fab_rst_n]
+# The dir_clk copy of fab_rst_n also clears the register handshake, and the register
+# file holds off its access while the clear is asserted. Bounded to one dir_clk cycle,
+# the clear reaches every handshake flop at most one edge after the first, so the
+# access stays off until all of them are clear.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks dir_clk]
 # Asynchronous assertion: a reset port has no hold relation to either clock.
 set_false_path -hold -from [get_ports {dir_rst_n fab_rst_n}]
 

@@ -77,7 +77,10 @@ module indri_regfile
     .q     (request_sync)
   );
 
-  assign access = request_sync != ack_toggle_q;
+  // The clear asserts asynchronously to clk, so it can reach the acknowledge
+  // toggle an edge before or after the synchronizer. Holding access off while
+  // it is asserted keeps such a split from repeating the held access.
+  assign access = !handshake_clear && request_sync != ack_toggle_q;
 
   always_ff @(posedge clk) begin
     if (handshake_clear)
