@@ -10,7 +10,9 @@ partner can be written from it alone.
 All ports of the ``dir_clk`` domain are sampled and driven on the rising edge
 of ``dir_clk``. AHB-Lite ports belong to ``fab_clk``. Every link is
 registered at the port, so a value driven by a partner before edge *k* is
-seen by the slice's logic from edge *k* onwards.
+seen by the slice's logic from edge *k* onwards. ``fab_clk`` runs at up to
+250 MHz and may stop outside the resets. An access then waits until it runs
+again.
 
 Addresses and lines
 -------------------
@@ -41,7 +43,7 @@ Ports
 port                  dir    width  clock       use
 ====================  =====  =====  ==========  ==========================================
 ``dir_clk``           in     1                  directory clock, 900 MHz
-``fab_clk``           in     1                  fabric clock, 250 MHz, asynchronous
+``fab_clk``           in     1                  fabric clock, up to 250 MHz, asynchronous
 ``dir_rst_n``         in     1      async       directory reset, active low
 ``fab_rst_n``         in     1      async       fabric reset, active low
 ``scan_en``           in     1                  scan shift enable, 0 in functional use
@@ -234,10 +236,10 @@ field gives. The unlock of a victim owned or parity lock sends no message,
 whatever the reply field holds. Note that an unlock sent in answer to a put
 owned report acts on whichever trap holds index 0 of bank 0.
 
-The tag of the new entry is the lock's tag. The unlock is held at the port
-(``hdl_cmd_ready`` low) until every invalidate issued for the same lock index
-has been acknowledged, so a grant never overtakes the invalidations that it
-depends on. It is also held until the lock's own record has left the trap
+The tag of the new entry is the lock's tag. The unlock waits at the head of
+the command buffers until every invalidate issued for the same lock index has
+been acknowledged, and ``hdl_cmd_ready`` falls once the buffers are full, so
+a grant never overtakes the invalidations that it depends on. It is also held until the lock's own record has left the trap
 queue, which matters only to a handler that sends commands ahead of reading.
 The unlock frees the lock index. For a parity trap it also releases the set.
 
@@ -312,8 +314,9 @@ O                        PutAck, no change, and a put owned record
 =======================  ===============================================
 
 A new entry takes the lowest-numbered free way. Each set has a 7-bit
-pseudo-LRU tree over its ways, which is touched on every answered hit and
-every new entry. Bit 0 is the root, bits 1 and 2 choose within ways 0 to 3 and
+pseudo-LRU tree over its ways, which is touched, at the decision, on every hit
+that does not get Nack and on every new entry. Completion and unlock writes do
+not touch it. Bit 0 is the root, bits 1 and 2 choose within ways 0 to 3 and
 4 to 7, and bits 3 to 6 within the pairs (0, 1) to (6, 7). A bit of 0 points
 at the lower-numbered side. A touch of a way points every bit on its path
 away from it. For example, after ways 0 to 7 are filled in order, every bit is
@@ -329,7 +332,7 @@ Victim. With no free way in the set, a pseudo-LRU victim is chosen among the
 unlocked ways: it follows the bits from the root, but turns to the other side
 of a bit whose side holds no unlocked way. If all eight are locked the miss only gets Nack. A victim in S
 or M is locked and invalidated through a pending-write entry with no grant,
-after which its way is I. A victim in O takes a victim owned trap. In both
+after which its way is written as an all-zero entry (I). A victim in O takes a victim owned trap. In both
 cases the miss gets Nack, and its retry finds the freed way.
 
 Traps. The line is locked, a lock index is taken and a record is queued for
@@ -377,13 +380,16 @@ wait behind it and that bank's replies can be delayed, while the other banks
 go on.
 
 Table shares. Each bank holds credits for its share of the engine's tables,
-and the handler's invalidations have pending-write entries of their own:
+and the handler's invalidations have pending-write entries of their own.
+Bank *b* holds lock indexes 8\ *b* to 8\ *b*\ +7 and tokens 3\ *b* to
+3\ *b*\ +2, and the handler's invalidations use tokens 12 to 15.
 
 ==================  ========  ==========  ===================  ==========================================
 table               entries   per bank    taken by             returned when
 ==================  ========  ==========  ===================  ==========================================
-pending writes      16        3           pending write,       its last ack arrives
-                                          victim invalidation
+pending writes      16        3           pending write,       its completion is performed, after its last
+                                          victim invalidation  ack, once its grant and entry write can be
+                                                               sent; a stalled message link delays it
 lock indexes        32        8           kinds 0, 1, 3, 4     the handler's unlock is performed
 trap records        128       32          kinds 0 to 4         its second beat leaves the trap queue
 ==================  ========  ==========  ===================  ==========================================
@@ -434,6 +440,9 @@ gives its GrantS or GrantM on ``msg_data`` exactly 9 cycles after the request
 is on ``req_data`` (request on the link in cycle 0, grant in cycle 9). Requests
 spread evenly over the four banks, each with at most one message, are
 accepted at one a cycle for as long as the message link returns its credits.
+The engine's messages (Invs, and the replies of completions and unlocks)
+leave at most four in any five cycles in ``base``, and in ``coarse`` one a
+cycle while the message link returns its credits.
 
 Registers
 ---------
@@ -442,15 +451,16 @@ The AHB-Lite slave decodes ``ahb_haddr[11:2]``; the rest of the address is the
 fabric's. Only 32-bit accesses are supported. A transfer with ``ahb_hsize``
 other than 2 gets an ERROR response. Reads of unlisted addresses return 0 and
 writes to them are ignored. Accesses wait (``ahb_hreadyout`` low) for a round
-trip through the synchronizers into ``dir_clk``, about 3 fabric cycles.
+trip through the synchronizers into ``dir_clk``, 3 or 4 ``fab_clk`` cycles.
 
 =========  ============  ====  =====================================================
 offset     name          type  content
 =========  ============  ====  =====================================================
 0x000      ID            RO    0x1D1D_0001 (revision 1, base); 0x1D1D_0002 in ``coarse``
 0x004      STATUS        RO    [0] clear done, [1] ack error seen (sticky)
-0x008      ERR_INJECT    RW    [0] arm, [2:1] bank; arm clears itself when that bank's
-                               next write-back has been written with inverted parity
+0x008      ERR_INJECT    RW    [0] arm, [2:1] bank, [31:3] ignored and read 0; arm clears
+                               itself when that bank's next write-back has been written
+                               with inverted parity
 0x00C      ERR_LOG       RO    [7:0] set, [10:8] way, [12:11] bank, [31:16] parity traps
 0x010      REQUESTS      RO    requests accepted, wraps
 0x014      GRANTS        RO    GrantS and GrantM sent, wraps
@@ -464,6 +474,15 @@ offset     name          type  content
 Counters and the status and log registers are cleared by ``dir_rst_n``.
 ERR_LOG is written from each parity record sent to the handler.
 
+A bank's next write-back is its next write of an entry that a request, a
+completion or an unlock changes. A decision that changes nothing writes
+nothing. The next lookup of the set finds the injected error.
+
+An event is in its counter two ``dir_clk`` cycles after it is on its port (a
+request on ``req_data``, a Grant or Nack on ``msg_data``, a record's second
+beat taken on ``hdl_evt_data``), and an ack error three cycles after its ack.
+A read returns the counts as they stand when the access reaches ``dir_clk``.
+
 Reset
 -----
 
@@ -475,7 +494,9 @@ merge and the engine, and with them every pseudo-LRU tree and every set lock
 of a parity trap. After its release each bank writes every entry of its
 SRAMs to zero, which takes 256 cycles. Until all four banks are clear, no
 request credit is returned and ``hdl_cmd_ready`` is low; then the 8 request
-credits are returned one per cycle. Messages, acks and handler events in
+credits are returned one per cycle. The first credit comes 267 cycles after
+the release (11 for the synchronizer and reset registers, 256 for the
+clear). Messages, acks and handler events in
 flight are discarded: the link partners reset their credit counters with the
 same reset, and the processor must discard this slice's outstanding Inv and
 acks and the lines that its cores hold from it, since a stale ack from before
@@ -490,15 +511,16 @@ leaves every entry in I.
 
 ``fab_rst_n`` resets the AHB-Lite slave. Either reset, synchronized into the
 other domain, also clears both sides of the register handshake, so that no
-access is repeated or lost. While ``dir_rst_n`` is asserted or synchronizing,
-the slave answers every access with ERROR. While ``fab_rst_n`` is asserted the
-slave drives ``ahb_hreadyout`` high and ignores its inputs.
+access is repeated or lost. An access under way when ``fab_rst_n`` is
+asserted is performed once or not at all. While ``dir_rst_n`` is asserted or
+synchronizing, the slave answers every access with ERROR. While ``fab_rst_n``
+is asserted the slave drives ``ahb_hreadyout`` high and ignores its inputs.
 
 ``req_credit``, ``msg_valid``, ``hdl_cmd_ready`` and ``hdl_evt_valid`` fall as
 soon as ``dir_rst_n`` is asserted, without waiting for a clock edge. After
 ``dir_rst_n`` alone, an AHB-Lite access whose address phase is sampled at the
 first or second ``fab_clk`` edge after the release still gets ERROR, while the
-release synchronizes. After ``fab_rst_n`` is released, ``ahb_hreadyout`` stays
+release synchronizes. One sampled at the third edge or later is performed. After ``fab_rst_n`` is released, ``ahb_hreadyout`` stays
 low for two ``fab_clk`` edges, so an access started in the first cycle waits
 and then completes. When both resets are released together, the first access
 waits and succeeds.

@@ -36,6 +36,13 @@ engine to top handler event       2            top event buffer
 engine to merge message           4            merge input buffer of the engine
 ================================  ===========  =====================================
 
+An engine message credit can be spent again five cycles after it was spent:
+the engine's output register, the buffer write, the send with the credit
+register, the engine's credit register and its count. The 4 credits
+therefore carry at most four messages in any five cycles. The final drop
+gives the engine 5 credits and the message port an eight-entry engine buffer,
+so its messages leave one a cycle.
+
 Each bank also holds its shares of the engine's tables as credits (3 pending
 writes, 8 lock indexes, 32 trap records), taken when its record is sent and
 returned by a one-cycle pulse on ``pw_credit``, ``ll_credit`` or

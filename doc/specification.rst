@@ -245,8 +245,12 @@ The ingress buffer has 8 entries, which are the request link's credits. The
 upper and lower bank of a side share one request bus from one dispatch
 register, with a valid for each bank. Messages of a side join through an
 unregistered 2:1 select at the channel corner, and the three streams (west,
-east and engine) meet in a 3:1 select with a two-entry buffer on each input at
-the message port. Every select serves the oldest first.
+east and engine) meet in a 3:1 select at the message port, with a two-entry
+buffer on each side's input and a four-entry buffer on the engine's. Every
+select serves the oldest first. The engine holds four credits for its buffer,
+and a credit comes back five cycles after it was spent, so the engine sends
+at most four messages in any five cycles. The final drop gives the engine
+five credits and an eight-entry buffer (`Final drop`_).
 
 The AHB-Lite slave runs on ``fab_clk`` and reaches the ``dir_clk`` register
 file through a toggle request and acknowledge handshake with two-flop
@@ -1162,14 +1166,17 @@ pointer 5.
      - 16 region registers in the ``dir_clk`` register file (base, size
        and coarse bit, 29 flops each), a 23-bit register of the tag
        written last and the match on it, one coarse bit and one written
-       flag in each of the 8 ingress entries, request bus bit 57
+       flag in each of the 8 ingress entries, request bus bit 57, and at
+       the message port an eight-entry engine buffer and a 16-entry
+       arrival record
    * - Bank
      - conversion and the coarse rules in U, and for the mode select a
        registered format bit and cluster bit for each way in R and for the
        request behind in U
    * - Engine
-     - ack count from the vector, and the cluster fan-out (a 5-bit cluster
-       and a 2-bit core counter) beside the pointer fan-out
+     - ack count from the vector, the cluster fan-out (a 5-bit cluster
+       and a 2-bit core counter) beside the pointer fan-out, and five
+       message credits, so that its messages leave one a cycle
 
 Update loop and dispatch path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1252,8 +1259,8 @@ engine and the bank need no change for this, since the unlock command of
 ``base`` already carries the spare bit and the full pointer field.
 
 Fan-out occupancy. A multicast sends up to 128 Invs, one a cycle, and holds
-the fan-out until its last one has left. Invs of other pending writes and of
-the handler wait behind it.
+the fan-out until its last one has left. Invs of other pending writes wait
+behind it, and the handler's Invs go ahead of it.
 
 Resets. The drop's state is reset with the domain that it lives in:
 
