@@ -155,7 +155,7 @@ $(call stamp,$(1),synth,$(call synth_sources,$(1)) flow/synth.tcl flow/platform.
 $(call stamp,$(1),floorplan,$(BUILD)/$(1)/synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) $(call level_files,$(1)) sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/views.stamp)$(if $(source_copy), $(BASE_BUILD)/$(1)/final.odb))
 $(call stamp,$(1),gpl,$(BUILD)/$(1)/floorplan.stamp flow/global_place.tcl flow/scan.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),place,$(BUILD)/$(1)/gpl.stamp flow/place.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
-$(call stamp,$(1),views,$(BUILD)/$(1)/finish.stamp flow/views.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
+$(call stamp,$(1),views,$(BUILD)/$(1)/finish.stamp flow/views.tcl $(FLOW_COMMON) sdc/$(1).func.sdc sdc/$(1).shift.sdc)
 $(call stamp,$(1),cts,$(BUILD)/$(1)/place.stamp flow/cts.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),route,$(BUILD)/$(1)/cts.stamp flow/route.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),eco,$(BUILD)/$(1)/route.stamp flow/eco.tcl flow/eco_apply.tcl $(FLOW_COMMON) sdc/$(1).func.sdc $(call eco_files,$(1)))
@@ -186,10 +186,14 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.stamp | libs $(BUILD)/$(1)/eco.odb
 	$$($(1)_eco_env) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || { tail -30 $(BUILD)/$(1)/finish.log; exit 1; }
 
+# One session for each corner and mode, the shift models from the shift constraints
 $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.stamp | $(BUILD)/$(1)/final.odb
 	for corner in slow typical fast; do \
 	  $$($(1)_eco_env) VIEW_CORNER=$$$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	    flow/views.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 || { tail -30 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
+	  $$($(1)_eco_env) SDC_FILE=sdc/$(1).shift.sdc VIEW_MODE=shift VIEW_CORNER=$$$$corner $(OPENROAD) -no_init -no_splash -exit \
+	    -threads $(THREADS) flow/views.tcl > $(BUILD)/$(1)/views_shift_$$$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/views_shift_$$$$corner.log; exit 1; }; \
 	done
 	touch $$@
 
@@ -387,6 +391,7 @@ handoff_views = $(if $(filter $(1),$(partitions_$(handoff_top))),$(HANDOFF_FROM)
 handoff_files = $(1).gds=$(HANDOFF_FROM)/$(1)/final.gds \
   $(1).lef=$(call handoff_views,$(1))/$(1).lef \
   $(foreach corner,$(CORNERS),$(1)_$(corner).lib=$(call handoff_views,$(1))/$(1)_$(corner).lib) \
+  $(foreach corner,$(CORNERS),$(1)_shift_$(corner).lib=$(call handoff_views,$(1))/$(1)_shift_$(corner).lib) \
   $(1).v=$(HANDOFF_FROM)/$(1)/final.v \
   $(1)_slow.spef=$(HANDOFF_FROM)/$(1)/final_slow.spef \
   $(1)_typical.spef=$(HANDOFF_FROM)/$(1)/final_slow.spef \
@@ -410,6 +415,16 @@ $(handoff_work)/$(handoff_top)/views/$(handoff_top)_%.lib: $(HANDOFF_FROM)/$(han
 	  > $(handoff_work)/$(handoff_top)/views_$*.log 2>&1 || { tail -30 $(handoff_work)/$(handoff_top)/views_$*.log; \
 	  grep -m3 "missing from LEF macro" $(handoff_work)/$(handoff_top)/views_$*.log && echo "the partition views do not match the top's database"; exit 1; }
 
+# The top's shift-mode Liberty of one corner, on the partitions' shift models
+$(handoff_work)/$(handoff_top)/views/$(handoff_top)_shift_%.lib: $(HANDOFF_FROM)/$(handoff_top)/final.odb \
+  $(HANDOFF_FROM)/$(handoff_top)/final_slow.spef $(HANDOFF_FROM)/$(handoff_top)/final_fast.spef \
+  $(foreach level,$(partitions_$(handoff_top)),$(HANDOFF_FROM)/$(level)/views/$(level)_shift_%.lib $(HANDOFF_FROM)/$(level)/views/$(level)_constants.txt) \
+  flow/views.tcl $(FLOW_COMMON) flow/levels/$(handoff_top).tcl sdc/$(handoff_top).shift.sdc \
+  $(handoff_work)/$(handoff_top)/views/$(handoff_top)_%.lib | libs
+	LEVEL=$(handoff_top) BUILD_DIR=$(handoff_work)/$(handoff_top) SDC_FILE=sdc/$(handoff_top).shift.sdc VIEW_MODE=shift VIEW_CORNER=$* \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl \
+	  > $(handoff_work)/$(handoff_top)/views_shift_$*.log 2>&1 || { tail -30 $(handoff_work)/$(handoff_top)/views_shift_$*.log; exit 1; }
+
 # The LEF comes with the slow session
 $(handoff_work)/$(handoff_top)/views/$(handoff_top).lef: $(handoff_work)/$(handoff_top)/views/$(handoff_top)_slow.lib ;
 
@@ -418,10 +433,11 @@ define handoff_level
 # In this checkout's own build, the stages make what the hand-off reads
 ifeq ($(HANDOFF_FROM),$(BUILD))
 $(foreach file,final.gds final.v final_slow.spef final_fast.spef,$(BUILD)/$(1)/$(file)): $(BUILD)/$(1)/final.odb ;
-$(if $(filter $(1),$(partitions_$(handoff_top))),$(foreach file,$(foreach corner,$(CORNERS),$(1)_$(corner).lib) $(1).lef $(1)_constants.txt,$(BUILD)/$(1)/views/$(file)): $(BUILD)/$(1)/views.done ;)
+$(if $(filter $(1),$(partitions_$(handoff_top))),$(foreach file,$(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_shift_$(corner).lib) $(1).lef $(1)_constants.txt,$(BUILD)/$(1)/views/$(file)): $(BUILD)/$(1)/views.done ;)
 endif
 
-$(handoff_work)/$(1)_sources.txt: $(HANDOFF_FROM)/$(1)/final.odb $(foreach file,$(call handoff_files,$(1)),$(call handoff_source,$(file))) flow/handoff_liberty.tcl
+$(handoff_work)/$(1)_sources.txt: $(HANDOFF_FROM)/$(1)/final.odb $(foreach file,$(call handoff_files,$(1)),$(call handoff_source,$(file))) flow/handoff_liberty.tcl \
+  scripts/check_liberty_scan.py
 	rm -rf $(handoff_root)/$(1)
 	mkdir -p $(handoff_root)/$(1) $(handoff_work)
 	$(foreach file,$(call handoff_files,$(1)),cp $(call handoff_source,$(file)) $(handoff_root)/$(1)/$(call handoff_name,$(file));)
@@ -429,6 +445,7 @@ $(handoff_work)/$(1)_sources.txt: $(HANDOFF_FROM)/$(1)/final.odb $(foreach file,
 	  $(STA) -no_init -no_splash -exit flow/handoff_liberty.tcl > $(handoff_work)/$(1)_liberty.log 2>&1 \
 	  || { tail -20 $(handoff_work)/$(1)_liberty.log; exit 1; }
 	@grep "^clock_to_output" $(handoff_work)/$(1)_liberty.log
+	$(PYTHON) scripts/check_liberty_scan.py $(foreach corner,$(CORNERS),$(handoff_root)/$(1)/$(1)_shift_$(corner).lib)
 	printf '%s\n' $(foreach file,$(call handoff_files,$(1)),"$(1)/$(call handoff_name,$(file)) $(abspath $(call handoff_source,$(file))) $(if $(filter sdc/%,$(call handoff_source,$(file))),none,$(abspath $(HANDOFF_FROM)/$(1)/final.odb))") > $$@
 
 $(short_$(1))-handoff: $(handoff_work)/$(1)_sources.txt

@@ -3,6 +3,12 @@ source [file dirname [info script]]/common.tcl
 
 set corner $::env(VIEW_CORNER)
 set views $build/views
+
+# The functional constraints hold scan_en at 0, so their models have no check on it.
+# The shift models come from the shift constraints, which leave scan_en free, in a
+# session of their own, and read the partitions' shift models.
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set view [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 file mkdir $views
 read_db $build/final.odb
 lappend flavors SL
@@ -15,7 +21,7 @@ foreach library [cell_libraries $kit_corner $flavors] {
   read_liberty $library
 }
 foreach master $macro_masters {
-  read_liberty [macro_view $master $corner liberty]
+  read_liberty [macro_view $master $view liberty]
 }
 
 # Constraints without port drivers, on the built tree, then the views
@@ -23,7 +29,10 @@ set ::env(INDRI_VIEWS) 1
 set ::clock_tree_built 1
 read_constraints
 read_spef $build/final_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
-write_timing_model -library_name ${top_module}_$corner $views/${top_module}_$corner.lib
+write_timing_model -library_name ${top_module}_$view $views/${top_module}_$view.lib
+if {$mode ne "func"} {
+  exit
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$top_module.lef
 }
