@@ -53,6 +53,9 @@ step coarse_sources make REVISION=coarse sources
 # Register file: no access repeated when the handshake clear splits across two edges
 step regfile_reset bash tests/unit/top/regfile_reset.sh
 
+# Register slave: no read ends OKAY with stale data when dir_rst_n splits across two edges
+step slave_reset bash tests/unit/top/slave_reset.sh
+
 # Four-state reset check
 step xprop bash tests/xprop/run.sh
 

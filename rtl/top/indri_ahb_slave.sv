@@ -116,7 +116,10 @@ module indri_ahb_slave (
         request_toggle_q <= 1'b0;
       else if (launch)
         request_toggle_q <= !request_toggle_q;
-      if (state_q == WAIT_ACK && dir_rst_n && answered && !write_q)
+      // The read data loads on the answer alone, and the state register
+      // alone chooses OKAY or ERROR: a dir_rst_n that reaches the two on
+      // different edges cannot end a read OKAY with the previous read's data.
+      if (state_q == WAIT_ACK && answered && !write_q)
         hrdata_q <= access_rdata;
     end
   end
