@@ -31,6 +31,16 @@ def check(path):
     except OSError as error:
         return False, f"cannot read: {error}"
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    library = re.match(r"\s*library\s*\(", text)
+    if not library:
+        return False, "no library group at the start"
+    try:
+        whole = group_body(text, library.end())
+    except ValueError as error:
+        return False, f"library group: {error}"
+    rest = text[text.index("{", library.end()) + len(whole) + 2:]
+    if rest.strip():
+        return False, "text after the library group"
     pins = [match.start() for match in re.finditer(r"\bpin\s*\(\s*\"?%s\"?\s*\)" % PIN, text)]
     if len(pins) != 1:
         return False, f"{len(pins)} pin groups named {PIN}"

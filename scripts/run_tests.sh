@@ -56,6 +56,9 @@ step regfile_reset bash tests/unit/top/regfile_reset.sh
 # Register slave: no read ends OKAY with stale data when dir_rst_n splits across two edges
 step slave_reset bash tests/unit/top/slave_reset.sh
 
+# The hand-off's scan_en check on the shift-mode Liberty must reject a functional model
+step liberty_scan_selftest bash tests/liberty_scan/selftest.sh
+
 # Four-state reset check
 step xprop bash tests/xprop/run.sh
 
