@@ -46,8 +46,10 @@ database.
 
 The top's worst hold path starts at ``scan_en``. At FF its hold slack is
 +2.8 ps in both modes. The top's sign-off times the partitions through
-their Liberty views. Timing through the whole hierarchy is given under
-`Clocks and resets`_.
+their functional Liberty views in both modes, because its configuration takes
+one model of a block for each corner. The partitions' ``scan_en`` pins are
+therefore timed in ``shift`` only by the flat timing through the whole
+hierarchy, which is given under `Clocks and resets`_.
 
 Ports
 -----
@@ -145,7 +147,9 @@ Clocks and resets
    * - ``fab_clk``
      - 4.0 ns
      - 10.0 ns
-     - AHB-Lite clock, asynchronous to ``dir_clk``
+     - AHB-Lite clock, asynchronous to ``dir_clk``, up to 250 MHz. It may
+       stop outside the resets, and an access then waits until it runs
+       again.
    * - ``dir_rst_n``
      -
      -
@@ -153,7 +157,8 @@ Clocks and resets
    * - ``fab_rst_n``
      -
      -
-     - active low, bounded to one ``fab_clk`` period from the port
+     - active low, bounded to one ``fab_clk`` period from the port, and
+       in ``func`` to 1.111 ns into ``dir_clk`` registers
 
 The block assumes 33 ps of setup and 8 ps of hold uncertainty on both clocks,
 which must cover the chip's jitter and its own skew between blocks. Inside the
@@ -359,8 +364,14 @@ Each level gets these files in ``<HANDOFF_DIR>/<REVISION>/<level>/``:
      - outline, pins, obstructions and supply pins
      - ``final.odb``, written by the views stage
    * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
-     - timing model at SS, TT and FF
+     - timing model of ``func`` at SS, TT and FF. ``scan_en`` is held at 0,
+       so it has no check.
      - ``final.odb`` and its SPEF, written by the views stage
+   * - ``<level>_shift_slow.lib``, ``<level>_shift_typical.lib``,
+       ``<level>_shift_fast.lib``
+     - timing model of ``shift`` at SS, TT and FF, with ``scan_en`` free and
+       checked
+     - the same, from the ``shift`` constraints
    * - ``<level>.v``
      - netlist without fill cells. The top's instantiates ``indri_bank`` and
        ``indri_engine``.
@@ -383,8 +394,13 @@ the fast one differs from them only in its ``*DATE`` line. They are delivered
 for each corner so that a tool that reads one SPEF for each corner finds it.
 Corner differences in wire delay are therefore not modelled.
 
+A chip times each mode with that mode's models. The functional constraints
+hold ``scan_en`` at 0, so the functional models carry no arc on it, and a
+chip's shift timing needs the shift models, which are written from the
+``shift`` constraints with ``scan_en`` free.
+
 Each Liberty file is written in an OpenROAD session of its own with only that
-corner's libraries and the partitions' views of that corner loaded. With
+corner's libraries and the partitions' views of that corner and mode loaded. With
 several corners loaded, the fast model would carry the slow clock-to-output,
 which hides hold misses at the chip. The models are written from the
 constraints without input drivers (``INDRI_VIEWS`` set), so the chip's own
@@ -396,7 +412,9 @@ The target then reads the three models of each level into OpenSTA and times
 every output launched by ``dir_clk`` with a propagated clock into 10 fF. It
 fails unless the latest and the earliest clock-to-output both fall from slow
 through typical to fast. With the slow and fast models swapped it fails, as
-it should. ``make handoff`` of ``base`` passes on the databases of P44, P45
+it should. It also fails unless ``scan_en`` carries a setup and a hold check
+in each shift model (``scripts/check_liberty_scan.py``, which rejects a
+functional model). ``make handoff`` of ``base`` passes on the databases of P44, P45
 and P50 (the sha256 prefixes above are those in its manifest). It printed:
 
 .. list-table::

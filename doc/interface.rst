@@ -513,7 +513,9 @@ leaves every entry in I.
 other domain, also clears both sides of the register handshake, so that no
 access is repeated or lost. An access under way when ``fab_rst_n`` is
 asserted is performed once or not at all. While ``dir_rst_n`` is asserted or
-synchronizing, the slave answers every access with ERROR. While ``fab_rst_n``
+synchronizing, the slave answers every access with ERROR. An access whose
+answer arrives at the ``fab_clk`` edge at which ``dir_rst_n`` is asserted ends
+either with ERROR or with OKAY and, for a read, the register's value. While ``fab_rst_n``
 is asserted the slave drives ``ahb_hreadyout`` high and ignores its inputs.
 
 ``req_credit``, ``msg_valid``, ``hdl_cmd_ready`` and ``hdl_evt_valid`` fall as

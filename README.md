@@ -100,6 +100,8 @@ Changes after the freeze, each with its reason:
 | 6afa4d3 | the lock table's fields declared packed | sign-off's `rtl` check paired 111 of P32's registers with the wrong RTL flops, because synthesis had built the unpacked arrays into words (as in 93685ec) |
 | f1f6aa0 | the engine's command register has a copy for each long edge (`cmd_data_west` to banks 0 and 2, `cmd_data_east` to banks 1 and 3) | flat setup missed by 213.6 ps at SS, because the single east-edge bus reached the western banks only round the engine's south end (P22, flat timing; design review F4) |
 | 234eb28 | the engine's occupied flags are kept as one net ahead of `busy` | synthesis put the reset input, whose budget leaves it 680 ps late, at the head of the flags' five-gate AND tree, and `busy` missed setup by 13.8 ps at sign-off (P40) |
+| 1994bad | the register file's access is held off while its handshake clear is asserted, and the paths from `fab_rst_n` into `dir_clk` registers are bounded to 1.111 ns | `fab_rst_n` alone could repeat the last register write: its clear reached the acknowledge toggle and the request synchronizer on different edges, and the access was high for one cycle (interface specification, Reset); the unit test `tests/unit/top/regfile_reset.sh` repeats the write before the change |
+| d367870 | the slave loads its read data on the answer alone | a `dir_rst_n` that reached the read data enable and the state register on different `fab_clk` edges ended a read OKAY with the previous read's data; the unit test `tests/unit/top/slave_reset.sh` shows it before the change |
 
 The engine under the top (P20) was synthesized from 9fb1207. signoff's `rtl`
 check proves its routed netlist equal to the RTL of 3a3120a.
@@ -134,7 +136,7 @@ and, for `make model` only, Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: reference model, bench with coverage and mutants at every level, four-state reset check, scan and target-script self-tests, the bank through global placement with its floorplan and scan checks, early constraint checks of every level |
+| `make test` | the landing checks: reference model, bench with coverage and mutants at every level, the register file's and the slave's reset unit tests, four-state reset check, scan, Liberty `scan_en` and target-script self-tests, the bank through global placement with its floorplan and scan checks, early constraint checks of every level |
 | `make model` | builds and runs the Murphi models (outside CI, about 7 minutes) |
 | `make place` | every level through placement |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own checks below; `KEEP_BUILD=1` keeps levels already built for the stamps to judge, `RECORD=1` writes the figures to `runs/signoff.csv` |
@@ -142,7 +144,7 @@ and, for `make model` only, Debian's `rumur`.
 | `make flat-timing` | setup, hold, insertion delay and skew through the hierarchy, in sta, for each mode at SS and FF |
 | `make scan-sim` | a shift through every scan chain of every level's routed netlist |
 | `make bank-place`, `engine-eco`, `top-finish`, ... | one stage of one level (synth, floorplan, gpl, place, cts, route, eco, finish, views; the top also has `top-clock-trim`, a last trim by flavor after its ECO) |
-| `make handoff` | the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) with a manifest, in `build/handoff/base` |
+| `make handoff` | the hand-off views of every level (GDS, LEF, Liberty of each mode at SS, TT and FF, netlist, SPEF, SDC of each mode) with a manifest, in `build/handoff/base`; it fails unless the clock-to-output falls from SS to FF and `scan_en` carries a setup and a hold check in every shift-mode model |
 | `make bench` | the bench and design checks of `signoff` for every level's configuration |
 | `make REVISION=coarse ...` | the same targets for the final drop: sources patched from `eco/coarse/` into `build/coarse/src`, built in `build/coarse` inside the base's frozen floorplan, with a level's own drop settings from `flow/levels/coarse/` where there are any (`LEVEL.tcl` for every stage, `LEVEL_eco.tcl` for the ECO and the stages after it, so that the stages before stand); `targets`, `flat-timing` and `scan-sim` then read `build/coarse`, the drop's sign-off reports in `build/signoff/<level>_coarse` and its patched bench, and hold the update loop and the ingress write to setup alone, since the drop spends their reserves, and the floorplan to the 56% ceiling |
 
@@ -188,6 +190,15 @@ command-credit term of the engine's occupied flag, and no run sees it.
 Coverage is 100% of lines and branches in the partitions and 99.8% at the
 top. Each level also has a unit testbench in
 `tests/unit/`, and the Murphi models pass with every broken variant failing.
+Two unit tests of the top's register port split a reset's arrival across
+two edges by forcing flops: `regfile_reset` clears the register file's
+acknowledge toggle an edge before its request synchronizer and the reverse,
+and checks that a held ERR_INJECT write is not applied again;
+`slave_reset` asserts `dir_rst_n` 20 ps before each edge of a read's and a
+write's data phase, with the slave's state register late, with its
+handshake flops late and with no split, and checks that no read ends OKAY
+with data other than the register's. Each fails on the RTL before its mend
+(1994bad, d367870) and passes after it.
 
 ## Final drop
 
@@ -307,6 +318,18 @@ more than the last clock trim's flavor swaps can lift. The ECO's second
 round now pads such groups on the first round's routed wires (3037601), and
 P75 signs off with flat skew at 95.8 ps
 ([runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)).
+
+The drop's engine sends one message a cycle
+(`eco/coarse/0140-rtl-engine-message-rate.patch`): its credit loop to the
+top's engine message buffer takes five cycles, so the base's four credits
+let a multicast send only four Invs in every five cycles. The drop has five
+credits, an eight-entry engine buffer and a 16-entry arrival record in the
+message port. The drop's bench times three multicasts (`coarse_message_rate`,
+`eco/coarse/0204-bench-engine-message-rate.patch`): before the patch 7 Invs
+took 8 cycles, 127 took 158 and 11 took 13, and the run failed; with it each
+multicast sends on consecutive cycles and the run passes. The base keeps
+four credits and states at most four engine messages in five cycles (the
+interface specification, Latency and throughput).
 
 ## Open items
 
