@@ -90,14 +90,14 @@ reason = "the request and acknowledge toggles of the AHB-Lite handshake, each th
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
-to = ["u_fab_reset_dir_sync.meta_n", "u_fab_reset_dir_sync.rst_sync_n", "u_fab_reset_sync.meta_n", "u_fab_reset_sync.rst_sync_n", "u_regfile.u_request_sync.meta", "u_regfile.u_request_sync.q", "u_regfile.ack_toggle_q", "u_ahb_slave.u_ack_sync.meta", "u_ahb_slave.u_ack_sync.q", "u_ahb_slave.request_toggle_q"]
-reason = "fab_rst_n asserts asynchronously and is released through a two-flop reset synchronizer in each clock; the synchronized copies also clear the handshake flops (the register file's request synchronizer and acknowledge toggle, the slave's acknowledge synchronizer and request toggle) synchronously, on paths bounded in func to 1.111 ns from the port into dir_clk registers and 4 ns into fab_clk registers"
+to = ["u_fab_reset_dir_sync.meta_n", "u_fab_reset_dir_sync.rst_sync_n", "u_fab_reset_sync.meta_n", "u_fab_reset_sync.rst_sync_n"]
+reason = "fab_rst_n asserts asynchronously and is released through a two-flop reset synchronizer in each clock; the synchronized copies also clear the handshake flops synchronously (u_regfile.u_request_sync.meta and .q, u_regfile.ack_toggle_q, u_ahb_slave.u_ack_sync.meta and .q, u_ahb_slave.request_toggle_q; named here, since the raw reset reaches them only through the synchronizers and the check takes only the flops it reaches), on paths bounded in func to 1.111 ns from the port into dir_clk registers and 4 ns into fab_clk registers"
 
 [[crossing]]
 scheme = "reset"
 from = ["dir_rst_n"]
-to = ["u_dir_reset_fab_sync.meta_n", "u_dir_reset_fab_sync.rst_sync_n", "u_dir_reset_sync.meta_n", "u_dir_reset_sync.rst_sync_n", "u_regfile.u_request_sync.meta", "u_regfile.u_request_sync.q", "u_regfile.ack_toggle_q", "u_ahb_slave.u_ack_sync.meta", "u_ahb_slave.u_ack_sync.q", "u_ahb_slave.request_toggle_q"]
-reason = "dir_rst_n asserts asynchronously and is released through a two-flop reset synchronizer in each clock; the synchronized copies also clear the handshake flops (the register file's request synchronizer and acknowledge toggle, the slave's acknowledge synchronizer and request toggle) synchronously, on paths bounded in func to 1.111 ns from the port"
+to = ["u_dir_reset_fab_sync.meta_n", "u_dir_reset_fab_sync.rst_sync_n", "u_dir_reset_sync.meta_n", "u_dir_reset_sync.rst_sync_n"]
+reason = "dir_rst_n asserts asynchronously and is released through a two-flop reset synchronizer in each clock; the synchronized copies also clear the handshake flops synchronously (u_regfile.u_request_sync.meta and .q, u_regfile.ack_toggle_q, u_ahb_slave.u_ack_sync.meta and .q, u_ahb_slave.request_toggle_q; named here, since the raw reset reaches them only through the synchronizers and the check takes only the flops it reaches), on paths bounded in func to 1.111 ns from the port"
 
 [[crossing]]
 scheme = "qualified"
