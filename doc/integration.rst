@@ -415,7 +415,11 @@ through typical to fast. With the slow and fast models swapped it fails, as
 it should. It also fails unless ``scan_en`` carries a setup and a hold check
 in each shift model (``scripts/check_liberty_scan.py``, which rejects a
 functional model). ``make handoff`` of ``base`` passes on the databases of P44, P45
-and P50 (the sha256 prefixes above are those in its manifest). It printed:
+and P50 (the sha256 prefixes above are those in its manifest). It printed the
+table below. On the databases of P77 (the partitions identical to P44 and
+P45) it passes too, with ``scan_en`` checked for setup and hold against
+``dir_clk`` in every shift model of the partitions, and against ``dir_clk``
+and ``fab_clk`` in the top's.
 
 .. list-table::
    :header-rows: 1
@@ -497,6 +501,17 @@ build folder (P76: its partitions first, then ``make signoff KEEP_BUILD=1``
 in the same clone), and every level came out identical to P44, P45 and P50.
 ``coarse`` has not yet been rebuilt from a clean checkout; its levels were
 built by make in clones whose stage stamps kept the stages already built.
+
+The delivered top of P50 predates two changes to the register port: the
+register file's access held off while its handshake clear is asserted, with
+``fab_rst_n`` bounded into ``dir_clk`` registers (1994bad), and the slave's
+read data loaded on the answer alone (d367870). The base's top laid out with
+them (P77, on partitions identical to P44 and P45) does not sign off yet: one
+ECO repeater's input slew (330.8 ps against 320 ps at SS) and one register's
+clock slew (247.4 ps against 60 ps at TT) fail, both on nets whose driver
+and load lie on opposite sides of the engine, and flat setup misses by
+9.3 ps at SS from ``req_valid``. The drop's levels have not yet
+been laid out with these changes or with its five engine message credits.
 
 At the top, sign-off's DRC deck ran on 212 of the die's 1,056 windows, and
 its markers in 17 rules that the kit's stock blocks also break are not

@@ -41,7 +41,15 @@ and its scan chains shift through all three levels.
 `signoff run --release` passes at all three levels of the base on P44, P45
 and P50, and of the drop on P71, P60 and P75.
 `make REVISION=coarse handoff` builds the drop's views from P71, P60 and P75.
-Release 1.0 is not yet declared: the drop has not yet been rebuilt from a
+The signed-off top of P50 predates the register port's two reset mends
+(1994bad, d367870; see RTL freeze). The base's top laid out with them (P77,
+on partitions rebuilt identical to P44 and P45, which sign off again) fails
+sign-off on two slew items, one ECO repeater's input and one register's
+clock pin, both on nets that cross the engine; the drop's levels have not
+yet been laid out with the mends or with its engine message rate (see
+[runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)).
+Release 1.0 is not yet declared: the base's top with the mends does not sign
+off, the drop has not been laid out on the changed RTL nor rebuilt from a
 clean checkout, and the base's update-loop reserve stays open.
 
 ## Targets and results
@@ -335,7 +343,29 @@ interface specification, Latency and throughput).
 
 The base's misses that stay open stand in [signoff/pending](signoff/pending)
 with their figures; the drop's misses are here and in its run records, the
-latest [runs/thirteenth_pass.rst](runs/thirteenth_pass.rst). The main ones are:
+latest [runs/fourteenth_pass.rst](runs/fourteenth_pass.rst). The main ones are:
+
+* The base's top with the register port's mends (P77) fails sign-off's
+  `electrical` check (`eco_repeater3490/A`, 330.8 ps against the 320 ps slew
+  limit at SS) and its `clocks` check (`u_switch.dispatch_q[82]` clock pin,
+  247.4 ps against 60 ps at TT). Each net has its driver west of the engine
+  and its load east of it, so its wire goes round the engine's end. The
+  drop's top settings cut such clock leaves and place such repeaters round
+  the engine; the base's top does not have them yet, and neither a new run
+  with them nor an ECO on P77's routed database has been made. Its `levels`
+  check failed too, because the bank's own run had been stopped for memory
+  when the top ran; the bank's run again afterwards passes. Flat timing
+  through P77 also misses setup by 9.3 ps at SS in func, from the input
+  port `req_valid` to an ingress flop clocked 106 ps before the port
+  registers' mean arrival; hold, insertion and skew (94.5 ps) pass.
+* The drop's levels are not laid out with the mends or with its five engine
+  message credits: its partitions routed (P78, P79), their ECO runs were
+  stopped for memory, and its top was not built. The delivered drop (P71,
+  P60, P75) sends at most four engine messages in five cycles.
+* The top's own sign-off times the partitions through their functional
+  Liberty models in both modes, since its configuration takes one model of
+  a block for each corner; the partitions' `scan_en` pins are timed in
+  shift by flat timing only.
 
 * The base was rebuilt from a clean checkout (P76) in two make runs in one
   clone, the partitions side by side first and then `make signoff
