@@ -139,3 +139,10 @@ stopped by the kernel for want of memory while the base's sign-off ran
 beside them (the bank in its round 2 reroute, the engine in round 1), after
 their OOM score had been raised so that the sign-off would be kept. Neither
 has a final database, and the drop's top was not built.
+
+.. figure:: indri_dir_p77.png
+
+   P77's top after the finish (``make top-pictures``), cells shaded by unit.
+   The switch's registers stand in the west channel beside the ingress;
+   ``u_switch.dispatch_q[82]`` was placed alone in the east channel, across
+   the engine from its clock leaf.
