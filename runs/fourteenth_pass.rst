@@ -91,8 +91,9 @@ The project's checks after ``signoff run`` (same make run):
   flop is clocked at 438.4 ps. Hold passes (func +15.0 / +5.2 ps at SS / FF,
   shift +8.2 / +1.7 ps), and so do insertion (549.8 ps) and skew (94.5 ps);
   shift setup passes (+301.8 ps);
-* scan shift: the bank's 6 chains (4,237 flops) pass; the run went on to
-  the engine and the top at the time of this record.
+* scan shift: passes at every level, through the bank's 6 chains, the
+  engine's 6 and all 34 of the top through the three levels (23,278 scan
+  flops).
 
 ``make THREADS=4 handoff`` on these databases passes: the clock-to-output
 falls from slow to fast at every level (the top: latest 1,126.8, 863.6 and
@@ -144,5 +145,5 @@ has a final database, and the drop's top was not built.
 
    P77's top after the finish (``make top-pictures``), cells shaded by unit.
    The switch's registers stand in the west channel beside the ingress;
-   ``u_switch.dispatch_q[82]`` was placed alone in the east channel, across
+   ``u_switch.dispatch_q[82]`` was placed in the east channel, across
    the engine from its clock leaf.
