@@ -123,11 +123,13 @@ endif
 level_settings = $(if $(and $(source_copy),$(wildcard flow/levels/$(REVISION)/$(1).tcl)),$(REVISION)/$(1),$(1))
 level_files = flow/levels/$(1).tcl$(if $(filter-out $(1),$(call level_settings,$(1))), flow/levels/$(call level_settings,$(1)).tcl)
 
-# A revision may also change a level's ECO alone, in flow/levels/REVISION/LEVEL_eco.tcl,
-# which reads the level's settings first. The stages from the ECO on read that file
-# in their place, and the ECO's stamp hashes it, so the stages before it stand.
-eco_settings = $(if $(and $(source_copy),$(wildcard flow/levels/$(REVISION)/$(1)_eco.tcl)),$(REVISION)/$(1)_eco,$(call level_settings,$(1)))
-eco_files = $(if $(filter-out $(call level_settings,$(1)),$(call eco_settings,$(1))),flow/levels/$(call eco_settings,$(1)).tcl)
+# A level may change its ECO alone, in flow/levels/LEVEL_eco.tcl, and a revision in
+# flow/levels/REVISION/LEVEL_eco.tcl, each of which reads the level's settings first;
+# a revision's file also reads the base's one where there is one. The stages from the
+# ECO on read that file in their place, and the ECO's stamp hashes both, so the stages
+# before it stand.
+eco_settings = $(if $(source_copy),$(if $(wildcard flow/levels/$(REVISION)/$(1)_eco.tcl),$(REVISION)/$(1)_eco,$(call level_settings,$(1))),$(if $(wildcard flow/levels/$(1)_eco.tcl),$(1)_eco,$(1)))
+eco_files = $(if $(filter-out $(call level_settings,$(1)),$(call eco_settings,$(1))),flow/levels/$(call eco_settings,$(1)).tcl$(if $(and $(source_copy),$(wildcard flow/levels/$(1)_eco.tcl)), flow/levels/$(1)_eco.tcl))
 
 # A level with partitions gets a final clock trim by flavor on the ECO's database
 # (flow/clock_trim.tcl). The ECO's own database is kept as eco_untrimmed.odb, copied

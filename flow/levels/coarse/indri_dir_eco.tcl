@@ -1,6 +1,9 @@
 # indri_dir ECO settings of the coarse revision: the revision's top settings, with the
 # ECO's skew trim padding with BUFx4 on a step of at least 25 ps, and taking no pad off.
 source [file dirname [file normalize [info script]]]/indri_dir.tcl
+# The base's ECO settings: repeaters round the engine, clock-sink moves measured round
+# the partitions and the input ports' setup margin
+source [file dirname [file dirname [file normalize [info script]]]]/indri_dir_eco.tcl
 
 # The trim's new pads have no parasitics until the ECO reroutes, so on the extracted
 # database each reads only its cell delay. A BUFx2 pad, whose delay follows its load
