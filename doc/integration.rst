@@ -11,9 +11,9 @@ specification.
 
 Figures below name the run that produced them, as listed in the run records.
 The delivered base is the bank of run P44, the engine of run P45 and the top
-of run P50, which is built on those two partitions and ends with a last clock
-trim. Each of the three passes sign-off (SIGNOFF PASS) on its own final
-database.
+of run P80, which is built on those two partitions, carries the register
+port's reset changes (1994bad, d367870) and ends with a last clock trim. Each
+of the three passes sign-off (SIGNOFF PASS) on its own final database.
 
 .. list-table::
    :header-rows: 1
@@ -38,14 +38,15 @@ database.
      - +6.6 ps at FF
      - ``9212686df9a5``
    * - ``indri_dir``
-     - P50
+     - P80
      - SIGNOFF PASS
-     - +18.2 ps
-     - +2.6 ps (``shift``, SS)
-     - ``a08a8d251c25``
+     - +20.0 ps
+     - +1.6 ps (``shift``, FF)
+     - ``2e205d09bd8f``
 
-The top's worst hold path starts at ``scan_en``. At FF its hold slack is
-+2.8 ps in both modes. The top's sign-off times the partitions through
+The top's worst hold path starts at ``scan_en`` (into ``u_ahb_slave.addr_q[7]``,
+``fab_clk``): +1.6 ps at FF in ``shift``. In ``func`` the worst hold slack is
++4.7 ps at FF. The top's sign-off times the partitions through
 their functional Liberty views in both modes, because its configuration takes
 one model of a block for each corner. The partitions' ``scan_en`` pins are
 therefore timed in ``shift`` only by the flat timing through the whole
@@ -168,7 +169,7 @@ carry the measured insertion. The only paths between the clocks pass through
 the AHB-Lite handshake's synchronizers and are held to one ``dir_clk`` period
 as a maximum delay, so the chip needs no exception of its own for them.
 
-Flat timing of P50 (``make flat-timing``, through the whole hierarchy) gives:
+Flat timing of P80 (``make flat-timing``, through the whole hierarchy) gives:
 
 .. list-table::
    :header-rows: 1
@@ -178,24 +179,24 @@ Flat timing of P50 (``make flat-timing``, through the whole hierarchy) gives:
      - Measured
      - Limit
    * - setup, ``func`` at SS
-     - +18.2 ps
+     - +16.5 ps
      - 0
    * - setup, ``shift`` at SS
-     - +353.3 ps
+     - +295.0 ps
      - 0
-   * - hold at FF, both modes
-     - +4.3 ps
+   * - hold at FF
+     - +4.7 ps in ``func``, +1.6 ps in ``shift``
      - 0
    * - ``dir_clk`` insertion at SS
-     - 542.7 ps
+     - 547.6 ps
      - 595 ps
    * - ``dir_clk`` skew
-     - 92.7 ps at SS, 79.1 ps at FF
+     - 97.5 ps at SS, 76.1 ps at FF
      - 100 ps
 
-At the top's sign-off (P50) the ``dir_clk`` port registers lie within 16.2 ps
+At the top's sign-off (P80) the ``dir_clk`` port registers lie within 20.6 ps
 of their mean arrival at SS in ``func``, against 55.6 ps, and the worst
-clock-pin slew is 42.3 ps at TT, against 60 ps.
+clock-pin slew is 37.5 ps at TT, against 60 ps.
 
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer in their own domain. The rules that the chip must keep are:
@@ -247,7 +248,7 @@ chip's own grid above M7 comes on top of these figures.
      - 2%
      - 14 mV
      - 0.94% VSS (6.61 mV at ``u_bank3``), 0.84% VDD (5.91 mV at
-       ``u_bank2``) (P50)
+       ``u_bank2``) (P80)
    * - Sum
      - 3%
      - 21 mV
@@ -258,8 +259,8 @@ IR drop counts each ``fakeram_256x128`` as 6 mW and each
 Standard-cell power comes from the workload run in the run records.
 
 With no requests, the standard cells draw 13.9% of their full-load power at SS
-(5.19 of 37.30 mW) and 10.8% at TT, against a limit of 15%. These figures
-come from simulating the routed netlists of P44, P45 and P50. They are
+(5.22 of 37.44 mW) and 10.9% at TT, against a limit of 15%. These figures
+come from simulating the routed netlists of P44, P45 and P80. They are
 estimates, because the SRAMs have typical views only.
 
 Layers
@@ -278,7 +279,7 @@ at 1, and the root clock gates are held open. In functional use ``scan_en``
 must be 0. There are 34 chains of one clock domain each, at most 800 flops
 long, and each chain inverts at every ``SDFH`` flop. The scan simulation
 shifted all 34 chains, 23,278 scan flops, end to end through the routed
-netlists of P44, P45 and P50, and every chain passed. At the top the run took
+netlists of P44, P45 and P80, and every chain passed. At the top the run took
 1,540 shift cycles.
 
 .. list-table::
@@ -300,11 +301,11 @@ netlists of P44, P45 and P50, and every chain passed. At the top the run took
    * - 30 to 32
      - top
      - ``dir_clk``
-     - 617 to 618 flops (P50)
+     - 617 to 618 flops (P80)
    * - 33
      - top
      - ``fab_clk``
-     - 54 flops (P50)
+     - 54 flops (P80)
 
 ``scan_in[n]`` and ``scan_out[n]`` belong to chain *n*. No chain ends on a
 synchronizer's first stage. Eight ``DFFASRHQNx1`` flops at the top have no
@@ -325,7 +326,7 @@ grant latency stays at 9 cycles, and the drop passes its bench and its
 mutant checks at every level.
 
 Both revisions are signed off at every level (``signoff run``, SIGNOFF
-PASS): ``base`` on P44, P45 and P50, ``coarse`` on P71 (bank), P60 (engine)
+PASS): ``base`` on P44, P45 and P80, ``coarse`` on P71 (bank), P60 (engine)
 and P75 (top), each of ``coarse``'s levels in the floorplan, pins and pin order
 frozen from ``base``. ``make handoff REVISION=coarse`` builds ``coarse``'s
 views from those databases. Flat timing through ``coarse`` meets setup, hold,
@@ -415,11 +416,10 @@ through typical to fast. With the slow and fast models swapped it fails, as
 it should. It also fails unless ``scan_en`` carries a setup and a hold check
 in each shift model (``scripts/check_liberty_scan.py``, which rejects a
 functional model). ``make handoff`` of ``base`` passes on the databases of P44, P45
-and P50 (the sha256 prefixes above are those in its manifest). It printed the
-table below. On the databases of P77 (the partitions identical to P44 and
-P45) it passes too, with ``scan_en`` checked for setup and hold against
-``dir_clk`` in every shift model of the partitions, and against ``dir_clk``
-and ``fab_clk`` in the top's.
+and P80 (the sha256 prefixes above are those in its manifest), with
+``scan_en`` checked for setup and hold against ``dir_clk`` in every shift
+model of the partitions, and against ``dir_clk`` and ``fab_clk`` in the
+top's. It printed the table below.
 
 .. list-table::
    :header-rows: 1
@@ -467,24 +467,24 @@ and ``fab_clk`` in the top's.
      - ``scan_out[5]``
      - 304.5
      - ``cmd_data_west[68]``
-   * - ``indri_dir`` (P50)
+   * - ``indri_dir`` (P80)
      - slow
-     - 1076.4
+     - 1118.9
      - ``scan_out[6]``
-     - 630.3
-     - ``msg_data[34]``
+     - 625.4
+     - ``msg_data[35]``
    * -
      - typical
-     - 822.8
+     - 862.3
      - ``scan_out[6]``
-     - 465.0
-     - ``msg_data[40]``
+     - 468.5
+     - ``msg_data[35]``
    * -
      - fast
-     - 675.3
+     - 711.6
      - ``scan_out[6]``
-     - 368.6
-     - ``msg_data[40]``
+     - 376.9
+     - ``msg_data[35]``
 
 The figures include each model's own clock insertion.
 
@@ -496,22 +496,21 @@ own clock arrival at the block's pins.
 Known limitations
 -----------------
 
-``base`` was rebuilt by make in a fresh clone of 1d0e020 with an empty
-build folder (P76: its partitions first, then ``make signoff KEEP_BUILD=1``
-in the same clone), and every level came out identical to P44, P45 and P50.
+``base`` before the register port's reset changes was rebuilt by make in a
+fresh clone of 1d0e020 with an empty build folder (P76: its partitions
+first, then ``make signoff KEEP_BUILD=1`` in the same clone), and every level
+came out identical to P44, P45 and P50. The partitions were rebuilt again
+from an empty build folder, identical to P44 and P45, with the top of P77;
+P80 is that top's ECO and later stages run again by make in the same clone,
+and has not been rebuilt from a clean checkout.
 ``coarse`` has not yet been rebuilt from a clean checkout; its levels were
 built by make in clones whose stage stamps kept the stages already built.
 
-The delivered top of P50 predates two changes to the register port: the
-register file's access held off while its handshake clear is asserted, with
-``fab_rst_n`` bounded into ``dir_clk`` registers (1994bad), and the slave's
-read data loaded on the answer alone (d367870). The base's top laid out with
-them (P77, on partitions identical to P44 and P45) does not sign off yet: one
-ECO repeater's input slew (330.8 ps against 320 ps at SS) and one register's
-clock slew (247.4 ps against 60 ps at TT) fail, both on nets whose driver
-and load lie on opposite sides of the engine, and flat setup misses by
-9.3 ps at SS from ``req_valid``. The drop's levels have not yet
-been laid out with these changes or with its five engine message credits.
+The top of P80 keeps 2.5 ps of flat skew (97.5 ps against 100 ps) and 1.6 ps
+of hold at FF in ``shift`` to spare. The drop's levels have not yet been laid
+out with the register port's reset changes or with its five engine message
+credits; the delivered ``coarse`` (P71, P60, P75) predates them and sends at
+most four engine messages in five cycles.
 
 At the top, sign-off's DRC deck ran on 212 of the die's 1,056 windows, and
 its markers in 17 rules that the kit's stock blocks also break are not
@@ -532,8 +531,9 @@ These misses stand in the sign-off's pending list:
        overflows at global route in all three attempts
    * - reserves for the drop
      - the bank update loop keeps 47.7 ps (P44) against the 80 ps held for
-       the drop's mode select. The ingress write keeps 286.8 ps (P50),
-       over its 220 ps.
+       the drop's mode select. The ingress write keeps 210.1 ps (P80)
+       against its 220 ps (286.8 ps in P50), since its flop's clock leaf
+       became the top's earliest group.
 
 Three rows of the design review are left open:
 

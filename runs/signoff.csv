@@ -41,19 +41,19 @@ indri_dir,bench_idle_end_ns,6562.1
 indri_dir,bench_idle_start_ns,4895.6
 indri_dir,bench_requests_per_cycle,1
 indri_dir,bench_workload_start_ns,440.5
-indri_dir,cell_area_um2,1703.26
+indri_dir,cell_area_um2,1663.51
 indri_dir,core_area_um2,101592
 indri_dir,die_area_um2,102003
-indri_dir,excepted_endpoints,6081
-indri_dir,exceptions,16
-indri_dir,hold_slack_ns,0.002624
+indri_dir,excepted_endpoints,6083
+indri_dir,exceptions,17
+indri_dir,hold_slack_ns,0.001581
 indri_dir,max_delays_ns,15.111
 indri_dir,period_ns,1.111
-indri_dir,power_mw,171.867
-indri_dir,setup_slack_ns,0.0182
-indri_dir,synth_cells,8947
+indri_dir,power_mw,171.96
+indri_dir,setup_slack_ns,0.019954
+indri_dir,synth_cells,8961
 indri_dir,timed_endpoints,12285
-indri_dir,wire_length_um,231528
+indri_dir,wire_length_um,234825
 indri_dir_coarse,bench_cycles,6054
 indri_dir_coarse,bench_grant_latency_cycles,9
 indri_dir_coarse,bench_idle_end_ns,6562.1

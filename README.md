@@ -8,22 +8,28 @@ with grants, invalidations, Nacks and PutAcks. It is built in ASAP7 at
 900 MHz as four bank partitions, one engine partition and a top, with 18
 SRAMs, and is implemented by the team's own Yosys and OpenROAD Tcl flow.
 
-![The top level after routing, fill and the last clock trim, cells shaded by unit](runs/indri_dir_final.png)
+![The top level after routing, fill and the last clock trim, cells shaded by unit](runs/indri_dir_p80.png)
 
-The top level after routing, fill and the last clock trim (run P50), with the
+The top level after routing, fill and the last clock trim (run P80), with the
 partitions as blocks and the top's own cells in the channels shaded by unit.
 Every level of the base passes sign-off (SIGNOFF PASS) on its final
-database: the bank in P44, the engine in P45 and the top in P50, on those
-partitions, each built by make in a clean clone with an empty build folder
-(see [runs/sixth_full_pass.rst](runs/sixth_full_pass.rst)). Flat timing
-through the hierarchy meets setup, hold, insertion and skew (92.7 ps) in
-both modes, and every target script passes but the engine's 51% start and
-the bank's 80 ps reserve for the drop, which stay open in
-[signoff/pending](signoff/pending). Rebuilt by make in a fresh clone of
-1d0e020 with an empty build folder (P76: the partitions first, then `make
-signoff KEEP_BUILD=1` in the same clone), every level came out identical to
-P44, P45 and P50 and passes sign-off again, with the same two target misses
-(see [runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)). The final drop is written,
+database: the bank in P44, the engine in P45 and the top in P80, on those
+partitions. P80 carries the register port's two reset mends (1994bad,
+d367870; see RTL freeze) and the top's own ECO settings (0df81cf), with its
+ECO run again by make from the routed database of P77, the same RTL's first
+layout, which had failed sign-off on two slew items across the engine (see
+[runs/fifteenth_pass.rst](runs/fifteenth_pass.rst) and
+[runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)). Flat timing through
+the hierarchy meets setup, hold, insertion and skew (97.5 ps) in both modes,
+the scan chains shift through all three levels, the hand-off views pass
+their checks, and every target script passes but the engine's 51% start and
+two reserves for the drop, the bank's 80 ps on its update loop and, new in
+P80, the top's 220 ps at the ingress write (210.1 ps), which stay open in
+[signoff/pending](signoff/pending). The partitions were rebuilt by make
+from an empty build folder, identical to P44 and P45, in the fourteenth
+pass; the base before the mends (P44, P45 and the top's P50) was rebuilt
+identical from a clean checkout of 1d0e020 (P76, see
+[runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)). The final drop is written,
 modelled and passes its bench and mutant checks. Its bank signs off in the
 base's frozen floorplan (P71, with four clock buffers of its tree moved to
 their leaves in its ECO), and so does its engine (P60). Its top, on them,
@@ -38,19 +44,17 @@ through the drop meets setup, hold (+5.1 ps at FF), insertion (566.7 ps) and
 skew (95.8 ps against 100 ps; 119.3 ps in P74). Every target script passes
 on the drop, idle power among them (14.9% of full load at SS, against 15%),
 and its scan chains shift through all three levels.
-`signoff run --release` passes at all three levels of the base on P44, P45
+`signoff run --release` passed at all three levels of the base on P44, P45
 and P50, and of the drop on P71, P60 and P75.
 `make REVISION=coarse handoff` builds the drop's views from P71, P60 and P75.
-The signed-off top of P50 predates the register port's two reset mends
-(1994bad, d367870; see RTL freeze). The base's top laid out with them (P77,
-on partitions rebuilt identical to P44 and P45, which sign off again) fails
-sign-off on two slew items, one ECO repeater's input and one register's
-clock pin, both on nets that cross the engine; the drop's levels have not
-yet been laid out with the mends or with its engine message rate (see
-[runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)).
-Release 1.0 is not yet declared: the base's top with the mends does not sign
-off, the drop has not been laid out on the changed RTL nor rebuilt from a
-clean checkout, and the base's update-loop reserve stays open.
+Those drop layouts predate the register port's mends and the drop's five
+engine message credits; its partitions laid out with them (P78, P79) have
+routed, but their ECO runs were stopped for memory twice, and its top has
+not been built on them.
+Release 1.0 is not yet declared: the drop has not been laid out on the
+changed RTL nor rebuilt from a clean checkout, P80 has not been rebuilt from
+a clean checkout, and the base's update-loop and ingress-write reserves stay
+open.
 
 ## Targets and results
 
@@ -61,27 +65,29 @@ slack figures are estimates in that respect. P44 and P45 were built from
 are the same). P49 is the top on them, built from a65dca2 through its route
 stage and from 4d31253 in its ECO, and P50 adds the last clock trim of
 2c554f2 to P49's ECO database. P76 rebuilt all three from 1d0e020 in a
-clean clone, identical to P44, P45 and P50. P22 was built from 3a3120a with
-the RTL of that time.
+clean clone, identical to P44, P45 and P50. P80 is the top with the register
+port's mends, built from d367870 through its route stage (P77) and from
+0df81cf in its ECO and after. P22 was built from 3a3120a with the RTL of
+that time.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | `dir_clk` in each partition | 900 MHz (1,111 ps) at SS, hold at FF | bank +22.8 ps setup, +5.2 ps hold (P44); engine +9.2 ps setup, +6.6 ps hold (P45); both from sign-off | P44, P45 |
-| `dir_clk` at the top | the same at the top's ports and registers | +18.2 ps setup at SS, +2.8 ps hold at FF (+2.6 ps at SS in shift mode, the worst hold), from sign-off, on P44 and P45 (P50); +18.2 ps and +2.0 ps before the last clock trim (P49) | P50, P49 |
-| `dir_clk` flat | the same through the hierarchy | +18.2 ps setup at SS, +4.3 ps hold at FF, shift +353.3 ps; before, -213.6 ps (P22) | P50, flat timing |
-| insertion delay, skew | 595 ps, 100 ps through the hierarchy | 542.7 ps, 92.7 ps at SS (P50); 106.4 ps before the last clock trim (P49), 132.7 ps in P22 | P50, flat timing |
+| `dir_clk` at the top | the same at the top's ports and registers | +20.0 ps setup at SS, +4.7 ps hold at FF (+1.6 ps at FF in shift mode, the worst hold), from sign-off, on P44 and P45 (P80); P50, before the register port's mends: +18.2 ps and +2.8 ps | P80, P50 |
+| `dir_clk` flat | the same through the hierarchy | +16.5 ps setup at SS, +4.7 ps hold at FF, shift setup +295.0 ps and hold +1.6 ps (P80); -9.3 ps setup from `req_valid` before the top's port setup swaps (P77); -213.6 ps (P22) | P80, flat timing |
+| insertion delay, skew | 595 ps, 100 ps through the hierarchy | 547.6 ps, 97.5 ps at SS (P80); 542.7 ps, 92.7 ps in P50; 132.7 ps in P22 | P80, flat timing |
 | grant latency, no invalidation | at most 9 cycles | 9 cycles (`FIGURE grant_latency_cycles`) | bench `+test=workload` |
 | sustained requests spread over banks | one a cycle | 1.00 (`FIGURE requests_per_cycle`) | bench `+test=workload` |
-| placed cells | about 109,000 (an estimate, see the specification's cell counts) | bank 28,944 x 4, engine 26,960, top 12,421: 155,157 | P44, P45, P50 |
+| placed cells | about 109,000 (an estimate, see the specification's cell counts) | bank 28,944 x 4, engine 26,960, top 11,948: 154,684 | P44, P45, P80 |
 | starting utilization | 51% in both partitions, at most 56% with the drop | bank 51.0% (52.7% final); engine 47.5% (52.1% final), below the start | P44, P45 |
-| top channels | at most 12 um | 12.00 um | P50 |
-| SLVT share | at most 35% of cells | bank 0.0%, engine 4.0%, top 10.4%; 1.5% of the hierarchy | P44, P45, P50 |
-| idle standard-cell power | at most 15% of full load | 13.9% at SS (5.19 of 37.30 mW), 10.8% at TT, simulated on the routed netlists with the SRAMs' read data held; the SRAMs have typical views only, so an estimate in that respect | P44, P45, P50 |
-| static IR drop | 1% a partition, 2% top, 3% in all | bank 0.27%, engine 0.62%, top 0.94% (VSS; VDD 0.84%) | sign-off of P44, P45, P50 |
-| reserves for the drop | 80 ps on the bank's update loop, 220 ps at the ingress write for the region match | update loop 47.7 ps (P44, missed), ingress write 286.8 ps (P50), flow's extraction | `scripts/check_reserves.tcl` |
-| scan chains | 34 of at most 800 flops, shifted in simulation | bank 6, engine 6, top 3 + 1; all 34 chains (23,278 scan flops) shift through the routed netlists | P44, P45, P50 |
-| DRC, LVS | no error | clean at every level; no router marker | P44, P45, P50 |
-| sign-off verdict | SIGNOFF PASS at every level | bank PASS (P44), engine PASS (P45), top PASS (P50, mutants 90% and 80%) | P44, P45, P50 |
+| top channels | at most 12 um | 12.00 um | P80 |
+| SLVT share | at most 35% of cells | bank 0.0%, engine 4.0%, top 9.2%; 1.4% of the hierarchy | P44, P45, P80 |
+| idle standard-cell power | at most 15% of full load | 13.9% at SS (5.22 of 37.44 mW), 10.9% at TT, simulated on the routed netlists with the SRAMs' read data held; the SRAMs have typical views only, so an estimate in that respect | P44, P45, P80 |
+| static IR drop | 1% a partition, 2% top, 3% in all | bank 0.27%, engine 0.62%, top 0.94% (VSS; VDD 0.84%) | sign-off of P44, P45, P80 |
+| reserves for the drop | 80 ps on the bank's update loop, 220 ps at the ingress write for the region match | update loop 47.7 ps (P44, missed), ingress write 210.1 ps (P80, missed; 286.8 ps in P50), flow's extraction | `scripts/check_reserves.tcl` |
+| scan chains | 34 of at most 800 flops, shifted in simulation | bank 6, engine 6, top 3 + 1; all 34 chains (23,278 scan flops) shift through the routed netlists | P44, P45, P80 |
+| DRC, LVS | no error | clean at every level; no router marker | P44, P45, P80 |
+| sign-off verdict | SIGNOFF PASS at every level | bank PASS (P44), engine PASS (P45), top PASS (P80, mutants 90% and 80%) | P44, P45, P80 |
 
 ## RTL freeze
 
@@ -151,10 +157,10 @@ and, for `make model` only, Debian's `rumur`.
 | `make targets` | utilization, top channel widths, SLVT share, IR-drop split and idle power against the specification's targets |
 | `make flat-timing` | setup, hold, insertion delay and skew through the hierarchy, in sta, for each mode at SS and FF |
 | `make scan-sim` | a shift through every scan chain of every level's routed netlist |
-| `make bank-place`, `engine-eco`, `top-finish`, ... | one stage of one level (synth, floorplan, gpl, place, cts, route, eco, finish, views; the top also has `top-clock-trim`, a last trim by flavor after its ECO) |
+| `make bank-place`, `engine-eco`, `top-finish`, ... | one stage of one level (synth, floorplan, gpl, place, cts, route, eco, finish, views; the top also has `top-clock-trim`, a last trim by flavor after its ECO); a level's ECO settings, where it has any (`flow/levels/LEVEL_eco.tcl`, the top's), are read from the ECO on, so that the stages before stand |
 | `make handoff` | the hand-off views of every level (GDS, LEF, Liberty of each mode at SS, TT and FF, netlist, SPEF, SDC of each mode) with a manifest, in `build/handoff/base`; it fails unless the clock-to-output falls from SS to FF and `scan_en` carries a setup and a hold check in every shift-mode model |
 | `make bench` | the bench and design checks of `signoff` for every level's configuration |
-| `make REVISION=coarse ...` | the same targets for the final drop: sources patched from `eco/coarse/` into `build/coarse/src`, built in `build/coarse` inside the base's frozen floorplan, with a level's own drop settings from `flow/levels/coarse/` where there are any (`LEVEL.tcl` for every stage, `LEVEL_eco.tcl` for the ECO and the stages after it, so that the stages before stand); `targets`, `flat-timing` and `scan-sim` then read `build/coarse`, the drop's sign-off reports in `build/signoff/<level>_coarse` and its patched bench, and hold the update loop and the ingress write to setup alone, since the drop spends their reserves, and the floorplan to the 56% ceiling |
+| `make REVISION=coarse ...` | the same targets for the final drop: sources patched from `eco/coarse/` into `build/coarse/src`, built in `build/coarse` inside the base's frozen floorplan, with a level's own drop settings from `flow/levels/coarse/` where there are any (`LEVEL.tcl` for every stage, `LEVEL_eco.tcl` for the ECO and the stages after it, so that the stages before stand; the top's reads the base's ECO settings too); `targets`, `flat-timing` and `scan-sim` then read `build/coarse`, the drop's sign-off reports in `build/signoff/<level>_coarse` and its patched bench, and hold the update loop and the ingress write to setup alone, since the drop spends their reserves, and the floorplan to the 56% ceiling |
 
 `build/` holds every result and may be a link to a cache folder.
 
@@ -343,25 +349,25 @@ interface specification, Latency and throughput).
 
 The base's misses that stay open stand in [signoff/pending](signoff/pending)
 with their figures; the drop's misses are here and in its run records, the
-latest [runs/fourteenth_pass.rst](runs/fourteenth_pass.rst). The main ones are:
+latest [runs/fifteenth_pass.rst](runs/fifteenth_pass.rst). The main ones are:
 
-* The base's top with the register port's mends (P77) fails sign-off's
-  `electrical` check (`eco_repeater3490/A`, 330.8 ps against the 320 ps slew
-  limit at SS) and its `clocks` check (`u_switch.dispatch_q[82]` clock pin,
-  247.4 ps against 60 ps at TT). Each net has its driver west of the engine
-  and its load east of it, so its wire goes round the engine's end. The
-  drop's top settings cut such clock leaves and place such repeaters round
-  the engine; the base's top does not have them yet, and neither a new run
-  with them nor an ECO on P77's routed database has been made. Its `levels`
-  check failed too, because the bank's own run had been stopped for memory
-  when the top ran; the bank's run again afterwards passes. Flat timing
-  through P77 also misses setup by 9.3 ps at SS in func, from the input
-  port `req_valid` to an ingress flop clocked 106 ps before the port
-  registers' mean arrival; hold, insertion and skew (94.5 ps) pass.
 * The drop's levels are not laid out with the mends or with its five engine
   message credits: its partitions routed (P78, P79), their ECO runs were
-  stopped for memory, and its top was not built. The delivered drop (P71,
-  P60, P75) sends at most four engine messages in five cycles.
+  stopped for memory twice (the second time beside the base top's sign-off,
+  whose equivalence and mutant steps took 32 GB), and its top was not built.
+  The drop's engine's touched ECO reroute kept 6 to 16 markers from its
+  10th iteration to its 30th in round 1. The delivered drop (P71, P60, P75)
+  sends at most four engine messages in five cycles.
+* The base's top of P80 keeps 210.1 ps at the ingress write, under the
+  220 ps reserved for the drop's region match: the ECO's clock-sink move took
+  a far register off the ingress flops' leaf, which then became the earliest
+  clock group (421.4 ps, against the request ports' budget reference at
+  512.9 ps), and the last clock trim lifts only groups under the partitions'
+  earliest register. Setup and flat timing pass on the path; the drop
+  matches the region one cycle later and needs no such reserve.
+* The base's top of P80 keeps 2.5 ps of flat skew to spare (97.5 ps against
+  100 ps) and 1.6 ps of hold at FF in shift mode, at sign-off and in flat
+  timing alike.
 * The top's own sign-off times the partitions through their functional
   Liberty models in both modes, since its configuration takes one model of
   a block for each corner; the partitions' `scan_en` pins are timed in
