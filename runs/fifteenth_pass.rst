@@ -74,6 +74,10 @@ mutants                         90.0% and 80.0%, seven survivors (14, 22,
 drc, lvs, equiv, crossings      pass
 ==============================  ================================================
 
+``signoff run signoff/indri_dir.toml --release -j 6`` with an output
+folder of its own then passed too (SIGNOFF PASS, 29 checks, the record's 21
+figures equal to those written by the run before).
+
 The project's checks on P80, each run on its own after the sign-off:
 
 * flat timing (``make flat-timing``): passes in both modes at both corners:

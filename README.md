@@ -45,7 +45,7 @@ skew (95.8 ps against 100 ps; 119.3 ps in P74). Every target script passes
 on the drop, idle power among them (14.9% of full load at SS, against 15%),
 and its scan chains shift through all three levels.
 `signoff run --release` passed at all three levels of the base on P44, P45
-and P50, and of the drop on P71, P60 and P75.
+and P50, on the top of P80, and of the drop on P71, P60 and P75.
 `make REVISION=coarse handoff` builds the drop's views from P71, P60 and P75.
 Those drop layouts predate the register port's mends and the drop's five
 engine message credits; its partitions laid out with them (P78, P79) have
