@@ -110,10 +110,17 @@ top's earliest clock group (421.4 ps at the last clock trim, where P77's
 earliest was ``clkbuf_leaf_64`` at 427.4 ps). The last clock trim lifts only
 groups under the partitions' earliest register (423.0 ps here), so it left
 the leaf as it was, and the reserve, which setup alone does not hold, lost
-the difference. The path passes setup and flat timing. Not done: a trim that
-holds the groups capturing request ports to the reserve, which needs the
-ECO again (about two hours) and sign-off after it. The miss stands in the
-pending list.
+the difference. The path passes setup and flat timing.
+
+A trial on P80's final database, outside make (one OpenROAD session that
+read it with its SPEF, wrote nothing, and estimated only the new net from
+placement), put one BUFx4 ahead of ``clkbuf_leaf_28``: the ingress write
+then kept 232.3 ps, the leaf's four ingress flops kept at least 51.9 ps of
+hold at FF and 133.2 ps of setup on the paths that they launch, and the top's
+worst setup and hold stayed at +32.0 and +4.7 ps. Not done: a trim that
+holds the groups capturing request ports to the reserve, in the ECO settings
+or as a scripted stage on the routed database, and sign-off after it. The
+miss stands in the pending list.
 
 The drop's partitions (P78, P79 again)
 ---------------------------------------
