@@ -85,7 +85,11 @@ drop_patches := $(sort $(wildcard eco/$(REVISION)/*.patch))
 src_files = $(addprefix $(SRC)/,$(call json_files,$(1),$(SRC)/))
 synth_sources = $(BUILD)/src_rtl_$(1).stamp
 synth_rtl = $$(call src_files,$(1))
-revision_env = FROZEN_FLOORPLAN=$(BASE_BUILD)/$(1)/final.odb
+# The drop's floorplan takes the outline, the macro or partition places and the pins
+# from the base's floorplan database, where they are set and fixed, so that the drop's
+# levels need not wait for the base's layout; make signoff and sign-off's frozen check
+# compare the drop's final database with the base's final one.
+revision_env = FROZEN_FLOORPLAN=$(BASE_BUILD)/$(1)/floorplan.odb
 source_copy = $(SRC)/patched.done
 config_suffix = _$(REVISION)
 
@@ -154,7 +158,7 @@ $(1)_stage_env := $(strip LEVEL=$(call level_settings,$(1)) BUILD_DIR=$(BUILD)/$
 $(1)_eco_env := $(strip LEVEL=$(call eco_settings,$(1)) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=sdc/$(1).func.sdc $(call revision_env,$(1)))
 
 $(call stamp,$(1),synth,$(call synth_sources,$(1)) flow/synth.tcl flow/platform.tcl $(call level_files,$(1)))
-$(call stamp,$(1),floorplan,$(BUILD)/$(1)/synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) $(call level_files,$(1)) sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/views.stamp)$(if $(source_copy), $(BASE_BUILD)/$(1)/final.odb))
+$(call stamp,$(1),floorplan,$(BUILD)/$(1)/synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) $(call level_files,$(1)) sdc/$(1).func.sdc $(foreach p,$(partitions_$(1)),$(BUILD)/$(p)/views.stamp)$(if $(source_copy), $(BASE_BUILD)/$(1)/floorplan.odb))
 $(call stamp,$(1),gpl,$(BUILD)/$(1)/floorplan.stamp flow/global_place.tcl flow/scan.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),place,$(BUILD)/$(1)/gpl.stamp flow/place.tcl $(FLOW_COMMON) sdc/$(1).func.sdc)
 $(call stamp,$(1),views,$(BUILD)/$(1)/finish.stamp flow/views.tcl $(FLOW_COMMON) sdc/$(1).func.sdc sdc/$(1).shift.sdc)
