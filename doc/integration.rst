@@ -328,9 +328,32 @@ mutant checks at every level.
 Both revisions are signed off at every level (``signoff run``, SIGNOFF
 PASS): ``base`` on P44, P45 and P80, ``coarse`` on P71 (bank), P60 (engine)
 and P75 (top), each of ``coarse``'s levels in the floorplan, pins and pin order
-frozen from ``base``. ``make handoff REVISION=coarse`` builds ``coarse``'s
-views from those databases. Flat timing through ``coarse`` meets setup, hold,
+frozen from ``base``. Flat timing through ``coarse`` meets setup, hold,
 insertion and skew (95.8 ps against the 100 ps of the clocking budget).
+
+The delivered ``coarse`` predates four mends that ``base`` or the patches
+now carry, and has none of them:
+
+* the register file holds its access off while its handshake clear is
+  asserted (1994bad), so in ``coarse`` ``fab_rst_n`` alone can repeat the
+  last register write, a held region write included (interface
+  specification, Reset);
+* the register slave loads its read data on the answer alone (d367870), so
+  in ``coarse`` a read answered as ``dir_rst_n`` is asserted can end OKAY
+  with the previous read's data (interface specification, Reset);
+* five engine message credits, an eight-entry engine buffer and a 16-entry
+  arrival record (12a1a5a), so ``coarse`` sends at most four engine
+  messages in five cycles, and a multicast to all 32 clusters takes 158
+  cycles for its 127 Invs (specification, Final drop);
+* the shift-mode Liberty models (48494de). ``make handoff REVISION=coarse``
+  built ``coarse``'s views from P71, P60 and P75 before they existed, so
+  the delivered ``coarse`` models carry no check on ``scan_en``. No hand-off
+  of ``coarse`` with the shift models has been built or checked.
+
+Its bank was laid out through its route stage from e26ebe7 and in its ECO
+and after from 19370b1 (P71), its engine through its route stage from
+7e1b1e4 and in its ECO and after from 9b8a9c7 (P60), and its top through
+its route stage from 449ff44 and in its ECO and after from 3037601 (P75).
 
 Hand-off files
 --------------
@@ -371,7 +394,8 @@ Each level gets these files in ``<HANDOFF_DIR>/<REVISION>/<level>/``:
    * - ``<level>_shift_slow.lib``, ``<level>_shift_typical.lib``,
        ``<level>_shift_fast.lib``
      - timing model of ``shift`` at SS, TT and FF, with ``scan_en`` free and
-       checked
+       checked. ``base`` only: the delivered ``coarse`` has no shift models
+       (see `Revisions`_)
      - the same, from the ``shift`` constraints
    * - ``<level>.v``
      - netlist without fill cells. The top's instantiates ``indri_bank`` and
@@ -508,9 +532,7 @@ built by make in clones whose stage stamps kept the stages already built.
 
 The top of P80 keeps 2.5 ps of flat skew (97.5 ps against 100 ps) and 1.6 ps
 of hold at FF in ``shift`` to spare. The drop's levels have not yet been laid
-out with the register port's reset changes or with its five engine message
-credits; the delivered ``coarse`` (P71, P60, P75) predates them and sends at
-most four engine messages in five cycles.
+out with the four mends listed under `Revisions`_.
 
 At the top, sign-off's DRC deck ran on 212 of the die's 1,056 windows, and
 its markers in 17 rules that the kit's stock blocks also break are not

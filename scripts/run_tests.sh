@@ -50,6 +50,9 @@ step signoff_indri_engine signoff_step ci_indri_engine signoff/indri_engine.toml
 # The final drop's patches still apply to the base with no fuzz
 step coarse_sources make REVISION=coarse sources
 
+# The final drop's bench at every level, its message-rate run among them
+step coarse_bench make REVISION=coarse bench
+
 # Register file: no access repeated when the handshake clear splits across two edges
 step regfile_reset bash tests/unit/top/regfile_reset.sh
 

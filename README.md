@@ -46,11 +46,23 @@ on the drop, idle power among them (14.9% of full load at SS, against 15%),
 and its scan chains shift through all three levels.
 `signoff run --release` passed at all three levels of the base on P44, P45
 and P50, on the top of P80, and of the drop on P71, P60 and P75.
-`make REVISION=coarse handoff` builds the drop's views from P71, P60 and P75.
-Those drop layouts predate the register port's mends and the drop's five
-engine message credits; its partitions laid out with them (P78, P79) have
-routed, but their ECO runs were stopped for memory twice, and its top has
-not been built on them.
+The delivered drop (P71, P60, P75) predates all four of the latest mends:
+the register port's two reset mends (1994bad, d367870), the drop's five
+engine message credits (12a1a5a) and the shift-mode Liberty models
+(48494de). Its bank was laid out through its route stage from e26ebe7 and
+in its ECO and after from 19370b1, its engine through its route stage from
+7e1b1e4 and in its ECO and after from 9b8a9c7, and its top through its
+route stage from 449ff44 and in its ECO and after from 3037601. So the
+delivered drop can end a register read OKAY with the previous read's data,
+can repeat the last register write on `fab_rst_n` alone, and sends at most
+four engine messages in five cycles. `make REVISION=coarse handoff` built
+its views from those databases before the shift models existed: its Liberty
+models carry no check on `scan_en`, and no hand-off of the drop with the
+shift models has been built or checked. The drop's partitions laid out with
+the mends (P78, P79, from 48494de) routed, but their ECO runs were stopped
+for memory twice and their databases were lost with the machine; they are
+being laid out again from the base's floorplan databases, and the drop's top
+has not been built on them.
 Release 1.0 is not yet declared: the drop has not been laid out on the
 changed RTL nor rebuilt from a clean checkout, P80 has not been rebuilt from
 a clean checkout, and the base's update-loop and ingress-write reserves stay
@@ -150,7 +162,7 @@ and, for `make model` only, Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: reference model, bench with coverage and mutants at every level, the register file's and the slave's reset unit tests, four-state reset check, scan, Liberty `scan_en` and target-script self-tests, the bank through global placement with its floorplan and scan checks, early constraint checks of every level |
+| `make test` | the landing checks: reference model, bench with coverage and mutants at every level, the final drop's bench at every level, the register file's and the slave's reset unit tests, four-state reset check, scan, Liberty `scan_en` and target-script self-tests, the bank through global placement with its floorplan and scan checks, early constraint checks of every level |
 | `make model` | builds and runs the Murphi models (outside CI, about 7 minutes) |
 | `make place` | every level through placement |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own checks below; `KEEP_BUILD=1` keeps levels already built for the stamps to judge, `RECORD=1` writes the figures to `runs/signoff.csv` |
