@@ -14,7 +14,7 @@ read_verilog $build/synth.v
 link_design $top_module
 read_constraints
 
-# A drop keeps the base's floorplan. FROZEN_FLOORPLAN names the base's final database,
+# A drop keeps the base's floorplan. FROZEN_FLOORPLAN names the base's floorplan database,
 # which gives the outline, the macro or partition places and every pin. The pin placer
 # is not run, because it would order the pins of a new netlist differently.
 set frozen ""
