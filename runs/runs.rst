@@ -93,6 +93,10 @@ P77    indri_dir     finish        +18.4        0          21.3 / 5.2      0    
 P78    indri_bank    route         -35.3        --         8.3 / -11.2     --        0      --           --     drop, 48494de
 P79    indri_engine  route         -25.7        --         25.9 / 3.4      --        3      --           --     drop, 48494de
 P80    indri_dir     finish        +32.0        0          15.0 / 4.7      0         0      --           --     0df81cf
+P81    indri_bank    route         -35.3        -76        8.3 / -11.2     --        0      --           --     drop, c0a0d66
+P82    indri_engine  route         -25.7        -204       25.9 / 3.4      --        3      --           --     drop, c0a0d66
+P83    indri_bank    route         +31.5        0          23.9 / 0.2      --        0      --           --     c0a0d66
+P84    indri_engine  route         -27.5        -560       25.4 / 2.2      --        0      --           --     c0a0d66
 =====  ============  ============  ===========  =========  ==============  ========  =====  ===========  =====  ==============
 
 Hold is not repaired before the clock tree, so the hold columns of placement
@@ -180,12 +184,16 @@ P77's top with the top's own ECO settings, its ECO run again from P77's routed d
 on 0df81cf, with the flow's figures of its final database (sign-off passes); the drop's
 partitions ran their ECO again from P78's and P79's routed databases in the same pass, and
 were stopped for memory again.
+P81 and P82 are the drop's partitions again, from the base's floorplan databases in a build
+folder that started empty, at their route stage: the same figures as P78 and P79. Their ECO
+runs had not ended when the pass ended. P83 and P84 are the base's partitions rebuilt in the
+same folder, at their route stage; their ECO runs were stopped to give the drop's the machine.
 
 Records of the runs that decided something are in this folder:
 :doc:`first_placement` (P1 to P6), :doc:`clock_tree_and_route` (P7 to
 P12) and :doc:`first_full_pass` (P13 to P18) and :doc:`second_full_pass` (P19 to
 P22) and :doc:`engine_utilization` (P23 to P27) and :doc:`third_full_pass` (P28 to
-P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 to P52) and :doc:`seventh_pass` (P53 to P58) and :doc:`eighth_pass` (P59 to P62) and :doc:`ninth_pass` (P63 to P67) and :doc:`tenth_pass` (P68 to P70) and :doc:`eleventh_pass` (P71 and P72) and :doc:`twelfth_pass` (P73 and P74) and :doc:`thirteenth_pass` (P75 and P76) and :doc:`fourteenth_pass` (P77 to P79) and :doc:`fifteenth_pass` (P80). :doc:`coarse_bench` records the final drop's first bench runs.
+P33) and :doc:`fourth_full_pass` (P34 to P40) and :doc:`fifth_full_pass` (P41 to P48) and :doc:`sixth_full_pass` (P49 to P52) and :doc:`seventh_pass` (P53 to P58) and :doc:`eighth_pass` (P59 to P62) and :doc:`ninth_pass` (P63 to P67) and :doc:`tenth_pass` (P68 to P70) and :doc:`eleventh_pass` (P71 and P72) and :doc:`twelfth_pass` (P73 and P74) and :doc:`thirteenth_pass` (P75 and P76) and :doc:`fourteenth_pass` (P77 to P79) and :doc:`fifteenth_pass` (P80) and :doc:`sixteenth_pass` (P81 to P84). :doc:`coarse_bench` records the final drop's first bench runs.
 :doc:`idle_power` measures idle power on the routed netlists of P19, P20 and
 P22. Runs P7 to P12 used the flow
 of 97b1ec8 on the RTL as it stood while its last fixes (up to d2e5139) were

@@ -58,11 +58,11 @@ can repeat the last register write on `fab_rst_n` alone, and sends at most
 four engine messages in five cycles. `make REVISION=coarse handoff` built
 its views from those databases before the shift models existed: its Liberty
 models carry no check on `scan_en`, and no hand-off of the drop with the
-shift models has been built or checked. The drop's partitions laid out with
-the mends (P78, P79, from 48494de) routed, but their ECO runs were stopped
-for memory twice and their databases were lost with the machine; they are
-being laid out again from the base's floorplan databases, and the drop's top
-has not been built on them.
+shift models has been built or checked. Of the drop's layout with the
+mends, its bank and its engine finished their route stage, from 48494de
+(P78, P79) and again from c0a0d66 in the base's floorplan databases (P81,
+P82, see [runs/sixteenth_pass.rst](runs/sixteenth_pass.rst)), and no later
+stage; its top finished synthesis and no later stage.
 Release 1.0 is not yet declared: the drop has not been laid out on the
 changed RTL nor rebuilt from a clean checkout, P80 has not been rebuilt from
 a clean checkout, and the base's update-loop and ingress-write reserves stay
@@ -361,15 +361,16 @@ interface specification, Latency and throughput).
 
 The base's misses that stay open stand in [signoff/pending](signoff/pending)
 with their figures; the drop's misses are here and in its run records, the
-latest [runs/fifteenth_pass.rst](runs/fifteenth_pass.rst). The main ones are:
+latest [runs/sixteenth_pass.rst](runs/sixteenth_pass.rst). The main ones are:
 
 * The drop's levels are not laid out with the mends or with its five engine
-  message credits: its partitions routed (P78, P79), their ECO runs were
-  stopped for memory twice (the second time beside the base top's sign-off,
-  whose equivalence and mutant steps took 32 GB), and its top was not built.
-  The drop's engine's touched ECO reroute kept 6 to 16 markers from its
-  10th iteration to its 30th in round 1. The delivered drop (P71, P60, P75)
-  sends at most four engine messages in five cycles.
+  message credits: its bank and its engine finished their route stage (P78
+  and P79, and again P81 and P82) and no ECO stage, and its top finished
+  synthesis only. From an empty build folder, the four partitions' route
+  stages took 2 to 2.5 hours side by side, and each ECO round of the bank,
+  which reroutes the whole block, about 50 minutes at ten threads (sixteenth
+  pass). The delivered drop (P71, P60, P75) sends
+  at most four engine messages in five cycles.
 * The base's top of P80 keeps 210.1 ps at the ingress write, under the
   220 ps reserved for the drop's region match: the ECO's clock-sink move took
   a far register off the ingress flops' leaf, which then became the earliest
