@@ -4,7 +4,7 @@ Sixteenth pass: the drop's partitions routed again with the mends
 This pass (P81 to P84 in the run table) lays out the drop's bank and engine
 again with the register port's mends and the engine's five message credits,
 from the base's floorplan databases, in a build folder that started empty.
-No level of the drop reached its final database in it: the bank's ECO
+No level of the drop reached its final database in it: the bank's ECO was
 stopped in its round 3 and the engine's in its round 1, when the pass ended.
 The drop's top was synthesized and not laid out, and nothing was signed off.
 
@@ -74,7 +74,10 @@ The drop's bank (P81), ECO from its routed database:
   its reroute ended with no marker;
 * round 2, on round 1's extraction (setup -1.7 ps, hold -16.4 ps at FF): 74
   new cells, 73 of them hold delay buffers, 7 resized, as in P71;
-* ROUND3_PLACEHOLDER
+* round 2's reroute ended with no marker (11:11 to 12:04);
+* round 3, on round 2's extraction (setup +9.3 ps, hold 17.6 / 3.7 ps at SS
+  / FF): 6 new cells, 1 resized, as in P71. The ECO was stopped at 12:05 at
+  the start of round 3's reroute, so it wrote no ECO database.
 
 The drop's engine (P82), ECO from its routed database, whose reroute takes
 only the nets that a round touched:
@@ -85,7 +88,10 @@ only the nets that a round touched:
   then read setup -8.2 ps (TNS -79.1 ps) and hold 23.1 / 4.2 ps;
 * round 1: 8 repeaters and 4 hold delay buffers (12 new cells, 7 resized),
   39 nets rerouted, one of them at the route's markers;
-* ENGINE_PLACEHOLDER
+* its round 1 reroute, from about 10:25, left 711 markers after its first
+  iteration, 70 after its 4th, 67 after its 5th and 6th and 24 after its
+  7th; it was stopped at 12:05 in its 8th iteration, so the engine wrote no
+  ECO database either.
 
 Not run
 -------
